@@ -117,6 +117,8 @@ Every domain has its own reset, asserted asynchronously and released on two edge
 
 The reset synchronizers are kept through synthesis. Yosys would otherwise merge synchronizers with the same clock and input (the dsp96 and dsp72 domain resets with the first two stages of the configuration channels' three-stage resets, which take the same ctrl25 reset into the same domain), and the routed check could not find them by name.
 
+Reset distribution. A domain reset leaves its synchronizer as one flop, and the units of a domain lie across the device, so a reset routed straight to all of them crosses the die within one period (10.6 ns on run k1 of the place and route record). Each reset bridge therefore takes both of its resets through a ``reset_replica`` of its own, one flop asserted asynchronously and released on the edge after its source, which the placer puts beside the bridge. In dsp72 the core, the formatter and the time-code tag registers each take the domain reset through a replica too, so all three leave reset on the same edge, one dsp72 cycle after the synchronizer. The replicas are kept through synthesis for the same reason as the synchronizers.
+
 The dsp96 and dsp72 resets do not follow the ADC clock, because the sequencer, the tap scrub and the formatter must keep their state through an outage. The capture, front end, FFT and moment data path is held instead by ``dsp96_hold`` and ``dsp72_hold``, levels in their own domains that are also high while the domain is in reset. The run level (the inverse of hold) crosses from ctrl25 through ``cdc_sync``, so the synchronizer's reset value keeps the data path held. Hold rises on the first ctrl25 edge after a loss and falls 64 ctrl25 cycles (2.56 us) after the switch back to the PLL.
 
 The FFTs are also held in reset while ``cfg96_loaded`` is low, that is while the dsp96 shadow of FFT_SHIFT does not yet hold the committed set after a reset, so no frame is transformed with a shift that the registers do not show.

@@ -20,7 +20,17 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --textcfg $OUT/rfi_top.config \
     --write $OUT/rfi_top.json \
     --report $OUT/report.json \
-    --log $OUT/pnr.log "$@" 2>&1 | python3 flow/stamp.py > $OUT/stamped.log
+    --log $OUT/pnr.log "$@" 2>&1 | python3 flow/stamp.py > $OUT/stamped.log || nextpnr_status=$?
+
+# Without --timing-allow-fail nextpnr stops on a missed clock before it
+# writes its outputs. The table then takes the clocks from the log, and the
+# run fails.
+if [ -n "${nextpnr_status:-}" ]; then
+    echo "pnr: nextpnr exited with status $nextpnr_status"
+    python3 flow/pnr_table.py $OUT > $OUT/table.txt || true
+    cat $OUT/table.txt
+    exit 1
+fi
 
 # CHECKS
 # Every check runs, and the script fails if any of them fails. A placement

@@ -57,11 +57,17 @@ def run_row(folder):
         row["errors"].append("routing did not complete")
     holds = re.findall(r"(\d+) Hold/min time violations", log)
     row["hold"] = int(holds[-1]) if holds else 0
-    if not os.path.exists(report):
+    if os.path.exists(report):
+        with open(report) as handle:
+            fmax = json.load(handle).get("fmax", {})
+    else:
+        # A run that stopped on a missed clock has its figures in the log only.
         row["errors"].append("no report.json")
-        return row
-    with open(report) as handle:
-        fmax = json.load(handle).get("fmax", {})
+        fmax = {}
+        for name, achieved in re.findall(r"Max frequency for clock +'([^']+)': ([0-9.]+) MHz", log):
+            fmax[name] = {"achieved": float(achieved)}
+        if not fmax:
+            return row
     row["fmax"] = {}
     for label, name, target in CLOCKS:
         entry = fmax.get(name)

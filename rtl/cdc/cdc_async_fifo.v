@@ -31,7 +31,13 @@ module cdc_async_fifo #(
     // RESET BRIDGE
     // Either reset clears both sides at once, so a pointer never jumps
     // while the other side's synchronizer is live.
-    wire reset_any = wr_rst | rd_rst;
+    wire wr_rst_local;
+    wire rd_rst_local;
+
+    reset_replica wr_replica (.clk(wr_clk), .rst_in(wr_rst), .rst_out(wr_rst_local));
+    reset_replica rd_replica (.clk(rd_clk), .rst_in(rd_rst), .rst_out(rd_rst_local));
+
+    wire reset_any = wr_rst_local | rd_rst_local;
     wire wr_reset;
     wire rd_reset;
 

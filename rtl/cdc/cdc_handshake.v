@@ -15,7 +15,16 @@ module cdc_handshake #(
 );
 
     // RESET BRIDGE
-    wire reset_any = src_rst | dst_rst;
+    // Each side's reset comes through a replica beside the bridge, so the
+    // bridge is reached from two nearby flops (reset distribution in the
+    // clock-domain crossing note).
+    wire src_rst_local;
+    wire dst_rst_local;
+
+    reset_replica src_replica (.clk(src_clk), .rst_in(src_rst), .rst_out(src_rst_local));
+    reset_replica dst_replica (.clk(dst_clk), .rst_in(dst_rst), .rst_out(dst_rst_local));
+
+    wire reset_any = src_rst_local | dst_rst_local;
     wire src_reset;
     wire dst_reset;
 

@@ -1,7 +1,8 @@
 // Three kept copies of a protected register and a flag for a corrected copy.
 module tmr_group #(
     parameter WIDTH = 8,
-    parameter [WIDTH-1:0] INIT = {WIDTH{1'b0}}
+    parameter [WIDTH-1:0] INIT = {WIDTH{1'b0}},
+    parameter LOAD_STAGE = 0              // 1: d is taken on the edge after load
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -16,19 +17,19 @@ module tmr_group #(
     wire [WIDTH-1:0] copy_c;
     wire [WIDTH-1:0] voted_a;
 
-    (* keep *) tmr_copy #(.WIDTH(WIDTH), .INIT(INIT)) tmr_a (
+    (* keep *) tmr_copy #(.WIDTH(WIDTH), .INIT(INIT), .LOAD_STAGE(LOAD_STAGE)) tmr_a (
         .clk(clk), .rst(rst), .load(load), .d(d),
         .copy_a(copy_a), .copy_b(copy_b), .copy_c(copy_c),
         .q(copy_a), .voted(voted_a));
 
     // Copies B and C vote for themselves only.
     /* verilator lint_off PINCONNECTEMPTY */
-    (* keep *) tmr_copy #(.WIDTH(WIDTH), .INIT(INIT)) tmr_b (
+    (* keep *) tmr_copy #(.WIDTH(WIDTH), .INIT(INIT), .LOAD_STAGE(LOAD_STAGE)) tmr_b (
         .clk(clk), .rst(rst), .load(load), .d(d),
         .copy_a(copy_a), .copy_b(copy_b), .copy_c(copy_c),
         .q(copy_b), .voted());
 
-    (* keep *) tmr_copy #(.WIDTH(WIDTH), .INIT(INIT)) tmr_c (
+    (* keep *) tmr_copy #(.WIDTH(WIDTH), .INIT(INIT), .LOAD_STAGE(LOAD_STAGE)) tmr_c (
         .clk(clk), .rst(rst), .load(load), .d(d),
         .copy_a(copy_a), .copy_b(copy_b), .copy_c(copy_c),
         .q(copy_c), .voted());

@@ -326,23 +326,29 @@ module dsp72_core (
         .clk(clk), .rst(rst), .load(1'b1), .d(seq_d), .q(seq_q), .corrected(seq_corrected));
 
     // RECORD WRITE
-    // Records are written one cycle after the start from a single-copy staging register.
-    // Nothing reads the new record before the next frame start.
-    reg  [SET_W-1:0] record_set;
-    reg  [TAG_W-1:0] record_tag;
+    // Records are written two cycles after the start from single-copy staging registers:
+    // the sequencer's vote gives the write one cycle after the start, and each record copy
+    // registers the load itself (LOAD_STAGE), because a record is 283 bits wide and its
+    // copies lie apart. The record of the bank that starts is read only as the standby
+    // record after the next swap, which comes at a frame start at least one spectrum word
+    // later, and the standby view registers it again, so the two cycles are never seen.
+    reg  [SET_W-1:0] record_set, record_set_held;
+    reg  [TAG_W-1:0] record_tag, record_tag_held;
     wire             record0_corrected, record1_corrected;
 
     always @(posedge clk) begin
-        record_set <= start_set;
-        record_tag <= start_tag;
+        record_set      <= start_set;
+        record_tag      <= start_tag;
+        record_set_held <= record_set;
+        record_tag_held <= record_tag;
     end
 
-    tmr_group #(.WIDTH(REC_W), .INIT({REC_W{1'b0}})) u_record0 (
-        .clk(clk), .rst(rst), .load(record_write && !record_bank), .d({record_tag, record_set}),
+    tmr_group #(.WIDTH(REC_W), .INIT({REC_W{1'b0}}), .LOAD_STAGE(1)) u_record0 (
+        .clk(clk), .rst(rst), .load(record_write && !record_bank), .d({record_tag_held, record_set_held}),
         .q({tag_record0, set_record0}), .corrected(record0_corrected));
 
-    tmr_group #(.WIDTH(REC_W), .INIT({REC_W{1'b0}})) u_record1 (
-        .clk(clk), .rst(rst), .load(record_write && record_bank), .d({record_tag, record_set}),
+    tmr_group #(.WIDTH(REC_W), .INIT({REC_W{1'b0}}), .LOAD_STAGE(1)) u_record1 (
+        .clk(clk), .rst(rst), .load(record_write && record_bank), .d({record_tag_held, record_set_held}),
         .q({tag_record1, set_record1}), .corrected(record1_corrected));
 
     tmr_group #(.WIDTH(ENGINE_W), .INIT({ENGINE_W{1'b0}})) u_engine_pipe (
@@ -684,13 +690,16 @@ module dsp72_core (
         .clk(clk), .rst(rst), .load(read_step), .d({fp_issue, fp_bin[9:0]}), .q({fp_read_valid, fp_read_bin}),
         .corrected(flag_read_corrected));
 
+    // The bin metadata and marks are cleared on every edge between passes, not only on
+    // the pass start, so that their loads depend on the pass state alone. Nothing reads
+    // them outside a pass, and a pass starts with them clear either way.
     tmr_group #(.WIDTH(48), .INIT(48'd0)) u_flag_meta (
-        .clk(clk), .rst(rst), .load(fp_start || meta_step),
-        .d(fp_start ? 48'd0 : {meta_late, meta_mid, meta_op, fp_read_bin == 10'd1023, fp_read_valid, fp_read_bin}),
+        .clk(clk), .rst(rst), .load(!fp_run || meta_step),
+        .d(fp_run ? {meta_late, meta_mid, meta_op, fp_read_bin == 10'd1023, fp_read_valid, fp_read_bin} : 48'd0),
         .q({meta_final, meta_late, meta_mid, meta_op}), .corrected(flag_meta_corrected));
 
     always @(posedge clk) begin
-        if (fp_start) begin
+        if (!fp_run) begin
             mark_op    <= 3'd0;
             mark_mid   <= 3'd0;
             mark_late  <= 3'd0;
@@ -1095,19 +1104,29 @@ module dsp72_core (
         end
     endfunction
 
+    // The single-word terms are registered before they are added, which keeps the
+    // Stokes and flag-store votes off the adders. An event is counted one cycle later.
+    reg fl_corr_t, fl_unc_t, cr_corr_t, cr_unc_t, sp_unc_t;
+    reg [4:0] sa_corr_t, sa_unc_t, ss_corr_t, ss_unc_t;
+
+    always @(posedge clk) begin
+        fl_corr_t <= sp_word_fl && fl_corr;
+        fl_unc_t  <= sp_word_fl && fl_unc;
+        cr_corr_t <= sp_word_cr && cr_corr;
+        cr_unc_t  <= sp_word_cr && cr_unc;
+        sp_unc_t  <= sp4 && sp_moment_unc && !sp_corrupt;
+        sa_corr_t <= (sp4 && !standby_first) ? sa_corr : 5'd0;
+        sa_unc_t  <= (sp4 && !standby_first) ? sa_unc  : 5'd0;
+        ss_corr_t <= sw4 ? ss_corr : 5'd0;
+        ss_unc_t  <= sw4 ? ss_unc  : 5'd0;
+    end
+
     wire [4:0] moment_corr_events =
-        {2'd0, e8_corr_n} + {2'd0, fp_corr_n} +
-        {4'd0, sp_word_fl && fl_corr} + {4'd0, sp_word_cr && cr_corr};
+        {2'd0, e8_corr_n} + {2'd0, fp_corr_n} + {4'd0, fl_corr_t} + {4'd0, cr_corr_t};
     wire [4:0] moment_unc_events =
-        {2'd0, e8_unc_n} + {2'd0, fp_unc_n} +
-        {4'd0, sp_word_fl && fl_unc} + {4'd0, sp_word_cr && cr_unc} +
-        {4'd0, sp4 && sp_moment_unc && !sp_corrupt};
-    wire [4:0] stokes_corr_events =
-        ((sp4 && !standby_first) ? {2'd0, count5(sa_corr)} : 5'd0) +
-        (sw4 ? {2'd0, count5(ss_corr)} : 5'd0);
-    wire [4:0] stokes_unc_events =
-        ((sp4 && !standby_first) ? {2'd0, count5(sa_unc)} : 5'd0) +
-        (sw4 ? {2'd0, count5(ss_unc)} : 5'd0);
+        {2'd0, e8_unc_n} + {2'd0, fp_unc_n} + {4'd0, fl_unc_t} + {4'd0, cr_unc_t} + {4'd0, sp_unc_t};
+    wire [4:0] stokes_corr_events = {2'd0, count5(sa_corr_t)} + {2'd0, count5(ss_corr_t)};
+    wire [4:0] stokes_unc_events  = {2'd0, count5(sa_unc_t)} + {2'd0, count5(ss_unc_t)};
 
     reg [4:0] moment_corr_r, moment_unc_r, stokes_corr_r, stokes_unc_r;
 

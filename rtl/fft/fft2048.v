@@ -127,14 +127,14 @@ module fft2048 (
     wire [11:0] no_tag;
 
     fft_stage #(.STAGE(1), .COMPLEX(0), .EBR(1)) stage1 (
-        .clk(clk), .rst(rst), .in_valid(s0_valid), .in_index(s0_index), .in_re(s0_data), .in_im(18'd0),
+        .clk(clk), .rst(rst), .in_valid(s0_valid), .in_advance(s0_valid), .in_index(s0_index), .in_re(s0_data), .in_im(18'd0),
         .in_record(s0_record), .in_inject(s0_inject), .out_valid(v1), .out_index(i1), .out_re(r1), .out_im(m1),
         .out_record(c1), .parity_error(parity_event[0]), .parity_tag(parity_at[0]));
     fft_rotate #(.LOG(10)) rotate1 (
         .clk(clk), .rst(rst), .in_valid(v1), .in_index(i1), .in_re(r1), .in_im(m1), .in_record(c1),
         .out_valid(v1r), .out_index(i1r), .out_re(r1r), .out_im(m1r), .out_record(c1r));
     fft_stage #(.STAGE(2), .EBR(1)) stage2 (
-        .clk(clk), .rst(rst), .in_valid(v1r), .in_index(i1r), .in_re(r1r), .in_im(m1r),
+        .clk(clk), .rst(rst), .in_valid(v1r), .in_advance(v1r), .in_index(i1r), .in_re(r1r), .in_im(m1r),
         .in_record(c1r), .in_inject(1'b0), .out_valid(v2), .out_index(i2), .out_re(r2), .out_im(m2),
         .out_record(c2), .parity_error(parity_event[1]), .parity_tag(parity_at[1]));
     fft_twiddle #(.K(9)) twiddle1 (
@@ -142,14 +142,14 @@ module fft2048 (
         .out_valid(v2t), .out_index(i2t), .out_re(r2t), .out_im(m2t), .out_record(c2t));
 
     fft_stage #(.STAGE(3), .EBR(1)) stage3 (
-        .clk(clk), .rst(rst), .in_valid(v2t), .in_index(i2t), .in_re(r2t), .in_im(m2t),
+        .clk(clk), .rst(rst), .in_valid(v2t), .in_advance(v2t), .in_index(i2t), .in_re(r2t), .in_im(m2t),
         .in_record(c2t), .in_inject(1'b0), .out_valid(v3), .out_index(i3), .out_re(r3), .out_im(m3),
         .out_record(c3), .parity_error(parity_event[2]), .parity_tag(parity_at[2]));
     fft_rotate #(.LOG(8)) rotate2 (
         .clk(clk), .rst(rst), .in_valid(v3), .in_index(i3), .in_re(r3), .in_im(m3), .in_record(c3),
         .out_valid(v3r), .out_index(i3r), .out_re(r3r), .out_im(m3r), .out_record(c3r));
     fft_stage #(.STAGE(4), .EBR(1)) stage4 (
-        .clk(clk), .rst(rst), .in_valid(v3r), .in_index(i3r), .in_re(r3r), .in_im(m3r),
+        .clk(clk), .rst(rst), .in_valid(v3r), .in_advance(v3r), .in_index(i3r), .in_re(r3r), .in_im(m3r),
         .in_record(c3r), .in_inject(1'b0), .out_valid(v4), .out_index(i4), .out_re(r4), .out_im(m4),
         .out_record(c4), .parity_error(parity_event[3]), .parity_tag(parity_at[3]));
     fft_twiddle #(.K(7)) twiddle2 (
@@ -157,14 +157,26 @@ module fft2048 (
         .out_valid(v4t), .out_index(i4t), .out_re(r4t), .out_im(m4t), .out_record(c4t));
 
     fft_stage #(.STAGE(5), .EBR(1)) stage5 (
-        .clk(clk), .rst(rst), .in_valid(v4t), .in_index(i4t), .in_re(r4t), .in_im(m4t),
+        .clk(clk), .rst(rst), .in_valid(v4t), .in_advance(v4t), .in_index(i4t), .in_re(r4t), .in_im(m4t),
         .in_record(c4t), .in_inject(1'b0), .out_valid(v5), .out_index(i5), .out_re(r5), .out_im(m5),
         .out_record(c5), .parity_error(parity_event[4]), .parity_tag(parity_at[4]));
     fft_rotate #(.LOG(6)) rotate3 (
         .clk(clk), .rst(rst), .in_valid(v5), .in_index(i5), .in_re(r5), .in_im(m5), .in_record(c5),
         .out_valid(v5r), .out_index(i5r), .out_re(r5r), .out_im(m5r), .out_record(c5r));
-    fft_stage #(.STAGE(6)) stage6 (
-        .clk(clk), .rst(rst), .in_valid(v5r), .in_index(i5r), .in_re(r5r), .in_im(m5r),
+    // The register line of stage 6 (32 words, 1,216 flops) is enabled by
+    // eight copies of rotate3's valid register, made here from its input.
+    localparam STAGE6_COPIES = 8;
+    (* keep *) reg [STAGE6_COPIES-1:0] v5r_copies;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            v5r_copies <= {STAGE6_COPIES{1'b0}};
+        else
+            v5r_copies <= {STAGE6_COPIES{v5}};
+
+    fft_stage #(.STAGE(6), .ADVANCE_COPIES(STAGE6_COPIES)) stage6 (
+        .clk(clk), .rst(rst), .in_valid(v5r), .in_advance(v5r_copies), .in_index(i5r), .in_re(r5r), .in_im(m5r),
         .in_record(c5r), .in_inject(1'b0), .out_valid(v6), .out_index(i6), .out_re(r6), .out_im(m6),
         .out_record(c6), .parity_error(no_parity[0]), .parity_tag(no_tag[1:0]));
     fft_twiddle #(.K(5)) twiddle3 (
@@ -172,14 +184,14 @@ module fft2048 (
         .out_valid(v6t), .out_index(i6t), .out_re(r6t), .out_im(m6t), .out_record(c6t));
 
     fft_stage #(.STAGE(7)) stage7 (
-        .clk(clk), .rst(rst), .in_valid(v6t), .in_index(i6t), .in_re(r6t), .in_im(m6t),
+        .clk(clk), .rst(rst), .in_valid(v6t), .in_advance(v6t), .in_index(i6t), .in_re(r6t), .in_im(m6t),
         .in_record(c6t), .in_inject(1'b0), .out_valid(v7), .out_index(i7), .out_re(r7), .out_im(m7),
         .out_record(c7), .parity_error(no_parity[1]), .parity_tag(no_tag[3:2]));
     fft_rotate #(.LOG(4)) rotate4 (
         .clk(clk), .rst(rst), .in_valid(v7), .in_index(i7), .in_re(r7), .in_im(m7), .in_record(c7),
         .out_valid(v7r), .out_index(i7r), .out_re(r7r), .out_im(m7r), .out_record(c7r));
     fft_stage #(.STAGE(8)) stage8 (
-        .clk(clk), .rst(rst), .in_valid(v7r), .in_index(i7r), .in_re(r7r), .in_im(m7r),
+        .clk(clk), .rst(rst), .in_valid(v7r), .in_advance(v7r), .in_index(i7r), .in_re(r7r), .in_im(m7r),
         .in_record(c7r), .in_inject(1'b0), .out_valid(v8), .out_index(i8), .out_re(r8), .out_im(m8),
         .out_record(c8), .parity_error(no_parity[2]), .parity_tag(no_tag[5:4]));
     fft_twiddle #(.K(3)) twiddle4 (
@@ -187,14 +199,14 @@ module fft2048 (
         .out_valid(v8t), .out_index(i8t), .out_re(r8t), .out_im(m8t), .out_record(c8t));
 
     fft_stage #(.STAGE(9)) stage9 (
-        .clk(clk), .rst(rst), .in_valid(v8t), .in_index(i8t), .in_re(r8t), .in_im(m8t),
+        .clk(clk), .rst(rst), .in_valid(v8t), .in_advance(v8t), .in_index(i8t), .in_re(r8t), .in_im(m8t),
         .in_record(c8t), .in_inject(1'b0), .out_valid(v9), .out_index(i9), .out_re(r9), .out_im(m9),
         .out_record(c9), .parity_error(no_parity[3]), .parity_tag(no_tag[7:6]));
     fft_rotate #(.LOG(2)) rotate5 (
         .clk(clk), .rst(rst), .in_valid(v9), .in_index(i9), .in_re(r9), .in_im(m9), .in_record(c9),
         .out_valid(v9r), .out_index(i9r), .out_re(r9r), .out_im(m9r), .out_record(c9r));
     fft_stage #(.STAGE(10)) stage10 (
-        .clk(clk), .rst(rst), .in_valid(v9r), .in_index(i9r), .in_re(r9r), .in_im(m9r),
+        .clk(clk), .rst(rst), .in_valid(v9r), .in_advance(v9r), .in_index(i9r), .in_re(r9r), .in_im(m9r),
         .in_record(c9r), .in_inject(1'b0), .out_valid(v10), .out_index(i10), .out_re(r10), .out_im(m10),
         .out_record(c10), .parity_error(no_parity[4]), .parity_tag(no_tag[9:8]));
     fft_twiddle #(.K(1)) twiddle5 (
@@ -202,7 +214,7 @@ module fft2048 (
         .out_valid(v10t), .out_index(i10t), .out_re(r10t), .out_im(m10t), .out_record(c10t));
 
     fft_stage #(.STAGE(11)) stage11 (
-        .clk(clk), .rst(rst), .in_valid(v10t), .in_index(i10t), .in_re(r10t), .in_im(m10t),
+        .clk(clk), .rst(rst), .in_valid(v10t), .in_advance(v10t), .in_index(i10t), .in_re(r10t), .in_im(m10t),
         .in_record(c10t), .in_inject(1'b0), .out_valid(v11), .out_index(i11), .out_re(r11), .out_im(m11),
         .out_record(c11), .parity_error(no_parity[5]), .parity_tag(no_tag[11:10]));
 

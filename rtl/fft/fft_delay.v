@@ -2,11 +2,12 @@
 module fft_delay #(
     parameter DEPTH = 64,
     parameter PARTS = 2,                      // 19-bit parts per word
-    parameter EBR   = 1                       // block RAM with parity, else registers
+    parameter EBR   = 1,                      // block RAM with parity, else registers
+    parameter COPIES = 1                      // equal advance inputs, one per part of a register line
 ) (
     input  wire                  clk,
     input  wire                  rst,
-    input  wire                  advance,
+    input  wire [COPIES-1:0]     advance,
     input  wire [19*PARTS-1:0]   wr_data,
     input  wire                  inject,      // flip the parity of this write
     output wire [19*PARTS-1:0]   rd_data,     // word written DEPTH advances ago
@@ -59,8 +60,8 @@ module fft_delay #(
                 wr_enable <= 1'b0;
                 primed    <= 2'd0;
             end else begin
-                wr_enable <= advance;
-                if (advance) begin
+                wr_enable <= advance[0];
+                if (advance[0]) begin
                     wr_count <= wr_count + 1'b1;
                     rd_count <= rd_count + 1'b1;
                     if (!primed[1])
@@ -69,7 +70,7 @@ module fft_delay #(
             end
 
         always @(posedge clk) begin
-            if (advance) begin
+            if (advance[0]) begin
                 wr_addr <= wr_count;
                 wr_word <= wr_data;
                 wr_flip <= inject;
@@ -85,7 +86,7 @@ module fft_delay #(
             if (rst)
                 error <= 1'b0;
             else
-                error <= advance && primed[1] && (|rd_check);
+                error <= advance[0] && primed[1] && (|rd_check);
 
         assign parity_error = error;
         assign rd_data      = held[WIDTH-1:0];
@@ -94,7 +95,7 @@ module fft_delay #(
         // read-before-write across the two EBR ports, which is not guaranteed.
 `ifndef SYNTHESIS
         always @(posedge clk)
-            if (wr_enable && advance && wr_addr == rd_count) begin
+            if (wr_enable && advance[0] && wr_addr == rd_count) begin
                 $display("fft_delay: read and write of address %0d in one cycle", wr_addr);
                 $stop;
             end
@@ -102,15 +103,29 @@ module fft_delay #(
 
     end else begin : g_registers
         reg [WIDTH*DEPTH-1:0] chain;
+        wire [WIDTH*DEPTH-1:0] shifted;
 
         if (DEPTH == 1) begin : g_single
-            always @(posedge clk)
-                if (advance)
-                    chain <= wr_data;
+            assign shifted = wr_data;
         end else begin : g_shift
-            always @(posedge clk)
-                if (advance)
-                    chain <= {chain[WIDTH*(DEPTH-1)-1:0], wr_data};
+            assign shifted = {chain[WIDTH*(DEPTH-1)-1:0], wr_data};
+        end
+
+        // The line is split into COPIES parts of whole words, each enabled by
+        // its own copy of the advance, so that no single net enables every
+        // register of a long line.
+        localparam PART_WORDS = (DEPTH + COPIES - 1) / COPIES;
+
+        genvar c;
+        for (c = 0; c < COPIES; c = c + 1) begin : g_part
+            localparam LOW  = WIDTH * PART_WORDS * c;
+            localparam HIGH = (WIDTH * PART_WORDS * (c + 1) > WIDTH * DEPTH) ? WIDTH * DEPTH
+                                                                          : WIDTH * PART_WORDS * (c + 1);
+            if (LOW < HIGH) begin : g_used
+                always @(posedge clk)
+                    if (advance[c])
+                        chain[HIGH-1:LOW] <= shifted[HIGH-1:LOW];
+            end
         end
 
         // Short lines stay in registers, which carry no parity.

@@ -2,11 +2,13 @@
 module fft_stage #(
     parameter STAGE   = 1,                    // 1 to 11, span 2048 >> STAGE
     parameter COMPLEX = 1,                    // 0 when the imaginary input is zero
-    parameter EBR     = 0
+    parameter EBR     = 0,
+    parameter ADVANCE_COPIES = 1              // copies of in_valid for a register delay line
 ) (
     input  wire        clk,
     input  wire        rst,
     input  wire        in_valid,
+    input  wire [ADVANCE_COPIES-1:0] in_advance,   // registered copies of in_valid
     input  wire [10:0] in_index,
     input  wire [17:0] in_re,
     input  wire [17:0] in_im,
@@ -72,11 +74,12 @@ module fft_stage #(
     fft_delay #(
         .DEPTH (SPAN),
         .PARTS (PARTS),
-        .EBR   (EBR)
+        .EBR   (EBR),
+        .COPIES(ADVANCE_COPIES)
     ) delay (
         .clk          (clk),
         .rst          (rst),
-        .advance      (in_valid),
+        .advance      (in_advance),
         .wr_data      (line_in),
         .inject       (in_inject),
         .rd_data      (line_out),

@@ -80,7 +80,7 @@ module formatter (
     reg  [63:0]  word;
     reg  [15:0]  crc;
     reg  [15:0]  science_seq;
-    reg  [2:0]   settle;                     // wr_free trails a write by two edges
+    reg  [2:0]   settle;                     // wr_free trails a write by two edges, the room flags by three
 
     // SETTINGS
     // The triplicated dsp72 shadow that drives these sits with the moment
@@ -125,12 +125,24 @@ module formatter (
     wire abort_product  = long_event && in_flight && !last_byte && kind == PRODUCT;
     wire abort          = abort_interval | abort_product;
 
+    // ROOM
+    // The comparisons of the free space are registered, which keeps their
+    // carry chains off the packet engine's enables. The room flags trail the
+    // free space by one more edge, within the settle count after a packet.
+    reg room_flags, room_prod, room_diag;
+
+    always @(posedge clk) begin
+        room_flags <= wr_free >= FLAGS_BYTES;
+        room_prod  <= wr_free >= PRODUCT_ROOM;
+        room_diag  <= wr_free >= DIAG_ROOM;
+    end
+
     wire product_due = product_turn && product_left != 4'd0 && enables[1];
     wire ready       = state == IDLE && settle == 3'd0 && !event_now;
-    wire start_flags = ready && flags_wait && enables[2] && wr_free >= FLAGS_BYTES;
-    wire start_prod  = ready && !flags_wait && product_due && wr_free >= PRODUCT_ROOM;
+    wire start_flags = ready && flags_wait && enables[2] && room_flags;
+    wire start_prod  = ready && !flags_wait && product_due && room_prod;
     wire start_diag  = ready && !flags_wait && !product_due && diag_left != 4'd0 &&
-                       enables[0] && wr_free >= DIAG_ROOM;
+                       enables[0] && room_diag;
 
     // DROP COUNTS
     reg [3:0] owe_flags;

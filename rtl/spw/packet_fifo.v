@@ -38,7 +38,13 @@ module packet_fifo #(
     endfunction
 
     // RESET BRIDGE
-    wire reset_any = wr_rst | rd_rst;
+    wire wr_rst_local;
+    wire rd_rst_local;
+
+    reset_replica wr_replica (.clk(wr_clk), .rst_in(wr_rst), .rst_out(wr_rst_local));
+    reset_replica rd_replica (.clk(rd_clk), .rst_in(rd_rst), .rst_out(rd_rst_local));
+
+    wire reset_any = wr_rst_local | rd_rst_local;
     wire wr_reset;
     wire rd_reset;
     wire wr_peer_up;
@@ -156,7 +162,9 @@ module packet_fifo #(
         flushed <= rd_closed || (flushed && !rd_rewind);
 
     assign rd_flushed = flushed;
-    assign rd_valid   = rd_peer_up && !rd_reset && !flushed && (queue_count != 3'd0);
+    // rd_reset clears rd_peer_up and the queue count asynchronously, so it
+    // is not looked at here, which keeps the bridge flop off this path.
+    assign rd_valid   = rd_peer_up && !flushed && (queue_count != 3'd0);
     assign rd_data  = head[7:0];
     assign rd_last  = head[8];
 

@@ -37,7 +37,10 @@ module spw_codec #(
 
     // received packets in ctrl25
     input  wire       ctrl_clk,
+    // The ctrl25 reset is also sampled as a level in tx100 (ctrl_reset_to_tx).
+    /* verilator lint_off SYNCASYNCNET */
     input  wire       ctrl_rst,
+    /* verilator lint_on SYNCASYNCNET */
     output wire       rx_valid,
     output wire [7:0] rx_data,
     output wire       rx_end,

@@ -499,6 +499,16 @@ module rfi_top #(
     assign config_corrected = ctrl_corrected | dsp96_corrected_ctrl | dsp72_corrected_ctrl |
                               links_corrected_ctrl | sequencer_corrected_ctrl | capture_corrected_ctrl;
 
+    // DSP72 RESET REPLICAS
+    // The dsp72 units spread over the device, so each takes the domain reset
+    // through a replica of its own, and all of them leave reset on the same
+    // edge (reset distribution in the clock and reset plan).
+    wire dsp72_rst_glue, dsp72_rst_core, dsp72_rst_format;
+
+    reset_replica dsp72_glue_reset   (.clk(dsp72_clk), .rst_in(dsp72_rst), .rst_out(dsp72_rst_glue));
+    reset_replica dsp72_core_reset   (.clk(dsp72_clk), .rst_in(dsp72_rst), .rst_out(dsp72_rst_core));
+    reset_replica dsp72_format_reset (.clk(dsp72_clk), .rst_in(dsp72_rst), .rst_out(dsp72_rst_format));
+
     // TIME-CODE TAG (tx100 to dsp72)
     wire [9:0] tag72;
     wire       tag72_valid, tag72_unused_ready;
@@ -511,8 +521,8 @@ module rfi_top #(
         .dst_clk(dsp72_clk), .dst_rst(dsp72_rst), .dst_valid(tag72_valid), .dst_data(tag72)
     );
 
-    always @(posedge dsp72_clk or posedge dsp72_rst)
-        if (dsp72_rst) begin
+    always @(posedge dsp72_clk or posedge dsp72_rst_glue)
+        if (dsp72_rst_glue) begin
             tag72_timecode <= 8'd0;
             tag72_link     <= 1'b0;
             tag72_seen     <= 1'b0;
@@ -540,7 +550,7 @@ module rfi_top #(
     // The error injection port is driven only by the fault campaign's
     // testbench.
     dsp72_core dsp72 (
-        .clk(dsp72_clk), .rst(dsp72_rst), .hold(dsp72_hold),
+        .clk(dsp72_clk), .rst(dsp72_rst_core), .hold(dsp72_hold),
         .in_valid(spectrum_valid), .in_word(spectrum_word), .in_ready(spectrum_ready),
         .cfg_frames(frames), .cfg_long(long_length), .cfg_sk_lo(sk_low), .cfg_sk_hi(sk_high),
         .cfg_sk_lo0(sk_low_bin0), .cfg_sk_hi0(sk_high_bin0), .cfg_power_h(power_h), .cfg_power_v(power_v),
@@ -570,7 +580,7 @@ module rfi_top #(
                                       .dst_clk(dsp72_clk), .dst_rst(dsp72_rst), .dst_pulse(failover72));
 
     formatter science (
-        .clk(dsp72_clk), .rst(dsp72_rst),
+        .clk(dsp72_clk), .rst(dsp72_rst_format),
         .dest_addr(dest_addr72), .science_ctrl(science_ctrl), .restart_products(failover72),
         .bank_swap(bank_swap), .interval_ready(interval_ready), .info_interval(info_interval),
         .info_frames(info_frames), .info_corrupt(info_corrupt), .info_tap_change(info_tap_change),

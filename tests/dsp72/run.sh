@@ -49,7 +49,7 @@ lint_job=$!
 split_job=$!
 (
     iverilog -g2005 -s tb_spectrum_fifo -o "$out/tb_spectrum_fifo" "$here/tb_spectrum_fifo.v" \
-        "$rtl/cdc/cdc_async_fifo.v" "$rtl/cdc/reset_sync.v" "$rtl/cdc/cdc_sync.v" $sources > "$out/fifo.log" 2>&1 &&
+        "$rtl/cdc/cdc_async_fifo.v" "$rtl/cdc/reset_sync.v" "$rtl/cdc/reset_replica.v" "$rtl/cdc/cdc_sync.v" $sources > "$out/fifo.log" 2>&1 &&
         vvp -n "$out/tb_spectrum_fifo" >> "$out/fifo.log" 2>&1
 ) &
 fifo_job=$!
