@@ -219,10 +219,19 @@ module clock_reset #(
     );
 
     // DOMAIN RESETS
-    reset_sync adc_reset    (.clk(adc_clk),    .rst_in(ctrl25_rst | ~adc_clock_present), .rst_out(adc_rst));
-    reset_sync dsp96_reset  (.clk(dsp96_clk),  .rst_in(ctrl25_rst),                       .rst_out(dsp96_rst));
-    reset_sync dsp72_reset  (.clk(dsp72_clk),  .rst_in(ctrl25_rst),                       .rst_out(dsp72_rst));
-    reset_sync tx100_reset  (.clk(tx100_clk),  .rst_in(ctrl25_rst | ~link_pll_locked),    .rst_out(tx100_rst));
+    // Each domain's synchronizer takes the ctrl25 reset through a replica of
+    // its own, which the placer puts beside the synchronizer.
+    wire ctrl25_rst_adc, ctrl25_rst_dsp96, ctrl25_rst_dsp72, ctrl25_rst_tx100;
+
+    reset_replica adc_reset_source   (.clk(ctrl25_clk), .rst_in(ctrl25_rst), .rst_out(ctrl25_rst_adc));
+    reset_replica dsp96_reset_source (.clk(ctrl25_clk), .rst_in(ctrl25_rst), .rst_out(ctrl25_rst_dsp96));
+    reset_replica dsp72_reset_source (.clk(ctrl25_clk), .rst_in(ctrl25_rst), .rst_out(ctrl25_rst_dsp72));
+    reset_replica tx100_reset_source (.clk(ctrl25_clk), .rst_in(ctrl25_rst), .rst_out(ctrl25_rst_tx100));
+
+    reset_sync adc_reset    (.clk(adc_clk),    .rst_in(ctrl25_rst_adc | ~adc_clock_present), .rst_out(adc_rst));
+    reset_sync dsp96_reset  (.clk(dsp96_clk),  .rst_in(ctrl25_rst_dsp96),                     .rst_out(dsp96_rst));
+    reset_sync dsp72_reset  (.clk(dsp72_clk),  .rst_in(ctrl25_rst_dsp72),                     .rst_out(dsp72_rst));
+    reset_sync tx100_reset  (.clk(tx100_clk),  .rst_in(ctrl25_rst_tx100 | ~link_pll_locked),  .rst_out(tx100_rst));
 
     // HOLD LEVELS
     // The run level crosses rather than hold, so the synchronizer's reset

@@ -23,7 +23,7 @@ echo "narrow eye refused with the taps at 0, as intended ($(grep -c "^FAIL" $BUI
 
 iverilog -g2005 -o $BUILD/tb_clock_reset \
     tests/top_smoke/tb_clock_reset.v tests/sim_models/ecp5_models.v \
-    $RTL_TOP/clock_reset.v rtl/cdc/reset_sync.v rtl/cdc/cdc_sync.v
+    $RTL_TOP/clock_reset.v rtl/cdc/reset_sync.v rtl/cdc/reset_replica.v rtl/cdc/cdc_sync.v
 vvp -n $BUILD/tb_clock_reset
 
 iverilog -g2005 -o $BUILD/tb_adc_setup \
