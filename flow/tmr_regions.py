@@ -135,7 +135,9 @@ def bundles_of(cells):
         if cell.type != "TRELLIS_FF":
             continue
         mux = voter = None
-        net = cell.ports["DI"].net
+        # A flip-flop fed straight from outside the copy (the load flop of a
+        # group with LOAD_STAGE) may take its data on M and have no DI.
+        net = cell.ports["DI"].net if "DI" in cell.ports else None
         if net is not None and net.driver.cell is not None and net.driver.cell.name in inside:
             mux = net.driver.cell
             for pin in ("A", "B", "C", "D"):
