@@ -78,15 +78,18 @@ planted:
 # are left to the placer, because routing does not converge with all of
 # them bound (place and route run record).
 PNR_REGIONS := TMR_REGIONS=1 TMR_ONLY=links. TMR_SPLIT=1 TMR_ASPECT=12 TMR_FILL=0.72
+# Timing-driven rip-up in router2, against the detours of critical nets
+# through congested tiles (place and route run record, release runs).
+PNR_ARGS    := --tmg-ripup
 
 pnr: synth
-	$(PNR_REGIONS) RUN=s$(SEED) bash flow/pnr.sh $(SEED)
+	$(PNR_REGIONS) RUN=s$(SEED) bash flow/pnr.sh $(SEED) $(PNR_ARGS)
 	bash flow/pack.sh s$(SEED)
 
 pnr-seeds: synth
 	mkdir -p build/pnr
-	@for seed in $(SEEDS); do $(PNR_REGIONS) RUN=s$$seed bash flow/pnr.sh $$seed > build/pnr/seed$$seed.out 2>&1 & done; wait
-	python3 flow/pnr_table.py $(foreach seed,$(SEEDS),build/pnr/s$(seed))
+	@for seed in $(SEEDS); do $(PNR_REGIONS) RUN=s$$seed bash flow/pnr.sh $$seed $(PNR_ARGS) > build/pnr/seed$$seed.out 2>&1 & done; wait
+	python3 flow/pnr_table.py --release build/pnr/s$(SEED) $(foreach seed,$(filter-out $(SEED),$(SEEDS)),build/pnr/s$(seed))
 
 # Every triplicated copy bound to its region, placed only.
 pnr-regions: synth

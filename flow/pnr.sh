@@ -7,6 +7,7 @@ RUN=${RUN:-s$SEED}
 NETLIST=${NETLIST:-build/top/rfi_top.json}
 OUT=build/pnr/$RUN
 mkdir -p $OUT
+rm -f $OUT/report.json $OUT/rfi_top.json $OUT/rfi_top.config $OUT/table.txt
 echo "--seed $SEED --placer ${PLACER:-static} --router ${ROUTER:-router2} TMR_REGIONS=${TMR_REGIONS:-} $*" > $OUT/command.txt
 
 # PLACE AND ROUTE
@@ -22,20 +23,24 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --report $OUT/report.json \
     --log $OUT/pnr.log "$@" 2>&1 | python3 flow/stamp.py > $OUT/stamped.log || nextpnr_status=$?
 
-# Without --timing-allow-fail nextpnr stops on a missed clock before it
-# writes its outputs. The table then takes the clocks from the log, and the
-# run fails.
+# Without --timing-allow-fail nextpnr ends with an error on a missed clock,
+# after it has written its outputs. The checks below still run on them, and
+# the run fails. Where nextpnr wrote no report, the table takes the clocks
+# from the log.
+status=0
 if [ -n "${nextpnr_status:-}" ]; then
     echo "pnr: nextpnr exited with status $nextpnr_status"
-    python3 flow/pnr_table.py $OUT > $OUT/table.txt || true
-    cat $OUT/table.txt
-    exit 1
+    status=1
+    if [ ! -f $OUT/report.json ] || [ ! -f $OUT/rfi_top.json ]; then
+        python3 flow/pnr_table.py $OUT > $OUT/table.txt || true
+        cat $OUT/table.txt
+        exit 1
+    fi
 fi
 
 # CHECKS
 # Every check runs, and the script fails if any of them fails. A placement
 # made with --no-route has no timing, so only its placement is checked.
-status=0
 EXPECT="--expect links.=tests/spw/tmr_groups.txt --expect dsp72.=tests/dsp72/tmr_groups.txt
         --expect front_end.=tests/pfb/tmr_groups.txt --expect control.=tests/ctrl/tmr_groups.txt"
 python3 flow/placement_png.py $OUT/rfi_top.json $OUT/placement.png || status=1

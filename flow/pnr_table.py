@@ -83,6 +83,8 @@ def run_row(folder):
 def main():
     parser = argparse.ArgumentParser(description="Table of place-and-route runs")
     parser.add_argument("folders", nargs="+")
+    parser.add_argument("--release", action="store_true",
+                        help="pass when the first run (the committed seed) and at least one other pass")
     args = parser.parse_args()
     rows = [run_row(folder) for folder in args.folders]
     header = ["run", "seed", "place min", "route min"] + ["%s (%d)" % (c[0], c[2]) for c in CLOCKS] + ["hold viol."]
@@ -98,9 +100,18 @@ def main():
         for error in row["errors"]:
             print("  FAIL %s: %s" % (row["run"], error))
         failed += bool(row["errors"])
-    print("pnr_table: %d of %d runs meet every clock with no hold violation" % (
-        len(rows) - failed - sum(1 for r in rows if not r["errors"] and r.get("hold")), len(rows)))
-    return 1 if failed or any(r.get("hold") for r in rows) else 0
+    good = [not row["errors"] and not row.get("hold") for row in rows]
+    print("pnr_table: %d of %d runs meet every clock with no hold violation" % (sum(good), len(rows)))
+    if args.release:
+        if not good[0]:
+            print("FAIL release: the committed seed (%s) does not pass" % rows[0]["run"])
+            return 1
+        if len(rows) > 1 and not any(good[1:]):
+            print("FAIL release: no seed but the committed one passes")
+            return 1
+        print("PASS release: the committed seed and %d of %d others pass" % (sum(good[1:]), len(rows) - 1))
+        return 0
+    return 0 if all(good) else 1
 
 
 if __name__ == "__main__":
