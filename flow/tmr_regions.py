@@ -301,6 +301,8 @@ def place(bundles, free, name, aside_tiles):
     # with the copy's asynchronously reset flip-flops.
     aside = []
     plain = []
+    loose = []
+    voter_slices = []
     for ff, mux, voter in bundles:
         if voter is not None and partner_of(voter) is not None:
             if not any(bind_all([(voter, slot)]) for slot in aside):
@@ -317,6 +319,13 @@ def place(bundles, free, name, aside_tiles):
                 else:
                     raise RuntimeError("tmr_regions: no free tile in region %s for %s" % (name, voter.name))
             voter = None
+        if mux is None and voter is None:
+            # A flip-flop fed from outside the copy (a load flop) goes into a
+            # free flip-flop site of a voter slice below. Next to a free LUT
+            # site it would block a LUT and flip-flop pair that the annealer
+            # moves there, and nextpnr 0.11.1 stops on an assertion.
+            loose.append(ff)
+            continue
         plain.append((ff, mux, voter))
 
     for pair in range(0, len(plain), 2):
@@ -328,9 +337,19 @@ def place(bundles, free, name, aside_tiles):
                 wanted += [(ff, "%s.FF%d" % (first, index)), (mux, "%s.K%d" % (first, index)),
                            (voter, "%s.K%d" % (second, index))]
             if bind_all(wanted):
+                if all(voter is not None for ff, mux, voter in two) and len(two) == 2:
+                    voter_slices.append(second)
                 break
             if len(two) == 2 and bind_all(wanted[:3]):
                 two = two[1:]
+
+    for ff in loose:
+        for second in list(voter_slices):
+            voter_slices.remove(second)
+            if bind_all([(ff, "%s.FF0" % second)]):
+                break
+        else:
+            raise RuntimeError("tmr_regions: no voter slice in region %s for %s" % (name, ff.name))
 
 
 # Copies B and C leave free the tiles that copy A set aside, so the three

@@ -90,11 +90,16 @@ The reset bridges of the control packet FIFO take ctrl25's reset into tx100 and 
 
 All nine FIFOs were inside the pointer latency (``capture_fifo`` 2.75 ns against 10.46 ns, ``spectrum_fifo`` 4.85 ns against 14.09 ns, the smallest margin 6.95 ns on ``links.redundant.token_fifo``). ``check_crossings.py --hold`` gave a smallest hold slack of 0.462 ns (dsp96, an EBR address input), and 0.471 ns at flops in every clock.
 
+Release runs
+------------
+
+Since commit 667fa0c every reset bridge takes both of its resets through a ``reset_replica`` of its own, and since 2ab7142 every domain synchronizer takes the ctrl25 reset the same way (clock and reset plan, reset distribution). Before, Yosys merged the OR gates of all bridges with the same two resets into one, and the merged gate and the domain reset were routed across the die: ten bridges failed on k1 (place and route run record). On the release run t1 (netlist of commit 2ab7142, seed 1) the check gives 355 passed, 0 failed, with every reset bridge at 0.8 to 6.0 ns against its bound, and ``--hold`` 19 passed, 0 failed, with a smallest slack of 0.372 ns (dsp96, an EBR address input in stage 5 of the FFT).
+
 Not checked
 -----------
 
 * The changed RTL was routed once, on one seed, without the regions of the triplicated copies and with ``--timing-allow-fail``. The whole-image runs that followed are in the place and route run record.
-* The two failing reset bridges of the control packet FIFO are not fixed.
+* The two reset bridges of the control packet FIFO named above pass on t1 (replicas), but they were not checked against the link unit's 7.5 ns out of context again.
 * The write time of an EBR across its ports is not in the timing database. The check takes the clock-to-output delay of port A (4.85 ns) as that time, which is assumed.
 * The allowance of 0.5 ns for clock skew within one network is assumed. nextpnr gives the ECP5 global clocks no routed delay, so no figure from the tools exists.
 * No failure rate is computed for any synchronizer, because we have no settling constants for the ECP5 flip-flop.

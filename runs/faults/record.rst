@@ -207,3 +207,8 @@ Both design defects above were fixed in commit 39e04f8: the deskew copies now fl
      - 9,143 passed, 0 failed (7,821 flips, 276 memory injections, 106 packets equal to the model)
 
 The campaign's own table after the fix shows every group and memory as expected, ``capture.settings`` among them (78 of 78 flips counted once).
+
+Release RTL
+-----------
+
+The full campaign again on the RTL of commit 2ab7142 (reset replicas, per-copy load flops of the two records, registered error terms), ``bash tests/faults/run.sh --full``, built at 02:24 UTC beside four place and route runs: 9,143 passed, 0 failed, in 487 s of simulation, with 50 intervals started, 498 model packets and 106 science packets received and compared (19 diagnostic slices, 40 product slices). The error terms now reach the counters one dsp72 cycle later, which the campaign's counts do not see. The per-copy load flops of the records are not in the registry, so they are not flipped.

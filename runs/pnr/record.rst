@@ -499,7 +499,7 @@ tx100 rose by 11 to 21 MHz on every seed, and seed 1 now misses tx100 alone, by 
 Link groups in regions
 ----------------------
 
-Netlist net6 (commit 010a3e5), the eleven link groups bound to their regions (``TMR_ONLY=links.``, a region per group, 1:12 columns, 72% fill), the other 25 groups left to the placer, seeds 1 to 4. These are the settings of ``make pnr-seeds``::
+Netlist net6 (commit 010a3e5), the eleven link groups bound to their regions (``TMR_ONLY=links.``, a region per group, 1:12 columns, 72% fill), the other 25 groups left to the placer, seeds 1 to 4. These were the settings of ``make pnr-seeds`` until the release runs below added ``--tmg-ripup``::
 
     run | seed | place min | route min | adc (96) | dsp96 (96) | dsp72 (72) | tx100 (100) | rx nom (50) | rx red (50) | ctrl25 (25) | hold viol.
     k1  | 1    | 15.0      | 3.9       | 102.7    | 103.6      | 70.8       | 109.8       | 84.7        | 88.6        | 46.3        | 0
@@ -512,3 +512,63 @@ The link groups in regions beside banks 2 and 3 take tx100 from 90.0 to 97.6 MHz
 On k1 the netlist check finds the eleven link groups in their regions with voter loops of 6.20 to 9.11 ns against 10 ns, and fails the other 25 groups for want of regions (22 passed, 25 failed). The crossing check gives 345 passed, 10 failed, all reset bridges (the three link FIFOs against 7.5 ns, ``tag_cross`` and ``failover_to_dsp72`` against 10 ns), and ``--hold`` 19 passed with a worst same-clock slack of 0.471 ns. nextpnr reported no hold violation on any seed. The placement picture is ``placement_k1.png``.
 
 Not done: routing dsp72's resets on global networks or replicating them per unit, which the reset paths of k1 and of the crossing check point to, and a run without ``--timing-allow-fail`` (none of the four seeds would pass it).
+
+Every failing endpoint of the k runs
+------------------------------------
+
+The critical path of the log names one path per clock. ``flow/endpoints.py`` lists every endpoint of a clock whose latest arrival plus its setup time comes within a margin of the period, from the detailed report, grouped by instance and by the net that reaches it. On k1 to k4 with a margin of 0.5 ns, the dsp72 endpoints fall into six families, each on some seeds only:
+
+* the reset bridges of the ctrl25 crossings, through one OR gate that Yosys had merged from all of them (``counts_cross.reset_any``) and the dsp72 reset routed 10.6 ns from its synchronizer (k1, 14.12 ns); the same merged gates gave the ten crossing failures of k1;
+* ``dsp72_rst`` straight into the sequencer, ``u_info`` and the formatter (k1, k4, 13.5 to 13.6 ns);
+* the load of ``u_flag_meta``, through the flag pass start and the sequencer's vote of the active bank (k3, 29 endpoints, 14.34 ns);
+* the load of ``u_record1``, one net from one gate to 849 multiplexers in three copies placed up to 70 tiles apart (k4, 22 endpoints, 14.56 ns);
+* the uncorrectable-event adder behind the Stokes votes (k2, k3, 14.13 ns);
+* the formatter's packet engine enables (k1, k4, 13.4 to 13.6 ns).
+
+Fixes, commit 667fa0c, each cutting one family without changing what the units do at their ports (unit tests and fourteen top-level scenarios pass on it):
+
+* ``reset_replica``: every reset bridge (``cdc_handshake``, ``cdc_async_fifo``, ``packet_fifo``) takes both of its resets through a flop of its own, and the dsp72 core, the formatter and the time-code tag registers each take the dsp72 reset through one, so all three leave reset on the same edge (clock and reset plan, reset distribution);
+* ``LOAD_STAGE`` of ``tmr_group``: each copy of the two records registers the load in a flop of its own, and the record data are staged one cycle longer;
+* the flag metadata and marks are cleared on every edge between passes instead of on the pass start;
+* the single-word error terms are registered before they are added;
+* the formatter registers its three free-space comparisons;
+* stage 6 of each FFT takes eight copies of the valid register, each enabling an eighth of its 1,216-flop delay line (seen as a 10.3 ns enable net on m4);
+* the science FIFO's read valid no longer looks at its bridge flop, which clears the peer flag and the queue count by itself (seen on m3, tx100, 4.37 ns from the bridge flop).
+
+Commit 2ab7142 adds a replica of the ctrl25 reset in front of each domain synchronizer, after run p2 put the tx100 synchronizer 10.97 ns from the ctrl25 reset flop against the 10 ns bound of that crossing.
+
+Runs m1 to m4 (netlist net7, the first four fixes), p1 to p4 (net8, commit 667fa0c, ``--tmg-ripup``), q1 and q2 (net8, without it) and t1 to t4 (net9, commit 2ab7142, ``--tmg-ripup``), link groups in regions as above, no ``--timing-allow-fail`` from p1 on::
+
+    run | seed | place min | route min | adc (96) | dsp96 (96) | dsp72 (72) | tx100 (100) | rx nom (50) | rx red (50) | ctrl25 (25) | hold viol.
+    m1  | 1    | 14.8      | 5.1       | 108.0    | 104.6      | 76.2       | 100.5       | 75.0        | 86.1        | 45.9        | 0
+    m2  | 2    | 13.6      | 3.8       | 99.6     | 89.9       | 68.1       | 111.5       | 88.9        | 100.5       | 48.1        | 0
+    m3  | 3    | 13.2      | 3.4       | 104.6    | 89.9       | 77.4       | 99.5        | 87.3        | 85.7        | 37.5        | 0
+    m4  | 4    | 13.4      | 3.9       | 101.2    | 92.9       | 66.8       | 111.4       | 71.8        | 80.3        | 46.7        | 0
+    p1  | 1    | 11.1      | 2.8       | 102.4    | 97.4       | 71.9       | 111.1       | 96.9        | 85.6        | 50.5        | 0
+    p2  | 2    | 12.1      | 3.4       | 100.1    | 99.3       | 73.6       | 100.4       | 102.5       | 78.3        | 50.8        | 0
+    p3  | 3    | 14.0      | 4.2       | 102.3    | 102.9      | 72.8       | 105.0       | 91.6        | 86.3        | 50.1        | 0
+    p4  | 4    | 10.5      | 3.8       | 104.0    | 97.3       | 74.5       | 105.7       | 79.4        | 77.9        | 44.1        | 0
+    q1  | 1    | 11.3      | 3.2       | 99.4     | 101.0      | 69.8       | 109.4       | 84.1        | 84.4        | 49.5        | 0
+    q2  | 2    | 12.1      | 3.3       | 100.1    | 99.3       | 73.6       | 100.4       | 102.5       | 78.3        | 50.8        | 0
+    t1  | 1    | 9.5       | 4.1       | 106.1    | 96.5       | 74.7       | 100.3       | 86.6        | 86.8        | 50.9        | 0
+    t2  | 2    | 10.8      | 4.7       | 107.8    | 106.5      | 73.6       | 108.7       | 84.6        | 75.0        | 32.0        | 0
+    t3  | 3    | 13.8      | 3.5       | 95.1     | 100.2      | 75.5       | 113.6       | 84.0        | 99.4        | 44.2        | 0
+    t4  | 4    | 12.4      | 4.0       | 101.7    | 99.8       | 76.8       | 102.0       | 86.5        | 80.4        | 48.3        | 0
+
+m runs. The crossing check passed on all four (355 passed, 0 failed): the reset bridges are now reached from nearby replicas. dsp72 failed on m2 and m4 in the formatter's enables, whose path ran from the event votes through the free-space comparators' carry chains (14.97 ns), and dsp96 on three seeds, in the front end's tap bank where nets between neighbouring tiles took 5.5 to 6.7 ns (m2, m3), and in stage 6's delay-line enable (m4).
+
+p and q runs. Routing detours of critical nets through congested tiles are what router2's timing-driven rip-up (``--tmg-ripup``) addresses, so seeds 1 and 2 ran with and without it on the same netlist. Seed 2 came out identical; on seed 1 dsp72 rose from 69.8 to 71.9 MHz. p2, p3 and p4 met every clock; p1 missed dsp72 by 0.03 ns, on the address of the Stokes banks (13.92 ns, of which 4.43 ns on the address net to the ten banks). The crossing check passed on p3 and p4 and failed on p2 on the tx100 reset synchronizer (fixed in 2ab7142).
+
+t runs, the release runs. ``make pnr-seeds`` has these settings. ``pnr_table.py --release`` on them::
+
+    pnr_table: 3 of 4 runs meet every clock with no hold violation
+    PASS release: the committed seed and 2 of 3 others pass
+
+The committed seed 1 and seeds 2 and 4 meet every clock without ``--timing-allow-fail``, with no hold violation reported by nextpnr. Seed 3 misses the ADC clock at 95.1 MHz in the capture lane's delay search (nine logic levels from the lane's input register to the enable of its residue register, 10.52 ns). On t1:
+
+* crossing check 355 passed, 0 failed; the reset bridges take 0.8 to 6.0 ns against bounds of 10 to 13.89 ns, the largest being the dsp96 configuration channel's three-stage reset (6.04 ns against 10.42 ns);
+* ``--hold`` 19 passed, 0 failed, smallest slack 0.372 ns at an EBR address input of the FFT (t2 and t4 also 19 passed, 0 failed);
+* netlist check: the eleven link groups in their regions with voter loops of 6.26 to 9.97 ns against 10 ns (``links.manager.u_engine`` the longest), and the 25 groups without regions failing for that reason (36 passed, 25 failed); of these, the dsp72 groups' loops take up to 12.51 ns against 13.89 ns (``dsp72.u_passes``);
+* worst endpoints (``flow/endpoints.py``, 0.6 ns margin): dsp72 13.39 ns in the formatter, dsp96 10.36 ns in the front end's tap queue, tx100 9.97 ns in the link engine's voter loop, adc none within the margin.
+
+The placement picture is ``placement_t1.png``. ``flow/pack.sh t1`` wrote its bitstream (2,293,969 bytes). The release check was seen to fail on bad input: with t3 named as the committed seed it prints ``FAIL release: the committed seed (t3) does not pass`` and exits 1, and the floorplan tests exercise it on made-up runs.

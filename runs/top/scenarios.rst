@@ -202,3 +202,8 @@ Not run or not checked
 * ``laneskew`` has no jitter and no retraining after a clock loss, and it stops before the first products. Its eye is the model's blur, not a measured one.
 * Only the H tap RAM takes an upset during an outage or a double error, and the 20 us outage has no upset.
 * The spectrum FIFO overflow is made by forcing its read handshake, not by a slow dsp72 clock.
+
+Release RTL
+-----------
+
+After the reset replicas, the per-copy record loads and the registered error terms (commits 667fa0c and 2ab7142), the fourteen CI scenarios ran on 667fa0c (``BUILD=build/top_p``) and seven of them again on 2ab7142 (``default``, the four single-domain resets, ``credit_failover``, ``upload``), each with the counts it had before: ``default`` 369, ``settings`` 350, ``upload`` 313, ``tapdouble`` 244, ``laneskew`` 119, ``fault`` 486, ``credit_failover`` 134, ``reply_credit`` 126, ``reset_adc`` 125, ``reset_dsp96`` 120, ``reset_dsp72`` 122, ``reset_tx100`` 114, ``tap_edge`` 107, ``swap_m8`` 123 passed, none failed. The five scenarios of ``make top-misses`` on 2ab7142 gave their listed counts again: ``link_faults`` 320 passed, 2 failed; ``reset_ext`` 169 passed, 2 failed; ``clockloss`` 254 passed, 2 failed; ``clockloss_slow`` 233 passed, 2 failed; ``overflow`` 225 passed, 1 failed.
