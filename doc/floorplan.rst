@@ -174,7 +174,7 @@ A region holds its copy at 80% of its slices. The size follows from the bits of 
      - X8-9 Y76-80
      - X12-13 Y76-80
 
-Inside a region the script binds the cells itself. Two bits take two slices: the first holds both flip-flops, each beside the LUT that drives its data input, and the second holds the two voters. Every copy keeps its bits in the same order. A vote of copy A that also feeds a flip-flop outside the copy (a configuration handshake word, a synchronizer, a status flop) is bound with that flip-flop in a tile set aside inside copy A's region, and copies B and C leave the same tiles free so the rows stay aligned. These flip-flops are the only foreign cells that the script places into a region, and other logic may use the free sites of a region afterwards.
+Inside a region the script binds the cells itself. Two bits take two slices: the first holds both flip-flops, each beside the LUT that drives its data input, and the second holds the two voters. Every copy keeps its bits in the same order. A vote of copy A that also feeds a flip-flop outside the copy (a configuration handshake word, a synchronizer, a status flop) is bound with that flip-flop in a tile set aside inside copy A's region, and copies B and C leave the same tiles free so the rows stay aligned. These flip-flops are the only foreign cells that the script places into a region, and other logic may use the free sites of a region afterwards. A copy's own load flop (``LOAD_STAGE`` of ``tmr_group``, in the two records) has no LUT in the copy and takes its data on M, so it goes into a free flip-flop site of one of the copy's voter slices. Bound beside a free LUT site instead, it blocked the LUT and flip-flop pairs that the annealer moves as one, and nextpnr 0.11.1 stopped on an internal assertion (``slot == nullptr``) in its annealing refinement (runs a3 and g2 of the place and route record).
 
 The binding is needed for two reasons that came out of the link unit runs.
 
@@ -341,8 +341,8 @@ In the link unit out of context (``link-final-s1``) the check bounded 31 crossin
 Open points
 -----------
 
-* With the netlist of the top-level runs, the static placer does not finish, with or without the pre-place script. The EBR group stays at 15.2% overlap and the placer legalises the EBRs only below 15%, so it iterates without end (stopped after 2,141 iterations in ``fp-static-none-s1`` and 1,321 in ``fp-static-s1``). The whole-image runs here therefore used ``--placer heap``, which differs from the project's flow. The script itself runs with the static placer, as the link unit runs show.
-* The whole image was placed on one seed, and the runs used ``--timing-allow-fail``. With the regions, only a placed run exists, and its routing did not finish.
+* The static placer's stall on the block RAMs, seen in the whole-image runs of this note, is solved by binding the block RAMs and multipliers before placement (above).
+* No run with every copy in its region has routed. The release runs (place and route run record, t1 to t4) bind the link groups only and route without ``--timing-allow-fail``.
 * The separation of two free tiles is a choice, not derived from an upset model. The routing of the copies is not constrained, so nets of two copies can pass through the same switch box between regions, and an upset of one routing bit there is not masked. Nothing checks this.
 * The regions cost the link unit its margin out of context (run record). At the top level the copies are timed against 100 MHz.
 * The fallback image is not floorplanned.

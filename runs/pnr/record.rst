@@ -572,3 +572,8 @@ The committed seed 1 and seeds 2 and 4 meet every clock without ``--timing-allow
 * worst endpoints (``flow/endpoints.py``, 0.6 ns margin): dsp72 13.39 ns in the formatter, dsp96 10.36 ns in the front end's tap queue, tx100 9.97 ns in the link engine's voter loop, adc none within the margin.
 
 The placement picture is ``placement_t1.png``. ``flow/pack.sh t1`` wrote its bitstream (2,293,969 bytes). The release check was seen to fail on bad input: with t3 named as the committed seed it prints ``FAIL release: the committed seed (t3) does not pass`` and exits 1, and the floorplan tests exercise it on made-up runs.
+
+The dsp96 path of the HeAP run
+------------------------------
+
+The only earlier routed run of a whole netlist with HeAP (``fp-heap-none-s1`` of the floorplan record, 79 minutes, no regions) missed dsp96 at 77.14 MHz. Its critical path, read from that run's log: a tap word of the V bank (``front_end.bank_v.read_a.data``, tile (42,81)) routed 4.77 ns to a multiplier of the V filter at (78,34), 3.50 ns through the multiplier, and its product routed 4.24 ns back to a flop at (51,71), 12.96 ns in all with 9.01 ns of routing. HeAP had put the front end's multipliers about 50 tiles from its tap RAMs and registers. The block RAM and multiplier floorplan binds the front end's multipliers in row 58 and its EBRs in rows 70 and 82 on the left, and the front end's products have not been among the worst dsp96 paths of any static run since.
