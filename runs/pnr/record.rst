@@ -577,3 +577,13 @@ The dsp96 path of the HeAP run
 ------------------------------
 
 The only earlier routed run of a whole netlist with HeAP (``fp-heap-none-s1`` of the floorplan record, 79 minutes, no regions) missed dsp96 at 77.14 MHz. Its critical path, read from that run's log: a tap word of the V bank (``front_end.bank_v.read_a.data``, tile (42,81)) routed 4.77 ns to a multiplier of the V filter at (78,34), 3.50 ns through the multiplier, and its product routed 4.24 ns back to a flop at (51,71), 12.96 ns in all with 9.01 ns of routing. HeAP had put the front end's multipliers about 50 tiles from its tap RAMs and registers. The block RAM and multiplier floorplan binds the front end's multipliers in row 58 and its EBRs in rows 70 and 82 on the left, and the front end's products have not been among the worst dsp96 paths of any static run since.
+
+Every copy in its region, release netlist
+-----------------------------------------
+
+Netlist net9 (commit 2ab7142), every group bound to its regions (``TMR_SPLIT=1``, 1:12 columns, 72% fill), seed 1. The first two placements (a3 with routing, g2 with ``--no-route``) stopped in the annealing refinement on an internal assertion of nextpnr 0.11.1 (``slot == nullptr``), with the records' load flops bound beside a free LUT site; ``flow/tmr_regions.py`` now puts them into the flip-flop sites of voter slices. Then:
+
+* g3 (``--no-route``, as ``make pnr-regions``): placed, netlist check 61 passed, 0 failed, 36 groups, every copy in its own region with two free tiles between copies.
+* a4 (routed, ``--tmg-ripup --timing-allow-fail``): router2 brought the overused wires from 93,793 to 3,635 by iteration 24 and then back up to 4,575 by iteration 29, after 12 minutes of routing, when it was stopped. It follows the course of r1 to r4 on the earlier netlists, so the fixes of this round did not change the congestion. It was not run with the heat map.
+
+Floorplan-only runs (``FLOORPLAN_ONLY=1``) with fills of 58, 62 and 66% could not place every block (``no room for block config_dsp72_0``, ``dsp72_records_0``, ``dsp72_records_1``), and 55% neither, so the regions cannot be made less dense than the logic around them with this table of block centres.

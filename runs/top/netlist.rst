@@ -52,3 +52,8 @@ Limits
 * The DP16KD and MULT18X18D models follow the port and INITVAL layout of Yosys's ``brams_map_16kd.v`` and of ``pfb_multiply``, not a vendor model. They cover the modes in the netlist (widths 1, 4, 9, 18 and 36, 9 to 18 mixed, no output register, registers on CLK0 only) and stop the simulation on any other mode. The 36-bit word is taken as units 4a to 4a+3 of the 9-bit image. The FFT twiddle ROMs use that mode with initial values, and the diagnostic slices match the model, so the layout holds for them.
 * The simulation has no delays, so it shows the mapping and the primitive settings, not timing.
 * Four intervals at M = 32 give three flags packets and two diagnostic slices. No product slice, reset, stall or tap upload runs on the netlist.
+
+Release RTL
+-----------
+
+``make netlist-sim`` on the RTL of commit 2ab7142 (reset replicas, per-copy record loads): synthesis and netlist 338 s, build 515 s, smoke scenario 93 passed, 0 failed, with 79 probe names served and 2 not in the netlist (unconnected in the wrapper, unused by the smoke scenario). The planted-fault run was not repeated.
