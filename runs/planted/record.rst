@@ -42,3 +42,8 @@ Second run
 ----------
 
 The first CI dry run from a clean clone (commit 803ac8a) ended ``5 passed, 1 failed`` in the planted stage. Fault 2 found its line gone, because ``pfb_filter.v`` had been rewritten for the registered multipliers. Row 2 is kept in the table as gone, and a new draw with seed 20261221 added row 7 (``pfb_filter.v``) and row 8 (``link_manager.v``, which had no row). ``plant.py run 7 8`` ended ``2 passed, 0 failed``.
+
+Lines moved
+-----------
+
+The reset replicas (commit 667fa0c) moved the lines of faults 1 and 4, and the clean-clone CI run of commit 3e90af4 failed the stage on them (``line gone, update the table``, 5 passed, 2 failed). Their rows now point at ``fft_stage.v`` line 134 and ``cdc_async_fifo.v`` line 55, with the original text unchanged, and ``python3 tools/plant.py run`` gives 7 caught, 0 missed, 1 listed without a run (7 passed, 0 failed).
