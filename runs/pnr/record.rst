@@ -587,3 +587,5 @@ Netlist net9 (commit 2ab7142), every group bound to its regions (``TMR_SPLIT=1``
 * a4 (routed, ``--tmg-ripup --timing-allow-fail``): router2 brought the overused wires from 93,793 to 3,635 by iteration 24 and then back up to 4,575 by iteration 29, after 12 minutes of routing, when it was stopped. It follows the course of r1 to r4 on the earlier netlists, so the fixes of this round did not change the congestion. It was not run with the heat map.
 
 Floorplan-only runs (``FLOORPLAN_ONLY=1``) with fills of 58, 62 and 66% could not place every block (``no room for block config_dsp72_0``, ``dsp72_records_0``, ``dsp72_records_1``), and 55% neither, so the regions cannot be made less dense than the logic around them with this table of block centres.
+
+``make pnr-seeds`` itself, on commit fb11fbc (the same RTL as 2ab7142), from synthesis: the netlist came out byte for byte that of the t runs, and the four seeds gave the t runs' Fmax figures to the last digit (s1 to s4, 24 min 29 s in all beside a CI run). ``pnr_table.py --release`` printed ``PASS release: the committed seed and 2 of 3 others pass`` and make ended with status 0. On s3, which missed the ADC clock, nextpnr ended with status 1 after writing its outputs, and ``flow/pnr.sh`` still ran every check on them (crossings 355 passed, 0 failed; hold 19 passed, 0 failed) before failing the run.
