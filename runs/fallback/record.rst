@@ -229,3 +229,8 @@ Not checked
 
 * Hold with clock skew. nextpnr gives the ECP5 global clocks no routed delay, so both its hold check and ``check_crossings.py --hold`` assume none. The receive clocks are formed by a LUT from D xor S and the data pins feed the receivers directly, so their hold depends on the skew between the pin paths and that clock path, which has no budget.
 * Anything on hardware, including the boot from flash and the switch to the golden image.
+
+Release RTL
+-----------
+
+``make fallback`` on commit a52ac20, whose link unit and crossings take their resets through replicas: all four seeds pass without ``--timing-allow-fail`` (tx100 125.7, 134.0, 136.4 and 133.8 MHz; ctrl25 69.6 to 75.4 MHz; receive clocks 91.7 to 109.7 MHz), each with hold 9 passed, 0 failed and its crossing check 121 passed, 0 failed, in 4 min 25 s.
