@@ -154,18 +154,28 @@ module EHXPLLL #(
     output wire CLKINTFB
 );
 
-    // The VCO follows the reference only on steady edges, so a stopped or
-    // returning reference leaves the outputs running at the last locked
-    // period, as the clock and reset plan assumes. Lock needs the reset low
-    // and a steady reference for SIM_PLL_LOCK_CYCLES edges, or for
-    // lock_time_ns when a testbench sets it to zero or more.
+    // The outputs are counted in half VCO periods (steps) and each steady
+    // reference edge re-times the count, so they keep their phase to CLKI
+    // however the reference drifts. A stopped or returning reference leaves
+    // them running at the last locked period, as the clock and reset plan
+    // assumes. Lock needs the reset low and a steady reference for
+    // SIM_PLL_LOCK_CYCLES edges, or for lock_time_ns when a testbench sets
+    // it to zero or more.
+    localparam integer STEPS = 2 * CLKFB_DIV * CLKOP_DIV / CLKI_DIV;
+    localparam integer WRAP  = 2 * CLKOP_DIV * CLKOS_DIV;
+
     real     lock_time_ns;
     realtime last_edge;
     realtime last_gap;
     realtime period_in;
-    realtime period_op;
     realtime lock_start;
     integer  steady;
+
+    realtime step_time;
+    realtime anchor;
+    integer  step_index;
+    integer  step_count;
+    integer  anchor_id;
 
     initial begin
         CLKOP        = 1'b0;
@@ -175,20 +185,48 @@ module EHXPLLL #(
         last_edge    = 0.0;
         last_gap     = 0.0;
         period_in    = 0.0;
-        period_op    = 10.0;
         lock_start   = -1.0;
         steady       = 0;
+        step_time    = 10.0 / (2 * CLKOP_DIV);
+        anchor       = 0.0;
+        step_index   = 0;
+        step_count   = 0;
+        anchor_id    = 0;
     end
 
     wire in_reset = PLLRST_ENA == "ENABLED" && RST;
 
+    function automatic changes_at(input integer count);
+        changes_at = count % CLKOP_DIV == 0 || (CLKOS_ENABLE == "ENABLED" && count % CLKOS_DIV == 0);
+    endfunction
+
+    task automatic advance(input integer steps);
+        begin
+            step_count = (step_count + steps) % WRAP;
+            step_index = step_index + steps;
+            CLKOP = ENCLKOP && (step_count / CLKOP_DIV) % 2 == 0;
+            CLKOS = ENCLKOS && CLKOS_ENABLE == "ENABLED" && (step_count / CLKOS_DIV) % 2 == 0;
+        end
+    endtask
+
+    // REFERENCE
     always @(posedge CLKI) begin
         if (last_edge > 0.0) begin
             if (last_gap > 0.0 && ($realtime - last_edge) > 0.99 * last_gap &&
                 ($realtime - last_edge) < 1.01 * last_gap) begin
                 period_in = $realtime - last_edge;
-                period_op = period_in * CLKI_DIV / CLKFB_DIV;
                 steady    = steady + 1;
+
+                // Re-time the steps. An edge late in the count takes the
+                // steps still owed now, one early in it starts the count
+                // again, so no output phase is cut short by more than half
+                // of its length.
+                step_time = period_in / STEPS;
+                if (step_index >= STEPS / 2)
+                    advance(STEPS - step_index);
+                anchor     = $realtime;
+                step_index = 0;
+                anchor_id  = anchor_id + 1;
             end else begin
                 steady     = 0;
                 lock_start = -1.0;
@@ -227,12 +265,30 @@ module EHXPLLL #(
         end
     end
 
-    always begin
-        #(period_op / 2.0) CLKOP = ~CLKOP & ENCLKOP;
-    end
-
-    always begin
-        #(period_op * CLKOS_DIV / CLKOP_DIV / 2.0) CLKOS = ~CLKOS & ENCLKOS & (CLKOS_ENABLE == "ENABLED");
+    // OUTPUTS
+    // The generator wakes only where an output changes. A change that falls
+    // on the next reference edge is left to that edge; if the edge has not
+    // come half a step later, the count runs on from where it was due.
+    always begin : generator
+        integer  steps;
+        integer  id;
+        realtime due;
+        id    = anchor_id;
+        steps = 1;
+        while (!changes_at((step_count + steps) % WRAP))
+            steps = steps + 1;
+        if (step_index + steps < STEPS) begin
+            due = anchor + (step_index + steps) * step_time;
+            if (due > $realtime) #(due - $realtime);
+            if (anchor_id == id) advance(steps);
+        end else begin
+            due = anchor + (STEPS + 0.5) * step_time;
+            if (due > $realtime) #(due - $realtime);
+            if (anchor_id == id) begin
+                anchor     = anchor + STEPS * step_time;
+                step_index = step_index - STEPS;
+            end
+        end
     end
 
     assign CLKOS2   = 1'b0;
