@@ -27,13 +27,15 @@ Modules
      - ``WIDTH`` (1)
      - ``src_clk``, ``src_rst``, ``d[WIDTH-1:0]``, ``corrected`` (source domain), ``clk``, ``rst``, ``q[WIDTH-1:0]``
    * - ``cdc_async_fifo``
-     - ``WIDTH`` (8), ``ADDR`` (4, depth 2^ADDR)
+     - ``WIDTH`` (8), ``ADDR`` (4, depth 2^ADDR), ``REGISTERED_FULL`` (0)
      - ``wr_clk``, ``wr_rst``, ``wr_valid``, ``wr_data[WIDTH-1:0]``, ``wr_ready``, ``rd_clk``, ``rd_rst``, ``rd_valid``, ``rd_data[WIDTH-1:0]``, ``rd_ready``
    * - ``cdc_handshake``
      - ``WIDTH`` (8)
      - ``src_clk``, ``src_rst``, ``src_valid``, ``src_data[WIDTH-1:0]``, ``src_ready``, ``dst_clk``, ``dst_rst``, ``dst_valid`` (pulse), ``dst_data[WIDTH-1:0]``
 
 The FIFO is first-word-fall-through. ``rd_data`` is valid whenever ``rd_valid`` is high, and a word moves when valid and ready are both high on a clock edge. The storage is an inferred memory with a registered read, so Yosys places small FIFOs in distributed RAM and deep or wide ones in EBR. The word at the read pointer is read again on every cycle, so a word written into an empty FIFO is already in the output register when ``rd_valid`` rises. Full and empty are exact. The write side sees a free slot about three read cycles late, and the read side sees a new word about three write-side edges late.
+
+With ``REGISTERED_FULL`` set, the full flag is a register, computed from the write pointer after the current cycle's write and the read pointer seen in that cycle, so the Gray decode and the compare leave the path from ``wr_valid`` to the memory's write enable. The flag is set exactly when the FIFO becomes full and clears one write cycle later than the exact flag would. The spectrum FIFO and the receive packet crossings use it, because their write enables were the slowest dsp96 and second slowest tx100 endpoints of the routed image (place and route run record).
 
 The handshake is four-phase. The source latches ``src_data`` and raises the request, the destination sees the request on its second flop, copies the held word into ``dst_data``, pulses ``dst_valid`` for one cycle and raises the acknowledge, and the source drops the request when it sees the acknowledge. ``src_ready`` is low from acceptance until the acknowledge has fallen again, so one word takes about two round trips.
 
@@ -163,6 +165,10 @@ The same script runs a second testbench (``tb_sync_voted``) with two instances, 
      - 60 passed, 12 failed
    * - ``tests/cdc/run.sh`` with seeds 1 to 5 and 7, with ``cdc_sync_launch``
      - 72 passed, 0 failed each
+   * - ``tests/cdc/run.sh``, seed 7, FIFO also with ``REGISTERED_FULL``
+     - 72 passed, 0 failed for each form of the flag
+   * - registered full flag taken from the pointer before the write (mutation, seed 7)
+     - 66 passed, 6 failed (FIFO order and content)
    * - launch register of ``cdc_sync_launch`` bypassed (mutation, seed 7)
      - 60 passed, 12 failed
    * - ``tb_sync_voted``

@@ -1,7 +1,8 @@
 // Asynchronous FIFO with Gray pointers and a two-sided reset bridge.
 module cdc_async_fifo #(
-    parameter WIDTH = 8,
-    parameter ADDR  = 4
+    parameter WIDTH          = 8,
+    parameter ADDR           = 4,
+    parameter REGISTERED_FULL = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -62,10 +63,32 @@ module cdc_async_fifo #(
     // WRITE SIDE
     wire [ADDR:0] wr_rd_gray;
     wire [ADDR:0] wr_rd_bin = gray_to_bin(wr_rd_gray);
-    wire          wr_full   = (wr_bin[ADDR] != wr_rd_bin[ADDR]) &&
-                              (wr_bin[ADDR-1:0] == wr_rd_bin[ADDR-1:0]);
+    wire          wr_full;
     wire          wr_take   = wr_valid && wr_ready;
     wire [ADDR:0] wr_bin_next = wr_bin + 1'b1;
+
+    // A registered full flag keeps the pointer decode off the path to the
+    // write enable. It is taken from the pointer after this cycle's write
+    // and the read pointer seen now, so it clears one cycle late at worst
+    // and is never clear while the FIFO is full.
+    generate
+        if (REGISTERED_FULL) begin : full_registered
+            reg           full_q;
+            wire [ADDR:0] wr_bin_after = wr_take ? wr_bin_next : wr_bin;
+
+            always @(posedge wr_clk or posedge wr_reset)
+                if (wr_reset)
+                    full_q <= 1'b0;
+                else
+                    full_q <= (wr_bin_after[ADDR] != wr_rd_bin[ADDR]) &&
+                              (wr_bin_after[ADDR-1:0] == wr_rd_bin[ADDR-1:0]);
+
+            assign wr_full = full_q;
+        end else begin : full_decoded
+            assign wr_full = (wr_bin[ADDR] != wr_rd_bin[ADDR]) &&
+                             (wr_bin[ADDR-1:0] == wr_rd_bin[ADDR-1:0]);
+        end
+    endgenerate
 
     assign wr_ready = !wr_reset && wr_peer_up && !wr_full;
 

@@ -443,7 +443,7 @@ module spw_codec #(
     // PACKETS INTO CTRL25
     wire [9:0] rx_word;
 
-    cdc_async_fifo #(.WIDTH(10), .ADDR(4)) packet_crossing (
+    cdc_async_fifo #(.WIDTH(10), .ADDR(4), .REGISTERED_FULL(1)) packet_crossing (
         .wr_clk(clk), .wr_rst(rst_hold), .wr_valid(stage_valid),
         .wr_data(stage_word), .wr_ready(forward_ready),
         .rd_clk(ctrl_clk), .rd_rst(ctrl_rst), .rd_valid(rx_valid), .rd_data(rx_word), .rd_ready(rx_ready));

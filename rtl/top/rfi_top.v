@@ -266,7 +266,7 @@ module rfi_top #(
 
     dsp72_spectrum_parity spectrum_parity_gen (.word(spectrum_data), .parity(spectrum_parity));
 
-    cdc_async_fifo #(.WIDTH(90), .ADDR(9)) spectrum_fifo (
+    cdc_async_fifo #(.WIDTH(90), .ADDR(9), .REGISTERED_FULL(1)) spectrum_fifo (
         .wr_clk(dsp96_clk), .wr_rst(dsp96_hold), .wr_valid(fft_h_valid),
         .wr_data({spectrum_parity, spectrum_data}),
         .wr_ready(spectrum_wr_ready),

@@ -8,9 +8,16 @@ iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_cdc.vvp" -s tb_cdc "$here/tb_cd
 vvp -n "$out/tb_cdc.vvp" +seed=${SEED:-7} > "$out/tb_cdc.log" 2>&1
 grep -v '\$finish' "$out/tb_cdc.log"
 
+# the FIFO again with its registered full flag
+iverilog -g2005 -Wall -Wno-timescale -P tb_cdc.REGISTERED_FULL=1 -o "$out/tb_cdc_full.vvp" -s tb_cdc \
+    "$here/tb_cdc.v" "$root"/rtl/cdc/*.v
+vvp -n "$out/tb_cdc_full.vvp" +seed=${SEED:-7} > "$out/tb_cdc_full.log" 2>&1
+grep -v '\$finish' "$out/tb_cdc_full.log"
+
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_sync_voted.vvp" -s tb_sync_voted "$here/tb_sync_voted.v" \
     "$root"/rtl/cdc/*.v "$root/rtl/ctrl/tmr_copy.v"
 vvp -n "$out/tb_sync_voted.vvp" > "$out/tb_sync_voted.log" 2>&1
 grep -v '\$finish' "$out/tb_sync_voted.log"
 
-grep -qE '^[0-9]+ passed, 0 failed$' "$out/tb_cdc.log" && grep -qE '^[0-9]+ passed, 0 failed$' "$out/tb_sync_voted.log"
+grep -qE '^[0-9]+ passed, 0 failed$' "$out/tb_cdc.log" &&
+    grep -qE '^[0-9]+ passed, 0 failed$' "$out/tb_cdc_full.log" && grep -qE '^[0-9]+ passed, 0 failed$' "$out/tb_sync_voted.log"

@@ -2,6 +2,8 @@
 // Self-checking testbench of the clock-crossing library.
 module tb_cdc;
 
+    parameter REGISTERED_FULL = 0;
+
     // CLOCKS
     real half_a = 5.0;
     real half_b = 7.0;
@@ -26,7 +28,7 @@ module tb_cdc;
     wire [15:0] rd_data;
     reg         rd_ready = 1'b0;
 
-    cdc_async_fifo #(.WIDTH(16), .ADDR(3)) fifo (
+    cdc_async_fifo #(.WIDTH(16), .ADDR(3), .REGISTERED_FULL(REGISTERED_FULL)) fifo (
         .wr_clk(clk_a), .wr_rst(rst_a), .wr_valid(wr_valid), .wr_data(wr_data), .wr_ready(wr_ready),
         .rd_clk(clk_b), .rd_rst(rst_b), .rd_valid(rd_valid), .rd_data(rd_data), .rd_ready(rd_ready));
 
