@@ -10,7 +10,7 @@ The link model follows the link unit note (SpaceWire links, sections Link manage
 Results
 -------
 
-All figures are from the run record "Protocol model runs" (15 verifier threads).
+All figures but those of ``writeback-stokes`` are from the run record "Protocol model runs" (15 verifier threads). The ``writeback-stokes`` row is from the run that added the formatter write-back and the upset to the Stokes part, with four verifier threads. That run also repeated ``writeback-taps`` (34 s), ``writeback-room`` and ``writeback-moments`` with the states and rules of the table, and every broken variant of the writeback model gave its counterexample. The link model was not run again, since it did not change.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +41,9 @@ All figures are from the run record "Protocol model runs" (15 verifier threads).
      - 4 s
      - no error
    * - writeback-stokes
-     - 13,968
-     - 179,712
-     - 1 s
+     - 539,446
+     - 3,158,540
+     - 66 s
      - no error
 
 Link model
@@ -86,7 +86,11 @@ The flag pass becomes pending in the cycle after ``bank_swap``, that is two cycl
 
 The Stokes part has five bins and L = 2. The pass pipeline has eight stages (read in stage 0, write at the end of stage 7), and ``long_swap`` comes in the cycle after the one in which the pass is seen drained (all bins issued, stages 1 to 7 empty). The sweep pipeline has six stages (read in stage 0, write at the end of stage 5). The sweep issues in every cycle in which it runs, unless a formatter read of the standby bank takes the port or it is the ``long_swap`` cycle, and it stops after the last bin. A start other than the swap (an interval start or the timer) can come in any cycle, and it is ignored while the sweep is issuing. Every read is taken at the end of its cycle against the memory before that cycle's writes, and a read of a word that is written in the same cycle is an error, because the memory returns undefined data. Five bins is the smallest size at which a sweep that is not restarted never reads a word again before its own write of that word, as with 1,024 bins. With four bins the model reports the same-cycle read of a sweep started just after the previous one stopped, which cannot happen in the RTL.
 
-A formatter read of the standby bank can come in any cycle once a long integration has finished. The model checks that a sweep write never lands in the active bank, that every pass read finds the count of the intervals before it, that every formatter read returns the finished product, and that no read meets a write of the same word.
+A formatter read of the standby bank can come in any cycle once a long integration has finished, except the cycle in which the write-back of an earlier read is written, because the read port takes at most one read per six cycles. A formatter read that cancels a sweep write enters sweep stage 1 in its place and writes the word back at the end of stage 5. One single-bit upset can hit the standby word of bin 4 in any cycle. A sweep read of the word counts it in stage 4, the formatter's write-back does not, and any write of the word removes it.
+
+Two starts are held back that the RTL cannot meet. With five bins a sweep started just after the previous one stopped would reach the bins of that sweep's last operations while they are still in flight, and a bin whose formatter write-back is in flight. With 1,024 bins the last operations are of bins 1,019 to 1,023, and a write-back ends ten cycles after the sweep read of its bin, while a restarted sweep reaches a bin 1,025 cycles after its previous read at the earliest. So in the model a start after the sweep stopped waits for its pipeline to drain, and no start comes while a write-back is in flight or issued.
+
+The model checks that a sweep write never lands in the active bank, that every pass read finds the count of the intervals before it, that every formatter read returns the finished product, that no read meets a write of the same word, and that the upset is counted at most once.
 
 Rules fixed by the models
 -------------------------
@@ -162,6 +166,9 @@ The guard before release is now in the link manager (300 tx100 cycles) and the s
    * - A formatter read of a standby Stokes word cancels the sweep write of that word in the same cycle.
      - ``SWEEP_READ_CANCEL``
      - The formatter reads a word while it is being written.
+   * - The formatter read that cancels a sweep write writes the word back itself, five cycles later and without a count (dsp72 core, Standby Stokes sweep).
+     - ``SWEEP_READ_WRITE_BACK``
+     - The word keeps its error after the cancelled write, and the next sweep pass counts it a second time (F13).
    * - A sweep start other than the long-integration swap is ignored while the sweep is issuing (dsp72 core, Standby Stokes sweep).
      - ``SWEEP_RESTART_IGNORED``
      - A second start four cycles after the sweep issued bin 0 makes it read bin 0 again in the cycle in which the first operation on bin 0 writes it (F14). The sweep decodes whatever the memory returned and writes it back with a fresh code, so a word that decodes clean or corrected stays wrong and no later check finds it.
@@ -173,7 +180,7 @@ Directed tests
 
 Each counterexample is a test for the unit or top-level testbench. The link tests use the link unit testbench peers, and the pipeline tests the dsp72 core and front-end testbenches. Sizes are the real ones. The status column says where each test runs and what it gave, from the run records of the units.
 
-F8 and F11 to F14 run in ``tests/dsp72/tb_directed.cpp``, a Verilator testbench of ``dsp72_core`` alone. ``gen_directed.py`` writes one script per test with the stream, the waits on events of the unit (some of them white-box, such as ``long_swap`` or a sweep stage), the placed reads and injections, and the expected words from the unit reference ``dsp72_ref.py``. Each test starts from a reset, and every read is checked. In every cycle the testbench also checks the ports of the Stokes bank memories: no read that the sweep, the formatter or the Stokes pass uses may name the word written in the same cycle, and no sweep write may go to the active bank. ``tests/dsp72/run.sh`` runs the six tests, and ``tests/dsp72/directed_mutants.sh`` (outside CI) runs each against a copy of the RTL with its rule switched off, where each must fail.
+F8 and F11 to F14 run in ``tests/dsp72/tb_directed.cpp``, a Verilator testbench of ``dsp72_core`` alone. ``gen_directed.py`` writes one script per test with the stream, the waits on events of the unit (some of them white-box, such as ``long_swap`` or a sweep stage), the placed reads and injections, and the expected words from the unit reference ``dsp72_ref.py``. Each test starts from a reset, and every read is checked. In every cycle the testbench also checks the ports of the Stokes bank memories: no read that the sweep, the formatter or the Stokes pass uses may name the word written in the same cycle, and no sweep write may go to the active bank. ``tests/dsp72/run.sh`` runs the six tests and the test ``deposit`` of the dsp72 core note, and ``tests/dsp72/directed_mutants.sh`` (outside CI) runs each against a copy of the RTL with its rule switched off, where each must fail.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +239,8 @@ F8 and F11 to F14 run in ``tests/dsp72/tb_directed.cpp``, a Verilator testbench 
      - Runs in the dsp72 core directed testbench (test ``f12``): the sweep is started by a record write 229 cycles before ``long_swap``, so bin 225 is in stage 3 at the swap, with a one-bit injection armed on its word 2. The injection stays armed through the swap, the first Stokes pass of the next long integration takes it, the second one counts one corrected error, no sweep write lands in the active bank, and that long integration's whole product equals the reference. It fails when the swap keeps the sweep stages and their writes (sweep writes of bins 224 to 228 into the active bank, the injection taken by the sweep).
    * - F13, formatter read against a sweep write
      - A formatter read of bin b of the standby Stokes bank in the cycle of the sweep's stage-5 write of bin b.
-     - The read returns the product of bin b, the write is cancelled, and the word is scrubbed on the next sweep pass.
-     - Runs in the dsp72 core directed testbench (test ``f13``): the sweep started by ``long_swap`` writes a one-bit injection into word 1 of bin 600 of the standby bank, and a formatter read of that word is requested while the next sweep pass has bin 600 in stage 4, so it meets the stage-5 write. The read returns the product, the write is cancelled, and the pass after counts the error again and writes it back (two corrected errors in three passes). It fails without the cancel: the memory ports show the read in the cycle of the write, and only one corrected error is counted.
+     - The read returns the product of bin b, the write is cancelled, the read writes the corrected word back five cycles later, and the error is counted exactly once.
+     - Runs in the dsp72 core directed testbench (test ``f13``): the sweep started by ``long_swap`` writes a one-bit injection into word 1 of bin 600 of the standby bank, and a formatter read of that word is requested while the next sweep pass has bin 600 in stage 4, so it meets the stage-5 write. The read returns the product, the write is cancelled, the sweep pipeline writes bin 600 five cycles later, and one corrected error is counted in three passes (14 passed, 0 failed). The RTL before the formatter write-back failed it with 11 passed, 3 failed (no write five cycles later, and two corrected errors after each of the two later passes). It also fails without the cancel (the memory ports show the read in the cycle of the write), without the write-back and with the write-back counted (``directed_mutants.sh``).
    * - F14, sweep start while the sweep issues
      - L = 8, no formatter reads. After the last interval of a long integration ends, ``hold`` is raised to drop the next interval and lowered again before ``long_swap``, and the stream stays idle. In the cycle after ``long_ready`` a frame start with ``cfg_loaded`` high is offered, so that its record write comes five cycles after ``long_swap``, four cycles after the sweep issued bin 0 of the new standby bank. A second case starts the sweep by its timer (2^20 cycles without a start, during a hold) and places the record write five cycles after that start.
      - The start is ignored, and the sweep goes on with bin 5 and ends after bin 1,023 without a second pass. No read of a standby Stokes word comes in the cycle of a write of that word, which the testbench checks on the memory, because the simulation model of the RAM returns the old word. Reads of the standby bank return the product.
@@ -252,4 +259,4 @@ What the models leave out
 * The tap queue has no double-bit upsets or uncorrectable reports (finding C1), no tap-change marks (finding C2), no fault writes (uploads with the upload bit clear) and no reset. Upsets of the single-copy registers (slot and staged codewords, scrub addresses and codewords) are not modelled, and at most one fault of a kept pair or of the address parity comes in a run, so two faults on one word are not checked. ``writeback-room`` has no upsets, so the scrub rules are checked only in the sequential read order of ``writeback-taps``. A run of ``writeback-room`` with one upset passed 2.4 million states and was stopped by its 300 s limit.
 * The moment loop has one moment word per bin, no SECDED errors, no hold and no reset. Pass timing is compressed: intervals are long enough by assumption (the stream offers no interval-ending frame start while the flag pass runs), the flag pass reads one bin per cycle, and the formatter reads of the moment banks are not modelled.
 * The moment loop follows the dsp72 core's cut-frame rule only as far as the corrupt mark of the interval of a cut frame. The first-frame bit that the dsp72 core note now keeps after a cut first frame and the words dropped from an over-long frame are not modelled, and the flag pass check is skipped for a corrupt interval, so what a corrupt interval's words hold is not checked.
-* The Stokes part has no SECDED errors, no injection and no hold. The Stokes pass never yields to a formatter read. Formatter reads of the standby Stokes bank can come in every cycle, where the read port takes at most one per six cycles, and sweep starts can come in any cycle.
+* The Stokes part has one single-bit upset of one standby word (bin 4), no double errors, no injection and no hold. The Stokes pass never yields to a formatter read. Formatter reads of the standby Stokes bank can come in every cycle but the write cycle of a write-back, where the read port takes at most one per six cycles. Sweep starts can come in any cycle, except the starts held back as described under Writeback model.

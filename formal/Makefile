@@ -26,6 +26,7 @@ BROKEN := \
   writeback-stokes:SWAP_AFTER_DRAIN:unfinished.product \
   writeback-stokes:SWEEP_CANCEL:landed.in.the.active \
   writeback-stokes:SWEEP_READ_CANCEL:formatter.read.of.a.word.written \
+  writeback-stokes:SWEEP_READ_WRITE_BACK:upset.counted.twice \
   writeback-stokes:SWEEP_RESTART_IGNORED:sweep.read.of.a.word.written
 
 MODELS := link writeback-taps writeback-room writeback-moments writeback-stokes

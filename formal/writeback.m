@@ -30,6 +30,9 @@ const
   INTERVALS: 2;               -- L
   PASS_WRITE: 7;              -- pass writes at the end of stage 7
   SWEEP_WRITE: 5;             -- sweep writes at the end of stage 5
+  SWEEP_COUNT: 4;             -- a sweep read's error is counted in stage 4
+  STOKES_UPSETS: 1;           -- single-bit upsets of standby Stokes words
+  UPSET_BIN: 4;               -- the bin that they hit
 
 -- RULES UNDER TEST
 const
@@ -47,6 +50,7 @@ const
   SWAP_AFTER_DRAIN: true;     -- Stokes banks swap only with the pass drained
   SWEEP_CANCEL: true;         -- sweep operations in flight at the swap never write
   SWEEP_READ_CANCEL: true;    -- a formatter read cancels a same-cycle sweep write
+  SWEEP_READ_WRITE_BACK: true; -- that read writes the word back in the sweep's slot, uncounted
   SWEEP_RESTART_IGNORED: true; -- a sweep start other than the swap is ignored while a sweep issues
 
 type
@@ -108,6 +112,8 @@ type
     bin: StokesBin;           -- undefined for an empty stage
     bank: Bank;
     value: Accepted;
+    upset: boolean;           -- the word held the upset when it was read
+    counted: boolean;         -- sweep read, counted in stage SWEEP_COUNT
   end;
 
 var
@@ -153,6 +159,9 @@ var
   sweep_next: StokesBin;      -- undefined while the sweep is idle
   sweep_stage: array [1..SWEEP_WRITE] of StokesOperation;
   products_ready: boolean;    -- the standby bank holds a finished long integration
+  stokes_upset: array [Bank] of array [StokesBin] of boolean;
+  stokes_upsets: 0..STOKES_UPSETS;
+  upset_counts: 0..1;         -- counts of the last upset
 
 -- TAP QUEUE
 function read_address(port: Port): Word;
@@ -648,24 +657,91 @@ begin
   return true;
 end;
 
+function write_back_in_flight(): boolean;
+begin
+  for k := 1 to SWEEP_WRITE do
+    if !isundefined(sweep_stage[k].bin) then
+      if !sweep_stage[k].counted then return true; endif;
+    endif;
+  end;
+  return false;
+end;
+
+function write_back_due(format_bin: 0..STOKES_BINS): boolean;
+begin
+  if isundefined(sweep_stage[SWEEP_WRITE].bin) | format_bin = STOKES_BINS then return false; endif;
+  return SWEEP_READ_WRITE_BACK & format_bin = sweep_stage[SWEEP_WRITE].bin;
+end;
+
+-- The read port takes at most one read per six cycles, so no read comes in the
+-- cycle in which the write-back of the last one is written.
+function write_back_writes(): boolean;
+begin
+  if isundefined(sweep_stage[SWEEP_WRITE].bin) then return false; endif;
+  return !sweep_stage[SWEEP_WRITE].counted;
+end;
+
+function sweep_drained(): boolean;
+begin
+  for k := 1 to SWEEP_WRITE do
+    if !isundefined(sweep_stage[k].bin) then return false; endif;
+  end;
+  return true;
+end;
+
+-- With 1,024 bins the operations still in flight when a sweep stops are of bins
+-- 1,019 to 1,023, which a restarted sweep reaches 1,019 cycles later at the
+-- earliest, and a formatter write-back ends ten cycles after the sweep read of
+-- its bin. With five bins a restarted sweep would meet both, so a start after
+-- the sweep stopped comes only once its pipeline has drained, and no start comes
+-- while a write-back is in flight or issued.
+function start_allowed(format_bin: 0..STOKES_BINS): boolean;
+begin
+  if !sweep_run & !sweep_drained() then return false; endif;
+  return !write_back_in_flight() & !write_back_due(format_bin);
+end;
+
 -- Choices per cycle: a sweep start other than the long-integration swap (an
--- interval start or the timer), the start of the next interval's pass, and a
--- formatter read of the standby bank (STOKES_BINS for none). Every read is
--- taken at the end of the cycle, ahead of that cycle's writes.
+-- interval start or the timer), the start of the next interval's pass, a
+-- formatter read of the standby bank (STOKES_BINS for none) and an upset of the
+-- standby word of bin UPSET_BIN. Every read is taken at the end of the
+-- cycle, ahead of that cycle's writes.
 ruleset restart: boolean do
 ruleset start_pass: boolean do
 ruleset format_bin: 0..STOKES_BINS do
+ruleset upset: boolean do
   rule "Stokes cycle"
     PART = 3 &
-    (!start_pass | pass_next = STOKES_BINS & pass_drained() & interval < INTERVALS)
+    (!start_pass | pass_next = STOKES_BINS & pass_drained() & interval < INTERVALS) &
+    (!restart | start_allowed(format_bin)) &
+    (format_bin = STOKES_BINS | !write_back_writes()) &
+    (!upset | stokes_upsets < STOKES_UPSETS)
   ==>
   var swap_next: boolean;
   var issue: boolean;
+  var write_back: boolean;
   var pass_op: StokesOperation;
   var pass_write: StokesOperation;
   var sweep_op: StokesOperation;
   var sweep_write: StokesOperation;
+  var format_op: StokesOperation;
   begin
+    -- upset of a standby word
+    if upset then
+      stokes_upset[1 - stokes_active][UPSET_BIN] := true;
+      stokes_upsets := stokes_upsets + 1;
+    endif;
+
+    -- error count of the sweep read in its count stage
+    if !isundefined(sweep_stage[SWEEP_COUNT].bin) then
+      if sweep_stage[SWEEP_COUNT].counted & sweep_stage[SWEEP_COUNT].upset then
+        if upset_counts = 1 then
+          error "upset counted twice";
+        endif;
+        upset_counts := 1;
+      endif;
+    endif;
+
     -- long-integration swap
     -- long_swap follows the cycle in which the pass is seen drained.
     swap_next := interval = INTERVALS & pass_next = STOKES_BINS & !long_swap &
@@ -675,8 +751,10 @@ ruleset format_bin: 0..STOKES_BINS do
     -- writes of this cycle
     pass_write := pass_stage[PASS_WRITE];
     sweep_write := sweep_stage[SWEEP_WRITE];
+    write_back := false;
     if !isundefined(sweep_write.bin) then
       if (long_swap & SWEEP_CANCEL) | (SWEEP_READ_CANCEL & format_bin = sweep_write.bin) then
+        write_back := SWEEP_READ_WRITE_BACK & SWEEP_READ_CANCEL & !long_swap & format_bin = sweep_write.bin;
         undefine sweep_write;
       endif;
     endif;
@@ -695,6 +773,13 @@ ruleset format_bin: 0..STOKES_BINS do
       endif;
       if products_ready then
         assert stokes[1-stokes_active][format_bin] = INTERVALS "formatter read an unfinished product";
+      endif;
+      if write_back then
+        format_op.bin := format_bin;
+        format_op.bank := 1 - stokes_active;
+        format_op.value := stokes[1 - stokes_active][format_bin];
+        format_op.upset := stokes_upset[1 - stokes_active][format_bin];
+        format_op.counted := false;
       endif;
     endif;
 
@@ -728,15 +813,19 @@ ruleset format_bin: 0..STOKES_BINS do
       sweep_op.bin := sweep_next;
       sweep_op.bank := 1 - stokes_active;
       sweep_op.value := stokes[1 - stokes_active][sweep_next];
+      sweep_op.upset := stokes_upset[1 - stokes_active][sweep_next];
+      sweep_op.counted := true;
     endif;
 
     -- pass and sweep writes
     if !isundefined(pass_write.bin) then
       stokes[pass_write.bank][pass_write.bin] := pass_write.value;
+      stokes_upset[pass_write.bank][pass_write.bin] := false;
     endif;
     if !isundefined(sweep_write.bin) then
       assert sweep_write.bank != stokes_active "sweep write landed in the active Stokes bank";
       stokes[sweep_write.bank][sweep_write.bin] := sweep_write.value;
+      stokes_upset[sweep_write.bank][sweep_write.bin] := false;
     endif;
 
     -- advance pass
@@ -751,6 +840,7 @@ ruleset format_bin: 0..STOKES_BINS do
     for k := SWEEP_WRITE to 2 by -1 do sweep_stage[k] := sweep_stage[k-1]; end;
     undefine sweep_stage[1];
     if issue then sweep_stage[1] := sweep_op; endif;
+    if write_back then sweep_stage[1] := format_op; endif;
 
     if long_swap | (restart & (!sweep_run | !SWEEP_RESTART_IGNORED)) then
       sweep_run := true;
@@ -777,6 +867,7 @@ ruleset format_bin: 0..STOKES_BINS do
       pass_next := 0;
     endif;
   end;
+end;
 end;
 end;
 end;
@@ -840,4 +931,11 @@ begin
   undefine sweep_next;
   undefine sweep_stage;
   products_ready := false;
+  for b: Bank do
+    for k: StokesBin do
+      stokes_upset[b][k] := false;
+    end;
+  end;
+  stokes_upsets := 0;
+  upset_counts := 0;
 end;

@@ -151,7 +151,7 @@ The sequencing and interval state and the control bits of the pipelines are held
      - valid, bank and bin of moment stages 1 to 9, first-frame bit of stages 1 to 8, bank of the standby moment read in its first cycle
    * - ``u_stokes_pipe``
      - 139
-     - valid and bin of Stokes pass stages 1 to 7, valid, bin and bank of sweep stages 1 to 5, bank selects of the active and standby Stokes read registers
+     - valid and bin of Stokes pass stages 1 to 7, valid, bin and bank of sweep stages 1 to 5 (sweep operations and formatter write-backs), bank selects of the active and standby Stokes read registers
    * - ``u_flag_read``
      - 11
      - valid and bin of the flag pass read
@@ -203,7 +203,7 @@ The table gives what a single upset does in each register that is not triplicate
      - not masked: one term, sum, flag or Stokes word of one bin
    * - read port (``fq_*``, ``f_*``, ``rd_data``)
      - wrong address or data of one formatter read
-     - not masked: spoils one word of one packet, like an upset in the formatter
+     - not masked: spoils one word of one packet, like an upset in the formatter. A flipped ``f_valid[4]`` or ``f_space`` can also drop the count of one sweep read, or count a formatter write-back.
    * - error queues, ``e8_corr_n``, ``e8_unc_n``, ``e8_unc``
      - changes a count, or a live map mark without an error
      - a count is wrong, or a bin is marked corrupt
@@ -339,7 +339,9 @@ The sweep reads, corrects and writes back the five words of every bin of the sta
 A sweep write is cancelled in two cases:
 
 * In the ``long_swap`` cycle no sweep operation issues and the stage 5 write does not happen. At the end of that cycle every sweep stage is cleared, the Stokes banks flip and the sweep restarts at bin 0 on the new standby bank. So no sweep operation issued before the swap writes at all.
-* A formatter read of the standby Stokes bank issued in the same cycle as a stage 5 write of the same bin cancels that write, because the memory returns undefined data for a read of an address written in the same cycle. The word keeps its value and is scrubbed on the next pass.
+* A formatter read of the standby Stokes bank issued in the same cycle as a stage 5 write of the same bin cancels that write, because the memory returns undefined data for a read of an address written in the same cycle. The read then enters sweep stage 1 in the slot that it took from the sweep, and it writes the corrected word back at the end of its own stage 5 like a sweep operation, without a count (see Error counts).
+
+The write-back of a formatter read cannot meet another read of its word. The next formatter read reaches the memory six cycles after the last one at the earliest, and the sweep issued the bin ten cycles before, so it reads the bin again only in its next pass, 1,025 cycles later at the earliest. The long-integration swap clears a write-back in flight like every sweep operation. Before this rule the word kept its error until the next pass, which counted it a second time (directed test F13 of the protocol models note).
 
 The Stokes pass writes only the active bank and the sweep only the standby bank, and the swap happens only with the Stokes pass drained, so the two never write the same memory.
 
@@ -398,7 +400,7 @@ Each error is counted by the reader that finds it, as listed below, so an inject
      - ``stokes_corrected``, ``stokes_uncorrectable``
      - the five standby Stokes words of the bin
 
-Formatter reads are not counted, because the passes and the sweep already read every word. An uncorrectable moment word marks its bin corrupt for that interval only, since the next interval in the bank writes it first. An uncorrectable Stokes word poisons its bin until the bank is next written first.
+Formatter reads are not counted, because the passes and the sweep already read every word. Nor is the write-back of a formatter read that cancelled a sweep write, because the sweep has counted the error of that word already. The sweep tells it apart by the formatter read pipeline, since a sweep stage 4 that holds an operation while ``f_valid[4]`` is high with space 3 can only hold such a write-back (the sweep does not issue in the cycle of a formatter read of its bank). An uncorrectable moment word marks its bin corrupt for that interval only, since the next interval in the bank writes it first. An uncorrectable Stokes word poisons its bin until the bank is next written first.
 
 Error injection
 ---------------
@@ -423,7 +425,7 @@ The injection inputs arm one moment word, one Stokes word and one word of the fl
    * - ``inject_mask``
      - bits to flip in the 72-bit code word (bits 17 to 0 for the count word, bits 2 to 0 for the three copies of a live map bit)
 
-The next write of that word XORs the mask into the data written and disarms it. The writes are the engine's for moment words and live map bits, the Stokes pass's or the sweep's for Stokes words and the flag pass's for store words. A cancelled sweep write leaves the injection armed. The engine writes a live map bit at the first frame of its bin, so an injection armed for the standby bank takes effect in the next interval.
+The next write of that word XORs the mask into the data written and disarms it. The writes are the engine's for moment words and live map bits, the Stokes pass's or the sweep's for Stokes words and the flag pass's for store words. A cancelled sweep write leaves the injection armed, and the write-back of the formatter read that cancelled it takes the injection five cycles later. The engine writes a live map bit at the first frame of its bin, so an injection armed for the standby bank takes effect in the next interval.
 
 A single-bit mask leaves every product unchanged and counts one corrected error. A double-bit mask counts one uncorrectable error and marks the bin corrupt in that interval (moments), poisons the bin (Stokes) or rejects and poisons every bin of the word, which the formatter then reads as all ones (stores). A live map mask on one copy changes nothing and on two copies marks the bin corrupt, without a count.
 
@@ -485,6 +487,8 @@ The Verilator run writes its first 30,000 cycles (reset, the first interval and 
 
 ``tb_spectrum_fifo.v`` puts the spectrum FIFO (``cdc_async_fifo``, 90 bits, 512 words) between a writer on a 96 MHz clock, which gives one word every other cycle with parity from ``dsp72_spectrum_parity``, and the unit on a 72 MHz clock, at M = 8. It flips one bit in the FIFO memory right after each of two words is written, a data bit (H real) in frame 3 and a parity bit in frame 5 of interval 0, and sends 17 frames. It checks that interval 0 is announced corrupt with its ``corrupt_interval`` pulse, that interval 1 is announced clean, that exactly two ``parity_error`` pulses come, and that no word was lost at the FIFO. With ``+no_flip`` it expects both intervals clean and no pulse.
 
+``run.sh`` also runs the directed tests F8 and F11 to F14 of the protocol models note in ``tb_directed.cpp``, and one more test of that testbench, ``deposit``, which flips bits of standby Stokes words in memory between two edges, as the memory fault campaign does. It flips two check bits of word i of bin i for i = 0 to 4 of the standby bank while the sweep issues that bin after an interval start, so the count word of bin 4 is hit six cycles after the start. The five double errors must give five ``stokes_uncorrectable`` pulses. It then repeats the campaign's order over the next two intervals: single errors at the sweep, single errors into bins 0, 512 and 1,023 after that pass, and double errors at the next sweep. Word 0 of bin 0 then holds three flipped bits (data bit 0, check bits 0 and 1), which the code takes for a flip of its parity bit. The test expects what the design gives for that, four uncorrectable and 20 corrected pulses and data bit 0 of the word read back wrong, to show that the missing count of the campaign comes from the campaign's two errors in one word.
+
 .. list-table:: ``run.sh`` results
    :header-rows: 1
 
@@ -502,8 +506,10 @@ The Verilator run writes its first 30,000 cycles (reset, the first interval and 
      - 60,000 passed, 0 failed (30,000 cycles, one interval, 360 checked reads)
    * - Icarus, spectrum FIFO parity
      - 6 passed, 0 failed (17,408 words, 2 flips, 2 parity errors)
+   * - directed tests F8, F11, F12, F13, F14a, F14b and ``deposit``
+     - 49,541, 20,483, 20,488, 14, 20,487, 20,486 and 40 passed, 0 failed
 
-The whole script took 8 min 13 s with 5 min 7 s of processor time on a loaded shared machine, the seeds, the lint, the decoder comparison and the FIFO bench running side by side. The mutations that each new check was seen to fail on are in the run record.
+The whole script took 8 min 13 s with 5 min 7 s of processor time on a loaded shared machine, the seeds, the lint, the decoder comparison and the FIFO bench running side by side. The mutations that each new check was seen to fail on are in the run record. The run made with the formatter write-back of the sweep (section Standby Stokes sweep) gave every figure of the table again, and the row of the directed tests is from that run, 328,592 passed and 0 failed in all. The RTL before that change gave the same figures with the earlier F13 script, 328,550 passed and 0 failed, and failed the present F13 with 11 passed, 3 failed. ``directed_mutants.sh`` (outside CI) runs F13 against the RTL without the cancel, without the write-back and with the write-back counted, and ``deposit`` against an RTL that drops the count word's uncorrectable flag.
 
 Not covered: ``cfg_loaded`` falling at an interval end while frames keep coming, an interval in which no frame is whole, a cut frame 1 after a cut frame 0, a run of the model's own sequencer (``rfimodel.pipeline``) on the unit's case (the model is compared function by function only), upsets in the single-copy registers listed under Single copies, and spectrum words with an even number of flips in one field.
 

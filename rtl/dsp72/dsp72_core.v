@@ -816,15 +816,20 @@ module dsp72_core (
     wire [9:0] sw_bin5 = sw_bins[49:40];
     reg        sw_hit5;                   // sweep write in stage 5 carries the injection
     wire       sp_we   = sp_valid[7];
-    wire       sw_we   = sw_valid[5] && !long_swap && !(fq_stokes && fq_addr == sw_bin5);
+    wire       sw_cancel = sw_valid[5] && fq_stokes && fq_addr == sw_bin5;
+    wire       sw_we     = sw_valid[5] && !long_swap && !sw_cancel;
 
     // STOKES PASS AND SWEEP CONTROL, TRIPLICATED
+    // A formatter read that cancels a sweep write enters the sweep pipeline in the slot it took
+    // from the sweep and writes its own corrected word back five cycles later. Otherwise the
+    // error it holds would stay in the word and be counted again by the next sweep pass.
     assign {ss_bank1, sa_bank1, sw_banks, sw_bins, sw_valid, sp_bins, sp_valid} = stokes_q;
 
     tmr_group #(.WIDTH(STOKES_W), .INIT({STOKES_W{1'b0}})) u_stokes_pipe (
         .clk(clk), .rst(rst), .load(1'b1),
-        .d({~stokes_active, stokes_active, sw_banks[4:1], ~stokes_active, sw_bins[39:0], sw_bin[9:0],
-            long_swap ? 5'd0 : {sw_valid[4:1], sw_issue}, sp_bins[59:0], sp_bin[9:0], sp_valid[6:1], sp_issue}),
+        .d({~stokes_active, stokes_active, sw_banks[4:1], ~stokes_active, sw_bins[39:0], sts_addr,
+            long_swap ? 5'd0 : {sw_valid[4:1], sw_issue || sw_cancel}, sp_bins[59:0], sp_bin[9:0], sp_valid[6:1],
+            sp_issue}),
         .q(stokes_q), .corrected(stokes_pipe_corrected));
 
     generate
@@ -1104,7 +1109,7 @@ module dsp72_core (
     wire fp_taken   = fp_run && fp_read_valid && fp_phase == 3'd4;
     reg  [2:0] fp_corr_n, fp_unc_n;
     wire sp4        = sp_valid[4];
-    wire sw4        = sw_valid[4];
+    wire sw4        = sw_valid[4] && !(f_valid[4] && f4_space == 2'd3);   // formatter write-back not counted
     wire sp_word_fl = sp4 && sp_bin4[4:0] == 5'd0;
     wire sp_word_cr = sp4 && sp_bin4[5:0] == 6'd0;
 

@@ -12,9 +12,12 @@ python3 "$here/gen_directed.py" --out "$out/case" > "$out/case.log" 2>&1 || { ca
 mutants=(
     "bank_at_write|f8|s/wire        we0 = e_valid\[9\] \&\& !e_bank\[9\];/wire        we0 = e_valid[9] \&\& !active_bank;/;s/wire        we1 = e_valid\[9\] \&\&  e_bank\[9\];/wire        we1 = e_valid[9] \&\& active_bank;/"
     "swap_before_drain|f11|s/wire        sp_drained = sp_run \&\& sp_bin\[10\] \&\& sp_valid == 7'd0;/wire        sp_drained = sp_run \&\& sp_bin[10];/"
-    "sweep_kept_at_swap|f12|s/long_swap ? 5'd0 : {sw_valid\[4:1\], sw_issue}/{sw_valid[4:1], sw_issue}/;s/sw_valid\[5\] \&\& !long_swap \&\& /sw_valid[5] \&\& /"
-    "sweep_write_with_read|f13|s/ \&\& !(fq_stokes \&\& fq_addr == sw_bin5);/;/"
+    "sweep_kept_at_swap|f12|s/long_swap ? 5'd0 : {sw_valid\[4:1\], sw_issue || sw_cancel}/{sw_valid[4:1], sw_issue || sw_cancel}/;s/sw_valid\[5\] \&\& !long_swap \&\& /sw_valid[5] \&\& /"
+    "sweep_write_with_read|f13|s/ \&\& !sw_cancel;/;/"
+    "read_without_write_back|f13|s/{sw_valid\[4:1\], sw_issue || sw_cancel}/{sw_valid[4:1], sw_issue}/"
+    "write_back_counted|f13|s/sw_valid\[4\] \&\& !(f_valid\[4\] \&\& f4_space == 2'd3)/sw_valid[4]/"
     "sweep_restart|f14a f14b|s/long_swap || (sweep_event \&\& !sw_run)/long_swap || sweep_event/"
+    "count_word_uncounted|deposit|s/ss_unc_t  <= sw4 ? ss_unc  : 5'd0;/ss_unc_t  <= sw4 ? {1'b0, ss_unc[3:0]} : 5'd0;/"
 )
 
 build() {

@@ -177,20 +177,81 @@ def read_against_write(seed):
     for _ in range(3):
         s.interval()
 
-    # The read is requested while the second sweep pass has bin b in stage 4, and meets its write
+    # The read is requested while the second sweep pass has bin b in stage 4, and meets its write.
+    # The read writes the corrected word back itself, five cycles later, without a count.
     s.emit('wait sweep_stage 4 {}'.format(target))
     s.stokes_read(index, target, now=True)
     s.emit('idle 1')
     s.emit('expect_cancel {}'.format(target))
+    s.emit('idle 5')
+    s.emit('expect_written {} {}'.format(target, s.standby_stokes_bank()))
     s.emit('wait sweep_idle')
     s.emit('expect_count stokes_corrected 1')
 
-    # The next pass finds the error again and writes it back, and the one after finds none
+    # The next two passes find no error
     for _ in range(2):
         s.emit('wait sweep_start')
         s.emit('wait sweep_idle')
-        s.emit('expect_count stokes_corrected 2')
+        s.emit('expect_count stokes_corrected 1')
+    s.emit('expect_count stokes_uncorrectable 0')
     s.emit('expect_sweep_passes 3')
+    s.emit('wait reads')
+    return s
+
+
+def campaign_mask(double, index, b):
+    """Mask of the memory fault campaign: a data bit for a single error, two check bits for a double."""
+    salt = b + index
+    if index == 4:
+        return (1 << 12) | (1 << (13 + salt % 5)) if double else 1 << (salt % 12)
+    return (1 << 64) | (1 << (65 + salt % 7)) if double else 1 << (salt % 64)
+
+
+def sweep_deposits(seed):
+    """Errors deposited into the standby Stokes bank as the sweep issues bins 0 to 4 after an interval
+    start, word i into bin i, first on words that hold no other error, then in the order of the memory
+    fault campaign, which has put single errors into bin 0 after the previous sweep pass."""
+    s = Script('Sweep deposits after an interval start', seed)
+    s.long_integration()
+    s.frame(burst=True)
+    for _ in range(s.ref.cfg.frames - 1):
+        s.frame()
+    s.emit('wait long_ready')
+    s.emit('wait sweep_idle')
+    bank = s.standby_stokes_bank()
+
+    def sweep_round(double):
+        s.emit('wait record_write')
+        for index in range(5):
+            s.emit('wait sweep_issue {}'.format(index))
+            s.emit('deposit {} {} {} {:018x}'.format(index, bank, index, campaign_mask(double, index, index)))
+        s.emit('wait sweep_idle')
+        s.emit('idle 20')
+
+    # Double errors alone: the bin 4 count word, deposited six cycles after the start, counts too
+    s.emit('mark')
+    s.interval()
+    sweep_round(True)
+    s.emit('expect_count stokes_uncorrectable 5')
+    s.emit('expect_count stokes_corrected 0')
+
+    # Campaign order: single errors at the sweep, single errors into bins 0, 512 and 1,023 after
+    # the pass, then double errors at the next sweep. Word 0 of bin 0 then holds three flipped bits
+    # (data bit 0, check bits 0 and 1), whose syndrome is zero with odd parity, so it is taken for a
+    # flip of the parity bit, counted as corrected and written back with data bit 0 wrong.
+    s.emit('mark')
+    s.interval()
+    sweep_round(False)
+    s.emit('expect_count stokes_corrected 5')
+    for b in (0, 512, 1023):
+        for index in range(5):
+            s.emit('deposit {} {} {} {:018x}'.format(index, bank, b, campaign_mask(False, index, b)))
+    s.interval()
+    sweep_round(True)
+    s.emit('expect_count stokes_corrected 20')
+    s.emit('expect_count stokes_uncorrectable 4')
+    acc = s.product()
+    s.emit('read 3 0 0 {:016x} {:016x}'.format((acc['sums'][0][0] ^ 1) & MASK64, MASK64))
     s.emit('wait reads')
     return s
 
@@ -240,6 +301,7 @@ TESTS = {
     'f13': lambda: read_against_write(131),
     'f14a': lambda: restart_ignored(141, False),
     'f14b': lambda: restart_ignored(142, True),
+    'deposit': lambda: sweep_deposits(151),
 }
 
 

@@ -56,7 +56,7 @@ fifo_job=$!
 
 # DIRECTED TESTS OF THE PROTOCOL MODELS, IN THE BACKGROUND
 # Each test runs from its own reset on one build, with no pacing and no upsets.
-directed=(f8 f11 f12 f13 f14a f14b)
+directed=(f8 f11 f12 f13 f14a f14b deposit)
 (
     built=1
     if python3 "$here/gen_directed.py" --out "$out/directed" > "$out/directed_case.log" 2>&1; then

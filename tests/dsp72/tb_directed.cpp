@@ -73,6 +73,36 @@ static bool passes_idle() {
            !top->bank_swap;
 }
 
+// MEMORY DEPOSITS
+// A word of a Stokes bank is flipped between two edges, so the read on the next edge sees it.
+static void flip_word(VlWide<3> &word, uint64_t low, uint64_t high) {
+    word[0] ^= (uint32_t)low;
+    word[1] ^= (uint32_t)(low >> 32);
+    word[2] ^= (uint32_t)high;
+}
+
+static void flip_word(IData &word, uint64_t low, uint64_t) { word ^= (uint32_t)low; }
+
+#define STOKES_MEMORY(i, b) root->dsp72_core__DOT__g_stokes__BRA__##i##__KET____DOT__u_bank##b##__DOT__mem
+
+static bool deposit(int index, int bank, int addr, uint64_t low, uint64_t high) {
+    if (addr < 0 || addr > 1023 || bank < 0 || bank > 1) return false;
+    switch (index * 2 + bank) {
+    case 0: flip_word(STOKES_MEMORY(0, 0)[addr], low, high); break;
+    case 1: flip_word(STOKES_MEMORY(0, 1)[addr], low, high); break;
+    case 2: flip_word(STOKES_MEMORY(1, 0)[addr], low, high); break;
+    case 3: flip_word(STOKES_MEMORY(1, 1)[addr], low, high); break;
+    case 4: flip_word(STOKES_MEMORY(2, 0)[addr], low, high); break;
+    case 5: flip_word(STOKES_MEMORY(2, 1)[addr], low, high); break;
+    case 6: flip_word(STOKES_MEMORY(3, 0)[addr], low, high); break;
+    case 7: flip_word(STOKES_MEMORY(3, 1)[addr], low, high); break;
+    case 8: flip_word(STOKES_MEMORY(4, 0)[addr], low, high); break;
+    case 9: flip_word(STOKES_MEMORY(4, 1)[addr], low, high); break;
+    default: return false;
+    }
+    return true;
+}
+
 // Events of the visible cycle
 static void observe() {
     if (root->dsp72_core__DOT__long_swap) last_event["long_swap"] = cycle;
@@ -232,6 +262,7 @@ static bool event_now(const std::string &what, long first, long second) {
     if (what == "reads") return reads.empty() && !outstanding;
     if (what == "sweep_idle") return !root->dsp72_core__DOT__sw_run;
     if (what == "sweep_start") return root->dsp72_core__DOT__sw_issue && (root->dsp72_core__DOT__sw_bin & 0x7FF) == 0;
+    if (what == "sweep_issue") return root->dsp72_core__DOT__sw_issue && (root->dsp72_core__DOT__sw_bin & 0x7FF) == first;
     if (what == "sp_bin") return root->dsp72_core__DOT__sp_run && root->dsp72_core__DOT__sp_bin == first;
     if (what == "timer") return root->dsp72_core__DOT__sweep_timer == first;
     if (what == "sweep_stage") return sweep_stage_valid(first) && sweep_stage_bin(first) == second;
@@ -334,6 +365,13 @@ int main(int argc, char **argv) {
             inject_item = {kind, bank, index, addr, hex(m.size() > 16 ? m.substr(0, m.size() - 16) : "0"),
                            hex(m.size() > 16 ? m.substr(m.size() - 16) : m)};
             inject_now = true;
+        } else if (k == "deposit") {
+            int index, bank, addr;
+            std::string m;
+            is >> index >> bank >> addr >> m;
+            check(deposit(index, bank, addr, hex(m.size() > 16 ? m.substr(m.size() - 16) : m),
+                          hex(m.size() > 16 ? m.substr(0, m.size() - 16) : "0")),
+                  "deposit into Stokes word " + std::to_string(index) + " of bank " + std::to_string(bank) + at);
         } else if (k == "mark") {
             pulses.clear();
             sweep_issues = sweep_passes = sweep_breaks = 0;
@@ -384,6 +422,16 @@ int main(int argc, char **argv) {
                       root->dsp72_core__DOT__fq_addr == bin,
                   "formatter read and sweep write of bin " + std::to_string(bin) + " in one cycle" + at);
             check(!we, "sweep write of bin " + std::to_string(bin) + " cancelled" + at);
+        } else if (k == "expect_written") {
+            int bin, bank;
+            is >> bin >> bank;
+            bool we = bank ? root->dsp72_core__DOT__g_stokes__BRA__0__KET____DOT__u_bank1__DOT__we
+                           : root->dsp72_core__DOT__g_stokes__BRA__0__KET____DOT__u_bank0__DOT__we;
+            int waddr = bank ? root->dsp72_core__DOT__g_stokes__BRA__0__KET____DOT__u_bank1__DOT__waddr
+                             : root->dsp72_core__DOT__g_stokes__BRA__0__KET____DOT__u_bank0__DOT__waddr;
+            check(root->dsp72_core__DOT__sw_we && sweep_stage_valid(5) && sweep_stage_bin(5) == bin &&
+                      sweep_stage_bank(5) == bank && we && waddr == bin,
+                  "sweep pipeline writes bin " + std::to_string(bin) + " of bank " + std::to_string(bank) + at);
         } else if (k == "expect_sweep_passes") {
             long v;
             is >> v;

@@ -26,3 +26,4 @@ public_flat_rd -module "dsp72_core" -var "arm_s"
 public_flat_rd -module "dsp72_ram" -var "we"
 public_flat_rd -module "dsp72_ram" -var "waddr"
 public_flat_rd -module "dsp72_ram" -var "raddr"
+public_flat_rw -module "dsp72_ram" -var "mem"
