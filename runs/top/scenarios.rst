@@ -207,3 +207,64 @@ Release RTL
 -----------
 
 After the reset replicas, the per-copy record loads and the registered error terms (commits 667fa0c and 2ab7142), the fourteen CI scenarios ran on 667fa0c (``BUILD=build/top_p``) and seven of them again on 2ab7142 (``default``, the four single-domain resets, ``credit_failover``, ``upload``), each with the counts it had before: ``default`` 369, ``settings`` 350, ``upload`` 313, ``tapdouble`` 244, ``laneskew`` 119, ``fault`` 486, ``credit_failover`` 134, ``reply_credit`` 126, ``reset_adc`` 125, ``reset_dsp96`` 120, ``reset_dsp72`` 122, ``reset_tx100`` 114, ``tap_edge`` 107, ``swap_m8`` 123 passed, none failed. The five scenarios of ``make top-misses`` on 2ab7142 gave their listed counts again: ``link_faults`` 320 passed, 2 failed; ``reset_ext`` 169 passed, 2 failed; ``clockloss`` 254 passed, 2 failed; ``clockloss_slow`` 233 passed, 2 failed; ``overflow`` 225 passed, 1 failed.
+
+Capture slips and the late product slice
+----------------------------------------
+
+``capture_slip`` and ``fault_events`` were run on the RTL of commit deb242f, first with the testbench of that commit and then with the changed checker and ``scenario_capture_slip.svh`` (``BUILD=build/top_s2 SCENARIOS="capture_slip fault_events" bash tests/top/run.sh``), side by side with ``default`` on the same build for comparison, at a load average of 20 to 50. The RTL is the same in both.
+
+The front end cuts a frame at a slip and drops samples up to the next frame start of the ADC's grid, as the specification asks (Capture stream). The FFT's frame count in the log shows it. The word lost at sample 228,333 lies in frame 111 of the grid, and the FFT's output frame before it takes 1,526 words, which dsp72 marks as over-long. The next FFT frame is frame 112 of the grid, the first refill frame::
+
+    capture_slip lost 228333 3038821.116
+    spectrum_sum 110 1526 1085497 193350 -1247758 433245 1
+    spectrum_sum 111 1024 331336 97103 350191 96856 1
+
+The sequencer counts M frame starts, so the interval of the slip spans 33 frames of the grid and every later interval starts one frame later on it. The specification defines the interval by its frame starts and says nothing of an interval anchored to the grid, so the RTL is right and the checker was not. It fed the model the unbroken ADC stream and numbered the intervals by the FFT's count, which ran one frame behind the stream from the first slip on. The checker now drops the frame that holds each slip from the model's stream, and the scenario places the second slip and numbers its frame windows by the FFT's count as well. Before the change the second slip fell in frame 7 of its interval instead of 8.
+
+``fault_events`` failed only ``science_arrived`` for product slice 0 of long integration 2. The slice is written in interval 19, which started 1.37 ms before the run ended, and the checker wanted it once interval 21 had started. At M = 32 two intervals are 1.37 ms, while a product slice can wait in the science FIFO behind 11,612 bytes (1.2 ms of link time) and takes 0.44 ms itself, and the link budget promises whole products only from M = 58 on. The longer copy of the earlier run (Fault campaign record, A late product slice) received the slice 1.61 ms after interval 19 started. The completeness rule now excuses a flags packet or product slice that has not arrived when a tx100 reset or the end of the segment comes within 1.5 ms or 2.0 ms of the start of the interval that writes it. A packet that arrived counts as arrived in either case. The exemption had been meant for products before, but it took the long-integration number as an interval number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Testbench of deb242f
+     - Changed testbench
+     - Simulated
+     - Wall time
+   * - ``capture_slip``
+     - 278 passed, 41 failed
+     - 320 passed, 0 failed
+     - 18.2 ms
+     - 295 s
+   * - ``fault_events``
+     - 537 passed, 1 failed
+     - 542 passed, 0 failed
+     - 20.4 ms
+     - 336 s
+   * - ``default`` (for comparison)
+     - 369 passed, 0 failed
+     - 376 passed, 0 failed
+     - 21.7 ms
+     - 353 s
+
+The first column is the checker of commit deb242f, on the logs of the first build for the two scenarios (the second slip there one frame earlier) and on the same log for ``default``. The first build's runs took 731 and 783 s at a load average of 35 to 50. The counts rise because flags packets that arrived inside their exemption now count as arrived (seven in ``default``, one in ``capture_slip`` and five in ``fault_events``, whose late product slice is no longer counted). Both scenarios take under six minutes, so they moved from ``make top-misses`` into CI.
+
+Each changed check was seen to fail on a changed copy of the final logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the log
+     - Result
+   * - both slips moved 32 frames earlier (``capture_slip`` lines)
+     - 309 passed, 11 failed (flags, diagnostic and product slices of the interval before each slip)
+   * - ``capture_slip`` lines removed, the earlier model stream
+     - 279 passed, 41 failed
+   * - frame window of the second slip moved 32 frames later
+     - 319 passed, 1 failed (``window_mark`` of interval 7, status 08)
+   * - ``fault_events`` end moved 0.7 ms later
+     - 542 passed, 1 failed (``science_arrived`` product slice 0 number 2)
+   * - product slice 7 of long integration 1 removed from ``fault_events``
+     - 537 passed, 2 failed (``science_arrived`` and the sequence number of the next packet)
+
+Moving a slip by a single frame is not seen, because every frame that it changes lies in the marked interval of the slip, whose flags and diagnostics are compared by header only. The other 17 CI scenarios were not run with the changed checker. In them the rule can only add passes for packets that arrived, and it excuses a missing product slice near the end of a run or a tx100 reset that it failed before. Slips at the first or last word of a frame are described in the checker but not exercised.

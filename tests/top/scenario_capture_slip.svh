@@ -37,8 +37,12 @@
         $fwrite(log_fd, "capture_slip repeated %0d %0.3f\n", sample, $realtime);
     endtask
 
+    // Frame numbers of the sequencer count the FFT's frame starts. The frame
+    // that holds a slip comes out as no frame of its own, so after each slip
+    // the ADC's frame number runs one ahead of that count.
     initial if (scenario_is("capture_slip")) begin
         automatic integer first;
+        automatic integer skipped = 0;
         automatic longint sample;
         open_log();
         power_up();
@@ -56,15 +60,16 @@
         wait_sample((first + 8) * 2048 + 1000);
         lose_capture_word(sample);
         expect_frame_marks("slip_lost_placed", first, sample);
+        skipped = skipped + 1;
         wait_intervals(2, 2000000.0);
         read_register(0, 32'h00B0, 1);
         read_register(0, 32'h00C0, 1);
 
         // REPEATED WORD
         wait_interval_start(first);
-        wait_sample((first + 8) * 2048 + 1000);
+        wait_sample((first + skipped + 8) * 2048 + 1000);
         repeat_capture_word(sample);
-        expect_frame_marks("slip_repeat_placed", first, sample);
+        expect_frame_marks("slip_repeat_placed", first, sample - skipped * 2048);
         wait_intervals(2, 2000000.0);
         read_register(0, 32'h00B0, 2);
         read_register(0, 32'h00C0, 2);
