@@ -102,5 +102,8 @@ tally tb_formatter "$out/tb_formatter.log" $status
 python3 "$here/check_formatter.py" "$out/formatter_packets.txt" > "$out/check_formatter.log" 2>&1
 tally check_formatter "$out/check_formatter.log" $?
 
+OUT=$out/failover_cases bash "$here/run_failover_cases.sh" > "$out/failover_cases.log" 2>&1
+tally failover_cases "$out/failover_cases.log" $?
+
 echo "$total_passed passed, $total_failed failed"
 [ $total_failed = 0 ]

@@ -7,3 +7,5 @@ verilator --lint-only -Wall -Irtl/common --top-module pfb_frontend "$rtl"/*.v rt
     rtl/ctrl/tmr_copy.v rtl/ctrl/tmr_group.v
 
 python3 tests/pfb/run_tests.py --rtl "$rtl" --out ${PFB_OUT:-build/pfb/sim}
+
+bash tests/pfb/run_capture_slips.sh
