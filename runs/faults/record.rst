@@ -540,3 +540,149 @@ What went unchecked
 * The missed deposit of ``fault_full`` above, whose cause is not known.
 * The late product slice of ``fault_events`` above, seen arriving only in the longer copy of the scenario.
 * ``fault_events`` stays out of CI, because it fails.
+
+Lost requests, an overlapping plan and the list of protected state
+--------------------------------------------------------------------
+
+Runs on commit deb242f, whose RTL is that of commit fc9dc29 (twiddle SECDED tables, lost-store marks, voted triplication). Build A is that commit as it stands, build B the same RTL with the testbench of this change. Each build took 21 to 24 minutes beside other builds on four cores, and at most three simulations ran at a time, pinned to two to four cores. The load average was between 18 and 28.
+
+Build A
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Simulated
+     - Wall time
+     - Result
+   * - ``fault_full_2`` (``tests/top/run.sh`` with ``BUILD=build/faults/a``)
+     - 36.9 ms, 53 intervals
+     - 671 s
+     - 815 passed, 0 failed
+   * - ``fault_full`` (binary run by hand, as ``run.sh`` runs it)
+     - 34.5 ms, 50 intervals
+     - 530 s, beside the next
+     - 9,613 passed, 2 failed
+   * - ``fault_full`` with ``+memories_only``
+     - 34.5 ms, 50 intervals
+     - 518 s
+     - 1,341 passed, 3 failed
+
+``fault_full_2`` now passes. The four store marks that failed on commit bbd8b8e are given by the lost-store marking of commit c594e97, and the checker of that commit already gives the model a ``store_lost`` line for every store double, so the flags packet must carry the word as all ones and the products the poison bit on its bins. All 115 science packets matched (44 product slices), and the four data-bit store doubles gave one uncorrectable pulse each.
+
+The missed deposit of ``fault_full`` did not come back on this RTL, so its cause below was found by reading the code that Verilator generated. Both ``fault_full`` runs failed on the standby sweep injection of ``+memories_only``, which is therefore not a matter of the memories part alone. The third failure of the memories run is ``inject_kinds``, because that run leaves the flips out.
+
+Cause of the missed deposit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tap takes a request when the named event ``fault_registry::fire`` wakes it. Verilator 5.046 runs a small function each time a process goes back to waiting on that event. The function samples the event's fired flag, clears it, and then should make every process already waiting ready. In our build it places the flag in bit 53 of trigger word 4 and tests bit 21 (``build/faults/a/obj/Vtb_top___024root__1.cpp``)::
+
+    __VTmp[4U] = ((QData)((IData)((vlSymsp->TOP__fault_registry.__PVT__fire.isFired()
+                                   << 0x00000015U))) << 0x00000020U);
+    vlSymsp->TOP__fault_registry.__PVT__fire.clearFired();
+    if ((0x0000000000200000ULL & __VTmp[4U])) {
+        vlSelfRef.__VtrigSched_h57c200e3__0.ready(__VeventDescription);
+
+So an event fired in one pass of the active region is lost for every tap when another process goes back to waiting on it later in the same pass. The in-flight request fires from the falling edge of dsp72 on which the moment operation is in stage 3, and the tap of ``dsp72.u_record0`` copy C put its flip back on a falling edge eight edges after it made it. When both fall on the same edge and the record tap runs after the request, it clears the event on its way back to waiting, and the bank tap never wakes. That matches the run on commit bbd8b8e, where the request came about 100 ns after the record flip. The small model made then to look for this placed the event in bit 1 of its trigger word, where the test is right, which is why it missed nothing. Twelve of the 16 functions of this kind in our build test a trigger in the upper half of a 64-bit word in the same wrong way, clock edges among them (see What went unchecked).
+
+The fix is in the testbench:
+
+* Every tap goes back to waiting on the event only after a ``#0``, so it does so in the inactive region, after the active region has taken the event.
+* A tap marks the serial number of the request that it takes (``fault_registry::taken``) and takes each serial once.
+* ``fault_fire`` waits ``#0`` after firing and fires again, at the same time, while no tap has taken the request, at most four times, and logs ``inject_refire``. A request that is never taken still fails ``fault_applied`` after 20 us.
+
+Cause of the sweep miss
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The standby round of the single errors puts one data bit into bins 0, 512 and 1,023 of all five Stokes words of the standby bank. The sweep that starts with the next interval is the one that finds them. The sweep round of the double errors starts at that same interval and puts two check bits into the words that the sweep is issuing, bins 0 to 4 with words 0 to 4. Word 0 of bin 0 then held three flipped bits (data bit 0, check bits 64 and 65), which SECDED takes as a single error and miscorrects::
+
+    inject stokes_single 107 0 000000000000000001 27046951.633 1234 39 0 0 3 0 1 standby
+    inject stokes_double 107 0 030000000000000000 27516174.574 1256 40 1 0 3 0 1 sweep_read
+    inject stokes_double 115 4 000000000000011000 27516230.133 1256 40 1 0 3 4 1 sweep_read
+    inject_pulse stokes_corrected 27516268.747
+    inject_pulse stokes_corrected 27516282.636
+    inject_pulse stokes_uncorrectable 27516282.636
+    ...
+    FAIL inject_outcome stokes_double dsp72.g_stokes[4].u_bank1 word 4 at 27516230 ns: stokes_uncorrectable missing (standby)
+    FAIL inject_counter STOKES_UNCORRECTABLE rose by 54, 54 pulses probed, 55 expected
+
+Bin 0 gave five corrected pulses, bins 1 to 4 four uncorrectable ones. The checker matches pulses to injections in the order of their windows, so the missing pulse was charged to the count word of bin 4, the last double, which the sweep read correctly. The design did what the specification gives for a three-bit error. The sweep injections now pass over bins 0, 512 and 1,023, and a new check ``inject_plan`` fails a run that injects a SECDED word while an earlier error in it still waits for its reader. On the logs of build A it names the word::
+
+    FAIL inject_plan 223 SECDED injections, 1 onto a word with an error not yet found: stokes_double dsp72.g_stokes[0].u_bank1 word 0 at 27516175 ns on the stokes_single of 27046952 ns
+
+The RTL of the sweep was not changed.
+
+List of protected state
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The registry of build A holds 168 register taps on 56 groups (13 lane delay groups of the capture, 22 of configuration, control and science, nine of dsp72, five of the front end, the link level crossing, five of the link manager and eight of the two codecs), the three deskew copies, and 49 protected memories: two tap RAMs, seven delay lines, ten FFT lines, the four coded twiddle tables, the spectrum FIFO, 12 moment and 10 Stokes banks, the flag and corrupt stores and the bin-corrupt map. These are the 57 groups of the RTL, counted again from the ``tmr_group`` and ``cdc_sync_voted`` instances of the source with their generate loops, and every SECDED RAM and parity buffer. The twiddle tables of K 5, 3 and 1 are LUT tables without a code, and the register lines of the FFT carry no parity. The capture FIFO, the tap upload queue and the four FIFOs of the codecs have taps but no parity.
+
+``tests/faults/protected.txt`` now lists these 106 instances and the load flops of the two records, and ``inject_kinds`` checks the list against the registry, the registry against the list, the instance names of the always-protected module types in ``rtl/`` against the list, and, in ``fault_full``, that every listed instance was injected. The last part found one instance that the campaign never reached, on the log of build A::
+
+    FAIL inject_kinds first part: 105 of 106 listed instances reached, none in dsp72.u_live_map (bank)
+
+The bin-corrupt map keeps three copies of each bit in one word and votes on read. ``fault_full`` now flips one copy of one word in each bank, and the checker expects no pulse and no change in any packet.
+
+The dead second branch for ``store_double`` in the checker, its mask helper and ``inject_store_mark``, which no longer received any input since the store doubles went to the model as ``store_lost``, were removed.
+
+After the fixes
+~~~~~~~~~~~~~~~
+
+Build B, ``BUILD=build/faults/b SCENARIOS="fault_full fault_full_2 fault" TIME_LIMIT=3000 bash tests/top/run.sh`` pinned to four cores, and ``fault_events`` run from the same binary once ``fault`` had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Build A (as committed)
+     - Build B (this change)
+     - Wall time B
+   * - ``fault`` (CI sample)
+     - (not run)
+     - 703 passed, 0 failed (171 flips, 41 memory errors, 51 packets compared)
+     - 484 s
+   * - ``fault_full``
+     - 9,613 passed, 2 failed
+     - 9,624 passed, 0 failed (8,214 flips, 304 memory errors, 106 packets compared)
+     - 902 s
+   * - ``fault_full_2``
+     - 815 passed, 0 failed
+     - 819 passed, 0 failed (24 flips left in place or of load flops, 34 data-bit doubles, 115 packets compared)
+     - 967 s
+   * - ``fault_events``
+     - (not run)
+     - 537 passed, 1 failed (110 flips, the late product slice listed above)
+     - 526 s
+
+The three wall times of build B ran side by side on four cores of a machine with a load average near 20, so they are longer than those of build A. No request of build B had to be fired again (``0 requests fired again`` in each summary), as expected now that no tap goes back to waiting in the pass in which a request fires. ``fault_full`` reached all 106 listed instances, the two bin-corrupt map flips among them, and the sweep doubles went to bins 1 to 5 and each gave its uncorrectable pulse. The checks added by this change account for the higher counts: four in ``fault_full_2`` (``inject_plan`` and three of ``inject_kinds``), nine in ``fault_full`` (five of them, then the deposit and outcome of the two map flips).
+
+Checkers on bad inputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - ``fault_full`` log of build A (sweep double on a waiting single)
+     - ``inject_plan`` fails and names ``dsp72.g_stokes[0].u_bank1`` word 0, 9,616 passed, 4 failed with the new checker
+   * - ``fault_full`` log of build A (bin-corrupt map never flipped)
+     - ``inject_kinds`` fails: 105 of 106 listed instances reached, none in ``dsp72.u_live_map``
+   * - list with an entry that has no tap and without ``links.manager.u_tick`` (``check_protected`` called on a copy of the list)
+     - three ``inject_kinds`` failures: the entry without a tap, the tap missing from the list, and ``tmr_group u_tick in spw/link_manager.v`` not in the list
+   * - copy of ``rtl/`` with ``u_tick`` renamed ``u_tick_spare``
+     - ``inject_kinds`` fails on ``tmr_group u_tick_spare in spw/link_manager.v``
+   * - list with a line of one word, and a missing ``rtl/``
+     - ``inject_kinds`` fails with the line number, and with ``no RTL source``
+   * - ``fault_full`` log of build B with a ``moment_uncorrectable`` pulse added 60 ns after the first map flip (``awk``)
+     - ``inject_unexpected`` and ``inject_counter`` fail, 9,622 passed, 2 failed
+
+What went unchecked
+~~~~~~~~~~~~~~~~~~~
+
+* The cause of the missed deposit was found in the generated code and the timing of the run on commit bbd8b8e. The miss did not recur on build A, and no run was made that forces the coincidence, so the re-fire path has not been seen to act.
+* The same wrong test sits in the functions that Verilator runs before a wait on other triggers in the upper half of a trigger word, clock edges of dsp72, the links and the tap upload among them. A process that waits on such an edge in the pass in which the edge occurs could make the processes already waiting miss it. The testbench outside the taps was not examined for that case.
+* ``fault_events`` has its own request code, which does not fire again. Its taps now go back to waiting after a ``#0`` like the others.
+* The list of protected state was written from the registry of build A and compared by hand with the RTL instances and their generate loops. The source scan of ``inject_kinds`` covers the module types that are protected wherever they are used. A new memory of another module type, or an ``fft_delay`` or ``fft_twiddle_rom`` instance that changes to a protected form, is found only through the list and the registry.
+* The CI build with every scenario and a clean checkout were not run.

@@ -1,5 +1,6 @@
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -41,7 +42,7 @@ def parse(path):
            "last": [], "reads": [], "ready": [], "ready_time": {}, "store_reads": [], "long_ready": [],
            "intervals": [], "end": None, "flips_done": None,
            "held": [], "loads": [], "events": [], "events_done": None,
-           "data_intervals": set(), "masks": {}, "store_marks": [], "part": None}
+           "data_intervals": set(), "masks": {}, "part": None, "refires": []}
     for line in open(path):
         words = line.split()
         if not words:
@@ -93,6 +94,8 @@ def parse(path):
             log["events_done"] = (float(words[1]), int(words[2]), int(words[3]))
         elif kind == "inject_part":
             log["part"] = (words[1], set(words[2:]))
+        elif kind == "inject_refire":
+            log["refires"].append((int(words[1]), int(words[2]), float(words[3]), int(words[4])))
     return log
 
 
@@ -150,19 +153,6 @@ def allow_stokes_bin(masks, long_number, bin_index):
     allow(masks, PRODUCT, bin_index // 128, long_number, offset, 0xFF, 32)
     allow(masks, PRODUCT, bin_index // 128, long_number, offset + 32, 0x07)
     allow(masks, PRODUCT, bin_index // 128, long_number, offset + 33, 0xFF)
-
-
-def allow_store_word(masks, number, store, word):
-    """The word's own bytes in the flags packet, and the corrupt bits of the
-    bins that it drops."""
-    if store == "flag":
-        allow(masks, FLAGS, 0, number, 8 * word, 0xFF, 8)
-        bins = range(32 * word, 32 * word + 32)
-    else:
-        bins = range(64 * word, 64 * word + 64)
-    for k in bins:
-        allow(masks, FLAGS, 0, number, 256 + k // 8, 1 << (k % 8))
-    return list(bins)
 
 
 def expect(log, timeline, results):
@@ -333,15 +323,9 @@ def expect(log, timeline, results):
                 injection.window = (time, next_start + 100000.0)
                 if double:
                     injection.note = "standby"
-        elif kind == "store_double":
-            # found by the Stokes pass at the first bin of the word, which
-            # drops every bin of the word from the sums of that interval
-            injection.pulse = "moment_uncorrectable"
-            injection.window = (time, time + 40000.0)
-            store, number = injection.detail[0], int(injection.detail[1])
-            bins = allow_store_word(log["masks"], number, store, injection.address)
-            bin_corrupt[number] |= set(bins)
-            log["store_marks"].append((injection, number, bins))
+        elif kind == "live_single":
+            # one copy of a bin-corrupt map bit, masked by the vote on read
+            injection.note = "masked by the vote"
         else:
             results.record("inject_kind", False, "unknown injection kind %s" % kind)
 
@@ -453,6 +437,23 @@ def match_pulses(log, results):
     return by_name
 
 
+def check_plan(log, results):
+    """No SECDED word is injected again while an earlier error in it still
+    waits for its reader, since the two would add up to an error of another
+    kind (a double on top of a single reads as a single)."""
+    kinds = ("moment_single", "moment_double", "stokes_single", "stokes_double", "store_single", "store_double")
+    injections = sorted((i for i in log["injections"] if i.kind in kinds), key=lambda i: i.time)
+    overlaps = []
+    for k, later in enumerate(injections):
+        for earlier in injections[:k]:
+            if (earlier.target, earlier.address) == (later.target, later.address) and earlier.pulse is not None \
+                    and (earlier.match is None or earlier.match > later.time):
+                overlaps.append("%s %s word %d at %.0f ns on the %s of %.0f ns" % (
+                    later.kind, later.group, later.address, later.time, earlier.kind, earlier.time))
+    results.record("inject_plan", not overlaps, "%d SECDED injections, %d onto a word with an error not yet "
+                   "found%s" % (len(injections), len(overlaps), ": " + "; ".join(overlaps) if overlaps else ""))
+
+
 def check_counters(log, results, by_name):
     before, after = log["counters"].get("before", {}), log["counters"].get("after", {})
     for address, name in COUNTERS.items():
@@ -562,6 +563,7 @@ def check_kinds(log, results):
     used |= {targets[int(w[0])][0] for w in log["loads"] if int(w[0]) in targets}
     used |= {targets[h[0]][0] for h in log["held"] if h[0] in targets}
     registered = {kind for kind, *_ in targets.values()}
+    check_protected(log, results)
     if log["part"]:
         # A part of the campaign names its kinds, or the kinds of the
         # registry that it leaves to another part (with a minus sign).
@@ -575,24 +577,94 @@ def check_kinds(log, results):
         sorted(registered), sorted(used)))
 
 
-def check_store_marks(log, results, segments):
-    """The bins that a double error in a flag or corrupt store word drops from
-    the Stokes sums must carry a mark: their corrupt bits in the flags packet
-    of that interval."""
-    received = {}
-    for segment in segments:
-        for packet in segment.packets:
-            data = packet["data"]
-            if packet["end"] == "eop" and len(data) == LENGTH[FLAGS] and data[2] == FLAGS:
-                received[int.from_bytes(data[8:12], "big")] = data
-    for injection, number, bins in log["store_marks"]:
-        data = received.get(number)
-        unmarked = [k for k in bins if data is None or not data[16 + 256 + k // 8] >> (k % 8) & 1]
-        results.record("inject_store_mark", data is not None and not unmarked,
-                       "%s store word %d, interval %d: %s of %d dropped bins without a corrupt bit%s" % (
-                           injection.detail[0], injection.address, number,
-                           "flags packet not received" if data is None else len(unmarked), len(bins),
-                           ", first %d" % unmarked[0] if unmarked and data is not None else ""))
+# PROTECTED STATE
+# protected.txt lists every triplicated group and every SECDED, parity or
+# voted memory of the image by instance and tap kind. A FIFO tap outside the
+# list sits on a FIFO without parity.
+HERE = os.path.dirname(os.path.abspath(__file__))
+PROTECTED_LIST = os.path.join(HERE, "protected.txt")
+RTL_DIR = os.path.join(HERE, "..", "..", "rtl")
+ALWAYS_PROTECTED = ("tmr_group", "cdc_sync_voted", "pfb_tap_ram", "pfb_delay_ram", "dsp72_ram")
+
+
+def read_protected(path=PROTECTED_LIST):
+    entries = set()
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 2:
+            raise ValueError("%s line %d: expected instance and tap kind, got %r" % (path, number, line.strip()))
+        entries.add((words[0], words[1]))
+    return entries
+
+
+def rtl_instances(root=RTL_DIR):
+    """Instance names of the module types that are protected wherever they
+    are used, from the RTL source."""
+    found = set()
+    files = [os.path.join(d, f) for d, _, names in os.walk(root) for f in names if f.endswith(".v")]
+    if not files:
+        raise FileNotFoundError("no RTL source under %s" % root)
+    for path in files:
+        text = re.sub(r"//[^\n]*", "", open(path).read())
+        for match in re.finditer(r"^\s*(%s)\b" % "|".join(ALWAYS_PROTECTED), text, re.M):
+            position = match.end()
+            while text[position].isspace():
+                position += 1
+            if text[position] == "#":
+                depth = 0
+                position = text.index("(", position)
+                while True:
+                    depth += {"(": 1, ")": -1}.get(text[position], 0)
+                    position += 1
+                    if depth == 0:
+                        break
+            name = re.match(r"\s*(\w+)\s*\(", text[position:])
+            if name:
+                found.add((match.group(1), name.group(1), os.path.relpath(path, root)))
+    return found
+
+
+def check_protected(log, results, path=PROTECTED_LIST, root=RTL_DIR):
+    """Each listed group and memory has a tap, each tap on protected state is
+    listed, each instance of a protected type in the RTL source is listed,
+    and the first part of the full campaign reaches every listed instance."""
+    try:
+        listed = read_protected(path)
+        source = rtl_instances(root)
+    except (OSError, ValueError) as error:
+        results.record("inject_kinds", False, "protected state list: %s" % error)
+        return
+    targets = log["targets"]
+    tapped = {(group_name(p), k) for k, w, d, p in targets.values()}
+    groups = sorted(n for n, k in listed if k in ("tmr", "deskew"))
+    memories = sorted(n for n, k in listed if k not in ("tmr", "deskew", "load"))
+
+    untapped = sorted("%s (%s)" % e for e in listed - tapped)
+    results.record("inject_kinds", not untapped, "%d groups and %d memories listed, %s" % (
+        len(groups), len(memories), "every one with a tap" if not untapped else
+        "%d without a tap: %s" % (len(untapped), ", ".join(untapped))))
+
+    unlisted = sorted("%s (%s)" % e for e in tapped - listed if e[1] != "fifo")
+    results.record("inject_kinds", not unlisted, "taps on state missing from the list: %s" % (
+        ", ".join(unlisted) or "none"))
+
+    leaves = {n.split(".")[-1] for n, k in listed}
+    missing = sorted("%s %s in %s" % e for e in source if e[1] not in leaves)
+    results.record("inject_kinds", not missing, "%d instances of %s in the RTL source, %s" % (
+        len(source), "/".join(ALWAYS_PROTECTED), "each named in the list" if not missing else
+        "not in the list: " + ", ".join(missing)))
+
+    if log["part"] and log["part"][0] == "first":
+        by_target = {t: (group_name(p), k) for t, (k, w, d, p) in targets.items()}
+        reached = {by_target[t] for t, *_ in log["flips"] if t in by_target}
+        reached |= {by_target[i.target] for i in log["injections"] if i.target in by_target}
+        left = {k[1:] for k in log["part"][1] if k.startswith("-")}
+        unreached = sorted("%s (%s)" % e for e in listed if e not in reached and e[1] not in left)
+        results.record("inject_kinds", not unreached, "first part: %d of %d listed instances reached%s" % (
+            len([e for e in listed if e[1] not in left]) - len(unreached), len([e for e in listed if e[1] not in left]),
+            ", none in " + ", ".join(unreached) if unreached else ""))
 
 
 def check_last(log, results):
@@ -655,12 +727,12 @@ def attach(checks, segments, log_path):
     timeline = Timeline(log["intervals"])
     bin_corrupt, poison, store_lost, must, may, events = expect(log, timeline, checks)
     by_name = match_pulses(log, checks)
+    check_plan(log, checks)
     standby_poison(log, poison)
     standby_data(log)
     check_held(log, checks)
     check_loads(log, checks)
     check_kinds(log, checks)
-    check_store_marks(log, checks, segments)
     check_counters(log, checks, by_name)
     check_flips(log, segments, checks)
     check_last(log, checks)
@@ -757,8 +829,8 @@ def summary(log):
                                "dsp72.u_record%s" % words[1]), [0, 0])
         row[0] += 1
         row[1] += int(words[6] == "1" and words[8] == "1" and int(words[11]) - int(words[10]) == 1)
-    print("fault campaign: %d register flips, %d memory injections" % (
-        len(log["flips"]), sum(1 for i in log["injections"] if i.kind != "tap_repair")))
+    print("fault campaign: %d register flips, %d memory injections, %d requests fired again" % (
+        len(log["flips"]), sum(1 for i in log["injections"] if i.kind != "tap_repair"), len(log["refires"])))
     for (kind, name), (count, good) in rows.items():
         print("  %-22s %-40s %5d injected %5d as expected" % (kind, name, count, good))
 

@@ -3,6 +3,12 @@
 // REGISTRY
 // Each bound tap adds itself at time 0, so the campaign lists what the
 // elaborated design holds rather than a written list.
+// Under Verilator 5.046 an event fired in one pass of the active region is
+// lost when another process goes back to waiting on it later in that pass.
+// The code run before that wait clears the event and then tests the wrong
+// trigger bit, so the processes already waiting are never woken. Every tap
+// therefore returns to waiting on fire only after a #0, in the inactive
+// region, and the scenario fires again where no tap took the request.
 package fault_registry;
     string     paths [$];
     string     kinds [$];
@@ -15,6 +21,7 @@ package fault_registry;
     int        bit_index = 0;
     bit [71:0] mask    = 72'd0;
     int        done    = 0;            // serial of the last applied request
+    int        taken   = 0;            // serial of the last request that its tap woke for
     int        serial  = 0;
     int        chosen  = 0;            // word that was flipped
     bit        now     = 1'b0;         // deposit at once, the caller being on a falling edge
@@ -30,6 +37,17 @@ package fault_registry;
     int        repaired  = 0;          // serial of the last watched flip whose copies agree again
     int        repair_edges = 0;       // falling edges from the deposit to the agreement
     bit        repair_loaded = 1'b0;   // the copy was loaded while it was watched
+
+    // A tap takes each serial once, so a request fired again after a lost
+    // event is never applied twice.
+    function automatic bit wake(input int id, inout int last_serial);
+        if (serial == last_serial || (target != id && partner != id))
+            return 1'b0;
+        last_serial = serial;
+        if (target == id)
+            taken = serial;
+        return 1'b1;
+    endfunction
 
     function automatic int add(input string path, input string kind, input int width, input int depth);
         paths.push_back(path);
@@ -101,8 +119,10 @@ module fault_tmr_tap #(parameter WIDTH = 8, parameter COPY = 0) (
         endcase
     endtask
 
+    int last_serial = 0;
+
     always @(fault_registry::fire)
-        if (fault_registry::target == id || fault_registry::partner == id) begin
+        if (fault_registry::wake(id, last_serial)) begin
             automatic int b       = fault_registry::bit_index;
             automatic bit keep    = fault_registry::keep && fault_registry::target == id;
             automatic int limit   = fault_registry::keep_limit;
@@ -141,6 +161,7 @@ module fault_tmr_tap #(parameter WIDTH = 8, parameter COPY = 0) (
                 if (!loaded)
                     flip(b);
             end
+            #0;
         end
 endmodule
 
@@ -156,8 +177,10 @@ module fault_load_tap #(parameter LOAD_STAGE = 0) (input wire clk);
 
         initial id = fault_registry::add($sformatf("%m"), "load", 3, 1);
 
+        int last_serial = 0;
+
         always @(fault_registry::fire)
-            if (fault_registry::target == id) begin
+            if (fault_registry::wake(id, last_serial)) begin
                 automatic int b      = fault_registry::bit_index;
                 automatic int limit  = fault_registry::keep_limit;
                 automatic int serial = fault_registry::serial;
@@ -178,6 +201,7 @@ module fault_load_tap #(parameter LOAD_STAGE = 0) (input wire clk);
                 fault_registry::repair_edges  = edges;
                 fault_registry::repair_loaded = 1'b1;
                 fault_registry::repaired      = serial;
+                #0;
             end
     end
     endgenerate
@@ -188,8 +212,10 @@ module fault_deskew_tap (input wire clk, input wire rst);
 
     initial id = fault_registry::add($sformatf("%m"), "deskew", 26, 1);
 
+    int last_serial = 0;
+
     always @(fault_registry::fire)
-        if (fault_registry::target == id || fault_registry::partner == id) begin
+        if (fault_registry::wake(id, last_serial)) begin
             automatic int b = fault_registry::bit_index;
             if (fault_registry::after_release) begin
                 @(negedge clk);
@@ -205,6 +231,7 @@ module fault_deskew_tap (input wire clk, input wire rst);
             capture_settings_copy.copy[b] = ~capture_settings_copy.copy[b];
             fault_registry::chosen = 0;
             fault_registry::done   = fault_registry::serial;
+            #0;
         end
 endmodule
 
@@ -216,13 +243,16 @@ module fault_tap_ram_tap (input wire clk);
 
     initial id = fault_registry::add($sformatf("%m"), "tap", 72, 2048);
 
+    int last_serial = 0;
+
     always @(fault_registry::fire)
-        if (fault_registry::target == id) begin
+        if (fault_registry::wake(id, last_serial)) begin
             @(negedge clk);
             pfb_tap_ram.memory[fault_registry::address] =
                 pfb_tap_ram.memory[fault_registry::address] ^ fault_registry::mask;
             fault_registry::chosen = fault_registry::address;
             fault_registry::done   = fault_registry::serial;
+            #0;
         end
 endmodule
 
@@ -231,13 +261,16 @@ module fault_delay_ram_tap #(parameter WIDTH = 26) (input wire clk);
 
     initial id = fault_registry::add($sformatf("%m"), "pfb_delay", WIDTH, 2048);
 
+    int last_serial = 0;
+
     always @(fault_registry::fire)
-        if (fault_registry::target == id) begin
+        if (fault_registry::wake(id, last_serial)) begin
             @(negedge clk);
             pfb_delay_ram.memory[fault_registry::address] =
                 pfb_delay_ram.memory[fault_registry::address] ^ fault_registry::mask[WIDTH-1:0];
             fault_registry::chosen = fault_registry::address;
             fault_registry::done   = fault_registry::serial;
+            #0;
         end
 endmodule
 
@@ -249,10 +282,12 @@ module fault_fft_line_tap #(parameter DEPTH = 64, parameter PARTS = 2, parameter
 
         initial id = fault_registry::add($sformatf("%m"), "fft_line", WIDTH, DEPTH);
 
+        int last_serial = 0;
+
         // Address -1 picks the word half a line from the write pointer, which
         // is read before it is written again.
         always @(fault_registry::fire)
-            if (fault_registry::target == id) begin
+            if (fault_registry::wake(id, last_serial)) begin
                 automatic int word;
                 @(negedge clk);
                 word = fault_registry::address;
@@ -261,6 +296,7 @@ module fault_fft_line_tap #(parameter DEPTH = 64, parameter PARTS = 2, parameter
                 fft_delay.g_ram.line[word] = fft_delay.g_ram.line[word] ^ fault_registry::mask[WIDTH-1:0];
                 fault_registry::chosen = word;
                 fault_registry::done   = fault_registry::serial;
+                #0;
             end
     end
     endgenerate
@@ -271,14 +307,17 @@ module fault_bank_tap #(parameter WIDTH = 72, parameter ADDR = 10) (input wire c
 
     initial id = fault_registry::add($sformatf("%m"), "bank", WIDTH, 1 << ADDR);
 
+    int last_serial = 0;
+
     always @(fault_registry::fire)
-        if (fault_registry::target == id) begin
+        if (fault_registry::wake(id, last_serial)) begin
             if (!fault_registry::now)
                 @(negedge clk);
             dsp72_ram.mem[fault_registry::address] =
                 dsp72_ram.mem[fault_registry::address] ^ fault_registry::mask[WIDTH-1:0];
             fault_registry::chosen = fault_registry::address;
             fault_registry::done   = fault_registry::serial;
+            #0;
         end
 endmodule
 
@@ -290,13 +329,16 @@ module fault_twiddle_tap #(parameter K = 9) (input wire clk);
 
         initial id = fault_registry::add($sformatf("%m"), "twiddle", 41, 1 << K);
 
+        int last_serial = 0;
+
         always @(fault_registry::fire)
-            if (fault_registry::target == id) begin
+            if (fault_registry::wake(id, last_serial)) begin
                 @(negedge clk);
                 fft_twiddle_rom.g_code.words[fault_registry::address] =
                     fft_twiddle_rom.g_code.words[fault_registry::address] ^ fault_registry::mask[40:0];
                 fault_registry::chosen = fault_registry::address;
                 fault_registry::done   = fault_registry::serial;
+                #0;
             end
     end
     endgenerate
@@ -309,8 +351,10 @@ module fault_fifo_tap #(parameter WIDTH = 8, parameter ADDR = 4) (input wire clk
 
     initial id = fault_registry::add($sformatf("%m"), "fifo", WIDTH, 1 << ADDR);
 
+    int last_serial = 0;
+
     always @(fault_registry::fire)
-        if (fault_registry::target == id) begin
+        if (fault_registry::wake(id, last_serial)) begin
             automatic int word;
             @(negedge clk);
             word = fault_registry::address;
@@ -319,6 +363,7 @@ module fault_fifo_tap #(parameter WIDTH = 8, parameter ADDR = 4) (input wire clk
             cdc_async_fifo.mem[word][fault_registry::bit_index] = ~cdc_async_fifo.mem[word][fault_registry::bit_index];
             fault_registry::chosen = word;
             fault_registry::done   = fault_registry::serial;
+            #0;
         end
 endmodule
 

@@ -49,6 +49,7 @@
     task automatic fault_fire(input int target, input int address, input int bit_index, input bit [71:0] mask,
                               input bit now, output int chosen);
         automatic realtime start = $realtime;
+        automatic int refires = 0;
         fault_registry::now       = now;
         fault_registry::serial    = fault_registry::serial + 1;
         fault_registry::target    = target;
@@ -56,6 +57,17 @@
         fault_registry::bit_index = bit_index;
         fault_registry::mask      = mask;
         -> fault_registry::fire;
+
+        // A lost event (see the registry) is fired again, at the same time
+        #0;
+        while (fault_registry::taken != fault_registry::serial && refires < 4) begin
+            refires++;
+            -> fault_registry::fire;
+            #0;
+        end
+        if (refires > 0)
+            $fwrite(log_fd, "inject_refire %0d %0d %0.3f %0d\n", fault_registry::serial, target, $realtime, refires);
+
         while (fault_registry::done != fault_registry::serial && $realtime - start < 20000.0)
             #10;
         check("fault_applied", fault_registry::done == fault_registry::serial,
@@ -379,12 +391,25 @@
                   $sformatf("%0d %0d %s", index, bank, where));
     endtask
 
+    // Bin-corrupt map of the engine: one of the three copies of a word, which
+    // the vote on read masks, so nothing is counted or marked
+    task automatic fault_live_map(input int bank, input int bin, input int copy);
+        automatic int target = fault_find("bank", "u_live_map");
+        automatic int address = bank * 1024 + bin;
+        automatic int chosen;
+        fault_apply(target, address, 0, 72'd1 << copy, chosen);
+        inject_log("live_single", target, address, 72'd1 << copy, $sformatf("%0d %0d", bank, copy));
+    endtask
+
     // Words of operations in flight, deposited on the falling edge on which
     // the operation is seen: a moment operation in stage 3 (its read on the
     // next edge sees the error) or stage 6 (read already, written over the
     // error three edges later), a Stokes pass or sweep operation as it issues
     // (read on the next edge), and a Stokes pass operation in stage 4 (read
-    // already, written over the error at the end of stage 7).
+    // already, written over the error at the end of stage 7). A sweep
+    // operation on bin 0, 512 or 1023 is passed over: those words may still
+    // hold a single error of a standby round that this sweep is about to
+    // find, and a double error on top of it reads as a single one.
     task automatic fault_in_flight(input string reader, input int index, input int stage, input bit double);
         automatic realtime start = $realtime;
         automatic bit found = 1'b0;
@@ -399,7 +424,7 @@
             else if (reader == "pass")
                 found = stage == 0 ? dut.dsp72.sp_issue : dut.dsp72.sp_valid[stage];
             else
-                found = dut.dsp72.sw_issue;
+                found = dut.dsp72.sw_issue && !(dut.dsp72.sw_bin[9:0] inside {10'd0, 10'd512, 10'd1023});
         end
         if (reader == "moment") begin
             bin    = (dut.dsp72.e_bin >> (10 * (stage - 1))) & 10'h3FF;
@@ -555,6 +580,10 @@
                         void'(fft_lines.pop_front());
                     end
             end
+
+        if (full)
+            for (int bank = 0; bank < 2; bank++)
+                fault_live_map(bank, 100 + 413 * bank, bank + 1);
 
         // Double tap errors, one per interval. The full run adds the words
         // whose two reads come within five cycles of each other.
@@ -795,8 +824,7 @@
     endtask
 
     // Each tap word gets an interval of its own, like the code-bit doubles.
-    // The store words go into the full run only, because the design gives
-    // the bins that they drop no mark (see the run record).
+    // The store words go into the full run only.
     task automatic fault_data_doubles(input bit full);
         automatic int tap_words [4] = '{1, 1023, 2046, -1};
         automatic int pick = fault_draw(8);
