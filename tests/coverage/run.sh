@@ -2,7 +2,7 @@
 # Line coverage of the RTL by the top-level testbench, over the scenarios in SCENARIOS.
 cd "$(dirname "$0")/../.."
 BUILD=${BUILD:-build/coverage}
-SCENARIOS=${SCENARIOS:-$(ls tests/top/scenario_*.svh | sed 's|.*/scenario_||; s|\.svh$||' | grep -v '^fullrate$')}
+SCENARIOS=${SCENARIOS:-$(ls tests/top/scenario_*.svh | sed 's|.*/scenario_||; s|\.svh$||' | grep -vE '^(fullrate|settings_full)$')}
 TARGET=${TARGET:-90}
 mkdir -p $BUILD
 

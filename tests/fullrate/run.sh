@@ -6,6 +6,7 @@ INTERVALS=${INTERVALS:-138}
 LONG=${LONG:-}
 THREADS=${THREADS:-1}
 CASE=${CASE:-tests/cases/top_fullrate.txt}
+SCENARIO=${SCENARIO:-fullrate}
 mkdir -p $BUILD
 
 fail() {
@@ -19,9 +20,10 @@ for tool in verilator python3; do
 done
 
 # SCENARIO LIST
-# Only the full-rate body is built, so scenarios in progress elsewhere cannot
+# Only the scenario run is built, so scenarios in progress elsewhere cannot
 # break a build that has to start on time.
-echo "\`include \"scenario_fullrate.svh\"" > $BUILD/scenarios.svh
+[ -f tests/top/scenario_$SCENARIO.svh ] || fail "no scenario file tests/top/scenario_$SCENARIO.svh"
+echo "\`include \"scenario_$SCENARIO.svh\"" > $BUILD/scenarios.svh
 
 # BUILD
 # The RTL is copied first, so the record can name the exact sources of a run
@@ -50,8 +52,10 @@ echo "fullrate: build took $(( $(date +%s) - start )) s"
 
 # STREAM
 # The checker needs the samples up to the last interval, and the ADC starts
-# well inside the margin of 1,024 frames.
-FRAMES=$(( INTERVALS * 384 + 1024 ))
+# well inside the margin of 1,024 frames. A run with shorter intervals sets
+# FRAMES and MODEL_FRAMES from its own plan.
+FRAMES=${FRAMES:-$(( INTERVALS * 384 + 1024 ))}
+MODEL_FRAMES=${MODEL_FRAMES:-$(( INTERVALS * 384 + 768 ))}
 PYTHONPATH=model python3 tests/fullrate/gen_stream.py $CASE --out $BUILD/case --frames $FRAMES \
     ${LONG:+--long $LONG} || fail "stream generation failed"
 
@@ -67,7 +71,7 @@ rm -f $BUILD/sim.log $BUILD/status
 rm -rf $BUILD/check
 start=$(date +%s)
 (
-    timeout ${TIME_LIMIT:-18000} $BUILD/obj/tb_top +scenario=fullrate +case_dir=$BUILD/case +log=$BUILD/sim.log \
+    timeout ${TIME_LIMIT:-18000} $BUILD/obj/tb_top +scenario=$SCENARIO +case_dir=$BUILD/case +log=$BUILD/sim.log \
         +intervals=$INTERVALS +time_limit=$LIMIT_NS $(cat $BUILD/case/plusargs) $STEPS > $BUILD/sim.out 2>&1
     echo $? > $BUILD/status
 ) &
@@ -76,7 +80,7 @@ start=$(date +%s)
 partial_check() {
     sed '$d' $BUILD/sim.log > $BUILD/partial.log
     python3 tests/top/check_top.py $BUILD/partial.log --case $BUILD/case --model model --out $BUILD/check \
-        --model-frames $(( INTERVALS * 384 + 768 )) "$@" > $BUILD/partial.out 2>&1
+        --model-frames $MODEL_FRAMES "$@" > $BUILD/partial.out 2>&1
     echo "fullrate: after $(( $(date +%s) - start )) s, $(grep -c '^interval ' $BUILD/partial.log) intervals," \
         "$(grep -E '^[0-9]+ passed' $BUILD/partial.out) (the log is incomplete, so its end checks fail)"
 }
@@ -104,7 +108,7 @@ failed=0
 reuse=""
 [ -f $BUILD/check/segment0.expected ] && reuse=--reuse-model
 python3 tests/top/check_top.py $BUILD/sim.log --case $BUILD/case --model model --out $BUILD/check \
-    --model-frames $(( INTERVALS * 384 + 768 )) --simulation-status $status $reuse || failed=1
+    --model-frames $MODEL_FRAMES --simulation-status $status $reuse || failed=1
 python3 tests/fullrate/check_fullrate.py $BUILD/sim.log --expected $BUILD/check/segment0.expected \
-    --seconds $seconds || failed=1
+    --seconds $seconds --intervals $INTERVALS $PLAN_ARGS || failed=1
 exit $failed

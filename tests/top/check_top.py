@@ -73,6 +73,7 @@ class Segment:
         self.active_changes = []             # active link changes seen by the probe: time, link
         self.splices = []                    # adc reset alone: words read before it, first words after
         self.resume_positions = {}           # frame position of the first word after each splice
+        self.slips = []                      # capture slips: kind (lost or repeated), sample number
         self.node_states = []                # link state changes at the nodes: link, time, state
         self.model_lines = []                # model settings lines from the fault campaign's checker
 
@@ -145,6 +146,8 @@ def parse_log(path):
             current.splices.append((int(words[1]), []))
         elif kind == "recap":
             current.splices[-1][1].append((int(words[1]), int(words[2], 16)))
+        elif kind == "capture_slip":
+            current.slips.append((words[1], int(words[2])))
         elif kind == "adc_resume_position":
             current.resume_positions[len(current.splices) - 1] = int(words[1])
         elif kind == "end":
@@ -269,6 +272,22 @@ def splice_start(samples, modes, recaptured):
 
 
 # MODEL
+def slipped_frames(segment):
+    """Frames of the ADC's grid that the front end drops at the capture
+    slips of a segment. At a slip the frame in progress is cut and the
+    samples up to the next frame start of the grid are dropped, so that
+    frame never reaches the FFT as a frame of its own, and the FFT's frame
+    count, which numbers the intervals, runs without it. A repeated last
+    word of a frame is dropped alone, because the next word starts a frame
+    on the grid (specification, Capture stream)."""
+    frames = set()
+    for kind, sample in segment.slips:
+        if kind == "repeated" and sample % FRAME == FRAME - 1:
+            continue
+        frames.add(sample // FRAME)
+    return sorted(frames)
+
+
 def run_model(args, segment, first_sample, samples, modes, registers, output, positions=None, marks=None,
               switch=None):
     """positions gives the settings of each interval position, marks the
@@ -277,10 +296,52 @@ def run_model(args, segment, first_sample, samples, modes, registers, output, po
     intervals = segment.intervals
     last_frames = positions[-1]["frames"] if positions else registers.get(0x0100, 384)
     frames_needed = max(intervals[-1]["frame"] + last_frames + 1, getattr(args, "model_frames", 0))
-    reused = os.path.join(output, "segment%d.expected" % segment.index)
-    if getattr(args, "reuse_model", False) and os.path.exists(reused):
-        return read_expected(reused), None
-    words = emitted_words(samples, modes, first_sample, frames_needed * FRAME)
+
+    lines = []
+    for address, name in SETTING_NAMES.items():
+        if address in registers:
+            lines.append("%s %d" % (name, registers[address]))
+    lines.append("power_h %d" % ((registers.get(0x011C, 0xFFFF) << 32) | registers.get(0x0118, 0xFFFFFFFF)))
+    lines.append("power_v %d" % ((registers.get(0x0124, 0xFFFF) << 32) | registers.get(0x0120, 0xFFFFFFFF)))
+    lines.append("first_frame %d" % intervals[0]["frame"])
+    lines.append("first_interval %d" % intervals[0]["number"])
+    lines.append("first_long %d" % intervals[0]["long"])
+    lines.append("destination %d" % registers.get(0x0024, DEFAULT_DEST))
+    for position, settings in enumerate(positions or []):
+        if position == 0 or settings != positions[position - 1]:
+            if position:
+                lines.append("at %d" % position)
+            for name in sorted(settings):
+                lines.append("%s %d" % (name, settings[name]))
+    for position in sorted(marks or {}):
+        lines.append("mark %d %s" % (position, " ".join(sorted(marks[position]))))
+    lines += segment.model_lines
+    settings_text = "".join(line + "\n" for line in lines)
+
+    # A model output is reused only if it was run on the same settings and
+    # over enough frames. A partial check made before a commit took effect
+    # ran the model on the old set throughout, so it must be run again.
+    adc_path = os.path.join(output, "segment%d_adc.bin" % segment.index)
+    settings_path = os.path.join(output, "segment%d.settings" % segment.index)
+    expected_path = os.path.join(output, "segment%d.expected" % segment.index)
+    if getattr(args, "reuse_model", False) and os.path.exists(expected_path):
+        try:
+            same = open(settings_path).read() == settings_text
+            covered = os.path.getsize(adc_path) >= frames_needed * FRAME * 4
+        except OSError:
+            same = covered = False
+        if same and covered:
+            return read_expected(expected_path), None
+        print("model run again: %s" % ("the settings changed" if not same else "more frames needed"))
+
+    if os.path.exists(expected_path):
+        os.remove(expected_path)
+    slipped = slipped_frames(segment)
+    words = emitted_words(samples, modes, first_sample, (frames_needed + len(slipped)) * FRAME)
+    if slipped:
+        kept = np.ones(frames_needed + len(slipped), dtype=bool)
+        kept[[frame for frame in slipped if frame < len(kept)]] = False
+        words = words.reshape(-1, FRAME)[kept].reshape(-1)[:frames_needed * FRAME]
     # The first word after an adc reset alone carries the gap bit, so the
     # front end cuts the frame in progress and the new stream starts a frame
     # of its own in the slot of the cut one (specification, section Capture
@@ -293,32 +354,10 @@ def run_model(args, segment, first_sample, samples, modes, registers, output, po
         cut = before - before % FRAME if segment.resume_positions.get(index, 0) == 0 else before
         if cut < len(words):
             words[cut:] = emitted_words(samples, modes, start, len(words) - cut)
-    adc_path = os.path.join(output, "segment%d_adc.bin" % segment.index)
     to_pairs(words).tofile(adc_path)
-
-    settings_path = os.path.join(output, "segment%d.settings" % segment.index)
     with open(settings_path, "w") as out:
-        for address, name in SETTING_NAMES.items():
-            if address in registers:
-                out.write("%s %d\n" % (name, registers[address]))
-        out.write("power_h %d\n" % ((registers.get(0x011C, 0xFFFF) << 32) | registers.get(0x0118, 0xFFFFFFFF)))
-        out.write("power_v %d\n" % ((registers.get(0x0124, 0xFFFF) << 32) | registers.get(0x0120, 0xFFFFFFFF)))
-        out.write("first_frame %d\n" % intervals[0]["frame"])
-        out.write("first_interval %d\n" % intervals[0]["number"])
-        out.write("first_long %d\n" % intervals[0]["long"])
-        out.write("destination %d\n" % registers.get(0x0024, DEFAULT_DEST))
-        for position, settings in enumerate(positions or []):
-            if position == 0 or settings != positions[position - 1]:
-                if position:
-                    out.write("at %d\n" % position)
-                for name in sorted(settings):
-                    out.write("%s %d\n" % (name, settings[name]))
-        for position in sorted(marks or {}):
-            out.write("mark %d %s\n" % (position, " ".join(sorted(marks[position]))))
-        for line in segment.model_lines:
-            out.write(line + "\n")
+        out.write(settings_text)
 
-    expected_path = os.path.join(output, "segment%d.expected" % segment.index)
     uploaded = os.path.exists(os.path.join(args.case, "upload.hex"))
     if uploaded and switch is not None:
         error = run_model_switched(args, adc_path, settings_path, expected_path, switch)
@@ -625,6 +664,16 @@ def describe_difference(kind, got, want):
         bin_offset, field, position, got[offset], want[offset])
 
 
+# A flags packet or product slice written in an interval can wait in the
+# science FIFO behind 11,612 bytes (1.2 ms of link time), and a product
+# slice takes 0.44 ms itself, so a tx100 reset or the end of a segment
+# within these times of the start of that interval may still find it
+# queued, and then it need not have arrived. From the link budget's M of
+# 58 on, two intervals exceed both times.
+FLAGS_DRAIN_NS = 1500000.0
+PRODUCT_DRAIN_NS = 2000000.0
+
+
 def check_science(checks, segment, model, registers, gaps, skip=(), previous=None, sequence=0):
     """skip names intervals whose flags and diagnostic payloads are not
     compared (headers are). previous is the model, interval start times and
@@ -763,14 +812,16 @@ def check_science(checks, segment, model, registers, gaps, skip=(), previous=Non
         kind, slice_index, number = key
         if kind == FLAGS:
             due = number + 2 in started
+            written, drain = number + 1, FLAGS_DRAIN_NS
         elif kind == PRODUCT:
             last = [first + length - 1 for n, length, first in longs if n == number][0]
             due = last + slice_index + 3 in started
+            written, drain = last + slice_index + 1, PRODUCT_DRAIN_NS
         else:
             continue
-        ends = [i["time"] for i in segment.intervals if i["number"] == number + 1]
-        lost = ends and any(0 <= r - ends[0] <= 1500000.0 for r in segment.link_resets + [segment.end or 0.0])
-        if due and not lost:
+        ends = [i["time"] for i in segment.intervals if i["number"] == written]
+        lost = ends and any(0 <= r - ends[0] <= drain for r in segment.link_resets + [segment.end or 0.0])
+        if due and (key in seen or not lost):
             checks.record("science_arrived", key in seen, "segment %d %s slice %d number %d" % (
                 segment.index, "flags" if kind == FLAGS else "product", slice_index, number))
     diagnostics = sum(1 for k in packets if k[0] == DIAGNOSTIC)

@@ -36,11 +36,11 @@
             read_register(0, 32'h00A4, 0);
         end
 
-        // Every counter at the end, ADC_CLOCK_LOSSES any value. The seven
-        // frames of the filter bank fill after the ADC start make the first
-        // interval corrupt, so CORRUPT_INTERVALS reads 1.
+        // Every counter at the end is 0, ADC_CLOCK_LOSSES any value. Interval 0
+        // starts after the fill frames of the filter bank, so no interval is
+        // corrupt.
         for (int address = 32'h0080; address <= 32'h00C8; address += 4)
-            read_register(0, address, address == 32'h00C0 ? 1 : 0);
+            read_register(0, address, 0);
         read_register(0, 32'h00CC, -1, 0);
         read_register(0, 32'h000C, -1, 0);
         #100000;
