@@ -4,17 +4,17 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
-UNITS   := cdc fft pfb dsp72 spw ctrl top_smoke fallback floorplan
+UNITS   := cdc fft pfb dsp72 spw ctrl top_smoke fallback floorplan sim_models
 # top-level scenarios run in CI, side by side from one build
 SCENARIOS_CI := default settings upload tapdouble laneskew fault credit_failover reply_credit \
                 reset_adc reset_dsp96 reset_dsp72 reset_tx100 tap_edge swap_m8 clockloss link_faults reset_ext \
-                overflow reset_adc_midframe
+                overflow reset_adc_midframe capture_slip fault_events
 # scenarios that fail on listed design defects (README, known issues)
-SCENARIOS_MISSES := clockloss_slow capture_slip fault_events
+SCENARIOS_MISSES := clockloss_slow
 export TMPDIR ?= /tmp
 
-.PHONY: test lint model-test pins unit-tests top-test top-misses faults-full utilization \
-        fullrate coverage netlist-sim fourstate synth pack planted \
+.PHONY: test lint model-test pins unit-tests top-test top-misses unit-misses faults-full utilization \
+        fullrate settings-full coverage netlist-sim fourstate synth pack planted \
         pnr pnr-seeds fallback multiboot stats model release clean
 
 # CI
@@ -41,6 +41,10 @@ top-test:
 top-misses:
 	BUILD=build/top_misses SCENARIOS="$(SCENARIOS_MISSES)" bash tests/top/run.sh
 
+# unit steps that fail on listed design defects (README, known issues)
+unit-misses:
+	CASES=outage OUT=build/ctrl/failover_outage bash tests/ctrl/run_failover_cases.sh
+
 faults-full:
 	bash tests/faults/run.sh --full
 
@@ -50,6 +54,9 @@ utilization:
 # RELEASE SIMULATIONS, OUTSIDE CI (hours)
 fullrate:
 	bash tests/fullrate/run.sh
+
+settings-full:
+	bash tests/settings_full/run.sh
 
 coverage:
 	bash tests/coverage/run.sh
@@ -88,13 +95,17 @@ pnr: synth
 pnr-seeds: synth
 	mkdir -p build/pnr
 	@for seed in $(SEEDS); do $(PNR_REGIONS) RUN=s$$seed bash flow/pnr.sh $$seed $(PNR_ARGS) > build/pnr/seed$$seed.out 2>&1 & done; wait
+	bash flow/pack.sh s$(SEED)
 	python3 flow/pnr_table.py --release build/pnr/s$(SEED) $(foreach seed,$(filter-out $(SEED),$(SEEDS)),build/pnr/s$(seed))
 
 fallback:
 	bash flow/fallback.sh 1 2 3 4
 
-multiboot: pnr fallback
-	bash flow/multiboot.sh
+# The bitstreams of pnr-seeds and fallback serve where they exist.
+multiboot:
+	[ -f build/fallback/rfi_fallback_s1.bit ] || $(MAKE) --no-print-directory fallback
+	[ -f build/pnr/s$(SEED)/rfi_top.bit ] || $(MAKE) --no-print-directory pnr
+	bash flow/multiboot.sh build/pnr/s$(SEED)/rfi_top.bit
 
 stats:
 	PYTHONPATH=model $(PYTHON) -m rfimodel.prototype --report > runs/stats/prototype.txt
@@ -105,8 +116,8 @@ stats:
 model:
 	$(MAKE) -C formal
 
-release: test top-misses faults-full utilization fullrate coverage netlist-sim fourstate \
-         pnr-seeds multiboot stats model
+release:
+	bash tools/release.sh
 
 clean:
 	rm -rf build/*

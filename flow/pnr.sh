@@ -13,7 +13,8 @@ echo "--seed $SEED --placer ${PLACER:-static} --router ${ROUTER:-router2} TMR_RE
 # PLACE AND ROUTE
 # flow/floorplan.py binds the block RAMs and multipliers to the rows of their
 # units and, with TMR_REGIONS set, the triplicated copies to their regions.
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+# A seed that router1 has not finished in PNR_TIME_LIMIT seconds fails.
+timeout ${PNR_TIME_LIMIT:-12000} nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json $NETLIST --lpf constraints/rfi_top.lpf \
     --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$SEED" \
     --pre-place flow/floorplan.py \
