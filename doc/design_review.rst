@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by readers who had taken no part in it and worked from the requirements and the architecture alone. Each of them worked concrete cases through the plan (ordinary operation, limits and mode changes, budgets) and reported only faults shown by a failing case. Findings R1 to R15 came from that review. Findings C1 to C4 were found later by reading the plan, without a run, and the specification carries their fixes. Findings P1 to P3 came from the protocol models, T1 to T6 from the top-level testbench, and F1 and F2 from the fault campaign. Findings H1 to H4 came from the review of the first version of the present triplication scheme, in which most groups kept their own value between loads (specification, Triplicated state), made like the first review by a reader who had no part in the change and worked single upsets through it cycle by cycle.
+The architecture was reviewed before design work by readers who had taken no part in it and worked from the requirements and the architecture alone. Each of them worked concrete cases through the plan (ordinary operation, limits and mode changes, budgets) and reported only faults shown by a failing case. Findings R1 to R15 came from that review. Findings C1 to C4 were found later by reading the plan, without a run, and the specification carries their fixes. Findings P1 to P4 came from the protocol models and their directed tests, T1 to T6 from the top-level testbench, and F1 to F3 from the fault campaign. Findings H1 to H4 came from the review of the first version of the present triplication scheme, in which most groups kept their own value between loads (specification, Triplicated state), made like the first review by a reader who had no part in the change and worked single upsets through it cycle by cycle. Findings I1 to I3 came from the same kind of review of three later changes (the counts carried by ``event_crossing``, the formatter's repeat of product slices after a failover, and the capture frame index with the front end's realignment), each row listing the cases worked through the RTL.
 
 A test or run is named only where it exists in the tree. "Not yet built" names the part that the test waits for. The top-level testbench forces the dsp72 and tx100 resets on their nets (white-box), and its results are those of the run record "Top-level testbench record" (336 passed, 3 failed, the three failures being T1).
 
@@ -73,7 +73,7 @@ A test or run is named only where it exists in the tree. "Not yet built" names t
      - The standby Stokes bank is only read for a whole long integration, so its upsets stay 128 times longer than in the active bank.
      - minor
      - A read, correct and write-back sweep of the standby bank in every interval, cancelled at the swap.
-     - dsp72 core testbench (standby injections found by late reads). Top-level fault campaign (70 errors in the standby Stokes bank, each found by the next sweep, run record "Fault campaign record"). Model ``writeback-stokes`` and its runs without the cancel and without the same-cycle read rule (counterexamples), on the ten-stage moment loop and six-stage sweep of the split decoders.
+     - dsp72 core testbench (standby injections found by late reads). Top-level fault campaign (70 errors in the standby Stokes bank, each found by the next sweep, run record "Fault campaign record"). Model ``writeback-stokes`` and its runs without the cancel, without the same-cycle read rule and without the formatter write-back (counterexamples), on the ten-stage moment loop and six-stage sweep of the split decoders. Directed test F13 (dsp72 core directed testbench, test ``f13``).
    * - R13
      - Three horizontal TMR bands put copies A and C about 60 rows apart, about 7 ns of routing in a 10 ns tx100 voter loop.
      - minor
@@ -124,6 +124,11 @@ A test or run is named only where it exists in the tree. "Not yet built" names t
      - serious
      - A frame that ends before its 1,024th word marks its interval corrupt (specification, Spectrum stream). The dsp72 sequencer counts the words of each frame, a cut first frame is followed by another first-frame write, and words past 1,024 are dropped.
      - Model ``writeback-moments`` and its run without the rule (counterexample). F10 and two over-long frames in the dsp72 core testbench (the committed RTL before the rule gives 94,302 passed, 11,914 failed; dsp72 run record).
+   * - P4
+     - A formatter read of a standby Stokes word in the cycle of its sweep write cancels the write, so the word keeps its error and the next sweep pass counts it again (directed test F13 gave two ``stokes_corrected`` pulses for one single-bit error).
+     - minor
+     - Fixed: the cancelling read enters sweep stage 1 in the slot it took from the sweep and writes the corrected word back five cycles later, without a count. No register was added.
+     - Directed test ``f13``: the write five cycles later and one corrected error in three passes, 14 passed, 0 failed, and 11 passed, 3 failed on the RTL before the fix. Model ``writeback-stokes`` with a single-bit upset, and its run without ``SWEEP_READ_WRITE_BACK`` (counterexample, the upset counted twice).
    * - T1
      - At power-up the crossing of the link settings into tx100 gives zero until its first word lands. The link manager compares its loss timer with a LINK_TIMEOUT of 0, declares the nominal link lost at once and fails over when the redundant link reaches Run, so every power-up counts a failover and sends event 0x03.
      - serious
@@ -164,6 +169,11 @@ A test or run is named only where it exists in the tree. "Not yet built" names t
      - minor
      - Fixed: a word reported in a cycle counts as known in the compare made for the next.
      - Fault campaign ``fault_full`` as above.
+   * - F3
+     - In the memory part of the full campaign, one double error deposited into a standby Stokes word as the sweep issued it gave no uncorrectable count, and STOKES_UNCORRECTABLE came out one short. The campaign had put a single error into word 0 of bin 0 after the previous sweep pass, and the first double error of the next pass went into the same word before the sweep read it. Three flipped bits (data bit 0, check bits 0 and 1) give a zero syndrome with odd parity, which the code takes for a flip of its parity bit, so the sweep counted a corrected error and wrote data bit 0 back wrong. The checker matches pulses by their windows, so the miss was reported on the last deposit of the pass, the count word of bin 4.
+     - minor
+     - None in the RTL, because three flipped bits lie beyond the code. The campaign must not put a second error into a word before the sweep has read the first one, for example by depositing the sweep errors from bin 5 on.
+     - dsp72 core directed test ``deposit``: the five double errors deposited at the sweep after an interval start, the count word of bin 4 six cycles after the start among them, give five uncorrectable counts, and in the campaign's order four uncorrectable and 20 corrected counts, with data bit 0 of word 0 of bin 0 read back wrong. The full campaign was not run again.
    * - H1
      - The held shadows of the first version were repaired by the control domain sending the set again every 2^17 ctrl25 cycles. An upset in the single-copy handshake registers (``hold_data`` before the capture, ``dst_data`` after it) during such a refresh was loaded into all three shadow copies (bit 90 of the dsp72 set, wrong for 1,054 dsp72 cycles until the next forced refresh, with no correction flagged; ``long_length`` 1,088 for 64 from ``hold_data`` bit 20).
      - minor
@@ -184,3 +194,18 @@ A test or run is named only where it exists in the tree. "Not yet built" names t
      - minor
      - The comment now says that the repair is not checked there. A campaign case that leaves a record copy flipped until the next write of its bank is to be added.
      - Not yet built.
+   * - I1
+     - ``event_crossing`` and its uses in the top level. Cases worked: pulses in consecutive cycles, a pulse in the cycle of a take, bursts longer than the round trip, both counts at saturation, a reset of either side alone in mid-handshake, the adc clock stopped just after a take with the adc reset 640 ns later or at once, and single flips of the request and the acknowledge. Every count arrived once, and only what the specification (Resets, Clock-domain crossings) allows was lost: the source count at a source reset, the word in flight at either reset, the destination count at a destination reset. A flipped request repeats the last word (6 pulses), and a flipped acknowledge repeats one word and loses the next (2 pulses for 6), as the specification (Triplicated state) allows for single-copy counts. Finding: CAPTURE_ERRORS takes three crossings (``capture_error_cross``, ``spectrum_lost_cross``, ``capture_slip_cross``), while the control note (Register rules) names two and the crossing table of the specification lists capture errors and lost spectrum words only.
+     - minor
+     - The control note and the crossing table are to name the slips found by the front end. No RTL change.
+     - ``tb_event_crossing`` checks bursts, saturation, each reset alone and the first cycle after it, but after a source reset only that nothing is doubled. ``tests/ctrl/run_failover_cases.sh``, step ``event_crossing_cases`` (``tb_event_crossing_cases``): stopped clock and flips, 9 passed, 0 failed, and 2 passed, 7 failed with the edge detect of ``cdc_handshake`` removed. The document finding has no test.
+   * - I2
+     - Formatter repeat after a failover. Cases worked, at the formatter's own pulse timing: a failover in slice 0 at L = 8 and 16, in slice 7 at L = 8 and 16, two in one set at L = 128 (in slice 2, then in the repeat of slice 1), and one in the cycle of the long-integration swap, one cycle before it and four after it. In each, every new slice was written once in slice order with the slice, long-integration number, L and length of the interface note, the repeats followed in slice order, and a repeat was given up only at the swap with no turn left (repeats sent: 0, 1, 0, 8, 2 + 8 and 0). A repeat in flight at the second failover finishes and is repeated again. Finding: the link is out for LINK_TIMEOUT or CREDIT_TIMEOUT (10 ms by default) before the switch, and the science FIFO does not drain. A slice that finds no room at its interval start starts after the next ``interval_ready`` and takes that interval's turn, because ``product_turn`` is one bit, so at L = 8 the last slices of the set are dropped and counted. With diagnostics on and the outage from slice 1, 3 slices are dropped at M = 96, 2 at M = 128 and 6 (and 2 flags packets) at M = 64, none at M = 192, 256 and 384. The specification (Links and failover, Link budget) says that a failover never drops a product. The requirement of at most one long integration is met.
+     - minor
+     - Proposed, not applied: owed product turns are counted (at most 8), so the set catches up after the outage with more than one slice in an interval. This changes the control note's rule of one product slice per interval, whose check in ``tb_formatter`` then fails once. Otherwise the specification must limit the claim to outages that the FIFO reserve covers.
+     - ``tb_formatter`` covers slice 0 at L = 8 and a restart at L = 16, not slice 7, two failovers or the swap. Top-level ``link_faults`` and ``credit_failover`` fail over after a CREDIT_TIMEOUT of 40 us (``link_faults`` also after a LINK_TIMEOUT of 10 us), so the outage case is not reached. ``tests/ctrl/run_failover_cases.sh`` (``tb_formatter_failover``): step ``formatter_repeat`` 47 passed, 0 failed, and 40 passed, 7 failed with one slice too few in the repeat list. Step ``formatter_outage`` 8 passed, 2 failed on this RTL (a listed miss), 10 passed, 0 failed with the proposed change.
+   * - I3
+     - Capture stream and front-end realignment. Cases worked in ``pfb_frontend``: a word refused by the capture FIFO, a word lost after the capture without the gap bit, a repeated word, a repeated frame start, two slips in one frame (a refused word and then a repeat while dropping, and two losses without the gap bit), a refused word in refill frame 3 after hold, and an adc reset just after the last word of a frame. In every case the frame in progress was cut after the words taken (1,000, 500, 1 and 300), the next frame began on the first word of the phase, exactly seven refill frames were marked and the following ones were whole and clean, and a restart on a frame start cut nothing. A slip in the last frame of an interval marks it through the dsp72 word count and the next interval through the refill. Findings: (a) the specification (Capture stream) says that a repeated word is not counted, but the front end counts every slip found from the index alone in CAPTURE_ERRORS (``slip_found``), and ``capture_slip`` expects that count. (b) A second slip without the gap bit while the front end drops to the boundary is not counted (a repeat while dropping gave 0, two unflagged losses 1), because the index is not compared while dropping. (c) A slip in the refill after a clock return starts the refill again, so 10 frames are marked before the first clean one, more than the seven that the sequencer passes over, and the first interval after the return is marked. (d) By the FFT unit note, not run here, an early frame start also marks the two frames before it, so a slip in the first frame of an interval marks the interval before as well.
+     - minor (a), note (b to d)
+     - (a) The Capture stream section is to say that the front end counts a slip found from the index alone once. (b) to (d) are to be stated in the specification (Capture stream, Loss and return of the ADC clock), where it is now silent. No RTL change.
+     - ``tb_pfb_frontend`` covers cuts, grid and marks for a lost word, a repeat, five lost words, a lost frame and a restart, but leaves ``slip_found`` unconnected. Top-level ``capture_slip`` (listed miss) places its two slips in frame 8 of an interval and checks the counts and marks, and ``reset_adc_midframe`` an adc reset in mid-frame. The dsp72 core testbench (F10, case a) covers a cut last frame of an interval at the dsp72 port. ``tests/pfb/run_capture_slips.sh`` (``tb_capture_slips``): 14 passed, 0 failed, and 13 passed, 1 failed when the front end also counts slips with the gap bit. (b) and (c) are printed there but not checked, and (d) has no test.

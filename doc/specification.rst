@@ -237,7 +237,7 @@ The capture writes one word per ADC cycle into the capture FIFO, and the front e
    * - 11:0
      - V sample
 
-The index counts ADC cycles modulo 2,048. It is 0 on the first word that the FIFO takes after the capture starts, and every later cycle adds one, whether its word is written or not. The first word taken after the capture starts, and the first one taken after a word that the FIFO refused, carry the gap bit. A word refused after the first one was taken is counted in CAPTURE_ERRORS. A repeated word is not counted, because only the front end can see it.
+The index counts ADC cycles modulo 2,048. It is 0 on the first word that the FIFO takes after the capture starts, and every later cycle adds one, whether its word is written or not. The first word taken after the capture starts, and the first one taken after a word that the FIFO refused, carry the gap bit. A word refused after the first one was taken is counted in CAPTURE_ERRORS. A slip that only the front end can see, such as a repeated word, is counted there by the front end (below).
 
 The front end fixes its frame grid with the first word that it reads after its own reset or hold. That word starts frame 0, and its index is the phase of the grid. Every later word must carry the index of the word before it plus one, and no gap bit. A word that does not is a slip, which is a lost word, a repeated word or a capture that started again. At a slip:
 
@@ -245,7 +245,11 @@ The front end fixes its frame grid with the first word that it reads after its o
 * the delay line is reset, so the next seven frames use zero for the samples before the slip and are marked corrupt,
 * words are dropped up to the first one whose index equals the phase, and that word starts the next frame.
 
+The front end counts each slip that it finds from the index alone in CAPTURE_ERRORS, once. A slip that carries the gap bit was counted at the FIFO already. The index is not compared while words are dropped, so a second slip in that time is not counted.
+
 The frames at the filter bank are therefore back on the ADC's frames after a slip, and frame m again takes the samples x[m*2048 + p] counted over every ADC cycle since the grid was fixed. A loss of a whole number of frames keeps the index in step and is found by the gap bit. The FFT receives the next frame start early after a cut frame and marks its output around the cut (FFT unit note), and dsp72 marks a frame that ends short or runs long (see below), so the interval that takes the words of the cut frame is corrupt. The seven refill frames mark the intervals that hold them.
+
+A cut frame reaches dsp72 as no frame of its own, because its words run on in the FFT's output frame before it. The interval that holds a slip therefore counts M frame starts over M + 1 frames of the ADC's grid, and every later interval starts one frame later on that grid. A slip in the first frame of an interval also marks the interval before it, because the early frame start marks the frames before the cut. A slip during the refill after an ADC clock return starts the refill again, so the first interval after the return is then marked as well.
 
 Spectrum stream
 ---------------
@@ -456,7 +460,7 @@ The table lists every memory of the image. The EBR counts are those of the first
 
 The tap words are scrubbed by the filter bank's own reads. While samples arrive, every word is read twice per frame through the decoder, so an upset is found within 21.3 us, and it is written back at the next visit of its word that comes more than six cycles after the read that found it. Words 1,021 to 1,026 have their two visits at most five cycles apart and are written at the visit after next. So every word is corrected within one more frame (2,048 cycles) of the read that queued its scrub (Protocol models, section Rules fixed by the models). A request dropped because the scrub slot of its channel is busy is raised again at the next read. In every cycle without a sample at the read stage the front end reads the next word instead of the last one, so every word is read and checked at least once in every 2,048 cycles whenever no samples arrive, with the lanes untrained or the data path held. A single-bit error is found within one sweep and written back within the next, 4,096 cycles after the upset (43 us at 96 MHz, 164 us on the 25 MHz backup clock), plus one sweep for each other scrub that holds the scrub slot of the channel. The 100 ms bound therefore holds in every state.
 
-The standby Stokes sweep starts at bin 0 one cycle after each interval start, at each long-integration swap, and after 2^20 dsp72 cycles without either (14.6 ms at 72 MHz, 41.9 ms on the backup clock), so it also runs through an ADC clock loss. A sweep takes 1,024 issue cycles plus the cycles taken by formatter reads of that bank. A sweep write still in flight at the long-integration swap is cancelled, and so is one whose word the formatter reads in the same cycle.
+The standby Stokes sweep starts at bin 0 one cycle after each interval start, at each long-integration swap, and after 2^20 dsp72 cycles without either (14.6 ms at 72 MHz, 41.9 ms on the backup clock), so it also runs through an ADC clock loss. A sweep takes 1,024 issue cycles plus the cycles taken by formatter reads of that bank. A sweep write still in flight at the long-integration swap is cancelled, and so is one whose word the formatter reads in the same cycle. That formatter read then takes the sweep's place in the pipeline and writes its corrected word back five cycles later, without a second count.
 
 The twiddle tables for B = 2,048 and 512 sit in EBR, which the bitstream loads with the generated table and which the FFT then uses as a RAM. Each word holds {c, s} and its (41,34) code. The FFT reads a word for every valid word that it multiplies, and in every cycle without one it reads the next word of a sweep instead, so in any 2,559 cycles every word is read through the decoder at least once (2,048 valid words of whole frames pass every index, and 512 idle cycles a whole sweep). The decoder corrects a single error on the way to the multiplier, so the products do not change.
 
@@ -647,8 +651,8 @@ The periods are those of the clock constraints (adc and dsp96 10.4 ns, dsp72 13.
      - 40
    * - adc, dsp96
      - ctrl25
-     - capture errors, spectrum words lost
-     - ``event_crossing``
+     - capture errors, spectrum words lost, slips found by the front end
+     - ``event_crossing`` (three)
      - 40, bridge 10.4
    * - ctrl25
      - adc
@@ -798,7 +802,7 @@ Both links are brought up and kept in Run. The active link carries science packe
 * A packet's FIFO space is released only after its EOP has left and its link has then stayed in Run for the release guard of 300 tx100 cycles (3.0 us). A break within the guard, or before the EOP, rewinds the packet, and a science, housekeeping or event packet is sent whole again once a link is in Run. The peer may then receive a packet twice with the same sequence number, and the ground drops the copy. The guard covers the slowest way in which a lost EOP becomes a loss of Run at our end (2,160 ns with 100 ns of cable delay each way), as derived in the SpaceWire links note, section Release guard.
 * A reply is discarded when its link is not in Run at its start, leaves Run during the reply or its guard, or holds a byte without credit for CREDIT_TIMEOUT. The link is reset if a byte of the reply went out. A reply that finds the control FIFO full is discarded too. Each discard is counted in REPLIES_DROPPED and sent as event 0x05 with the link and the command's sequence number.
 * A command whose sequence number equals that of the last executed command is not executed again, and the saved reply goes out on the link that the repeat arrived on. A command 1 to 32,768 behind it (modulo 65,536) is a late copy, discarded without a reply and counted in COMMANDS_REJECTED. Any other command is executed, the same command on both links at once on the nominal link. After a ctrl25 reset the first command is executed whatever its number. The interface specification gives these rules in full (Commands and replies).
-* After a failover the formatter sends the slices of the standby Stokes bank's product set that it has already started once more, one slice per interval, after the slices not yet started. A product slice being written finishes first. A repeat still waiting at the next long-integration swap is given up and not counted, so a failover never drops a product, and the repeat is complete for any failover when L is 16 or more.
+* After a failover the formatter sends the slices of the standby Stokes bank's product set that it has already started once more, one slice per interval, after the slices not yet started. A product slice being written finishes first. A repeat still waiting at the next long-integration swap is given up and not counted, because that slice went out once, and the repeat is complete for any failover when L is 16 or more. A slice is dropped only where the link was out so long before the switch that the science FIFO had no room at the slice's interval start: it then takes the next interval's turn, and at L = 8 the last slices of the set are dropped at the swap and counted in PRODUCTS_DROPPED (with the default LINK_TIMEOUT and CREDIT_TIMEOUT of 10 ms and diagnostics on, up to 6 slices at M = 64, 3 at M = 96, 2 at M = 128 and none from M = 192, design review, row I2).
 * The time-code tag of a science packet is the active link's at the start of its interval or long integration, and a resent packet keeps its bytes.
 
 After a tx100 reset both timeouts are held at their maximum until the first settings word has landed from ctrl25, because the output of that crossing powers up as zero and a zero LINK_TIMEOUT would fail the nominal link over at once (``link_settings``).

@@ -124,7 +124,7 @@ Every check is counted, and a check that cannot run (no reply, a packet of the w
    * - science link
      - every science, housekeeping and event packet on the active link (nominal after a reset, then the link of each failover event)
    * - completeness
-     - flags of every interval two intervals before the end, and the eight product slices of every long integration, except packets lost in the science FIFO at a tx100 reset
+     - flags of every interval two intervals before the end, and product slice s of every long integration once interval last + s + 3 has started. A packet that has not arrived is excused where a tx100 reset or the end of the segment can still find it in the science FIFO, within 1.5 ms (flags) or 2.0 ms (product slice) of the start of the interval that writes it, because it can wait there behind 11,612 bytes (1.2 ms of link time) and a product slice takes 0.44 ms itself. From M = 58 on, the link budget's minimum for whole products, two intervals are longer than either time
    * - replies
      - whole packet: header, command number, operation, status and data against the register rules, the active link's time-code between the command and the reply, CRC
    * - housekeeping and events
@@ -165,16 +165,20 @@ Besides the checks, the log carries lines that locate a failure and are not chec
 Fault campaign
 --------------
 
-The fault campaign runs in the same testbench as four scenarios. ``fault`` flips a drawn sample of every kind and runs in CI. The full run flips every protected bit and injects every listed word in two simulations, because one would run past the testbench's time limit of 40 ms: ``fault_full`` flips every register bit and makes the single, code-bit double and parity errors, and ``fault_full_2`` leaves flips in place in the records and the configuration shadows, flips the records' load flops and makes the data-bit double errors. ``fault_events`` flips registers during an ADC clock loss, during a reset of each domain and in the first cycle after it. ``tests/faults/run.sh --full`` (``make faults-full``) runs the last three, two at a time. The cases are the default case without the tap upload, so the model runs on the design's taps, and ``fault_events`` has a seed of its own. The ADC runs throughout, except during the clock loss, and every flip and error meets live traffic, register commands and time-codes.
+The fault campaign runs in the same testbench as four scenarios. ``fault`` flips a drawn sample of every kind and runs in CI, and so does ``fault_events``. The full run flips every protected bit and injects every listed word in two simulations, because one would run past the testbench's time limit of 40 ms: ``fault_full`` flips every register bit and makes the single, code-bit double and parity errors, and ``fault_full_2`` leaves flips in place in the records and the configuration shadows, flips the records' load flops and makes the data-bit double errors. ``fault_events`` flips registers during an ADC clock loss, during a reset of each domain and in the first cycle after it. ``tests/faults/run.sh --full`` (``make faults-full``) runs the last three, two at a time. The cases are the default case without the tap upload, so the model runs on the design's taps, and ``fault_events`` has a seed of its own. The ADC runs throughout, except during the clock loss, and every flip and error meets live traffic, register commands and time-codes.
 
 Targets
 ~~~~~~~
 
-``tests/faults/fault_taps.sv`` binds a small tap module into every ``capture_settings_copy``, ``pfb_tap_ram``, ``pfb_delay_ram``, ``fft_delay`` with an EBR line, ``dsp72_ram`` and ``cdc_async_fifo`` of the elaborated design. Each tap enters its instance path, width and depth in a registry at time zero, and the scenario logs the registry. The list of protected bits therefore comes from the design as built, and a group added to the RTL is flipped with no change to the testbench. A tap changes its register or word by a hierarchical deposit on the falling edge of its own clock (white-box), so the next rising edge sees it. A copy cannot see its two siblings, so the register taps are bound into every ``tmr_group`` and ``cdc_sync_voted``, three to an instance, and each enters the path of its own copy (for example ``dsp72.u_record0.tmr_b``). A ``tmr_group`` with ``LOAD_STAGE`` gets a tap of its per-copy load flops (``staged.load_q``), which today are the two bank records.
+``tests/faults/fault_taps.sv`` binds a small tap module into every ``capture_settings_copy``, ``pfb_tap_ram``, ``pfb_delay_ram``, ``fft_delay`` with an EBR line, coded ``fft_twiddle_rom`` table (K of 9 and 7), ``dsp72_ram`` and ``cdc_async_fifo`` of the elaborated design. Each tap enters its instance path, width and depth in a registry at time zero, and the scenario logs the registry. The list of protected bits therefore comes from the design as built, and a group added to the RTL is flipped with no change to the scenario, while ``inject_kinds`` fails until the group is entered in the list of protected state (below). A tap changes its register or word by a hierarchical deposit on the falling edge of its own clock (white-box), so the next rising edge sees it. A copy cannot see its two siblings, so the register taps are bound into every ``tmr_group`` and ``cdc_sync_voted``, three to an instance, and each enters the path of its own copy (for example ``dsp72.u_record0.tmr_b``). A ``tmr_group`` with ``LOAD_STAGE`` gets a tap of its per-copy load flops (``staged.load_q``), which today are the two bank records.
 
 A register tap can leave a flip in place and watch the group until its three copies agree again, and it can wait for its copy's reset to end and flip on the first falling edge after it. It logs whether the copy was in reset and whether the other two copies agreed on the bit at the deposit.
 
-The flag and corrupt stores are found through ``fault_store_target`` in ``scenario_fault.svh``, the one place to change when they get taps of their own. The checker fails a run in which a tap kind of the registry was never injected (``inject_kinds``), so a memory that gains a tap, such as a twiddle ROM, must come with its injection.
+The scenario asks for a deposit by setting the target in the registry and firing one event, and the tap that owns the target takes it once and logs the request's serial number. Under Verilator 5.046 such an event can be lost: when a process goes back to waiting on it in the same pass of the active region in which it fired, the code that Verilator runs before that wait clears the event and then tests the wrong bit of its trigger word, so no process already waiting is woken. A register tap that puts a record flip back on a falling edge, at the edge on which an in-flight request fires, meets exactly that case. Every tap therefore goes back to waiting only after a ``#0``, and the scenario fires the event again, at the same time, while no tap has taken the request (logged as ``inject_refire``). A request that no tap takes within 20 us still fails ``fault_applied``.
+
+The flag and corrupt stores are found through ``fault_store_target`` in ``scenario_fault.svh``, the one place to change when they get taps of their own.
+
+``tests/faults/protected.txt`` lists every triplicated group (57, the deskew copies among them) and every protected memory (49: two tap RAMs, seven delay lines, ten FFT lines, four twiddle tables, the spectrum FIFO, 24 moment and Stokes banks and stores and the bin-corrupt map) by instance and tap kind. ``inject_kinds`` fails a run if a listed instance has no tap, if a tap on a group or on a memory other than a FIFO is not listed, if an instance of ``tmr_group``, ``cdc_sync_voted``, ``pfb_tap_ram``, ``pfb_delay_ram`` or ``dsp72_ram`` in the RTL source has a name that the list does not hold, or, in ``fault_full``, if a listed instance was never injected. It also fails if a tap kind of the registry was never injected in the run or its part.
 
 Injections
 ~~~~~~~~~~
@@ -203,7 +207,7 @@ Injections
      - six moments, single and double
      - one word each
    * - Operations in flight
-     - The word of a moment operation in stage 3 (its own read finds it) and in stage 6 (read before the error, written over it), of a Stokes pass operation as it issues and in stage 4, and of a sweep operation as it issues
+     - The word of a moment operation in stage 3 (its own read finds it) and in stage 6 (read before the error, written over it), of a Stokes pass operation as it issues and in stage 4, and of a sweep operation as it issues, passing over bins 0, 512 and 1,023, whose words may still hold a single error of a standby round
      - every moment and Stokes word, single and double
      - one each
    * - Flag and corrupt stores
@@ -230,6 +234,14 @@ Injections
      - One parity bit of the word just written, before the read side sees it
      - each of the five fields
      - one field
+   * - Twiddle tables (K of 9 and 7), H and V
+     - Single: one data bit. Double: two check bits, all in one interval, two frames apart
+     - singles in words 0, 256 and 511 and 0, 64 and 127, doubles in five words
+     - one single and one double per channel
+   * - Bin-corrupt map of the engine
+     - One of the three copies of a word
+     - one word of each bank
+     - none
    * - Bank records and configuration shadows, flips left in place
      - One bit of one copy, not undone by the tap, watched until the copies agree again
      - one drawn bit of every copy of the four groups
@@ -253,15 +265,15 @@ Injections
    * - Data-bit doubles, flag and corrupt stores
      - Words 2 and 17 of the flag store and 2 and 9 of the corrupt store, after ``interval_ready``
      - all four words
-     - none (listed miss, see below)
+     - none
    * - Register copies around holds and resets (``fault_events``)
      - During the ADC clock loss, once dsp96 and dsp72 are held on the backup clock: one drawn bit of every group of dsp96, dsp72, tx100 and ctrl25. During an adc, tx100, dsp96 and dsp72 reset alone: every group of that domain and one group of each other domain, and one group of that domain on the first falling edge after the release.
      - 110 flips
-     - (not in CI)
+     - 110 flips (``fault_events`` runs in CI)
 
 Double errors of the main runs flip code bits. The data that the design reads then stay those of the model, so every packet is still compared byte for byte, and only the marks, counts and poison bits change. The data-bit doubles flip data bits, and the design goes on with the stored data bits of the word, which the model cannot follow. The model then gets the marks and poison bits, and the checker compares the bits that the word reaches only where the marks are: the flags and diagnostic payloads of the intervals that a tap word marks (header only), the two flag bits and the six moments of a moment word's bin in its interval, and the sums and accepted count of a Stokes word's bin in its long integration, whose poison bit is compared. Every other bit of those packets, and every other packet, is compared as usual.
 
-A store double drops every bin of its word from the Stokes sums of that interval (dsp72 core note, Error injection). The model expresses that as bin-corrupt marks, so the products are compared in full, while the corrupt bits of those bins and the word's own flag bits in the flags packet are left out of the comparison and checked apart (``inject_store_mark``).
+A store double makes its word read as all ones at the Stokes pass and at the formatter (dsp72 core note, Error injection). The checker gives the model a ``store_lost`` line for it, so the flags packet must carry the word as all ones and the product slices the poison bit on its bins, and both are compared in full.
 
 Kinds that mark a whole interval get intervals of their own. The sample keeps its register and memory injections in long integrations 0 and 1, and each run ends when the product slices of the last long integration with an injection have left.
 
@@ -278,14 +290,16 @@ Expected outcomes
 * Parity: one parity pulse. A delay-line error marks the frame that found it and the six after it, an FFT line error the output frame, and a spectrum FIFO error the interval at dsp72.
 * Flip left in a record or shadow copy: counted once at the flip and not again. The copies of a record (held) must agree again after the next write of its bank, and those of a shadow (voted) on the next edge, as the specification (Triplicated state) gives the repair.
 * Load flop of a record: its copy differs from the other two after the next edge, the flip is counted once, and the next write of the record makes the copies agree.
-* Store double: one uncorrectable pulse from the Stokes pass, and the bins of the word dropped from the sums of that interval. Each dropped bin must carry its corrupt bit in the flags packet.
+* Store double: one uncorrectable pulse from the Stokes pass, the word all ones in the flags packet and the poison bit on its bins in the products. The deposit must come before the Stokes pass and the formatter read the word (``inject_timing``).
+* Bin-corrupt map: masked by the vote on read, so no pulse and no change in any packet.
+* No SECDED word is injected while an earlier error in it still waits for its reader (``inject_plan``), since a double error on top of a single one reads as a single error.
 * Flip around a hold or reset: the other two copies agreed on the bit, so the vote masks it. A flip into a copy in reset is not counted, and every other flip, the first cycle after a release among them, is counted once. A copy of the reset domain must be seen in reset, and a copy of any other domain out of it. The packets of every segment are compared with the model as in the reset and clock-loss scenarios.
 
 Each expected pulse must appear once, with the channel and word where the probe gives them, inside a window after its injection, and no pulse may be left over. The ten error counters are read over the link before and after the campaign, and each must have risen by exactly the number of its pulses. The corrupt and bin marks and the poison bits go into the model as interval inputs, so the flags, product and diagnostic packets check them, and CORRUPT_INTERVALS must have pulsed for exactly the intervals that the model marks. An interval whose frames may or may not have been touched takes the mark it was sent with.
 
 ``+double_upset`` flips the same bit of a second copy on the same edge, which no vote can mask. It exists to show the checker failing.
 
-The run record "Fault campaign record" gives the runs and a table per group and memory. On commit bbd8b8e with the testbench of the section Taps on the voted triplication:
+The run record "Fault campaign record" gives the runs and a table per group and memory. On commit deb242f (RTL of commit fc9dc29) with the testbench of the section Lost requests, an overlapping plan and the list of protected state:
 
 .. list-table::
    :header-rows: 1
@@ -294,19 +308,19 @@ The run record "Fault campaign record" gives the runs and a table per group and 
      - Injections
      - Result
    * - ``fault`` (CI)
-     - 171 register flips, 4 flips left in place, 2 load flop flips, 35 memory errors
-     - 683 passed, 0 failed
+     - 171 register flips, 4 flips left in place, 2 load flop flips, 41 memory errors
+     - 703 passed, 0 failed
    * - ``fault_full``
-     - 8,214 register flips, 276 memory errors
-     - 9,554 passed, 3 failed
+     - 8,214 register flips, 304 memory errors
+     - 9,624 passed, 0 failed
    * - ``fault_full_2``
      - 12 flips left in place, 12 load flop flips, 34 data-bit doubles
-     - 810 passed, 4 failed
+     - 819 passed, 0 failed
    * - ``fault_events``
      - 110 flips around a clock loss and four domain resets
-     - 537 passed, 1 failed
+     - 537 passed, 1 failed; 542 passed, 0 failed on commit deb242f with the completeness rule below
 
-Every packet compared matches the model with the expected marks. The four failures of ``fault_full_2`` are one listed miss of the design: a double error in a flag or corrupt store word drops its bins from the Stokes sums without a mark. The sample does not inject it, so CI does not fail on it. The three failures of ``fault_full`` come from one in-flight moment error that the testbench never deposited, for a reason not yet found. ``fault_events`` has not received the first product slice of its last long integration when it ends, 2.9 us after the start of the interval by which the checker expects it. A run two intervals longer received it 250 us later, matching the model. The campaign case runs M = 32, below the minimum that the specification (Link budget) gives for whole products.
+Every packet compared matches the model with the expected marks. ``fault_events`` had not received the first product slice of its last long integration when it ended, 1.37 ms after the start of the interval that wrote the slice. The campaign case runs M = 32, below the minimum of 58 that the specification (Link budget) gives for whole products, so two intervals (1.37 ms) do not cover the 1.2 ms that a product slice can wait in the science FIFO and its own 0.44 ms. The completeness rule now leaves out a slice that the end of the segment can still find queued (see Checks), and the scenario passes. A run two intervals longer had received the slice 1.61 ms after that interval start, matching the model.
 
 Settings, uploads, clock loss and errors
 ----------------------------------------
@@ -348,9 +362,9 @@ Seven scenarios take the data path through setting changes, a tap upload, ADC cl
      - 163 s
    * - ``capture_slip``
      - one word lost at the capture FIFO (its write valid forced low for one cycle in which it is ready, white-box) near sample 1,000 of frame 8 of an interval, and three intervals later one word read twice (its read ready forced low for one cycle while the front end takes the word, white-box)
-     - CAPTURE_ERRORS 1 and then 2, CORRUPT_INTERVALS 1 and then 2, PARITY_PFB and PARITY_FFT 0, the corrupt mark on exactly the interval holding each slip, every other interval and the products of long integrations 0 and 1 equal to the model on the unbroken ADC stream
-     - 18.1 ms
-     - 290 s
+     - CAPTURE_ERRORS 1 and then 2, CORRUPT_INTERVALS 1 and then 2, PARITY_PFB and PARITY_FFT 0, the corrupt mark on exactly the interval holding each slip, every other interval and the products of long integrations 0 and 1 equal to the model on the ADC stream without the frame that holds each slip
+     - 18.2 ms
+     - 295 s
    * - ``tapdouble``
      - double error in one H tap word in mid-run, the word uploaded again
      - TAP_UNCORRECTABLE, TAP_LAST_UNCORRECTABLE, event 0x04 and its detail, corrupt marks against the window
@@ -362,7 +376,9 @@ Seven scenarios take the data path through setting changes, a tap upload, ADC cl
      - 3.9 ms
      - 216 s
 
-Two scenarios fail and run under ``make top-misses``. ``clockloss_slow`` fails ``resume_interval`` with the assumed 15 ms lock (R14), which alone exceeds one interval. ``capture_slip`` passes its counts, marks and refill windows but fails 41 model comparisons (278 passed) on the RTL of commit bbd8b8e, in the intervals after the first slip: the front end drops samples to the next frame start of the ADC's grid, so no FFT frame comes out for the cut slot, and the testbench, which numbers frames by the FFT's frame starts, runs one frame behind the ADC from then on. On the RTL of commit 556cf85, which neither counted nor marked a slip, it gave 297 passed, 21 failed. ``resume_clock_plan`` (T3) and the CAPTURE_ERRORS reply of ``overflow`` (T4) pass since their fixes.
+``clockloss_slow`` fails ``resume_interval`` with the assumed 15 ms lock (R14), which alone exceeds one interval, and runs under ``make top-misses``. ``resume_clock_plan`` (T3) and the CAPTURE_ERRORS reply of ``overflow`` (T4) pass since their fixes.
+
+At a slip the front end cuts the frame in progress and drops samples up to the next frame start of the ADC's grid (specification, Capture stream). That frame therefore reaches the FFT as no frame of its own. Its words run on in the FFT's output frame before it, which dsp72 finds over-long and marks. The sequencer counts M frame starts, so the interval of a slip spans M + 1 frames of the grid, and every later interval starts one frame later on it. The checker gives the model the ADC stream without the frame that holds each slip, which keeps the model's frames on the FFT's frame count, and the testbench numbers its frame windows by that count. On the RTL of commit bbd8b8e the checker had fed the model the unbroken stream and failed 41 comparisons after the first slip (278 passed). On commit deb242f with this checker it gives 320 passed, 0 failed and runs in CI. On the RTL of commit 556cf85, which neither counted nor marked a slip, the earlier checker gave 297 passed, 21 failed.
 
 A scenario changes the model's inputs through lines in the log, which the checker reads:
 
@@ -374,7 +390,7 @@ A scenario changes the model's inputs through lines in the log, which the checke
 * A segment of kind ``adc`` starts at a clock return. The capture is aligned afresh, while numbers and sequence numbers go on, and packets of the segment before (products still owed, flags of the last finished interval) are compared with that segment's model, except those of the interval that the loss dropped.
 * ``resume`` gives the return time and the lock time. The checker measures the time to the first interval and to the first one not marked corrupt, and requires the second within one interval of the requirement (8.192 ms) and within the bound of the specification, max(lock + 100 us, 202 us) + 172 us.
 
-The PLL model follows its reference only on steady edges, so its outputs keep running at the last locked period through a loss and a reset, as the clock and reset plan assumes, and LOCK rises once the reset is low and the reference has been steady for ``lock_time_ns`` (or for ``SIM_PLL_LOCK_CYCLES`` edges when that is negative, the default). The clock-loss scenarios set ``lock_time_ns`` after power-up.
+The PLL model counts its outputs in half VCO periods and re-times that count on every steady reference edge, so the outputs keep a fixed phase to the ADC clock however it drifts, and the count of dsp96 edges never wanders against the ADC edges. Between steady edges the outputs keep running at the last locked period, through a loss and a reset, as the clock and reset plan assumes, and LOCK rises once the reset is low and the reference has been steady for ``lock_time_ns`` (or for ``SIM_PLL_LOCK_CYCLES`` edges when that is negative, the default). The clock-loss scenarios set ``lock_time_ns`` after power-up.
 
 Link faults, resets and protocol counterexamples
 ------------------------------------------------
@@ -455,6 +471,7 @@ The checker reads these lines of the log as well:
 * ``fault`` names a link fault. The first packet that its link cuts afterwards must arrive whole later with the same type and sequence number and with the cut bytes as its first bytes, or, for a reply, the next packet on that link must be whole.
 * A product slice may arrive again after a failover event, because the formatter sends the slices started before it again, and any science packet may arrive a second time unchanged when its link broke within the release guard after the first copy.
 * ``adc_splice`` and ``recap`` give the words that the front end had read before an adc reset and the first words captured after it. The model then runs on the two parts of the ADC stream joined at that word.
+* ``capture_slip`` gives the sample number of a word lost or read twice at the capture FIFO. The model runs on the ADC stream without the frame of the grid that holds it. The repeat of the last word of a frame drops no frame, because the next word starts a frame on the grid.
 * ``adc_resume_position`` gives the frame position at which the front end took the first word after an adc reset alone (white-box, its first pipeline stage). It must be the position that the front end had reached, or 0 for a front end that starts a new frame after the cut, and in the second case the new words join the model's stream at the next frame boundary.
 * In a segment of kind ``dsp96`` the interval that was running at the reset is checked only for its corrupt mark, and the science sequence numbers go on.
 * A packet shorter than a header and ended with EOP fails (``stray_packet``).
@@ -462,7 +479,7 @@ The checker reads these lines of the log as well:
 Release runs
 ------------
 
-Four runs outside CI check the top level as a release needs it. Each is one command and ends with the line ``N passed, N failed``.
+Five runs outside CI check the top level as a release needs it. Each is one command and ends with the line ``N passed, N failed``.
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +490,9 @@ Four runs outside CI check the top level as a release needs it. Each is one comm
    * - ``tests/fullrate/run.sh``
      - ``fullrate``: one long integration (M = 384, L = 128, diagnostic stream on) and the eight product slices after it, 138 intervals or 1.13 s of device time. Every packet against the model, every diagnostic slice due received, no spectrum FIFO or capture error, every counter read at the end (CORRUPT_INTERVALS 1 for the filter bank fill, the others 0), link load against the specification's link budget.
      - 4,663 passed, 47 failed in 3 h 17 min. The eight product slices of long integration 0 and every packet of intervals 0 to 130 equal the model, every diagnostic slice due arrived, and the peak link load was 67.1% against the budget's 75.5%. From 1.08 s the capture FIFO overflows because the PLL simulation model does not lock its phase, so the later intervals and CAPTURE_ERRORS fail. Run record "Full-rate run record".
+   * - ``tests/settings_full/run.sh``
+     - ``settings_full``: M 384 to 192 and back, and L 128 to 64 committed in interval 100, on the full-rate flow, 202 intervals or 1.14 s of device time. Every packet against the model, every flags and product packet due received, every diagnostic slice due after an interval of M = 384 received and DIAG_DROPPED equal to the slices missing, M of every interval and L of both long integrations against the plan, STATUS, FLAGS_DROPPED, PRODUCTS_DROPPED and CAPTURE_ERRORS every eight intervals, every other counter 0 at the end.
+     - Not run at full length. The same build run for six intervals (M = 192 from interval 3): 247 passed, 0 failed and 7 passed, 0 failed in 484 s for 34.1 ms of device time, every packet equal to the model, 26 of 32 due diagnostic slices received and DIAG_DROPPED 6. The same checks fail on the log with one flags packet or one diagnostic slice removed, on a wrong plan and on a log cut before the last interval.
    * - ``tests/coverage/run.sh``
      - every scenario except ``fullrate`` with ``--coverage-line``, lines of ``rtl/`` covered, target 90%
      - 97.7% of lines (3,393 of 3,473), every scenario wrote data, run record "Line coverage record"
@@ -485,6 +505,16 @@ Four runs outside CI check the top level as a release needs it. Each is one comm
 
 The full-rate run cannot read 100 million samples from a file, so the ADC model computes them (``+adc_generator``): each sample's noise is the sum of the four 16-bit fields of a splitmix64 hash of its number, and the tones and the pulsed interferer come from tables of one 8,192-sample period, all in integers that ``tests/fullrate/gen_stream.py`` reproduces for the checker. The build defines ``NO_DIAGNOSTIC_PROBES``, which drops the probes that act on every sample and keeps the alignment probes, and it runs with ``+adc_edge_lanes`` (lanes change on the clock edges through nonblocking assignments) and ``+node_run_poll=200``. The model runs once over all frames as soon as the first interval is logged, and the packets received so far are compared every 30 minutes (``--model-frames``, ``--reuse-model`` of ``check_top.py``).
 
+The settings case at full size runs on the same flow, with its own scenario, case and frame count (``tests/settings_full/run.sh``). Its interval plan is given in ``tests/cases/top_settings_full.txt``:
+
+* intervals 0 to 2 at M = 384 and L = 128,
+* intervals 3 to 127 at M = 192, with L = 64 committed in interval 100 while long integration 0 is past its 64th interval, so L must wait for interval 128,
+* intervals 128 to 201 at M = 384, and long integration 1 of 64 intervals, whose last product slice is due once interval 201 starts.
+
+Each commit is made just after an interval starts, so it takes effect at the next one, and the checker compares M of every interval and L of both long integrations with the plan. The diagnostic stream stays on. Below M = 290 it does not fit the link, so at M = 192 part of the slices are dropped by design. The checker therefore asks for every slice due after an interval of at least 290 frames, and for DIAG_DROPPED at the end to equal the number of due slices that did not arrive. FLAGS_DROPPED, PRODUCTS_DROPPED, CAPTURE_ERRORS and the other counters must stay 0.
+
+A partial check made before a commit has taken effect runs the model on the old settings throughout. ``check_top.py`` therefore reuses a stored model output only when the settings derived from the log and the frame count are the same, and runs the model again otherwise.
+
 The netlist run needs the testbench's white-box names in the netlist. The synthesis puts the keep attribute on every wire that the testbench names, and a generated wrapper called ``rfi_top`` carries the names to the netlist. DP16KD and MULT18X18D have behavioural models in ``tests/netlist``, because Yosys gives them as blackboxes.
 
 What is not covered
@@ -494,4 +524,5 @@ What is not covered
 * A ctrl25 reset alone. The ctrl25 reset net also drives every other domain's reset inside ``clock_reset``, so forcing it equals the external reset.
 * An access at the pins in the first cycle after a reset. The first command can arrive only after the link restarts, about 40 us after the reset ends, so the scenarios above make that access at the unit's own port (white-box) and send the command as early as the link allows.
 * Directed tests F11 to F14 of the protocol models, which cannot be placed from the pins. They run in the dsp72 core directed testbench (Protocol models, section Directed tests).
-* Setting changes at full size (M = 384, L = 128), and an FFT_SHIFT change in mid-run.
+* A change of SCIENCE_CTRL. The formatter applies the bits when the commit lands and clears the diagnostic slices still pending from the interval before, while the interface specification (section Configuration) applies the committed set at the next interval start and the model gates each interval by its own set. A six-interval run of ``settings_full`` that switched the diagnostic stream off one interval ahead of M = 192 lost the slices of intervals 1 and 2 that way (8 of 24 due slices received, DIAG_DROPPED 0), so the case leaves SCIENCE_CTRL at 7.
+* Setting changes at full size until ``tests/settings_full/run.sh`` has run at full length, and an FFT_SHIFT change in mid-run.

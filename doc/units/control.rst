@@ -121,7 +121,7 @@ Both counts saturate at 65,535, the limit of the 16-bit counters that they feed,
 * A destination reset clears the destination count and closes the handshake, so it may drop the word in flight. Pulses counted at the source from then on wait and follow once the handshake reopens.
 * A pulse on the first source edge after either release is counted and delivered.
 
-CAPTURE_ERRORS takes two crossings, one from adc and one for the words lost at the spectrum FIFO in dsp96. When both give a pulse in the same ctrl25 cycle, the top level owes the second and counts it in a later cycle, so none is lost there either.
+CAPTURE_ERRORS takes three crossings, one from adc, one for the words lost at the spectrum FIFO in dsp96 and one for the slips that the front end finds in dsp96 (``capture_slip_cross``). When several give a pulse in the same ctrl25 cycle, the top level owes the others and counts them in later cycles, so none is lost there either.
 
 Register defaults
 -----------------
