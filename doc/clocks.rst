@@ -86,12 +86,12 @@ A glitch-free switch has to see the old clock to leave it. After the ADC clock s
 ADC clock activity monitor
 --------------------------
 
-A 4-bit counter in the adc domain, without reset, divides the ADC clock by 16. Its top bit (a 6 MHz square wave) crosses into ctrl25 through a two-flop synchronizer. The ADC clock counts as lost after 16 ctrl25 cycles (640 ns) without a change of that bit, and as present after 1,024 changes without such a gap (85.3 us at 96 MHz). A loss pulses ``adc_clock_lost`` (counted in ADC_CLOCK_LOSSES and sent as event 0x01) and clears STATUS bit 0.
+A 4-bit counter in the adc domain, without reset, divides the ADC clock by 16. Its top bit (a 6 MHz square wave) crosses into ctrl25 through a two-flop synchronizer. The ADC clock counts as lost after 16 ctrl25 cycles (640 ns) without a change of that bit at the synchronizer output, which is at most 0.76 us after the last ADC edge (a change passed by the synchronizer up to three ctrl25 cycles after the clock stopped, then the 16 cycles), and as present after 1,024 changes without such a gap (85.3 us at 96 MHz). A loss pulses ``adc_clock_lost`` (counted in ADC_CLOCK_LOSSES and sent as event 0x01) and clears STATUS bit 0.
 
 Resets
 ------
 
-Every domain has its own reset, asserted asynchronously and released on two edges of its own clock by ``reset_sync``. The root is a 16-cycle power-on count in ctrl25, with initial values from the bitstream, or ``ext_reset_n``.
+Every domain has its own reset, asserted asynchronously and released on two edges of its own clock by ``reset_sync``. The root is a 4-bit power-on count in ctrl25, which starts at zero from the bitstream and holds the reset for 15 ctrl25 cycles, or ``ext_reset_n``.
 
 .. list-table::
    :header-rows: 1
@@ -130,10 +130,10 @@ Loss and return of the ADC clock
 
 On a loss:
 
-* the monitor declares the clock lost within 640 ns, and the DSP PLL is put into reset,
+* the monitor declares the clock lost within 0.76 us, and the DSP PLL is put into reset,
 * the switches go to the oscillator and hold is raised, so dsp96 and dsp72 run at 25 MHz with the data path held,
 * the adc domain is reset, which clears the lane training,
-* STATUS bits 0 and 3 fall and event 0x01 is sent.
+* STATUS bits 0, 1 and 3 fall and event 0x01 is sent (bit 1 because the DSP PLL is held in reset).
 
 On a return, the steps below run in order. Lane training runs on the raw ADC clock while the PLL locks, so it adds nothing to the total as long as it ends first.
 
@@ -197,7 +197,7 @@ With the 50 us lock the lane training is the longer path. The 15 ms run meets th
 Crossings made at the top level
 -------------------------------
 
-The units cross their own boundaries. The crossings below are made in ``rfi_top`` and ``clock_reset`` from the modules of ``rtl/cdc`` and ``event_crossing``.
+The units cross their own boundaries. The crossings below are made in ``rfi_top`` and ``clock_reset`` from the modules of ``rtl/cdc`` and ``event_crossing``. The instance paths are those of ``rfi_top``, and the crossing check of the flow holds the same list.
 
 .. list-table::
    :header-rows: 1
@@ -205,99 +205,129 @@ The units cross their own boundaries. The crossings below are made in ``rfi_top`
    * - From
      - To
      - Signals
+     - Instance
      - Means
    * - adc
      - dsp96
      - capture words {gap, index, h, v}
+     - ``capture_fifo``
      - ``cdc_async_fifo``, 36 bits, depth 16
    * - dsp96
      - dsp72
-     - spectrum words (85 bits)
-     - ``cdc_async_fifo``, depth 512
+     - spectrum words (85 bits and 5 parity bits)
+     - ``spectrum_fifo``
+     - ``cdc_async_fifo``, 90 bits, depth 512
    * - adc
      - ctrl25
      - divided ADC clock
+     - ``clocks.adc_tick_sync``
      - ``cdc_sync``
    * - adc
      - ctrl25
      - trained, capturing
+     - ``trained_cross``
      - ``cdc_sync``, three independent levels
    * - adc
      - ctrl25
      - lane delays found by training (91 bits)
+     - ``lane_delay_cross``
      - ``cdc_handshake``, sent once per capture start
    * - adc
      - ctrl25
      - capture error pulses
+     - ``capture_error_cross``
+     - ``event_crossing``
+   * - adc
+     - ctrl25
+     - corrections of the capture's triplicated settings and lane delays
+     - ``capture_corrected_cross``
      - ``event_crossing``
    * - ctrl25
      - adc
      - train requests
+     - ``train_cross``
      - ``cdc_sync``, two independent levels
    * - ctrl25
      - dsp96, dsp72
      - run level (inverse of hold)
+     - ``clocks.dsp96_hold_cross``, ``clocks.dsp72_hold_cross``
      - ``cdc_sync``
    * - PLLs
      - ctrl25
      - lock
+     - ``clocks.lock_sync``
      - ``cdc_sync`` from an output without a clock
    * - ctrl25
      - DSP PLL
      - reset (``RST``)
+     - ``clocks.dsp_pll``
      - flop ``dsp_pll_reset``, an asynchronous input
    * - ctrl25
      - clock switches
      - select (``SEL0`` of both DCSCs)
+     - ``clocks.dsp96_switch``, ``clocks.dsp72_switch``
      - flop ``pll_selected`` through an inverter, an asynchronous input
    * - ctrl25
      - tx100
      - link enables and timeouts
+     - ``settings_cross``
      - ``cdc_handshake``, resampled continuously
    * - ctrl25
      - tx100
      - link select command
+     - ``select_cross``
      - ``cdc_handshake``
    * - tx100
      - ctrl25
      - link in Run, active link
-     - ``cdc_sync_launch``, three independent levels
+     - ``link_level_cross``
+     - ``cdc_sync_voted``, three levels from three launch copies, voted in ctrl25
    * - tx100
      - ctrl25
      - time-codes, time-code seen, time-code tag
+     - ``link_view_cross``
      - ``cdc_handshake``, resampled continuously
    * - tx100
      - ctrl25
      - failover with new link, reply dropped with its detail
+     - ``failover_cross``, ``reply_dropped_cross``
      - ``cdc_handshake``
    * - tx100
      - ctrl25
-     - link error pulses, corrections of the link's triplicated state
+     - link error pulses, corrections of the link's triplicated state and of ``link_level_cross``
+     - ``link_error_nom_cross``, ``link_error_red_cross``, ``links_corrected_cross``
      - ``event_crossing``
    * - tx100
      - dsp72
      - time-code tag of the active link
+     - ``tag_cross``
      - ``cdc_handshake``, resampled continuously
    * - tx100
      - dsp72
      - failover (started product slices sent again)
+     - ``failover_to_dsp72``
      - ``event_crossing``
    * - dsp96, dsp72
      - ctrl25
      - parity, SECDED, corrupt-interval and dropped-packet pulses, spectrum words lost at the spectrum FIFO and capture slips found by the front end, corrections of the shadows and the sequencer
+     - ``parity_fft_cross``, ``parity_spectrum_cross``, ``parity_pfb_cross``, ``tap_corrected_cross``, ``tap_uncorrectable_cross``, ``moment_corrected_cross``, ``moment_uncorrectable_cross``, ``stokes_corrected_cross``, ``stokes_uncorrectable_cross``, ``corrupt_interval_cross``, ``diag_dropped_cross``, ``flags_dropped_cross``, ``products_dropped_cross``, ``spectrum_lost_cross``, ``capture_slip_cross``, ``dsp96_corrected_cross``, ``dsp72_corrected_cross``, ``sequencer_corrected_cross``
      - ``event_crossing``, one per pulse
    * - dsp96
      - ctrl25
      - channel and word address of an uncorrectable tap word
+     - ``tap_detail_cross``
      - ``cdc_handshake``
    * - dsp72
      - ctrl25
      - interval and long-integration counts
+     - ``counts_cross``
      - ``cdc_handshake``, resampled continuously
+
+The domain reset synchronizers are ``clocks.adc_reset``, ``clocks.dsp96_reset``, ``clocks.dsp72_reset`` and ``clocks.tx100_reset``.
 
 A failover or dropped reply that comes while the previous one is still in its handshake (about 0.5 us) is not passed on, so its count and event are lost. The link manager makes these far apart in normal operation. An uncorrectable tap word is counted through ``event_crossing``, so its count is never lost, but a second one within the handshake's round trip keeps neither its address nor its event.
 
-The link levels are votes of the triplicated link state, so they are registered in tx100 before they cross, and a vote that glitches while its copies change is never sampled by ctrl25. The PLL lock outputs have no clock to time from. Their synchronizer is bounded by its settling path instead, the first flop to the second within one ctrl25 period (clock-domain crossing note). The PLL reset and the clock switch selects are asynchronous inputs of the hard blocks, and each comes from one ctrl25 flop (through an inverter for the selects), so it cannot glitch.
+The link levels leave tx100 from three launch copies, each through its own synchronizer, and are voted in ctrl25, because a vote taken in tx100 is a LUT that can glitch while its inputs change. A launch copy that disagrees with the others is reported as a correction of the link state. The PLL lock outputs have no clock to time from. Their synchronizer is bounded by its settling path instead, the first flop to the second within one ctrl25 period (clock-domain crossing note). The PLL reset and the clock switch selects are asynchronous inputs of the hard blocks, and each comes from one ctrl25 flop (through an inverter for the selects), so it cannot glitch.
 
 The train requests cross as independent levels. A request that rises while the adc domain is in reset is seen as a rising edge when the reset ends, because the synchronizer also starts from zero.
 

@@ -174,17 +174,17 @@ A packet of another length, with another address, protocol identifier or type, a
    * - 0x04
      - busy (tap queue full or commit pending), register unchanged
 
-The processor keeps the sequence number and reply of the last executed command. A command whose sequence number equals it is not executed again, and the saved reply is sent on the link the repeat arrived on. This holds across links, so a command sent on both links is executed once. A command whose sequence number is 1 to 32,768 behind the saved one (modulo 65,536) is a late copy. It is discarded with no reply and counted in COMMANDS_REJECTED, so a copy that arrives on the other link after the next command is never executed again. The host therefore numbers its commands in increasing order.
+The processor keeps the sequence number and reply of the last executed command, whatever its status, so a command refused as busy or out of range is saved too. A command whose sequence number equals it is not executed again, and the saved reply is sent on the link the repeat arrived on. A refused command is therefore retried under a new sequence number. This holds across links, so a command sent on both links is executed once. A command whose sequence number is 1 to 32,768 behind the saved one (modulo 65,536) is a late copy. It is discarded with no reply and counted in COMMANDS_REJECTED, so a copy that arrives on the other link after the next command is never executed again. The host therefore numbers its commands in increasing order.
 
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses. Unused bits read as zero. Every register is held in the triplicated register file in ctrl25.
+Registers are 32 bits wide at byte addresses. Unused bits read as zero. Every register is held in the triplicated register file in ctrl25. An address that is not a multiple of 4 returns status 0x01. A write with a bit set outside the register's field returns 0x03 and changes nothing, and so do the other range limits given below.
 
 Configuration
 ~~~~~~~~~~~~~
 
-The science settings are written into staging registers and applied as one set by a write to COMMIT. The set reaches dsp96 and dsp72 through a level handshake and takes effect at the next interval start, except L, which takes effect at the next long-integration start, and FFT_SHIFT, which takes effect at the next FFT frame. An interval that holds frames of two FFT_SHIFT values carries status bit 2 and is left out of the products. While a commit is pending, writes to the staging registers and to COMMIT return busy.
+The science settings are written into staging registers and applied as one set by a write to COMMIT. The set reaches dsp96 and dsp72 through a level handshake and takes effect at the next interval start, except L, which takes effect at the next long-integration start, and FFT_SHIFT, which takes effect at the next FFT frame. An interval that holds frames of two FFT_SHIFT values carries status bit 2 and is left out of the products. While a commit is pending, writes to the staging registers and to COMMIT return busy. A read of a staging register returns the staged value, and any write to COMMIT (0x0130) commits, whatever its data.
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +262,8 @@ The science settings are written into staging registers and applied as one set b
 
 The registers at 0x0180 to 0x01AC read back the committed set, in the same order.
 
+DEST_ADDR is not part of the committed set. A write to it takes effect for control packets (housekeeping, events, replies) built after the write, and is sent to dsp72 with the committed set at once, without a COMMIT and without setting the pending bit. Science packets started after it has landed there, a few microseconds later, carry the new address, and a packet already started keeps the old one.
+
 Control and status
 ~~~~~~~~~~~~~~~~~~
 
@@ -307,23 +309,23 @@ Control and status
    * - 0x0024
      - DEST_ADDR
      - RW
-     - 7:0, default 0x20
+     - 7:0, default 0x20, applied without a commit (below)
    * - 0x0028
      - LINK_CTRL
      - RW
-     - bit 0 nominal enable, bit 1 redundant enable (both default 1), a write with bit 4 set selects the link in bit 5, bit 5 reads the active link
+     - bit 0 nominal enable, bit 1 redundant enable (both default 1), a write with bit 4 set selects the link in bit 5, bit 5 reads the active link. A write with both enables clear returns 0x03, and then selects no link
    * - 0x002C
      - LINK_TIMEOUT
      - RW
-     - loss timeout in microseconds, 23:0, default 10,000
+     - loss timeout in microseconds, 23:0, default 10,000, 0 returns 0x03
    * - 0x0030
      - CREDIT_TIMEOUT
      - RW
-     - credit timeout in microseconds, 23:0, default 10,000
+     - credit timeout in microseconds, 23:0, default 10,000, 0 returns 0x03
    * - 0x0034
      - HK_PERIOD
      - RW
-     - housekeeping period in milliseconds, 15:0, default 1,000
+     - housekeeping period in milliseconds, 15:0, default 1,000, 0 stops housekeeping
    * - 0x0040
      - TAP_ADDR
      - RW
@@ -339,7 +341,7 @@ Control and status
    * - 0x004C
      - TAP_CTRL
      - RW
-     - a write with bit 0 or bit 1 set queues the word for H or V, bit 8 is the upload-active level, bit 16 reads queue full
+     - a write with bit 0 set queues the word for H, with bit 1 set for V, with both for H and then V. Bit 8 is the upload-active level, bit 16 reads queue full. A queueing write while the queue is full returns busy and leaves bit 8 unchanged too
    * - 0x0060
      - LANE_DELAY_0
      - RO
@@ -374,7 +376,7 @@ Counters are 16-bit, saturate at 0xFFFF and are cleared by any write to COUNTER_
    * - 0x0084
      - TAP_UNCORRECTABLE
    * - 0x0088
-     - TAP_LAST_UNCORRECTABLE (not a counter: channel in bit 11, address in bits 10:0)
+     - TAP_LAST_UNCORRECTABLE (not a counter: channel in bit 11, address in bits 10:0, also cleared by COUNTER_CLEAR)
    * - 0x008C
      - MOMENT_CORRECTED
    * - 0x0090
@@ -424,5 +426,15 @@ Meeting requests
      - Executed once, on whichever is taken first (the nominal link when both are waiting). The other gets the saved reply on its own link.
    * - COMMIT and an interval start in the same cycle
      - The order is free. The set applies at this interval start or at the next, never split. A new FFT_SHIFT marks the interval that holds its first frame (status bit 2).
+   * - Commands waiting on both links
+     - The nominal link's command is taken first. Each command is executed and answered on its own link, one at a time.
+   * - A staging write out of range while a commit is pending
+     - Status 0x03, not busy. The register is unchanged either way.
+   * - An interval end (interval ready or bank swap) while a flags or diagnostic packet of the interval before is being written
+     - The packet is aborted and never leaves, unless its last byte is being written. It counts in FLAGS_DROPPED or DIAG_DROPPED, and so does every diagnostic slice or flags packet of that interval not yet started.
+   * - A long-integration end while a product slice is being written
+     - The slice is aborted and never leaves, unless its last byte is being written. It counts in PRODUCTS_DROPPED with every slice of the set not yet started. A slice being sent again after a failover is given up without a count.
+   * - A failover while the product slices of a set are being sent
+     - The slices not yet started keep their turns, and the slices already started are sent again after them, one per interval.
    * - A reset during a packet
      - A packet not complete in its FIFO before a reset of its writer never leaves. A link error during transmission closes the packet with EEP at the peer, and the packet is sent again from its start. A tx100 reset empties both packet FIFOs, because either side's reset clears both pointers, so the packet in transmission is closed with EEP at the peer and the queued packets are lost. The sequence numbers show the gap.

@@ -1,7 +1,7 @@
 External interface timing
 =========================
 
-Each external interface is budgeted here from the routed delays of the whole image and from figures of the parts at the other end. The output and SPI figures come from run u2 of the place and route record (netlist of commit 085fe00, seed 1, no triplicated regions), read by ``python3 flow/io_timing.py build/pnr/u2/report.json``. They are nextpnr's routed delays between a pin's I/O cell and its first or last flip-flop, as least and greatest arrival. The SpaceWire receive figures come from the release runs t1 to t4 and are read from the routed netlists themselves (section SpaceWire inputs). nextpnr's timing analysis gives a global clock net no delay, and the pips of the primary clock network carry only its default timing class of 50 ps, a placeholder rather than a figure of the device, so a clock insertion delay never appears in the routed figures. Every figure not taken from a routed run or from the Trellis timing database is marked assumed: none of them was checked against a data sheet of the ADC, the SpaceWire peer or the board, and the ECP5 figures below were not checked against the device data sheet either.
+Each external interface is budgeted here from the routed delays of the whole image and from figures of the parts at the other end. The output and SPI figures come from run u2 of the place and route record (netlist of commit 085fe00, seed 1, no triplicated regions), read by ``python3 flow/io_timing.py build/pnr/u2/report.json``. They are nextpnr's routed delays between a pin's I/O cell and its first or last flip-flop, as least and greatest arrival. The SpaceWire receive figures come from the release runs t1 to t4 and the later runs named in section SpaceWire inputs, and are read from the routed netlists themselves. nextpnr's timing analysis gives a global clock net no delay, and the pips of the primary clock network carry only its default timing class of 50 ps, a placeholder rather than a figure of the device, so a clock insertion delay never appears in the routed figures. Every figure not taken from a routed run or from the Trellis timing database is marked assumed: none of them was checked against a data sheet of the ADC, the SpaceWire peer or the board, and the ECP5 figures below were not checked against the device data sheet either.
 
 ADC LVDS DDR input, 96 MHz
 --------------------------
@@ -38,7 +38,7 @@ The sampling edge of such a lane is 1.33 ns from the centre of the eye, towards 
      - step assumed (25 ps, 20% spread)
    * - centring error, one step
      - 0.025
-     -
+     - step assumed (25 ps)
    * - drift of a lane against the clock after training
      - 0.200
      - assumed
@@ -151,7 +151,7 @@ The paths start at the I/O cell's output, so the LVDS receivers are common to da
      - 3.0
      - assumed
 
-``python3 flow/spw_rx_budget.py build/pnr/t1`` computes the budget of a routed run. It loads the routed netlist into nextpnr-ecp5 (``--run`` with the script itself), walks the routing of every net from the data and strobe pins through the xor LUT and the DCC to each sampling flip-flop, checks each walked delay against nextpnr's own route delay, and prints the four slacks per link, edge and corner. It fails on a missing I/O cell, net, routing, cell figure or report, and on any negative slack. It takes 86 s on t1 (143 s with the machine loaded), most of it nextpnr reading the netlist, so it is not among the checks of ``flow/pnr.sh``. It was seen to fail on the release runs themselves (exit 1, the negative slacks below). The floorplan tests also give it a data net without routing, a run without its report, figures with a data path 9 ns longer or a clock network 9 ns longer, and the pair of receivers described at the end of this section.
+``python3 flow/spw_rx_budget.py build/pnr/t1`` computes the budget of a routed run. It loads the routed netlist into nextpnr-ecp5 (``--run`` with the script itself), walks the routing of every net from the data and strobe pins through the xor LUT and the DCC to each sampling flip-flop, checks each walked delay against nextpnr's own route delay, and prints the four slacks per link, edge and corner. It fails on a missing I/O cell, net, routing, cell figure or report, and on any negative slack. It takes 86 s on t1 (143 s with the machine loaded), most of it nextpnr reading the netlist. ``flow/pnr.sh`` runs it on every routed run, and the run fails when it fails. It was seen to fail on the release runs themselves (exit 1, the negative slacks below). The floorplan tests also give it a data net without routing, a run without its report, figures with a data path 9 ns longer or a clock network 9 ns longer, and the pair of receivers described at the end of this section.
 
 Routed paths of the release runs (ns, fast to slow corner):
 
@@ -317,7 +317,9 @@ The xor LUT adds 0.18 to 0.21 ns. Worst slack per run, link and edge at the slow
 The budget is not closed on the release netlist, for two reasons.
 
 * Setup D fails on the rising edge of both links in every run, by up to 2.43 ns. The receiver of that netlist took D through up to five LUTs into its rising-edge logic (the enables of the token register are the worst), so the data path was up to 8.9 ns against a clock path whose routed part is 4 to 8 ns. The falling edge, which sampled D in a single flip-flop (``fall_bit``), passes setup D by 2.4 to 5.1 ns. The receiver now samples D in one flip-flop per edge (``rise_bit`` and ``fall_bit``) and decodes only those (link unit note, section Codec), so both edges take the figures of the falling edge. The release runs have not been repeated with it.
-* Hold S fails on the redundant link of t2, t3 and t4, on the falling-edge flop too (-0.37, -0.05 and -1.42 ns), and by a few tens of picoseconds on the rising-edge inputs of the nominal link of t2 and t3. On t4 the redundant link fails hold D as well (-0.53 ns). The clock path is long: the xor LUT sits 1.7 to 3.4 ns from its pins and the DCC the placer chose is at the top centre (X67/Y0), 3.7 to 5.0 ns from the LUT, so with the network bound an edge can reach the flop 12 ns after its strobe transition, against a window of 8.4 ns. Each nanosecond less in the network bound adds 1.05 ns to these slacks, so t4 passes only if the DCC and network take less than 1.65 ns, which is not known. Placing the sampling flip-flops beside their pins would shorten the data path and make this worse. The clock path itself has to be shortened, with the xor LUT bound beside the D and S pins and its DCC on the right side of the die. That binding belongs to the floorplan and is not made.
+* Hold S fails on the redundant link of t2, t3 and t4, on the falling-edge flop too (-0.37, -0.05 and -1.42 ns), and by a few tens of picoseconds on the rising-edge inputs of the nominal link of t2 and t3. On t4 the redundant link fails hold D as well (-0.53 ns). The clock path is long: the xor LUT sits 1.7 to 3.4 ns from its pins and the DCC the placer chose is at the top centre (X67/Y0), 3.7 to 5.0 ns from the LUT, so with the network bound an edge can reach the flop 12 ns after its strobe transition, against a window of 8.4 ns. Each nanosecond less in the network bound adds 1.05 ns to these slacks, so t4 passes only if the DCC and network take less than 1.65 ns, which is not known. Placing the sampling flip-flops beside their pins would shorten the data path and make this worse. The clock path itself has to be shortened, with the xor LUT bound beside the D and S pins and its DCC on the right side of the die. ``flow/floorplan.py`` now binds each xor LUT to the free LUT site nearest its two pins. The DCC is not bound.
+
+The later runs with every triplicated group bound and the xor LUTs beside their pins (place and route run record, section Held copies and one vote per group) pass the budget on x4 (smallest slack 0.112 ns, hold on an edge made by the strobe, redundant link, slow corner, LUTs at X124/Y20 and X124/Y77) and on y4, and fail it on y2 by 0.292 ns in the same check. All three rest on the assumed 3.0 ns network bound.
 
 Both receivers of the new revision alone on their pins (``tests/cases/spw_rx_pair.v``, placed freely with seed 1) pass every check, with at least 0.56 ns of setup D (redundant link, falling edge, fast corner) and 2.36 ns of hold S. The same pair with the receiver of the release netlist fails setup D on the rising edge of both links (the floorplan tests run both).
 
@@ -360,4 +362,4 @@ Both SPI masters (ADC setup and housekeeping ADC) run mode 0 with SCLK at 25 MHz
 
 The slave's setup and hold on MOSI both have about 160 ns less the 0.3 ns difference between the SCLK and MOSI paths.
 
-The discrete outputs (status, watchdog kick, reboot request, image select, ADC reset and power-down) leave from ctrl25 flip-flops, 1.2 to 6.4 ns after the clock edge in u2, and are read by slow logic on the board. The external reset and the MISO lines enter through two-flop synchronizers. None of them has a timing requirement beyond one ctrl25 cycle.
+The discrete outputs (status, watchdog kick, reboot request, image select, ADC reset and power-down) leave from ctrl25 flip-flops, 1.2 to 6.4 ns after the clock edge in u2, and are read by slow logic on the board. The external reset enters through the two-flop ctrl25 reset synchronizer, and each MISO line through the single ctrl25 flop named above. None of them has a timing requirement beyond one ctrl25 cycle.

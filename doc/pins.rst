@@ -1,7 +1,7 @@
 Pin and bank plan
 =================
 
-The image uses six banks of the LFE5U-85F in the CABGA554 package. The LVDS interfaces sit on the 2.5 V banks of the left and right sides, the ADC on bank 6 and the two links on banks 2 and 3. The 3.3 V discretes sit on the top banks 0 and 1 and the bottom bank 4. Bank 7 is spare. Every pin below is taken from the Trellis database (``iodb.json`` of the LFE5U-85F, package CABGA554), read at run time by ``flow/pins.py``, which also writes ``constraints/rfi_top.lpf``.
+The image uses six banks of the LFE5U-85F in the CABGA554 package. The LVDS interfaces sit on the 2.5 V banks of the left and right sides, the ADC on bank 6 and the two links on banks 2 and 3. The 3.3 V discretes sit on the top banks 0 and 1 and the bottom bank 4. Bank 7 is spare, and the constraints set no VCCIO for it. Every pin below is taken from the Trellis database (``iodb.json`` of the LFE5U-85F, package CABGA554), read at run time by ``flow/pins.py``, which also writes ``constraints/rfi_top.lpf``.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ The image uses six banks of the LFE5U-85F in the CABGA554 package. The LVDS inte
      - ADC clock, frame and twelve data pairs
    * - 7
      - left
-     - 2.5 V
+     - not set
      - spare
 
 Rules
@@ -227,101 +227,121 @@ The 25 MHz oscillator enters on URC_GPLL1T_IN (A24, bank 1), the dedicated refer
      - Pin
      - Bank
      - Direction
+     - Standard
      - Function
    * - ``osc25``
      - A24
      - 1
      - in
+     - LVCMOS33
      - URC_GPLL1T_IN
    * - ``adc_spi_sclk``
      - B4
      - 0
      - out
+     - LVCMOS33
      - 
    * - ``adc_spi_mosi``
      - A4
      - 0
      - out
+     - LVCMOS33
      - 
    * - ``adc_spi_miso``
      - D5
      - 0
      - in
+     - LVCMOS33
      - 
    * - ``adc_spi_cs_n``
      - C5
      - 0
      - out
+     - LVCMOS33
      - 
    * - ``adc_reset``
      - E6
      - 0
      - out
+     - LVCMOS33
      - 
    * - ``adc_powerdown``
      - D6
      - 0
      - out
+     - LVCMOS33
      - 
    * - ``hk_spi_sclk``
      - B13
      - 1
      - out
+     - LVCMOS33
      - 
    * - ``hk_spi_mosi``
      - B14
      - 1
      - out
+     - LVCMOS33
      - 
    * - ``hk_spi_miso``
      - A14
      - 1
      - in
+     - LVCMOS33
      - 
    * - ``hk_spi_cs_n``
      - A15
      - 1
      - out
+     - LVCMOS33
      - 
    * - ``status[0]``
      - D16
      - 1
      - out
+     - LVCMOS33
      - 
    * - ``status[1]``
      - E16
      - 1
      - out
+     - LVCMOS33
      - 
    * - ``status[2]``
      - B16
      - 1
      - out
+     - LVCMOS33
      - 
    * - ``status[3]``
      - C16
      - 1
      - out
+     - LVCMOS33
      - 
    * - ``ext_reset_n``
      - AA22
      - 4
      - in
+     - LVCMOS33
      - 
    * - ``wdog_kick``
      - AA23
      - 4
      - out
+     - LVCMOS33
      - 
    * - ``reboot_request``
      - AB24
      - 4
      - out
+     - LVCMOS33
      - 
    * - ``image_fallback``
      - AA24
      - 4
      - out
+     - LVCMOS33
      - 
 
 The outputs have these meanings:
@@ -348,11 +368,13 @@ The outputs have these meanings:
    * - ``reboot_request``
      - held low, because no register requests a reboot
    * - ``image_fallback``
-     - high in the fallback image
+     - low in the primary image, high in the fallback image
 
 The housekeeping ADC is read by ``hk_adc_reader`` (ctrl25) in 16-bit SPI frames, mode 0, most significant bit first, at 3.125 MHz. Each frame sends the address of the next channel in bits 13 to 11 and receives the 12-bit conversion of the channel addressed by the frame before in bits 11 to 0. Channels 0 to 3 are read in turn, one frame about every 105 us (a 100 us pause and the frame), and land in the housekeeping packet as four 16-bit values. The frame format is that of the common eight-channel SAR converters with an address in the control word, and the board's part is not named here.
 
 ``ext_reset_n`` resets every domain. It is asserted asynchronously and released through the ctrl25 reset synchronizer.
+
+The fallback image (``rfi_fallback``) has the same ports on the same pins with the same standards. It parks the ADC and housekeeping ports: both SPI clocks and data outputs and ``adc_reset`` low, both chip selects high, ``adc_powerdown`` low, and it reads neither MISO line. ``status[0]`` and ``status[1]`` are low, ``status[2]``, ``status[3]`` and ``wdog_kick`` behave as in the primary, and ``image_fallback`` is high.
 
 Constraints
 -----------
@@ -386,5 +408,7 @@ Constraints
    * - ``links.redundant.rx_clk``
      - FREQUENCY NET
      - 50
+
+``constraints/rfi_fallback.lpf`` is written by ``flow/fallback.sh generate`` from the same plan. It has the same BANK, LOCATE and IOBUF lines and FREQUENCY lines only for ``osc25``, ``tx100_clk`` and the two receive clocks, because the fallback has no ADC or DSP clock. ``flow/fallback.sh`` checks it and the fallback netlist's ports with the checks of ``flow/pins.py`` on every run.
 
 The checks run in two places. ``python3 flow/pins.py check`` compares the committed LPF with the plan and the database, and ``flow/synth.sh`` runs it again with ``--json build/top/rfi_top.json``, which also fails on a top-level port without a LOCATE, a LOCATE for a port that does not exist, a port whose direction differs from the plan, and a constrained clock net missing from the netlist. nextpnr itself ignores a LOCATE for an unknown port, so the second check is the one that catches a renamed port.

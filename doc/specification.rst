@@ -641,18 +641,28 @@ The periods are those of the clock constraints (adc and dsp96 10.4 ns, dsp72 13.
      - pointers 10.4, storage 10.4
    * - dsp96
      - dsp72
-     - spectrum words
-     - FIFO, 85 bits, depth 512
+     - spectrum words (85 bits and their 5 parity bits)
+     - FIFO, 90 bits, depth 512
      - pointers 10.4, storage 13.9
    * - adc
      - ctrl25
      - divided ADC clock, trained (two), capturing
      - synchronizers
      - 40
+   * - adc
+     - ctrl25
+     - lane delays chosen by the training (91 bits), once per capture start
+     - handshake
+     - 40
    * - adc, dsp96
      - ctrl25
      - capture errors, spectrum words lost, slips found by the front end
      - ``event_crossing`` (three)
+     - 40, bridge 10.4
+   * - adc
+     - ctrl25
+     - corrections of the capture's triplicated settings and lane delays
+     - ``event_crossing``
      - 40, bridge 10.4
    * - ctrl25
      - adc
@@ -692,7 +702,7 @@ The periods are those of the clock constraints (adc and dsp96 10.4 ns, dsp72 13.
    * - ctrl25
      - dsp96
      - tap words
-     - FIFO, two entries
+     - FIFO, 77 bits, two entries
      - pointers 10.4, storage 10.4
    * - ctrl25
      - dsp96
@@ -727,7 +737,7 @@ The periods are those of the clock constraints (adc and dsp96 10.4 ns, dsp72 13.
    * - tx100
      - ctrl25
      - link in Run (two), active link
-     - synchronizers
+     - synchronizers from three launch copies, voted in ctrl25
      - 40
    * - tx100
      - ctrl25
@@ -757,12 +767,12 @@ The periods are those of the clock constraints (adc and dsp96 10.4 ns, dsp72 13.
    * - dsp72
      - tx100
      - science packets
-     - ``packet_fifo``, 15-bit Gray pointers
+     - ``packet_fifo``, bytes, depth 16,384, 15-bit Gray pointers
      - 7.5
    * - ctrl25
      - tx100
      - control packets
-     - ``packet_fifo``, 12-bit Gray pointers
+     - ``packet_fifo``, bytes and a 2-bit link tag per packet, depth 2,048, 12-bit Gray pointers
      - 7.5
    * - rx, per link
      - tx100
@@ -895,7 +905,7 @@ An access in the first cycle after a release is taken where the unit's own port 
 Loss and return of the ADC clock
 --------------------------------
 
-The ctrl25 activity monitor declares the ADC clock lost within 640 ns. The DSP PLL is put into reset, dsp96 and dsp72 switch to the 25 MHz backup, the capture, front end, FFT and moment data path is held, and the interval and long integration in progress are dropped. The adc domain is reset, STATUS bits 0 and 3 fall and event 0x01 is sent. The sequencer, the tap sweep, the standby Stokes sweep and the formatter keep running, so finished products still go out.
+The ctrl25 activity monitor declares the ADC clock lost within 0.76 us (16 ctrl25 cycles without a change of the divided clock, after the synchronizer). The DSP PLL is put into reset, dsp96 and dsp72 switch to the 25 MHz backup, the capture, front end, FFT and moment data path is held, and the interval and long integration in progress are dropped. The adc domain is reset, STATUS bits 0, 1 and 3 fall and event 0x01 is sent. The sequencer, the tap sweep, the standby Stokes sweep and the formatter keep running, so finished products still go out.
 
 On the clock's return the monitor declares it present after 85.3 us, the PLL locks, the lock is qualified for 10.2 us, and the switches return and hold falls after 2.7 us. The ADC setup and the lane training (about 93 us for both channels) run on the raw ADC clock during the lock. The first capture word after hold starts frame 0 at the front end, whose delay line then refills for seven frames (149.3 us), and these fill frames are marked corrupt.
 

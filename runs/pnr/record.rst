@@ -621,3 +621,17 @@ The dsp96 misses come from the count register that ``event_crossing`` gained for
 y2 and y4 then finished (commit bbd8b8e): y2 14.9 and 68.0 minutes, adc 109.2, dsp96 82.1, dsp72 87.6, tx100 103.6, rx 110.8 and 113.4, ctrl25 47.9 MHz; y4 15.7 and 73.0 minutes, adc 104.4, dsp96 90.0, dsp72 84.6, tx100 103.4, rx 118.2 and 117.5, ctrl25 49.1 MHz; no hold violation on either. Both miss dsp96 on the same count register (12.18 and 11.11 ns); the next dsp96 group of y2 is the spectrum FIFO's write take at 10.23 ns, and y4 has no other group within 0.5 ns of the period. On y4 the crossing check passes once ``capture_slip_cross``, added with the slip count, is in its list (385 passed, 0 failed; 378 passed, 6 failed before), ``--hold`` 19 passed, the netlist check 86 passed and the SpaceWire receive budget passes; on y2 the budget fails by 0.292 ns on the redundant link (hold on an edge made by the strobe, slow corner). y1 and y3 were stopped with 18,261 and 32,557 arcs left after 78 minutes. The placement picture is ``placement_y4.png``.
 
 z1 to z4 (netlist net15, commit fc9dc29, the registered pulse of the event crossings, router1, every group bound) were placed in 14 to 17 minutes and had routed for about 17 minutes, with 235,258, 246,437, 237,773 and 161,535 arcs left, when the session's runs ended; no figure of them exists.
+
+The same four seeds of commit fc9dc29 were run again as s1 to s4 (``make pnr-seeds``). Router1 is deterministic: s1 to s3 followed z1 to z3 iteration for iteration, spending 100 to 240 seconds per thousand iterations with about 235,000 arcs left, and were stopped after 50 minutes of routing to give the release run the machine. s4 finished: 29.3 minutes to place and 59.2 to route on the loaded machine, every clock met with no hold violation.
+
+::
+
+    run | seed | place min | route min | adc (96) | dsp96 (96) | dsp72 (72) | tx100 (100) | rx nom (50) | rx red (50) | ctrl25 (25) | hold viol.
+    s4  | 4    | 29.3      | 59.2      | 112.6    | 104.0      | 86.7       | 100.0       | 106.2       | 107.8       | 46.6        | 0
+
+    clock $glbnet$tx100_clk, period 10.00 ns, 0 endpoints over the period, 7 groups within 0.80 ns
+         1    10.00  links.manager.u_engine                       links.manager.u_engine.tmr_b.next[5]
+         1     9.65  links.manager.u_engine                       links.manager.u_engine.tmr_b.next[21]
+    clock dsp96_clk, period 10.42 ns, 0 endpoints over the period, 0 groups within 0.80 ns
+
+On s4 the crossing check gives 385 passed, 0 failed, ``--hold`` 19 passed, 0 failed, and the netlist check 86 passed, 0 failed (every copy of all 57 groups in its own region). The SpaceWire receive budget fails by 0.535 ns, on hold at an edge made by the strobe of the redundant link at the slow corner with the assumed 3.0 ns network bound, the case on which y2 failed by 0.292 ns. The registered pulse of the event crossings removed the dsp96 misses of x4, y2 and y4, and dsp96 has no endpoint within 0.8 ns of its period. tx100 meets with no margin, on the link engine's loop through its vote (``u_engine`` bits 5 and 21). The registered full flag of the received-packet crossings and of the spectrum FIFO came after this netlist (commit 7160c1a) and is routed in the release run.
