@@ -2,8 +2,12 @@
 
 SHELL   := /bin/bash
 PYTHON  ?= python3
-SEED    ?= 1
-SEEDS   ?= 1 2 3 4
+# The committed seed met every clock with every group bound on the netlists
+# of commits fc9dc29 and 2c608e6. Router1 came to a standstill on seeds 1 to 3
+# of both netlists with 21,000 to 235,000 arcs left (place and route run
+# record, release runs), so the other three release seeds are 5 to 7.
+SEED    ?= 4
+SEEDS   ?= 4 5 6 7
 UNITS   := cdc fft pfb dsp72 spw ctrl top_smoke fallback floorplan sim_models
 # top-level scenarios run in CI, side by side from one build
 SCENARIOS_CI := default settings upload tapdouble laneskew fault credit_failover reply_credit \
