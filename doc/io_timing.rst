@@ -317,12 +317,52 @@ The xor LUT adds 0.18 to 0.21 ns. Worst slack per run, link and edge at the slow
 The budget is not closed on the release netlist, for two reasons.
 
 * Setup D fails on the rising edge of both links in every run, by up to 2.43 ns. The receiver of that netlist took D through up to five LUTs into its rising-edge logic (the enables of the token register are the worst), so the data path was up to 8.9 ns against a clock path whose routed part is 4 to 8 ns. The falling edge, which sampled D in a single flip-flop (``fall_bit``), passes setup D by 2.4 to 5.1 ns. The receiver now samples D in one flip-flop per edge (``rise_bit`` and ``fall_bit``) and decodes only those (link unit note, section Codec), so both edges take the figures of the falling edge. The release runs have not been repeated with it.
-* Hold S fails on the redundant link of t2, t3 and t4, on the falling-edge flop too (-0.37, -0.05 and -1.42 ns), and by a few tens of picoseconds on the rising-edge inputs of the nominal link of t2 and t3. On t4 the redundant link fails hold D as well (-0.53 ns). The clock path is long: the xor LUT sits 1.7 to 3.4 ns from its pins and the DCC the placer chose is at the top centre (X67/Y0), 3.7 to 5.0 ns from the LUT, so with the network bound an edge can reach the flop 12 ns after its strobe transition, against a window of 8.4 ns. Each nanosecond less in the network bound adds 1.05 ns to these slacks, so t4 passes only if the DCC and network take less than 1.65 ns, which is not known. Placing the sampling flip-flops beside their pins would shorten the data path and make this worse. The clock path itself has to be shortened, with the xor LUT bound beside the D and S pins and its DCC on the right side of the die. ``flow/floorplan.py`` now binds each xor LUT to the free LUT site nearest its two pins. The DCC is not bound.
+* Hold S fails on the redundant link of t2, t3 and t4, on the falling-edge flop too (-0.37, -0.05 and -1.42 ns), and by a few tens of picoseconds on the rising-edge inputs of the nominal link of t2 and t3. On t4 the redundant link fails hold D as well (-0.53 ns). The clock path is long: the xor LUT sits 1.7 to 3.4 ns from its pins and the DCC the placer chose is at the top centre (X67/Y0), 3.7 to 5.0 ns from the LUT, so with the network bound an edge can reach the flop 12 ns after its strobe transition, against a window of 8.4 ns. Each nanosecond less in the network bound adds 1.05 ns to these slacks, so t4 passes only if the DCC and network take less than 1.65 ns, which is not known. Placing the sampling flip-flops beside their pins would shorten the data path and make this worse. The clock path itself has to be shortened, with the xor LUT bound beside the D and S pins and its DCC on the right side of the die. ``flow/floorplan.py`` then bound each xor LUT to the free LUT site nearest its two pins, and left the DCC to packing.
 
 The later runs with every triplicated group bound and the xor LUTs beside their pins (place and route run record, section Held copies and one vote per group) pass the budget on x4 (smallest slack 0.112 ns, hold on an edge made by the strobe, redundant link, slow corner, LUTs at X124/Y20 and X124/Y77) and on y4, and fail it on y2 by 0.292 ns in the same check. All three rest on the assumed 3.0 ns network bound.
 
 Both receivers of the new revision alone on their pins (``tests/cases/spw_rx_pair.v``, placed freely with seed 1) pass every check, with at least 0.56 ns of setup D (redundant link, falling edge, fast corner) and 2.36 ns of hold S. The same pair with the receiver of the release netlist fails setup D on the rising edge of both links (the floorplan tests run both).
 
+
+The release 1.0 runs (commit 7d0ec18, place and route run record, section Release 1.0) still left the DCC to packing, which put both receive clocks on DCCs at the top centre, and the sampling flip-flops to the placer. On s4 the redundant LUT reaches its DCC through 5.74 to 6.86 ns of routing and its sampling flip-flops sit at X114/Y20 and X117/Y20, 57 rows from their pins, so hold S fails there (-0.307 ns). s6 passes by 0.103 ns and s5 fails by 0.206 ns on the nominal link.
+
+``flow/floorplan.py`` now moves each receive clock's DCC to the free one nearest its xor LUT (X123/Y46 on the right edge) and binds the two flip-flops that D reaches directly to the free sites nearest the LUT. The effect was measured on the routed s4 itself: its netlist was loaded with ``--no-place``, the two DCCs and four flip-flops were moved by a pre-route script, their nets and the global clock nets were ripped up, and router1 routed the 87 open arcs (run s4rx). Worst slack per link over both edges, slow and fast corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Link
+     - LUT to DCC
+     - D pin to sampling flop
+     - Setup D
+     - Hold S
+   * - s4
+     - nominal
+     - 3.24 to 3.84
+     - 0.78 to 1.19
+     - 2.54
+     - 0.346
+   * - s4
+     - redundant
+     - 5.74 to 6.86
+     - 2.94 to 3.64
+     - 2.74
+     - -0.307
+   * - s4rx
+     - nominal
+     - 1.58 to 1.99
+     - 0.60 to 0.75
+     - 1.36
+     - 2.165
+   * - s4rx
+     - redundant
+     - 1.61 to 2.08
+     - 0.57 to 1.12
+     - 1.08
+     - 2.035
+
+The budget of s4rx passes with at least 1.08 ns of setup D and 2.04 ns of hold S on both links, against the same assumed 3.0 ns network bound. Moving the DCC alone (run s4dcc) made the clock path shorter than the redundant link's data path to its distant flip-flops and failed setup D by 1.26 ns, which is why the flip-flops are bound as well. In s4rx the rest of the redundant receiver stayed where s4 had placed it, so its recovered clock fell from 121.0 to 66.5 MHz against 50 MHz. A full run with the new floorplan, where the placer sees the bound flip-flops, is in the place and route run record.
 
 SPI ports and discretes
 -----------------------

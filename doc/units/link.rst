@@ -433,7 +433,7 @@ Timing
 
 The unit was placed and routed out of context on five seeds side by side (``SEEDS="1 2 3 4 5" tests/spw/ooc.sh``, run record "Link unit out-of-context timing", section Release guard). With the release guard, the end-marker flag and ``tmr_corrected`` in place, tx100 reaches 138.73, 145.05, 142.53 and 136.99 MHz on seeds 1 to 4 against 133 MHz and misses on seed 5 (131.48 MHz). The receive clocks (half-period paths included), dsp72 and ctrl25 pass on every seed. Seeds 1, 3 and 4 end on the receive buffer's forward into the ctrl25 crossing and the credit counts, seed 2 on the microsecond tick into the stall timer, and seed 5 on the engine's Run copy through the failover choice into the loss timer (7.61 ns, 5.90 ns of it routing). None of these paths passes through the new logic.
 
-The receive budget at the pins is in the external interface timing note (section SpaceWire inputs), computed from the routed netlist by ``flow/spw_rx_budget.py``. On the release runs it fails, first because the receiver of that netlist took D through LUTs into its rising-edge logic, which the sampling flops above remove, and second because the recovered clock takes a long way from the xor LUT to a DCC at the top centre, which breaks the hold of edges made by S on the redundant link of t2 to t4. Binding the xor LUT beside its pins and its DCC on the right side is still open.
+The receive budget at the pins is in the external interface timing note (section SpaceWire inputs), computed from the routed netlist by ``flow/spw_rx_budget.py``. On the release runs it fails, first because the receiver of that netlist took D through LUTs into its rising-edge logic, which the sampling flops above remove, and second because the recovered clock takes a long way from the xor LUT to a DCC at the top centre, which breaks the hold of edges made by S on the redundant link of t2 to t4. ``flow/floorplan.py`` now binds the xor LUT beside its pins, moves its DCC to the right edge and binds the two sampling flip-flops beside the LUT, which closes the budget on the routed s4 with both moved (run s4rx of the external interface timing note).
 
 The unit takes 2,993 LUT4, 256 CCU2C, 1,648 flip-flops, 42 distributed RAM blocks and 11 EBR for both links (3,963 TRELLIS_COMB in nextpnr). The previous revision took 2,604 LUT4, 247 CCU2C and 1,600 flip-flops. The correction flags take 291 LUT4 and 12 flip-flops of the difference, and the guard timer and the two new engine bits the rest.
 

@@ -635,3 +635,15 @@ The same four seeds of commit fc9dc29 were run again as s1 to s4 (``make pnr-see
     clock dsp96_clk, period 10.42 ns, 0 endpoints over the period, 0 groups within 0.80 ns
 
 On s4 the crossing check gives 385 passed, 0 failed, ``--hold`` 19 passed, 0 failed, and the netlist check 86 passed, 0 failed (every copy of all 57 groups in its own region). The SpaceWire receive budget fails by 0.535 ns, on hold at an edge made by the strobe of the redundant link at the slow corner with the assumed 3.0 ns network bound, the case on which y2 failed by 0.292 ns. The registered pulse of the event crossings removed the dsp96 misses of x4, y2 and y4, and dsp96 has no endpoint within 0.8 ns of its period. tx100 meets with no margin, on the link engine's loop through its vote (``u_engine`` bits 5 and 21). The registered full flag of the received-packet crossings and of the spectrum FIFO came after this netlist (commit 7160c1a) and is routed in the release run.
+
+Release seeds
+-------------
+
+``make pnr-seeds`` on the netlist of commit 2c608e6 (the registered full flag of the received-packet crossings and the spectrum FIFO), seeds 1 to 4, in the first release run. s4 finished and met every clock; the figures below are read from its log, and its checks were not read before the machine that held the run was replaced.
+
+::
+
+    run | seed | place min | route min | adc (96) | dsp96 (96) | dsp72 (72) | tx100 (100) | rx nom (50) | rx red (50) | ctrl25 (25) | hold viol.
+    s4  | 4    | 11.5      | 74.2      | 114.1    | 102.8      | 82.6       | 109.1       | 96.3        | 121.0       | 49.6        | 0
+
+Seeds 1 to 3 repeated the pattern of fc9dc29. When the machine was replaced, s1 had about 233,000 arcs left and s2 about 21,000, both no longer falling, and s3 about 124,000. Seeds 5 and 6, run beside them on the same netlist, had 71,000 and 63,000 arcs left. Router1 is deterministic, so the committed seed is now 4 and the release seeds are 4 to 7 (``Makefile``).
