@@ -18,6 +18,7 @@ module dsp72_core (
     input  wire [19:0]  cfg_sk_hi0,
     input  wire [47:0]  cfg_power_h,
     input  wire [47:0]  cfg_power_v,
+    input  wire [2:0]   cfg_science_ctrl,  // bit 0 diagnostics, 1 products, 2 flags
     input  wire         cfg_loaded,
 
     // TIME-CODE TAG
@@ -35,12 +36,15 @@ module dsp72_core (
     output wire [7:0]   info_timecode,
     output wire         info_link,
     output wire         info_timecode_valid,
+    output wire         info_flags_enable,
+    output wire         info_diag_enable,
     output wire         long_ready,
     output wire [31:0]  long_number,
     output wire [10:0]  long_intervals,
     output wire [7:0]   long_timecode,
     output wire         long_link,
     output wire         long_timecode_valid,
+    output wire         long_products_enable,
     input  wire         rd_req,
     input  wire [1:0]   rd_space,
     input  wire [2:0]   rd_index,
@@ -124,9 +128,9 @@ module dsp72_core (
             parity_error <= s0_take && s0_parity_bad;
 
     // BANK RECORDS
-    // set: power_v, power_h, sk_hi0, sk_lo0, sk_hi, sk_lo, frames
+    // set: science_ctrl, power_v, power_h, sk_hi0, sk_lo0, sk_hi, sk_lo, frames
     // tag: long last, long first, long length, long time-code, long number, time-code, interval number
-    localparam SET_W = 186;
+    localparam SET_W = 189;
     localparam TAG_W = 97;
     localparam REC_W = SET_W + TAG_W;
 
@@ -177,6 +181,7 @@ module dsp72_core (
     wire [19:0] standby_sk_hi0 = standby_set[89:70];
     wire [47:0] standby_pow_h  = standby_set[137:90];
     wire [47:0] standby_pow_v  = standby_set[185:138];
+    wire [2:0]  standby_science = standby_set[188:186];
     wire        standby_first  = standby_tag[95];
     wire        standby_last   = standby_tag[96];
 
@@ -223,7 +228,7 @@ module dsp72_core (
     wire [11:0] pos_plus3  = {1'b0, long_position} + 12'd3;
     wire        start_near = long_new ? cfg_long <= 11'd2 : pos_plus3 >= {1'b0, long_length};
 
-    wire [SET_W-1:0] start_set = {cfg_power_v, cfg_power_h, cfg_sk_hi0, cfg_sk_lo0,
+    wire [SET_W-1:0] start_set = {cfg_science_ctrl, cfg_power_v, cfg_power_h, cfg_sk_hi0, cfg_sk_lo0,
                                   cfg_sk_hi, cfg_sk_lo, cfg_frames};
     wire [TAG_W-1:0] start_tag = {start_last, long_new, start_len, start_ltag, start_id,
                                   tc_valid, tc_link, tc_value, interval_count};
@@ -336,7 +341,7 @@ module dsp72_core (
     // RECORD WRITE
     // Records are written two cycles after the start from single-copy staging registers:
     // the sequencer's vote gives the write one cycle after the start, and each record copy
-    // registers the load itself (LOAD_STAGE), because a record is 283 bits wide and its
+    // registers the load itself (LOAD_STAGE), because a record is 286 bits wide and its
     // copies lie apart. The record of the bank that starts is read only as the standby
     // record after the next swap, which comes at a frame start at least one spectrum word
     // later, and the standby view registers it again, so the two cycles are never seen.
@@ -1038,22 +1043,26 @@ module dsp72_core (
         .clk(clk), .rst(rst), .load(1'b1), .d(pass_d), .q(pass_q), .corrected(pass_corrected));
 
     // INTERVAL AND LONG-INTEGRATION INFORMATION, TRIPLICATED
-    localparam INFO_W = 107;
+    // The stream enables are those of the interval's own record, and the products
+    // take those of the last interval of the long integration.
+    localparam INFO_W = 110;
 
     wire [INFO_W-1:0] info_q;
     wire              info_corrected;
 
-    assign {long_timecode_valid, long_link, long_timecode, long_intervals, long_number,
-            info_timecode_valid, info_link, info_timecode, info_tap_change, info_corrupt,
-            info_frames, info_interval} = info_q;
+    assign {long_products_enable, long_timecode_valid, long_link, long_timecode, long_intervals, long_number,
+            info_flags_enable, info_diag_enable, info_timecode_valid, info_link, info_timecode,
+            info_tap_change, info_corrupt, info_frames, info_interval} = info_q;
 
-    wire [53:0] info_next = fp_done ? {standby_tag[41], standby_tag[40], standby_tag[39:32],
+    wire [55:0] info_next = fp_done ? {standby_science[2], standby_science[0],
+                                       standby_tag[41], standby_tag[40], standby_tag[39:32],
                                        standby_tap, standby_corrupt,
                                        standby_frames, standby_tag[31:0]}
-                                    : info_q[53:0];
-    wire [52:0] long_next = long_swap ? {standby_tag[83], standby_tag[82], standby_tag[81:74],
+                                    : info_q[55:0];
+    wire [53:0] long_next = long_swap ? {standby_science[1],
+                                         standby_tag[83], standby_tag[82], standby_tag[81:74],
                                          standby_tag[94:84], standby_tag[73:42]}
-                                      : info_q[106:54];
+                                      : info_q[109:56];
 
     tmr_group #(.WIDTH(INFO_W), .INIT({INFO_W{1'b0}})) u_info (
         .clk(clk), .rst(rst), .load(fp_done || long_swap), .d({long_next, info_next}),

@@ -5,7 +5,6 @@ module formatter (
 
     // settings
     input  wire [7:0]  dest_addr,
-    input  wire [2:0]  science_ctrl,         // bit 0 diagnostics, 1 products, 2 flags
     input  wire        restart_products,
 
     // formatter port of dsp72_core
@@ -18,12 +17,15 @@ module formatter (
     input  wire [7:0]  info_timecode,
     input  wire        info_link,
     input  wire        info_timecode_valid,
+    input  wire        info_flags_enable,
+    input  wire        info_diag_enable,
     input  wire        long_ready,
     input  wire [31:0] long_number,
     input  wire [10:0] long_intervals,
     input  wire [7:0]  long_timecode,
     input  wire        long_link,
     input  wire        long_timecode_valid,
+    input  wire        long_products_enable,
     output reg         rd_req,
     output reg  [1:0]  rd_space,
     output reg  [2:0]  rd_index,
@@ -82,18 +84,19 @@ module formatter (
     reg  [15:0]  science_seq;
     reg  [2:0]   settle;                     // wr_free trails a write by two edges, the room flags by three
 
-    // SETTINGS
-    // The triplicated dsp72 shadow that drives these sits with the moment
-    // engine, far from the formatter, so its votes are registered here in a
-    // held group loaded on every edge. They change only at a commit.
-    wire [2:0]   enables;
+    // DESTINATION
+    // The triplicated dsp72 shadow that drives it sits with the moment engine,
+    // far from the formatter, so its vote is registered here in a group loaded
+    // on every edge. The stream enables need no copy here, because they come
+    // with the interval and long-integration information and are read only at
+    // those events.
     wire [7:0]   destination;
     wire         settings_corrected;
     wire         events_corrected;
 
-    tmr_group #(.WIDTH(11)) u_settings (
-        .clk(clk), .rst(rst), .load(1'b1), .d({science_ctrl, dest_addr}),
-        .q({enables, destination}), .corrected(settings_corrected)
+    tmr_group #(.WIDTH(8)) u_settings (
+        .clk(clk), .rst(rst), .load(1'b1), .d(dest_addr),
+        .q(destination), .corrected(settings_corrected)
     );
 
     // EVENTS
@@ -121,7 +124,7 @@ module formatter (
     reg  [3:0]   repeat_end;                 // slices 0 to repeat_end - 1 go again after a failover
     reg  [3:0]   repeat_left;
     reg          repeat_open;                // the product being written is a repeat
-    reg          product_set;                // a long integration is in the standby bank
+    reg          product_set;                // the standby bank holds a product set to send
 
     wire interval_end = swap_event | interval_event;
     wire event_now    = interval_end | long_event | restart_products;
@@ -145,12 +148,11 @@ module formatter (
         room_diag  <= wr_free >= DIAG_ROOM;
     end
 
-    wire product_due = product_turn && (product_left != 4'd0 || repeat_left != 4'd0) && enables[1];
+    wire product_due = product_turn && (product_left != 4'd0 || repeat_left != 4'd0);
     wire ready       = state == IDLE && settle == 3'd0 && !event_now;
-    wire start_flags = ready && flags_wait && enables[2] && room_flags;
+    wire start_flags = ready && flags_wait && room_flags;
     wire start_prod  = ready && !flags_wait && product_due && room_prod;
-    wire start_diag  = ready && !flags_wait && !product_due && diag_left != 4'd0 &&
-                       enables[0] && room_diag;
+    wire start_diag  = ready && !flags_wait && !product_due && diag_left != 4'd0 && room_diag;
 
     // DROP COUNTS
     reg [3:0] owe_flags;
@@ -198,19 +200,19 @@ module formatter (
             product_set  <= 1'b0;
         end else begin
             // flags and diagnostics of one interval
+            // Each kind is scheduled from the enables recorded with the interval,
+            // so a later change of SCIENCE_CTRL never clears slices already due.
             if (interval_event) begin
-                flags_wait   <= enables[2];
-                diag_left    <= enables[0] ? 4'd8 : 4'd0;
+                flags_wait   <= info_flags_enable;
+                diag_left    <= info_diag_enable ? 4'd8 : 4'd0;
                 product_turn <= 1'b1;
             end else if (swap_event) begin
                 flags_wait <= 1'b0;
                 diag_left  <= 4'd0;
             end else begin
-                if (start_flags || !enables[2])
+                if (start_flags)
                     flags_wait <= 1'b0;
-                if (!enables[0])
-                    diag_left <= 4'd0;
-                else if (start_diag)
+                if (start_diag)
                     diag_left <= diag_left - 4'd1;
                 if (start_prod)
                     product_turn <= 1'b0;
@@ -222,12 +224,9 @@ module formatter (
             // still waiting at the next long-integration swap is given up
             // uncounted, because its slice has already been written once.
             if (long_event) begin
-                product_set  <= 1'b1;
-                product_left <= enables[1] ? 4'd8 : 4'd0;
+                product_set  <= long_products_enable;
+                product_left <= long_products_enable ? 4'd8 : 4'd0;
                 repeat_end   <= 4'd0;
-                repeat_left  <= 4'd0;
-            end else if (!enables[1]) begin
-                product_left <= 4'd0;
                 repeat_left  <= 4'd0;
             end else if (restart_products && product_set) begin
                 repeat_end  <= 4'd8 - product_left;

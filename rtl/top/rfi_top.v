@@ -586,6 +586,7 @@ module rfi_top #(
     wire [31:0] info_interval, long_number, interval_count, long_count;
     wire [9:0]  info_frames;
     wire        info_corrupt, info_tap_change, info_link, info_timecode_valid;
+    wire        info_flags_enable, info_diag_enable, long_products_enable;
     wire [7:0]  info_timecode, long_timecode;
     wire [10:0] long_intervals;
     wire        long_link, long_timecode_valid;
@@ -605,13 +606,15 @@ module rfi_top #(
         .in_valid(spectrum_valid), .in_word(spectrum_word), .in_ready(spectrum_ready),
         .cfg_frames(frames), .cfg_long(long_length), .cfg_sk_lo(sk_low), .cfg_sk_hi(sk_high),
         .cfg_sk_lo0(sk_low_bin0), .cfg_sk_hi0(sk_high_bin0), .cfg_power_h(power_h), .cfg_power_v(power_v),
-        .cfg_loaded(cfg72_loaded),
+        .cfg_science_ctrl(science_ctrl), .cfg_loaded(cfg72_loaded),
         .tc_value(tag72_timecode), .tc_link(tag72_link), .tc_valid(tag72_seen),
         .bank_swap(bank_swap), .interval_ready(interval_ready), .info_interval(info_interval),
         .info_frames(info_frames), .info_corrupt(info_corrupt), .info_tap_change(info_tap_change),
         .info_timecode(info_timecode), .info_link(info_link), .info_timecode_valid(info_timecode_valid),
+        .info_flags_enable(info_flags_enable), .info_diag_enable(info_diag_enable),
         .long_ready(long_ready), .long_number(long_number), .long_intervals(long_intervals),
         .long_timecode(long_timecode), .long_link(long_link), .long_timecode_valid(long_timecode_valid),
+        .long_products_enable(long_products_enable),
         .rd_req(rd_req), .rd_space(rd_space), .rd_index(rd_index), .rd_addr(rd_addr),
         .rd_ack(rd_ack), .rd_data(rd_data),
         .inject_valid(1'b0), .inject_store(1'b0), .inject_stokes(1'b0), .inject_bank(1'b0), .inject_index(3'd0),
@@ -632,12 +635,14 @@ module rfi_top #(
 
     formatter science (
         .clk(dsp72_clk), .rst(dsp72_rst_format),
-        .dest_addr(dest_addr72), .science_ctrl(science_ctrl), .restart_products(failover72),
+        .dest_addr(dest_addr72), .restart_products(failover72),
         .bank_swap(bank_swap), .interval_ready(interval_ready), .info_interval(info_interval),
         .info_frames(info_frames), .info_corrupt(info_corrupt), .info_tap_change(info_tap_change),
         .info_timecode(info_timecode), .info_link(info_link), .info_timecode_valid(info_timecode_valid),
+        .info_flags_enable(info_flags_enable), .info_diag_enable(info_diag_enable),
         .long_ready(long_ready), .long_number(long_number), .long_intervals(long_intervals),
         .long_timecode(long_timecode), .long_link(long_link), .long_timecode_valid(long_timecode_valid),
+        .long_products_enable(long_products_enable),
         .rd_req(rd_req), .rd_space(rd_space), .rd_index(rd_index), .rd_addr(rd_addr),
         .rd_ack(rd_ack), .rd_data(rd_data),
         .wr_valid(sci_wr_valid), .wr_data(sci_wr_data), .wr_end(sci_wr_end), .wr_abort(sci_wr_abort),

@@ -43,6 +43,13 @@ module tb_formatter;
     reg [2:0]  science_ctrl = 3'b111;
     reg [7:0]  dest_addr = 8'h20;
 
+    // The core records SCIENCE_CTRL at each interval start and hands its
+    // enables over with the interval's information, and those of the last
+    // interval of a long integration with the long integration's.
+    reg [2:0]  running_science = 3'b111;
+    reg [2:0]  standby_science = 3'b111;
+    reg        info_flags_enable = 0, info_diag_enable = 0, long_products_enable = 0;
+
     wire        rd_req;
     wire [1:0]  rd_space;
     wire [2:0]  rd_index;
@@ -57,13 +64,15 @@ module tb_formatter;
 
     formatter dut (
         .clk(clk), .rst(rst),
-        .dest_addr(dest_addr), .science_ctrl(science_ctrl), .restart_products(restart_products),
+        .dest_addr(dest_addr), .restart_products(restart_products),
         .bank_swap(bank_swap), .interval_ready(interval_ready),
         .info_interval(info_interval), .info_frames(info_frames), .info_corrupt(info_corrupt),
         .info_tap_change(info_tap_change), .info_timecode(info_timecode), .info_link(info_link),
         .info_timecode_valid(info_timecode_valid),
+        .info_flags_enable(info_flags_enable), .info_diag_enable(info_diag_enable),
         .long_ready(long_ready), .long_number(long_number), .long_intervals(long_intervals),
         .long_timecode(long_timecode), .long_link(long_link), .long_timecode_valid(long_timecode_valid),
+        .long_products_enable(long_products_enable),
         .rd_req(rd_req), .rd_space(rd_space), .rd_index(rd_index), .rd_addr(rd_addr),
         .rd_ack(rd_ack), .rd_data(rd_data),
         .wr_valid(wr_valid), .wr_data(wr_data), .wr_end(wr_end), .wr_abort(wr_abort), .wr_free(wr_free),
@@ -81,13 +90,15 @@ module tb_formatter;
 
     formatter twin (
         .clk(clk), .rst(rst),
-        .dest_addr(dest_addr), .science_ctrl(science_ctrl), .restart_products(restart_products),
+        .dest_addr(dest_addr), .restart_products(restart_products),
         .bank_swap(bank_swap), .interval_ready(interval_ready),
         .info_interval(info_interval), .info_frames(info_frames), .info_corrupt(info_corrupt),
         .info_tap_change(info_tap_change), .info_timecode(info_timecode), .info_link(info_link),
         .info_timecode_valid(info_timecode_valid),
+        .info_flags_enable(info_flags_enable), .info_diag_enable(info_diag_enable),
         .long_ready(long_ready), .long_number(long_number), .long_intervals(long_intervals),
         .long_timecode(long_timecode), .long_link(long_link), .long_timecode_valid(long_timecode_valid),
+        .long_products_enable(long_products_enable),
         .rd_req(twin_rd_req), .rd_space(twin_rd_space), .rd_index(twin_rd_index), .rd_addr(twin_rd_addr),
         .rd_ack(rd_ack), .rd_data(rd_data),
         .wr_valid(twin_wr_valid), .wr_data(twin_wr_data), .wr_end(twin_wr_end), .wr_abort(twin_wr_abort),
@@ -148,9 +159,13 @@ module tb_formatter;
                 intervals_left = intervals_left - 1;
                 bank_swap <= 1'b1;
                 standby_interval = n;
+                standby_science  = running_science;
+                running_science  = science_ctrl;
                 n = n + 1;
             end else if (phase == 200 && standby_interval >= 0) begin
                 interval_ready      <= 1'b1;
+                info_flags_enable   <= standby_science[2];
+                info_diag_enable    <= standby_science[0];
                 info_interval       <= interval_number(standby_interval);
                 info_frames         <= 8 + (standby_interval * 37) % 505;
                 info_corrupt        <= standby_interval % 3 == 1;
@@ -160,6 +175,7 @@ module tb_formatter;
                 info_timecode_valid <= standby_interval % 5 != 0;
             end else if (phase == 700 && standby_interval % long_length == long_length - 1) begin
                 long_ready          <= 1'b1;
+                long_products_enable <= standby_science[1];
                 standby_long         = m;
                 long_number         <= long_number_of(m);
                 long_intervals      <= 8 + m % 7;
@@ -216,6 +232,8 @@ module tb_formatter;
     // bookkeeping per interval and per product set
     integer flags_done = 0, diag_done = 0, diag_expected_slice = 0;
     integer flags_enabled = 0, diag_enabled = 0;
+    reg     flags_on = 0, diag_on = 0, products_on = 0;   // enables of the packets now due
+    integer due_flags = 0, due_diag = 0;
     integer new_done = 0, repeat_end = 0, repeat_next = 0, repeats = 0, product_starts_window = 0;
     integer products_enabled_at_long = 0;
     integer expect_flags = 0, expect_diag = 0, expect_products = 0;
@@ -258,8 +276,8 @@ module tb_formatter;
                     errors_room = errors_room + 1;
                 if (wr_data == 8'h02)
                     product_starts_window = product_starts_window + 1;
-                if ((wr_data == 8'h02 && science_ctrl[1] == 0) || (wr_data == 8'h01 && science_ctrl[2] == 0) ||
-                    (wr_data == 8'h03 && science_ctrl[0] == 0))
+                if ((wr_data == 8'h02 && !products_on) || (wr_data == 8'h01 && !flags_on) ||
+                    (wr_data == 8'h03 && !diag_on))
                     order_error("disabled kind written");
             end
 
@@ -315,8 +333,12 @@ module tb_formatter;
             flags_done = 0;
             diag_done = 0;
             diag_expected_slice = 0;
-            flags_enabled = science_ctrl[2];
-            diag_enabled = science_ctrl[0];
+            flags_enabled = info_flags_enable;
+            diag_enabled = info_diag_enable;
+            flags_on = info_flags_enable;
+            diag_on = info_diag_enable;
+            due_flags = due_flags + info_flags_enable;
+            due_diag = due_diag + 8 * info_diag_enable;
             if (product_starts_window > 1)
                 order_error("two products in one interval");
             product_starts_window = 0;
@@ -327,9 +349,8 @@ module tb_formatter;
             repeat_end = new_done + (dut.kind == 2'd2 && !dut.repeat_open);
             repeat_next = 0;
         end
-        if (!science_ctrl[2]) flags_enabled = 0;
-        if (!science_ctrl[0]) diag_enabled = 0;
-        if (!science_ctrl[1]) products_enabled_at_long = 0;
+        if (long_ready)
+            products_on = long_products_enable;
     end
 
     always @(posedge bank_swap) begin
@@ -352,7 +373,7 @@ module tb_formatter;
         new_done = 0;
         repeat_end = 0;
         repeat_next = 0;
-        products_enabled_at_long = science_ctrl[1];
+        products_enabled_at_long = long_products_enable;
     end
 
     task run;
@@ -379,6 +400,8 @@ module tb_formatter;
             check(errors_order == 0, "packet order");
             check(errors_read == 0, "one read at a time");
             check(errors_overflow == 0, "no FIFO overflow");
+            check(count_flags + expect_flags == due_flags && count_diag + expect_diag == due_diag,
+                  "every enabled flags packet and diagnostic slice sent or counted");
             $display("%0s: packets %0d (flags %0d, products %0d, diagnostics %0d), dropped flags %0d/%0d diag %0d/%0d products %0d/%0d",
                      name, packets, count_flags, count_products, count_diag,
                      seen_flags, expect_flags, seen_diag, expect_diag, seen_products, expect_products);
@@ -387,10 +410,9 @@ module tb_formatter;
 
     // REGISTER UPSETS
     // While flipping is set, one bit of one copy of the settings group
-    // (science_ctrl 10:8, dest_addr 7:0) or the event group is flipped
-    // between two edges every 97 cycles, going round all 42 bits. The
-    // outputs must equal the twin's on every edge, with one correction
-    // pulse per flip.
+    // (dest_addr) or the event group is flipped between two edges every 97
+    // cycles, going round all 33 bits. The outputs must equal the twin's on
+    // every edge, with one correction pulse per flip.
     reg     flipping = 0;
     integer flips = 0;
     integer flip_gap = 0;
@@ -402,8 +424,8 @@ module tb_formatter;
         input integer n;
         integer b;
         begin
-            b = (n / 3) % 14;
-            if (b < 11)
+            b = (n / 3) % 11;
+            if (b < 8)
                 case (n % 3)
                     0: dut.u_settings.tmr_a.state[b] = ~dut.u_settings.tmr_a.state[b];
                     1: dut.u_settings.tmr_b.state[b] = ~dut.u_settings.tmr_b.state[b];
@@ -411,9 +433,9 @@ module tb_formatter;
                 endcase
             else
                 case (n % 3)
-                    0: dut.u_events.tmr_a.state[b - 11] = ~dut.u_events.tmr_a.state[b - 11];
-                    1: dut.u_events.tmr_b.state[b - 11] = ~dut.u_events.tmr_b.state[b - 11];
-                    default: dut.u_events.tmr_c.state[b - 11] = ~dut.u_events.tmr_c.state[b - 11];
+                    0: dut.u_events.tmr_a.state[b - 8] = ~dut.u_events.tmr_a.state[b - 8];
+                    1: dut.u_events.tmr_b.state[b - 8] = ~dut.u_events.tmr_b.state[b - 8];
+                    default: dut.u_events.tmr_c.state[b - 8] = ~dut.u_events.tmr_c.state[b - 8];
                 endcase
         end
     endtask
@@ -439,6 +461,14 @@ module tb_formatter;
 
     reg [8*256-1:0] log_name;
     integer packets_before, diag_before, drops_before, repeated;
+    integer flags_before, products_before, readies = 0, pending_at_switch;
+    integer set_counts [0:3];
+    integer set_index;
+
+    // interval_ready pulses seen, for timing a switch of SCIENCE_CTRL
+    always @(posedge clk)
+        if (interval_ready)
+            readies = readies + 1;
 
     initial begin
         if (!$value$plusargs("log=%s", log_name))
@@ -529,16 +559,90 @@ module tb_formatter;
               "started slices sent again after a restart, L = 16");
         $display("restart, L = 16: %0d slices repeated", repeats - packets_before);
 
-        // kinds disabled
-        packets_before = count_flags + count_products;
+        // KINDS DISABLED
+        // The switch falls between two runs, so the interval waiting for its
+        // flag pass and the one in progress started with flags on and
+        // diagnostics off (3'b110). The seven intervals after them send
+        // diagnostics alone.
+        flags_before = count_flags;
         diag_before = count_diag;
         drops_before = expect_diag;
         science_ctrl = 3'b001;
         run(9, 120000, 1);
-        science_ctrl = 3'b111;
         check_drops("disabled kinds");
-        check(count_flags + count_products == packets_before, "no flags or products while disabled");
-        check(count_diag - diag_before >= 64 && expect_diag == drops_before, "diagnostics alone");
+        check(count_flags - flags_before == 2, "flags of the two intervals started before the switch only");
+        check(count_diag - diag_before == 56 && expect_diag == drops_before, "diagnostics of the seven after it");
+
+        // DIAGNOSTICS SWITCHED OFF WITH SLICES PENDING
+        // All on from a switch between runs, so the first two intervals of
+        // the run still send diagnostics alone (3'b001) and the next three
+        // start with 3'b111. Diagnostics go off 2,000 cycles after the flag
+        // pass of the fourth, while its slices are due. Its slices and those
+        // of the fifth, which started before the switch, are still sent, and
+        // the sixth sends flags alone.
+        science_ctrl = 3'b111;
+        flags_before = count_flags;
+        diag_before = count_diag;
+        drops_before = expect_diag;
+        readies = 0;
+        fork
+            run(6, 120000, 1);
+            begin
+                while (readies < 4) @(negedge clk);
+                repeat (2000) @(negedge clk);
+                pending_at_switch = dut.diag_left;
+                science_ctrl = 3'b110;
+            end
+        join
+        check_drops("diagnostics off with slices pending");
+        check(pending_at_switch > 0, "diagnostic slices pending at the switch");
+        check(count_diag - diag_before == 40 && expect_diag == drops_before,
+              "slices of the five intervals started with diagnostics on");
+        check(count_flags - flags_before == 4, "flags of the four intervals started with flags on");
+        $display("diagnostics off with %0d slices pending: %0d slices sent", pending_at_switch,
+                 count_diag - diag_before);
+
+        // PRODUCTS SWITCHED OFF AND ON
+        // Products go off while the slices of a set whose last interval
+        // started with them on are being sent, one per interval. That set
+        // completes. The set of the next long integration, whose last
+        // interval starts after the switch, is never sent, and a restart
+        // while it is in the standby bank repeats nothing. Products go on
+        // again just after the following long integration ends, whose set
+        // is not sent either, and the set after it goes whole. Counts are
+        // taken ten cycles after each long_ready, before its first slice
+        // ends and after its drops have settled.
+        fork
+            run(44, 20000, 1);
+            begin
+                while (!long_ready) @(negedge clk);
+                repeat (10) @(negedge clk);
+                products_before = count_products;
+                drops_before = expect_products;
+                while (count_products - products_before < 2) @(negedge clk);
+                science_ctrl = 3'b100;
+                for (set_index = 0; set_index < 4; set_index = set_index + 1) begin
+                    while (!long_ready) @(negedge clk);
+                    repeat (10) @(negedge clk);
+                    set_counts[set_index] = count_products;
+                    if (set_index == 0) begin
+                        repeat (40) @(negedge clk);
+                        restart_products = 1;
+                        @(negedge clk) restart_products = 0;
+                    end else if (set_index == 1)
+                        science_ctrl = 3'b110;
+                end
+            end
+        join
+        check_drops("products off and on");
+        check(set_counts[0] - products_before == 8, "the set due at the switch off sent whole");
+        check(set_counts[1] == set_counts[0], "no slice of the set ended after the switch off, no repeat");
+        check(set_counts[2] == set_counts[1], "no slice of the set ended just before the switch on");
+        check(set_counts[3] - set_counts[2] == 8, "the set after it sent whole");
+        check(expect_products == drops_before, "no product dropped");
+        $display("products off and on: %0d, %0d, %0d and %0d slices of four sets", set_counts[0] - products_before,
+                 set_counts[1] - set_counts[0], set_counts[2] - set_counts[1], set_counts[3] - set_counts[2]);
+        science_ctrl = 3'b111;
 
         $fwrite(log_file, "COUNT %0d\n", packets);
         $fclose(log_file);

@@ -9,12 +9,15 @@ module tb_formatter_failover;
     // CORE MODEL
     // bank_swap at phase 0, interval_ready at 200 and, in the last interval
     // of each long integration, long_ready at 700, as the dsp72 core orders
-    // them.
+    // them. The stream enables take science_ctrl at each interval_ready and
+    // long_ready rather than at the interval start, which is enough here
+    // because it changes only between cases.
     reg        bank_swap = 0, interval_ready = 0, long_ready = 0, restart_products = 0;
     reg [31:0] info_interval = 0;
     reg [31:0] long_number = 0;
     reg [10:0] long_intervals = 0;
     reg [2:0]  science_ctrl = 3'b110;
+    reg        info_flags_enable = 0, info_diag_enable = 0, long_products_enable = 0;
 
     wire        rd_req;
     wire [1:0]  rd_space;
@@ -30,12 +33,14 @@ module tb_formatter_failover;
 
     formatter dut (
         .clk(clk), .rst(rst),
-        .dest_addr(8'h20), .science_ctrl(science_ctrl), .restart_products(restart_products),
+        .dest_addr(8'h20), .restart_products(restart_products),
         .bank_swap(bank_swap), .interval_ready(interval_ready),
         .info_interval(info_interval), .info_frames(10'd384), .info_corrupt(1'b0),
         .info_tap_change(1'b0), .info_timecode(8'd0), .info_link(1'b0), .info_timecode_valid(1'b1),
+        .info_flags_enable(info_flags_enable), .info_diag_enable(info_diag_enable),
         .long_ready(long_ready), .long_number(long_number), .long_intervals(long_intervals),
         .long_timecode(8'd0), .long_link(1'b0), .long_timecode_valid(1'b1),
+        .long_products_enable(long_products_enable),
         .rd_req(rd_req), .rd_space(rd_space), .rd_index(rd_index), .rd_addr(rd_addr),
         .rd_ack(rd_ack), .rd_data(rd_data),
         .wr_valid(wr_valid), .wr_data(wr_data), .wr_end(wr_end), .wr_abort(wr_abort), .wr_free(wr_free),
@@ -79,12 +84,15 @@ module tb_formatter_failover;
                 standby_interval = n;
                 n = n + 1;
             end else if (phase == 200 && standby_interval >= 0) begin
-                interval_ready <= 1'b1;
-                info_interval  <= standby_interval;
+                interval_ready    <= 1'b1;
+                info_interval     <= standby_interval;
+                info_flags_enable <= science_ctrl[2];
+                info_diag_enable  <= science_ctrl[0];
             end else if (phase == 700 && standby_interval % long_length == long_length - 1) begin
-                long_ready     <= 1'b1;
-                long_number    <= 1000 + m;
-                long_intervals <= long_length;
+                long_ready           <= 1'b1;
+                long_number          <= 1000 + m;
+                long_intervals       <= long_length;
+                long_products_enable <= science_ctrl[1];
                 m = m + 1;
             end
         end
@@ -118,6 +126,7 @@ module tb_formatter_failover;
 
     // per set: new slices seen in order, repeats seen in order
     integer current_long = -1;
+    reg     set_enabled = 0;                 // the products of current_long are enabled
     integer new_done = 0;
     integer started_at_restart = 0;
     integer repeat_next = 0;
@@ -204,13 +213,14 @@ module tb_formatter_failover;
     // and a repeat given up only when no turn was left for it.
     always @(posedge clk)
         if (dut.long_event) begin
-            if (current_long >= 0 && science_ctrl[1]) begin
+            if (current_long >= 0 && set_enabled) begin
                 missing_new = missing_new + (8 - new_done);
                 if (repeat_next < started_at_restart &&
                     turns_after_restart > (8 - started_at_restart) + repeat_next + 1)
                     repeats_short = repeats_short + 1;
             end
             current_long = m - 1;
+            set_enabled = long_products_enable;
             new_done = 0;
             started_at_restart = 0;
             repeat_next = 0;

@@ -36,6 +36,7 @@ class Settings:
         self.sk_hi0 = 0
         self.power_h = (1 << 48) - 1
         self.power_v = (1 << 48) - 1
+        self.science = 7
         self.loaded = 0
 
     def copy(self):
@@ -231,6 +232,7 @@ class Reference:
             if k in cur.reject_bins:
                 acc['poison'][k] = 1
         if cur.last:
+            acc['products'] = cur.cfg.science >> 1 & 1
             self.long_swaps += 1
             self.long_done.append(acc)
             del self.longs[cur.long_id]

@@ -8,7 +8,7 @@ from dsp72_ref import MASK64, STREAM_ORDER, Reference, frame_terms
 FULL = 131071
 SK_MAX = (1 << 20) - 1
 SK_HIGH_BIN0 = 263178                  # register default, above 4.0
-SETTING_NAMES = ('frames', 'long', 'sk_lo', 'sk_hi', 'sk_lo0', 'sk_hi0', 'power_h', 'power_v', 'loaded')
+SETTING_NAMES = ('frames', 'long', 'sk_lo', 'sk_hi', 'sk_lo0', 'sk_hi0', 'power_h', 'power_v', 'science', 'loaded')
 
 
 def q16(x):
@@ -233,29 +233,34 @@ def build(seed):
     case.junk(300)
     for name, value in (('frames', 8), ('long', 8), ('sk_lo', q16(0.9)), ('sk_hi', q16(3.5)),
                         ('sk_lo0', q16(1.5)), ('sk_hi0', SK_HIGH_BIN0), ('power_h', 1 << 40),
-                        ('power_v', (1 << 40) + 12345)):
+                        ('power_v', (1 << 40) + 12345), ('science', 7)):
         case.set(name, value)
     case.frame()
     case.frame()
     case.set('loaded', 1)
     case.timecode(18, 0, 1)
 
-    # Long integration 0: M = 8 then 12, marks, settings changes and active-bank injections
+    # Long integration 0: M = 8 then 12, marks, settings changes and active-bank injections.
+    # SCIENCE_CTRL goes to 5 for intervals 2 and 3 and to 2 from interval 5, so long
+    # integration 0 ends with products on.
     case.interval()
-    case.interval(f2={'items': {400: [c.moment_single(0, 77)]}}, f5={'corrupt_at': 1023})
+    case.interval(f2={'items': {400: [c.moment_single(0, 77)]}}, f3={'items': {200: [c.change('science', 5)]}},
+                  f5={'corrupt_at': 1023})
     case.interval(f2={'items': {512: [c.moment_double(2, 300), c.stokes_active_single(0, 40)]}},
                   f4={'items': {300: [c.change('sk_lo', q16(1.2))]}})
     case.interval(f3={'items': {200: [c.stokes_active_double(1, 50)]}},
                   f5={'items': {600: [c.change('frames', 12)]}},
                   f6={'items': {10: [c.change_timecode(33, 1, 1)]}})
-    case.interval(f0={'tap_at': 1000}, f4={'items': {100: [c.stokes_active_double(4, 51)]}},
+    case.interval(f0={'tap_at': 1000}, f2={'items': {500: [c.change('science', 2)]}},
+                  f4={'items': {100: [c.stokes_active_double(4, 51)]}},
                   f7={'items': {700: [c.change('frames', 8), c.change('long', 9)]}})
     case.interval(f7={'items': {3: [c.moment_double(5, 1023)]}})
     case.interval(f7={'items': {3: [c.moment_single(1, 1023, bit=70)]}})
     case.interval(f6={'corrupt_at': 5}, f7={'tap_at': 1023})
 
-    # Long integration 1: L = 9, standby injections into the products of long 0, then a hold
-    case.interval(f4={'items': {10: [c.change_timecode(40, 0, 1)]}})
+    # Long integration 1: L = 9, standby injections into the products of long 0, then a hold.
+    # Its intervals from the second on run with SCIENCE_CTRL 0, products off.
+    case.interval(f3={'items': {20: [c.change('science', 0)]}}, f4={'items': {10: [c.change_timecode(40, 0, 1)]}})
     case.interval(f1={'items': {100: [c.stokes_standby(0, 70, [11])]}})
     case.interval(f1={'items': {100: [c.stokes_standby(3, 71, [20, 33])]}})
     case.interval(f1={'items': {100: [c.stokes_standby(4, 72, [1, 6])]}})
@@ -268,6 +273,7 @@ def build(seed):
     # Long integration 2: a parity error on a word, and a hold right after the frame start
     # that ends an interval
     case.set('long', 8)
+    case.set('science', 7)
     case.interval()
     case.interval(f3={'parity_at': 702})
     case.interval(f3={'items': {10: [c.change('frames', 16)]}})
@@ -276,15 +282,19 @@ def build(seed):
     case.junk(100)
 
     # Long integrations 3 and 4: M from 9 to 16, SK constants above 4.0 and up to the
-    # largest register value, injections into the flag pass stores
+    # largest register value, injections into the flag pass stores. Long integration 3
+    # ends with SCIENCE_CTRL 4, products off.
     case.timecode(90, 1, 1)
     above_four = [c.change('sk_hi', q16(5.0)), c.change('sk_lo0', q16(4.5)), c.change('sk_hi0', SK_MAX)]
     extreme = [c.change('sk_lo', SK_MAX), c.change('sk_hi', SK_MAX)]
     restore = [c.change('sk_lo', q16(1.2)), c.change('sk_hi', q16(3.5)), c.change('sk_lo0', q16(1.5)),
                c.change('sk_hi0', SK_HIGH_BIN0)]
     for i in range(8):
-        if i == 4:
-            case.interval(f2={'items': {800: [c.change('frames', 16)]}})
+        if i == 1:
+            # a change on the last word before an interval start applies at that start
+            case.interval(**{'f{}'.format(case.ref.cfg.frames - 1): {'items': {1023: [c.change('science', 3)]}}})
+        elif i == 4:
+            case.interval(f2={'items': {800: [c.change('frames', 16), c.change('science', 4)]}})
         elif i == 2:
             # A pause lets the input queue fill, so the cut frames arrive back to back
             case.interval(f3={'words': 2, 'items': {0: ['S 30']}}, f4={'words': 1}, f5={'words': 5})
@@ -295,6 +305,7 @@ def build(seed):
         else:
             case.interval()
     case.set('frames', 10)
+    case.set('science', 7)
     for i in range(8):
         store = {1: {9: [c.flag_store(3, [10])]}, 2: {9: [c.flag_store(7, [64, 66])]},
                  3: {9: [c.corrupt_store(2, [65, 70])]}, 4: {9: [c.corrupt_store(9, [3])]},
@@ -364,8 +375,9 @@ def write(case, out):
         corrupt_intervals = 0
         for cur in finished:
             corrupt_intervals += cur.corrupt
-            f.write('V {} {} {} {} {} {} {} {}\n'.format(cur.epoch, cur.number, cur.cfg.frames, cur.corrupt, cur.tap,
-                                                      cur.tc[0], cur.tc[1], cur.tc[2]))
+            f.write('V {} {} {} {} {} {} {} {} {} {}\n'.format(cur.epoch, cur.number, cur.cfg.frames, cur.corrupt,
+                                                            cur.tap, cur.tc[0], cur.tc[1], cur.tc[2],
+                                                            cur.cfg.science >> 2 & 1, cur.cfg.science & 1))
             skip = case.flag_skip.get(cur.number, set())
             for w in range(32):
                 value = MASK64 if w in cur.lost_flag_words else (cur.flags >> (64 * w)) & MASK64
@@ -391,8 +403,8 @@ def write(case, out):
                 f.write('M {} {} {} {} {:016x}\n'.format(cur.epoch, cur.number, i, b,
                                                           int(cur.sums[i][b]) & MASK64))
         for acc in longs:
-            f.write('G {} {} {} {} {} {}\n'.format(acc['epoch'], acc['id'], acc['len'], acc['tc'][0], acc['tc'][1],
-                                                 acc['tc'][2]))
+            f.write('G {} {} {} {} {} {} {}\n'.format(acc['epoch'], acc['id'], acc['len'], acc['tc'][0], acc['tc'][1],
+                                                    acc['tc'][2], acc['products']))
             for b in range(1024):
                 for i in range(4):
                     if (i, b) in acc['skip']:

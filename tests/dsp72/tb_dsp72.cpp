@@ -60,6 +60,7 @@ static void copy_inputs(const Vdsp72_core *a, Vdsp72_core *b) {
     b->cfg_sk_hi0 = a->cfg_sk_hi0;
     b->cfg_power_h = a->cfg_power_h;
     b->cfg_power_v = a->cfg_power_v;
+    b->cfg_science_ctrl = a->cfg_science_ctrl;
     b->cfg_loaded = a->cfg_loaded;
     b->tc_value = a->tc_value;
     b->tc_link = a->tc_link;
@@ -82,10 +83,12 @@ static bool same_outputs(const Vdsp72_core *a, const Vdsp72_core *b) {
            a->info_interval == b->info_interval && a->info_frames == b->info_frames &&
            a->info_corrupt == b->info_corrupt && a->info_tap_change == b->info_tap_change &&
            a->info_timecode == b->info_timecode && a->info_link == b->info_link &&
-           a->info_timecode_valid == b->info_timecode_valid && a->long_ready == b->long_ready &&
+           a->info_timecode_valid == b->info_timecode_valid && a->info_flags_enable == b->info_flags_enable &&
+           a->info_diag_enable == b->info_diag_enable && a->long_ready == b->long_ready &&
            a->long_number == b->long_number && a->long_intervals == b->long_intervals &&
            a->long_timecode == b->long_timecode && a->long_link == b->long_link &&
-           a->long_timecode_valid == b->long_timecode_valid && a->rd_ack == b->rd_ack &&
+           a->long_timecode_valid == b->long_timecode_valid &&
+           a->long_products_enable == b->long_products_enable && a->rd_ack == b->rd_ack &&
            (!a->rd_ack || a->rd_data == b->rd_data) && a->moment_corrected == b->moment_corrected &&
            a->moment_uncorrectable == b->moment_uncorrectable && a->stokes_corrected == b->stokes_corrected &&
            a->stokes_uncorrectable == b->stokes_uncorrectable && a->corrupt_interval == b->corrupt_interval &&
@@ -166,7 +169,7 @@ int main(int argc, char **argv) {
     }
 
     // EXPECTED RESULTS
-    std::map<int, std::vector<uint64_t>> info;                 // interval -> frames, corrupt, tap, tc, link, valid
+    std::map<int, std::vector<uint64_t>> info;   // interval -> frames, corrupt, tap, tc, link, valid, flags, diag
     std::map<int, std::vector<Read>> interval_reads;
     std::map<int, std::vector<uint64_t>> long_info;
     std::map<int, std::vector<Read>> long_reads;
@@ -182,9 +185,9 @@ int main(int argc, char **argv) {
             int epoch = 0;
             if (k == "V") {
                 int n;
-                uint64_t a, b, c, d, e, g;
-                is >> epoch >> n >> a >> b >> c >> d >> e >> g;
-                info[key(epoch, n)] = {a, b, c, d, e, g};
+                uint64_t a, b, c, d, e, g, h, j;
+                is >> epoch >> n >> a >> b >> c >> d >> e >> g >> h >> j;
+                info[key(epoch, n)] = {a, b, c, d, e, g, h, j};
             } else if (k == "F" || k == "K") {
                 int n, w;
                 std::string v, m = "ffffffffffffffff";
@@ -201,9 +204,9 @@ int main(int argc, char **argv) {
                                              "moment " + std::to_string(i) + " bin " + std::to_string(b), n});
             } else if (k == "G") {
                 int n;
-                uint64_t a, b, c, d;
-                is >> epoch >> n >> a >> b >> c >> d;
-                long_info[key(epoch, n)] = {a, b, c, d};
+                uint64_t a, b, c, d, e;
+                is >> epoch >> n >> a >> b >> c >> d >> e;
+                long_info[key(epoch, n)] = {a, b, c, d, e};
             } else if (k == "S") {
                 int n, i, b;
                 std::string v, m;
@@ -236,18 +239,18 @@ int main(int argc, char **argv) {
         {"u_sequencer.tmr_a", &root->dsp72_core__DOT__u_sequencer__DOT__tmr_a__DOT__state[0], 173},
         {"u_sequencer.tmr_b", &root->dsp72_core__DOT__u_sequencer__DOT__tmr_b__DOT__state[0], 173},
         {"u_sequencer.tmr_c", &root->dsp72_core__DOT__u_sequencer__DOT__tmr_c__DOT__state[0], 173},
-        {"u_record0.tmr_a", &root->dsp72_core__DOT__u_record0__DOT__tmr_a__DOT__state[0], 283},
-        {"u_record0.tmr_b", &root->dsp72_core__DOT__u_record0__DOT__tmr_b__DOT__state[0], 283},
-        {"u_record0.tmr_c", &root->dsp72_core__DOT__u_record0__DOT__tmr_c__DOT__state[0], 283},
-        {"u_record1.tmr_a", &root->dsp72_core__DOT__u_record1__DOT__tmr_a__DOT__state[0], 283},
-        {"u_record1.tmr_b", &root->dsp72_core__DOT__u_record1__DOT__tmr_b__DOT__state[0], 283},
-        {"u_record1.tmr_c", &root->dsp72_core__DOT__u_record1__DOT__tmr_c__DOT__state[0], 283},
+        {"u_record0.tmr_a", &root->dsp72_core__DOT__u_record0__DOT__tmr_a__DOT__state[0], 286},
+        {"u_record0.tmr_b", &root->dsp72_core__DOT__u_record0__DOT__tmr_b__DOT__state[0], 286},
+        {"u_record0.tmr_c", &root->dsp72_core__DOT__u_record0__DOT__tmr_c__DOT__state[0], 286},
+        {"u_record1.tmr_a", &root->dsp72_core__DOT__u_record1__DOT__tmr_a__DOT__state[0], 286},
+        {"u_record1.tmr_b", &root->dsp72_core__DOT__u_record1__DOT__tmr_b__DOT__state[0], 286},
+        {"u_record1.tmr_c", &root->dsp72_core__DOT__u_record1__DOT__tmr_c__DOT__state[0], 286},
         {"u_passes.tmr_a", &root->dsp72_core__DOT__u_passes__DOT__tmr_a__DOT__state[0], 70},
         {"u_passes.tmr_b", &root->dsp72_core__DOT__u_passes__DOT__tmr_b__DOT__state[0], 70},
         {"u_passes.tmr_c", &root->dsp72_core__DOT__u_passes__DOT__tmr_c__DOT__state[0], 70},
-        {"u_info.tmr_a", &root->dsp72_core__DOT__u_info__DOT__tmr_a__DOT__state[0], 107},
-        {"u_info.tmr_b", &root->dsp72_core__DOT__u_info__DOT__tmr_b__DOT__state[0], 107},
-        {"u_info.tmr_c", &root->dsp72_core__DOT__u_info__DOT__tmr_c__DOT__state[0], 107},
+        {"u_info.tmr_a", &root->dsp72_core__DOT__u_info__DOT__tmr_a__DOT__state[0], 110},
+        {"u_info.tmr_b", &root->dsp72_core__DOT__u_info__DOT__tmr_b__DOT__state[0], 110},
+        {"u_info.tmr_c", &root->dsp72_core__DOT__u_info__DOT__tmr_c__DOT__state[0], 110},
         {"u_engine_pipe.tmr_a", &root->dsp72_core__DOT__u_engine_pipe__DOT__tmr_a__DOT__state[0], 117},
         {"u_engine_pipe.tmr_b", &root->dsp72_core__DOT__u_engine_pipe__DOT__tmr_b__DOT__state[0], 117},
         {"u_engine_pipe.tmr_c", &root->dsp72_core__DOT__u_engine_pipe__DOT__tmr_c__DOT__state[0], 117},
@@ -359,6 +362,7 @@ int main(int argc, char **argv) {
                 else if (it.name == "sk_hi0") top->cfg_sk_hi0 = x;
                 else if (it.name == "power_h") top->cfg_power_h = x;
                 else if (it.name == "power_v") top->cfg_power_v = x;
+                else if (it.name == "science") top->cfg_science_ctrl = x;
                 else if (it.name == "loaded") top->cfg_loaded = x;
             } else if (it.kind == 'T') {
                 top->tc_value = it.v[0];
@@ -492,10 +496,11 @@ int main(int argc, char **argv) {
         if (top->in_valid && !top->in_ready) input_stalls++;
         trace_ready = top->in_ready;
         if (trace && cycle <= trace_cycles) {
-            fprintf(trace, "%x %x %x %07x%08x%08x %x %x %x %x %x %x %llx %llx %x %x %x %x %x %x %x %x %x %x %x %x %x %x %02x%08x%08x",
+            fprintf(trace, "%x %x %x %07x%08x%08x %x %x %x %x %x %x %llx %llx %x %x %x %x %x %x %x %x %x %x %x %x %x %x %x %02x%08x%08x",
                     top->rst, top->hold, top->in_valid, top->in_word[2], top->in_word[1], top->in_word[0],
                     top->cfg_frames, top->cfg_long, top->cfg_sk_lo, top->cfg_sk_hi, top->cfg_sk_lo0, top->cfg_sk_hi0,
-                    (unsigned long long)top->cfg_power_h, (unsigned long long)top->cfg_power_v, top->cfg_loaded,
+                    (unsigned long long)top->cfg_power_h, (unsigned long long)top->cfg_power_v, top->cfg_science_ctrl,
+                    top->cfg_loaded,
                     top->tc_value, top->tc_link, top->tc_valid, top->rd_req, top->rd_space, top->rd_index,
                     top->rd_addr, top->inject_valid, top->inject_stokes, top->inject_store, top->inject_bank,
                     top->inject_index, top->inject_addr, top->inject_mask[2], top->inject_mask[1],
@@ -507,11 +512,12 @@ int main(int argc, char **argv) {
         twin->eval();
 
         if (trace && cycle <= trace_cycles) {
-            fprintf(trace, " %x %x %x %x %x %x %x %x %x %x %x %x %x %x %x %x %x %llx %x %x %x %x %x %x %x %x %x %x\n",
+            fprintf(trace, " %x %x %x %x %x %x %x %x %x %x %x %x %x %x %x %x %x %x %x %x %llx %x %x %x %x %x %x %x %x %x %x\n",
                     trace_ready, top->bank_swap, top->interval_ready, top->info_interval, top->info_frames,
                     top->info_corrupt, top->info_tap_change, top->info_timecode, top->info_link,
-                    top->info_timecode_valid, top->long_ready, top->long_number, top->long_intervals,
-                    top->long_timecode, top->long_link, top->long_timecode_valid, top->rd_ack,
+                    top->info_timecode_valid, top->info_flags_enable, top->info_diag_enable, top->long_ready,
+                    top->long_number, top->long_intervals, top->long_timecode, top->long_link,
+                    top->long_timecode_valid, top->long_products_enable, top->rd_ack,
                     (unsigned long long)(top->rd_ack && current.what != "probe" ? top->rd_data : 0),
                     top->rd_ack && current.what != "probe", top->moment_corrected,
                     top->moment_uncorrectable, top->stokes_corrected, top->stokes_uncorrectable,
@@ -600,7 +606,8 @@ int main(int argc, char **argv) {
                 const std::vector<uint64_t> &x = e->second;
                 check(top->info_frames == x[0] && top->info_corrupt == x[1] && top->info_tap_change == x[2] &&
                           top->info_timecode == x[3] && top->info_link == x[4] &&
-                          top->info_timecode_valid == x[5],
+                          top->info_timecode_valid == x[5] && top->info_flags_enable == x[6] &&
+                          top->info_diag_enable == x[7],
                       "information of interval " + std::to_string(n));
                 for (const Read &r : interval_reads[n]) high.push_back(r);
                 info.erase(e);
@@ -617,7 +624,7 @@ int main(int argc, char **argv) {
             if (e != long_info.end()) {
                 const std::vector<uint64_t> &x = e->second;
                 check(top->long_intervals == x[0] && top->long_timecode == x[1] && top->long_link == x[2] &&
-                          top->long_timecode_valid == x[3],
+                          top->long_timecode_valid == x[3] && top->long_products_enable == x[4],
                       "information of long integration " + std::to_string(n));
                 for (const Read &r : long_reads[n]) low.push_back(r);
                 long_info.erase(e);

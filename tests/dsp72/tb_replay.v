@@ -12,6 +12,7 @@ module tb_replay;
     reg  [10:0] cfg_long;
     reg  [19:0] cfg_sk_lo, cfg_sk_hi, cfg_sk_lo0, cfg_sk_hi0;
     reg  [47:0] cfg_power_h, cfg_power_v;
+    reg  [2:0]  cfg_science_ctrl;
     reg  [7:0]  tc_value;
     reg  [1:0]  rd_space;
     reg  [2:0]  rd_index, inject_index;
@@ -22,6 +23,7 @@ module tb_replay;
     // OUTPUTS
     wire        in_ready, bank_swap, interval_ready, info_corrupt, info_tap_change, info_link;
     wire        info_timecode_valid, long_ready, long_link, long_timecode_valid, rd_ack;
+    wire        info_flags_enable, info_diag_enable, long_products_enable;
     wire        moment_corrected, moment_uncorrectable, stokes_corrected, stokes_uncorrectable;
     wire        corrupt_interval, parity_error, tmr_corrected;
     wire [31:0] info_interval, long_number, interval_count, long_count;
@@ -34,13 +36,16 @@ module tb_replay;
         .clk(clk), .rst(rst), .hold(hold), .in_valid(in_valid), .in_word(in_word), .in_ready(in_ready),
         .cfg_frames(cfg_frames), .cfg_long(cfg_long), .cfg_sk_lo(cfg_sk_lo), .cfg_sk_hi(cfg_sk_hi),
         .cfg_sk_lo0(cfg_sk_lo0), .cfg_sk_hi0(cfg_sk_hi0), .cfg_power_h(cfg_power_h),
-        .cfg_power_v(cfg_power_v), .cfg_loaded(cfg_loaded), .tc_value(tc_value), .tc_link(tc_link),
+        .cfg_power_v(cfg_power_v), .cfg_science_ctrl(cfg_science_ctrl), .cfg_loaded(cfg_loaded),
+        .tc_value(tc_value), .tc_link(tc_link),
         .tc_valid(tc_valid), .bank_swap(bank_swap), .interval_ready(interval_ready),
         .info_interval(info_interval), .info_frames(info_frames), .info_corrupt(info_corrupt),
         .info_tap_change(info_tap_change), .info_timecode(info_timecode), .info_link(info_link),
-        .info_timecode_valid(info_timecode_valid), .long_ready(long_ready), .long_number(long_number),
+        .info_timecode_valid(info_timecode_valid), .info_flags_enable(info_flags_enable),
+        .info_diag_enable(info_diag_enable), .long_ready(long_ready), .long_number(long_number),
         .long_intervals(long_intervals), .long_timecode(long_timecode), .long_link(long_link),
-        .long_timecode_valid(long_timecode_valid), .rd_req(rd_req), .rd_space(rd_space),
+        .long_timecode_valid(long_timecode_valid), .long_products_enable(long_products_enable),
+        .rd_req(rd_req), .rd_space(rd_space),
         .rd_index(rd_index), .rd_addr(rd_addr), .rd_ack(rd_ack), .rd_data(rd_data),
         .inject_valid(inject_valid), .inject_stokes(inject_stokes), .inject_store(inject_store),
         .inject_bank(inject_bank), .inject_index(inject_index), .inject_addr(inject_addr),
@@ -52,20 +57,23 @@ module tb_replay;
     // EXPECTED OUTPUTS
     reg         e_ready, e_swap, e_iready, e_icorrupt, e_itap, e_ilink, e_ivalid, e_lready, e_llink;
     reg         e_lvalid, e_ack, e_checked, e_mc, e_mu, e_sc, e_su, e_corrupt, e_parity, e_tmr;
+    reg         e_iflags, e_idiag, e_lproducts;
     reg  [31:0] e_interval, e_number, e_icount, e_lcount;
     reg  [9:0]  e_frames;
     reg  [7:0]  e_itc, e_ltc;
     reg  [10:0] e_lintervals;
     reg  [63:0] e_data;
 
-    wire [281:0] got = {bank_swap, interval_ready, info_interval, info_frames, info_corrupt, info_tap_change,
-                        info_timecode, info_link, info_timecode_valid, long_ready, long_number,
-                        long_intervals, long_timecode, long_link, long_timecode_valid, rd_ack,
+    wire [284:0] got = {bank_swap, interval_ready, info_interval, info_frames, info_corrupt, info_tap_change,
+                        info_timecode, info_link, info_timecode_valid, info_flags_enable, info_diag_enable,
+                        long_ready, long_number, long_intervals, long_timecode, long_link, long_timecode_valid,
+                        long_products_enable, rd_ack,
                         e_checked ? rd_data : 64'd0, moment_corrected, moment_uncorrectable, stokes_corrected,
                         stokes_uncorrectable, corrupt_interval, parity_error, tmr_corrected, interval_count,
                         long_count};
-    wire [281:0] expected = {e_swap, e_iready, e_interval, e_frames, e_icorrupt, e_itap, e_itc, e_ilink,
-                             e_ivalid, e_lready, e_number, e_lintervals, e_ltc, e_llink, e_lvalid, e_ack,
+    wire [284:0] expected = {e_swap, e_iready, e_interval, e_frames, e_icorrupt, e_itap, e_itc, e_ilink,
+                             e_ivalid, e_iflags, e_idiag, e_lready, e_number, e_lintervals, e_ltc, e_llink,
+                             e_lvalid, e_lproducts, e_ack,
                              e_data, e_mc, e_mu, e_sc, e_su, e_corrupt, e_parity, e_tmr, e_icount, e_lcount};
 
     integer fd, fields, cycle, passed, failed, reported;
@@ -108,25 +116,25 @@ module tb_replay;
 
         // reset as the Verilator testbench applies it before its first traced cycle
         {rst, hold, in_valid, in_word, cfg_frames, cfg_long, cfg_sk_lo, cfg_sk_hi, cfg_sk_lo0, cfg_sk_hi0,
-         cfg_power_h, cfg_power_v, cfg_loaded, tc_value, tc_link, tc_valid, rd_req, rd_space, rd_index,
+         cfg_power_h, cfg_power_v, cfg_science_ctrl, cfg_loaded, tc_value, tc_link, tc_valid, rd_req, rd_space, rd_index,
          rd_addr, inject_valid, inject_stokes, inject_store, inject_bank, inject_index, inject_addr,
          inject_mask} = 0;
         rst = 1'b1;
         repeat (10) @(negedge clk);
 
         while (!$feof(fd)) begin
-            fields = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+            fields = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                              rst, hold, in_valid, in_word, cfg_frames, cfg_long, cfg_sk_lo, cfg_sk_hi,
-                             cfg_sk_lo0, cfg_sk_hi0, cfg_power_h, cfg_power_v, cfg_loaded, tc_value,
+                             cfg_sk_lo0, cfg_sk_hi0, cfg_power_h, cfg_power_v, cfg_science_ctrl, cfg_loaded, tc_value,
                              tc_link, tc_valid, rd_req, rd_space, rd_index, rd_addr, inject_valid,
                              inject_stokes, inject_store, inject_bank, inject_index, inject_addr,
                              inject_mask);
-            fields = fields + $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+            fields = fields + $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                                       e_ready, e_swap, e_iready, e_interval, e_frames, e_icorrupt, e_itap,
-                                      e_itc, e_ilink, e_ivalid, e_lready, e_number, e_lintervals, e_ltc,
-                                      e_llink, e_lvalid, e_ack, e_data, e_checked, e_mc, e_mu, e_sc, e_su, e_corrupt,
+                                      e_itc, e_ilink, e_ivalid, e_iflags, e_idiag, e_lready, e_number,
+                                      e_lintervals, e_ltc, e_llink, e_lvalid, e_lproducts, e_ack, e_data, e_checked, e_mc, e_mu, e_sc, e_su, e_corrupt,
                                       e_parity, e_tmr, e_icount, e_lcount);
-            if (fields == 55) begin
+            if (fields == 59) begin
                 cycle = cycle + 1;
                 #1;
                 if (in_ready === e_ready)

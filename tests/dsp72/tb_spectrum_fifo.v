@@ -72,7 +72,8 @@ module tb_spectrum_fifo;
     dsp72_core u_core (
         .clk(clk72), .rst(rst), .hold(1'b0), .in_valid(rd_valid), .in_word(rd_data), .in_ready(rd_ready),
         .cfg_frames(10'd8), .cfg_long(11'd8), .cfg_sk_lo(20'd0), .cfg_sk_hi(20'hFFFFF), .cfg_sk_lo0(20'd0),
-        .cfg_sk_hi0(20'hFFFFF), .cfg_power_h({48{1'b1}}), .cfg_power_v({48{1'b1}}), .cfg_loaded(1'b1),
+        .cfg_sk_hi0(20'hFFFFF), .cfg_power_h({48{1'b1}}), .cfg_power_v({48{1'b1}}), .cfg_science_ctrl(3'd7),
+        .cfg_loaded(1'b1),
         .tc_value(8'd0), .tc_link(1'b0), .tc_valid(1'b0),
         .bank_swap(bank_swap), .interval_ready(interval_ready), .info_interval(info_interval),
         .info_frames(info_frames), .info_corrupt(info_corrupt), .info_tap_change(info_tap_change),
