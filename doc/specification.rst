@@ -353,15 +353,15 @@ Formatter port of ``dsp72_core``:
    * - ``interval_ready``
      - out
      - pulse after the flag pass of the interval in the standby bank
-   * - ``info_interval[31:0]``, ``info_frames[9:0]``, ``info_corrupt``, ``info_tap_change``, ``info_timecode[7:0]``, ``info_link``, ``info_timecode_valid``
+   * - ``info_interval[31:0]``, ``info_frames[9:0]``, ``info_corrupt``, ``info_tap_change``, ``info_timecode[7:0]``, ``info_link``, ``info_timecode_valid``, ``info_flags_enable``, ``info_diag_enable``
      - out
-     - latched settings and marks of that interval, stable from ``interval_ready`` to the next
+     - latched settings and marks of that interval, stable from ``interval_ready`` to the next, the enables being SCIENCE_CTRL bits 2 and 0 as the interval started
    * - ``long_ready``
      - out
      - pulse after the Stokes banks swap
-   * - ``long_number[31:0]``, ``long_intervals[10:0]``, ``long_timecode[7:0]``, ``long_link``, ``long_timecode_valid``
+   * - ``long_number[31:0]``, ``long_intervals[10:0]``, ``long_timecode[7:0]``, ``long_link``, ``long_timecode_valid``, ``long_products_enable``
      - out
-     - long integration now in the standby Stokes bank
+     - long integration now in the standby Stokes bank, the enable being SCIENCE_CTRL bit 1 as its last interval started
    * - ``rd_req``, ``rd_space[1:0]``, ``rd_index[2:0]``, ``rd_addr[10:0]``
      - in
      - one read at a time: space 0 flag bitmap (64-bit word rd_addr, 0 to 31), 1 bin-corrupt map (words 0 to 15), 2 standby moment bank (moment rd_index, bin rd_addr), 3 standby Stokes bank (sum rd_index 0 to 4, bin rd_addr)
@@ -475,7 +475,7 @@ An upset in the spectrum FIFO is found by the field parity, except an even numbe
 Configuration
 -------------
 
-The host writes the science settings into staging registers and applies them as one set with COMMIT. The register file sends the committed set to dsp96 (FFT_SHIFT) and dsp72 (everything else) through a level request and acknowledge. Each receiving side holds a triplicated shadow and raises its loaded flag only when a full set has landed. After a reset of either side, the receiving side requests a full copy, and the sequencer starts no interval until its copy has landed, while the FFTs are held in reset until theirs has. A bank latches the dsp72 shadow at its interval start, and the flag and Stokes passes use that copy. L is latched at each long-integration start. FFT_SHIFT is latched at each input frame start of the FFT, so a change splits no frame, but it does not wait for an interval start. The first frame with the new value therefore carries the tap-change mark, and the interval that holds it is marked and left out of the Stokes sums. Every interval is then either marked or computed with one FFT_SHIFT throughout, and a commit that changes FFT_SHIFT costs one interval. After a ctrl25 reset the FFTs start on the default FFT_SHIFT, so the host's first commit with another value marks the interval in which it lands, often the first one.
+The host writes the science settings into staging registers and applies them as one set with COMMIT. The register file sends the committed set to dsp96 (FFT_SHIFT) and dsp72 (everything else) through a level request and acknowledge. Each receiving side holds a triplicated shadow and raises its loaded flag only when a full set has landed. After a reset of either side, the receiving side requests a full copy, and the sequencer starts no interval until its copy has landed, while the FFTs are held in reset until theirs has. A bank latches the dsp72 shadow at its interval start, and the flag and Stokes passes use that copy. The formatter takes the SCIENCE_CTRL enables from it as well, those of products from the copy of the long integration's last interval, so the packets of every interval follow the set that the interval started with and a switch never clears packets already due. DEST_ADDR is not latched and reaches the formatter at once. L is latched at each long-integration start. FFT_SHIFT is latched at each input frame start of the FFT, so a change splits no frame, but it does not wait for an interval start. The first frame with the new value therefore carries the tap-change mark, and the interval that holds it is marked and left out of the Stokes sums. Every interval is then either marked or computed with one FFT_SHIFT throughout, and a commit that changes FFT_SHIFT costs one interval. After a ctrl25 reset the FFTs start on the default FFT_SHIFT, so the host's first commit with another value marks the interval in which it lands, often the first one.
 
 Triplicated state
 -----------------
@@ -537,12 +537,12 @@ A second upset of the same bit in another copy before the repair defeats the vot
      - next edge
    * - dsp72 sequencer and pipelines
      - dsp72
-     - two bank records (283 each)
+     - two bank records (286 each)
      - held, written at the start of each interval of their bank
      - next write of the record, two intervals while intervals run
    * - dsp72 sequencer and pipelines
      - dsp72
-     - formatter port outputs (107), flag pass read (11) and metadata (48)
+     - formatter port outputs (110), flag pass read (11) and metadata (48)
      - voted
      - next edge
    * - Link codecs, per link
@@ -562,7 +562,7 @@ A second upset of the same bit in another copy before the repair defeats the vot
      - next edge
    * - Formatter
      - dsp72
-     - settings (11), interval and long-integration events (3)
+     - destination address (8), interval and long-integration events (3)
      - voted
      - next edge
    * - Capture
@@ -586,7 +586,7 @@ The counters, the packet writers, the receive paths, the formatter's packet engi
 
 The following dsp72 registers are data in the same sense, rewritten on every use, but a single upset in one of them is neither masked nor marked:
 
-* the standby record view, read by the flag and Stokes passes for one cycle, can give one bin a wrong flag or one Stokes term a wrong setting or tag, or change the announced marks of one interval,
+* the standby record view, read by the flag and Stokes passes for one cycle, can give one bin a wrong flag or one Stokes term a wrong setting or tag, or change the announced marks or stream enables of one interval or long integration,
 * the record staging register, in the cycle in which a record is written, gives all three copies of that record a wrong setting or tag for one interval,
 * a data register before SECDED encoding (a moment term or sum, a flag or corrupt word, a Stokes word) changes one word of one bin, which is then stored with a valid code,
 * the formatter read port changes the address or data of one read, so one word of one packet, like an upset in the formatter's packet engine.

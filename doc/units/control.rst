@@ -312,20 +312,22 @@ The formatter reads the formatter port of ``dsp72_core`` one word at a time and 
 
 Scheduling follows these rules.
 
-* ``interval_ready`` makes the flags packet and diagnostic slices 0 to 7 of that interval pending and allows one product slice in the interval.
-* ``long_ready`` makes product slices 0 to 7 of the new long integration pending, one per interval. The slice may follow in the interval of ``long_ready`` itself.
+* ``interval_ready`` makes the flags packet and diagnostic slices 0 to 7 of that interval pending, each kind where its enable on the port (``info_flags_enable``, ``info_diag_enable``) is set, and allows one product slice in the interval.
+* ``long_ready`` makes product slices 0 to 7 of the new long integration pending where ``long_products_enable`` is set, one per interval. The slice may follow in the interval of ``long_ready`` itself.
 * Between packets, the flags packet goes first, then the product slice, then the next diagnostic slice. Each waits until ``wr_free`` holds its room: 402 bytes for flags, 4,772 for a product (itself and a flags packet), 10,934 for a diagnostic slice (itself, a product and a flags packet). Since a diagnostic slice leaves room for both, flags and products never wait for FIFO space taken by diagnostics. In a 16,384-byte FIFO they can still queue behind at most 11,612 bytes already written (1.2 ms of link time).
 * No packet starts in a cycle with ``bank_swap``, ``interval_ready``, ``long_ready`` or ``restart_products``, and none within four cycles of the last write.
 * At ``bank_swap`` the flags packet and the diagnostic slices not yet written are dropped. A flags or diagnostic packet being written is aborted with ``wr_abort``. One FLAGS_DROPPED pulse is given per flags packet and one DIAG_DROPPED pulse per slice.
 * At ``long_ready`` the product slices not yet written are dropped, a product being written is aborted, and one PRODUCTS_DROPPED pulse is given per slice.
 * ``restart_products`` (a failover) makes the slices of the current set that were started before it pending again, as repeats. A product being written finishes. The slices not yet started keep their turns and go first, and the repeats follow in slice order, one per interval as well. A repeat still pending at the next ``long_ready`` is given up without a PRODUCTS_DROPPED pulse, because its slice has already been written once. So a failover never costs a product slice, and the repeat is complete whenever L leaves eight more intervals after the failover, which holds for every failover when L is 16 or more.
-* A kind that SCIENCE_CTRL disables is neither written nor counted, and its pending packets are cleared when the bit falls. A packet being written finishes.
+* A kind that its enable leaves off is neither written nor counted.
+
+The enables are the SCIENCE_CTRL bits that ``dsp72_core`` recorded at the start of the interval, and for products at the start of the last interval of the long integration. A commit of SCIENCE_CTRL thus takes effect with the first interval that starts after it lands in dsp72, like the other committed settings (interface specification, Configuration), and the formatter holds no copy of the register. A switch never touches packets already pending. When diagnostics go off in interval k+1, the slices of interval k still go, and any of them left at the next ``bank_swap`` is dropped and counted as above. A product set due when products go off is sent whole.
 
 The port must keep two orderings. No read issued after ``bank_swap`` may return data of the new standby moment bank before the formatter has seen the pulse, and the same holds for the Stokes bank and ``long_ready``. The formatter aborts at the pulse, and a packet that finishes in the pulse's own cycle counts as sent.
 
 The science FIFO must hold at least 10,934 bytes, or no diagnostic slice is ever written. ``packet_fifo`` with ``ADDR`` 14 (16,384 bytes) meets this.
 
-SCIENCE_CTRL and DEST_ADDR come from the dsp72 shadow, which sits with the moment engine, and the formatter registers them in a triplicated group of its own (``u_settings``, 11 bits) loaded on every edge. The pulses ``bank_swap``, ``interval_ready`` and ``long_ready`` pass a second group (``u_events``, 3 bits), so they act a cycle late. A single upset in either group is outvoted and gone after one edge, and ``tmr_corrected`` ORs the two correction flags. The packet engine, the schedule and the drop counts are single copies, and an upset there spoils or drops one packet or changes one count.
+DEST_ADDR comes from the dsp72 shadow, which sits with the moment engine, and the formatter registers it in a triplicated group of its own (``u_settings``, 8 bits) loaded on every edge, so a new address reaches the packets started after it has landed. The pulses ``bank_swap``, ``interval_ready`` and ``long_ready`` pass a second group (``u_events``, 3 bits), so they act a cycle late. A single upset in either group is outvoted and gone after one edge, and ``tmr_corrected`` ORs the two correction flags. The stream enables are voted outputs of the core's information group (``u_info``), which hold from one ``interval_ready`` or ``long_ready`` to the next and are read only at those pulses. The packet engine, the schedule and the drop counts are single copies, and an upset there spoils or drops one packet or changes one count.
 
 .. list-table:: ``formatter`` ports
    :header-rows: 1
@@ -335,9 +337,9 @@ SCIENCE_CTRL and DEST_ADDR come from the dsp72 shadow, which sits with the momen
    * - clock
      - ``clk``, ``rst`` (dsp72)
    * - settings
-     - ``dest_addr[7:0]``, ``science_ctrl[2:0]``, ``restart_products`` (pulse in dsp72)
+     - ``dest_addr[7:0]``, ``restart_products`` (pulse in dsp72)
    * - formatter port
-     - as in the specification, ``rd_req`` a one-cycle pulse with ``rd_space``, ``rd_index`` and ``rd_addr`` held to the next request
+     - as in the specification, with ``info_flags_enable``, ``info_diag_enable`` and ``long_products_enable``, ``rd_req`` a one-cycle pulse with ``rd_space``, ``rd_index`` and ``rd_addr`` held to the next request
    * - science FIFO
      - ``wr_valid``, ``wr_data[7:0]``, ``wr_end`` (with the last byte), ``wr_abort`` (a cycle without ``wr_valid``), ``wr_free[15:0]``
    * - drops
@@ -426,7 +428,7 @@ The script reads the defaults straight from ``model/rfimodel/defaults.py`` and h
      - a 96 MHz source into 25 MHz and a 25 MHz source into 100 MHz at the image's width, and a 96 MHz source with 4-bit counts. A pulse on the first source edge after reset, single pulses, bursts of one pulse per source cycle of 2, 5, 15, 16, 40, 300, 2,000 and 20,000 pulses, each delivered whole, two bursts 3 cycles apart, with the 4-bit counts a burst of 40 (at least 15 and at most 40 arrive), 4,000 cycles of random traffic, six destination resets in mid-traffic (no duplicate, every pulse made from one destination cycle after the reset delivered, the first source edge after the release among them), six source resets in mid-traffic (no duplicate, every pulse from the first source edge after the release delivered), idle resets of each side, and no pulse in destination reset or on the first destination edge after a release
    * - ``tb_formatter``
      - Verilator
-     - behavioural ``dsp72_core`` port with random read latency (1 to 8 cycles) and a FIFO model draining at a set rate: all packets with room, drain at link rate, a stalled reader, recovery, two restarts (one during a product), a restart during slice 0 with L = 8 (no slice dropped), a restart in the fourth interval of a set with L = 16 (every started slice repeated), disabled kinds. It checks the room rule at every packet start, the order within the interval and the product set (new slices in order, then the repeats in order), one read at a time, no overflow and the three drop counts against the packets seen
+     - behavioural ``dsp72_core`` port with random read latency (1 to 8 cycles) and a FIFO model draining at a set rate. The core model records SCIENCE_CTRL at each interval start and gives the enables with ``interval_ready`` and ``long_ready``. All packets with room, drain at link rate, a stalled reader, recovery, two restarts (one during a product), a restart during slice 0 with L = 8 (no slice dropped), a restart in the fourth interval of a set with L = 16 (every started slice repeated), disabled kinds after a switch between runs (the two intervals started before it keep their enables), diagnostics switched off 2,000 cycles after an ``interval_ready`` with seven slices pending (those and the next interval's still sent), products switched off during a set (the set sent whole, the next set not at all, a restart then repeats nothing) and on again. It checks the room rule at every packet start, the order within the interval and the product set (new slices in order, then the repeats in order), that no packet of a disabled kind is written, one read at a time, no overflow, the three drop counts against the packets seen, and that every enabled flags packet and diagnostic slice is either sent or counted
    * - ``check_formatter.py``
      - Python
      - rebuilds every logged packet with the packet functions of the model (``model/rfimodel/packets.py``) from the bank contents that the testbench serves, and compares all bytes and the sequence numbers
@@ -437,7 +439,9 @@ The script reads the defaults straight from ``model/rfimodel/defaults.py`` and h
    * - Run
      - Result
    * - ``tests/ctrl/run.sh``
-     - defaults 11, lint clean, 359, 540, 474, 122, 68 and 893 passed, 0 failed (2,468 in all)
+     - defaults 11, lint clean, 359, 540, 474, 122, 100 and 1,101 passed, and 56 in the failover cases, 0 failed (2,764 in all)
+   * - ``formatter`` before the stream enables moved to the port (SCIENCE_CTRL applied from the shadow on every edge), its ``science_ctrl`` input driven from the testbench's register value
+     - ``tb_formatter`` 78 passed, 22 failed (slices of enabled intervals cleared without a count, DIAG_DROPPED 237 for 268 owed, flags and diagnostics of intervals started before a switch sent or lost, a product set cut short at a switch)
    * - previous ``event_crossing`` (one pulse per handshake round trip), with the present testbench before its wrap probe was added
      - ``tb_event_crossing`` 97 passed, 22 failed (at 16 bits the bursts of 300 pulses and more are still owed after their drain time and arrive later as extra pulses)
    * - saturation of the destination count removed in ``event_crossing``

@@ -34,19 +34,19 @@ Every port is in the dsp72 domain. ``rst`` is an asynchronous reset, released on
    * - ``in_valid``, ``in_word[89:0]``, ``in_ready``
      - in, in, out
      - spectrum stream in the specification's format with its parity bits, popped from the FIFO when both are high
-   * - ``cfg_frames[9:0]``, ``cfg_long[10:0]``, ``cfg_sk_lo[19:0]``, ``cfg_sk_hi[19:0]``, ``cfg_sk_lo0[19:0]``, ``cfg_sk_hi0[19:0]``, ``cfg_power_h[47:0]``, ``cfg_power_v[47:0]``
+   * - ``cfg_frames[9:0]``, ``cfg_long[10:0]``, ``cfg_sk_lo[19:0]``, ``cfg_sk_hi[19:0]``, ``cfg_sk_lo0[19:0]``, ``cfg_sk_hi0[19:0]``, ``cfg_power_h[47:0]``, ``cfg_power_v[47:0]``, ``cfg_science_ctrl[2:0]``
      - in
-     - committed settings M, L, a_lo, a_hi, a_lo0, a_hi0, T_H and T_V
+     - committed settings M, L, a_lo, a_hi, a_lo0, a_hi0, T_H, T_V and SCIENCE_CTRL
    * - ``cfg_loaded``
      - in
      - a full set has landed, no interval starts while it is low
    * - ``tc_value[7:0]``, ``tc_link``, ``tc_valid``
      - in
      - time-code tag of the active link, already in dsp72
-   * - ``bank_swap``, ``interval_ready``, ``info_interval[31:0]``, ``info_frames[9:0]``, ``info_corrupt``, ``info_tap_change``, ``info_timecode[7:0]``, ``info_link``, ``info_timecode_valid``
+   * - ``bank_swap``, ``interval_ready``, ``info_interval[31:0]``, ``info_frames[9:0]``, ``info_corrupt``, ``info_tap_change``, ``info_timecode[7:0]``, ``info_link``, ``info_timecode_valid``, ``info_flags_enable``, ``info_diag_enable``
      - out
      - formatter port, interval side
-   * - ``long_ready``, ``long_number[31:0]``, ``long_intervals[10:0]``, ``long_timecode[7:0]``, ``long_link``, ``long_timecode_valid``
+   * - ``long_ready``, ``long_number[31:0]``, ``long_intervals[10:0]``, ``long_timecode[7:0]``, ``long_link``, ``long_timecode_valid``, ``long_products_enable``
      - out
      - formatter port, long-integration side
    * - ``rd_req``, ``rd_space[1:0]``, ``rd_index[2:0]``, ``rd_addr[10:0]``
@@ -83,11 +83,13 @@ The spectrum word is taken into an input register (sa) and then into s0, where t
 
 At each interval start the sequencer latches into the record of the bank that the interval will fill:
 
-* the settings M, a_lo, a_hi, a_lo0, a_hi0, T_H and T_V,
+* the settings M, a_lo, a_hi, a_lo0, a_hi0, T_H, T_V and SCIENCE_CTRL,
 * the interval number and the time-code tag,
 * the long-integration number, length L and time-code tag, and whether the interval is the first or the last of its long integration.
 
 A long integration starts with the first interval after reset, after a hold or after the previous long integration's last interval, and L and its tag are latched then. The corrupt and tap-change marks of a bank are the OR over every word that its interval takes, cleared by the first word. The flag pass, the Stokes pass, the ``info_*`` and the ``long_*`` outputs use the record only. The record is written one cycle after the start word, which nothing reads before the next frame start.
+
+SCIENCE_CTRL is recorded only for the formatter. ``info_flags_enable`` and ``info_diag_enable`` give its bits 2 and 0 from the record of the interval in the standby bank, and ``long_products_enable`` gives bit 1 from the record of the last interval of the long integration. A commit therefore switches a stream for the packets of the intervals that start after it lands, as it changes the other settings, and the packets of earlier intervals keep the enables that they started with.
 
 At the end of an interval the active bank flips in the same cycle, ``bank_swap`` is high in the next cycle, and the flag pass becomes pending for the retired bank, which is now the standby bank, in the cycle after ``bank_swap``. If ``cfg_loaded`` is low at that frame start, the interval still ends and its passes run, but no interval starts and the long integration in progress is dropped.
 
@@ -138,13 +140,13 @@ The sequencing and interval state and the control bits of the pipelines are held
      - 173
      - running bit, active moment bank, frame count, M of the interval in progress, frames-done and first-frame bits, long-integration restart, position, length, end flags, number and tag, ``interval_count``, ``long_count``, corrupt and tap-change marks of both banks, record write and its bank, ``bank_swap``, word count of the frame and its full bit
    * - ``u_record0``, ``u_record1``
-     - 283 each
-     - bank record, settings (186 bits) and tag (97 bits)
+     - 286 each
+     - bank record, settings (189 bits) and tag (97 bits)
    * - ``u_passes``
      - 70
      - flag pass pending, run, read step, step, step-5 bit and bin, write step, last write, done; Stokes pass run and bin; sweep run, bin and timer; active Stokes bank; ``long_swap``; ``interval_ready``, ``corrupt_interval``, ``long_ready``
    * - ``u_info``
-     - 107
+     - 110
      - the ``info_*`` and ``long_*`` outputs
    * - ``u_engine_pipe``
      - 117
@@ -159,7 +161,7 @@ The sequencing and interval state and the control bits of the pipelines are held
      - 48
      - last, valid and bin of the four metadata stages of the flag pass
 
-The groups hold 1,231 bits in 3,693 flip-flops. The records take 566 of them, because every bank latches its settings and tags and a flipped constant would change the flags of a whole interval.
+The groups hold 1,240 bits in 3,720 flip-flops. The records take 572 of them, because every bank latches its settings and tags and a flipped constant would change the flags of a whole interval.
 
 The passes see the standby record and the standby bank's marks through a register that is reloaded from the votes on every edge, so an upset there lasts one cycle. It keeps the voters off the 64-bit Stokes adders and the flag unit inputs. The view changes only at a swap, and no pass starts within the drain after it.
 
@@ -194,7 +196,7 @@ The table gives what a single upset does in each register that is not triplicate
      - no effect in the image, where ``inject_valid`` is tied low and every mask stays zero
    * - standby record view
      - one cycle of a wrong setting, tag or mark while a pass reads it
-     - not masked: can change the flags of one bin, one Stokes term or the announced marks of one interval
+     - not masked: can change the flags of one bin, one Stokes term, or the announced marks or stream enables of one interval or long integration
    * - record staging register
      - wrong setting or tag in the cycle the record is written
      - not masked: all three copies of the record load it
@@ -468,6 +470,7 @@ Verification
 * input pacing of at most 1,024 words per 1,536 cycles, as the FFTs give them, with producer pauses at random and at frame starts that add no credit, and holds of the FIFO's read side before the cut frames, which let 20 words queue up and arrive back to back (the input queue must stay at or below 64 words),
 * one word whose parity bit is flipped in a middle frame, which must mark its interval and give one ``parity_error`` pulse,
 * settings and time-code changes in mid-interval, checked against the interval's start values, and an L change that applies at the next long integration,
+* SCIENCE_CTRL changes in mid-interval and on the last word before an interval start, with long integrations that end with products on and off,
 * a_hi0 at the register default 263,178 throughout, one interval with a_hi = 5.0, a_lo0 = 4.5 and a_hi0 = 0xFFFFF, and one with a_lo = a_hi = 0xFFFFF, which flags every bin with power and leaves only the zero bin in the Stokes sums,
 * corrupt and tap-change marks on the last word of a frame, the first frame and a middle frame,
 * a hold in mid-interval and a hold two cycles after the frame start that ends an interval, with the retired bank still draining,
@@ -479,9 +482,9 @@ Verification
 * single-bit and check-bit double injections into a flag store word and a corrupt store word, whose bins must come back poisoned in the products and whose formatter reads must return all ones, and one and two copies of a live corrupt map bit,
 * formatter reads of every space after every ``interval_ready`` and ``long_ready``, and probe reads without a check at random times, which load the arbitration during the passes.
 
-It checks every read against the reference, the ``info_*`` and ``long_*`` outputs, the four error pulse counts, the parity error count, the corrupt interval count, that ``corrupt_interval`` comes exactly with the ``interval_ready`` of a corrupt interval, ``interval_count``, ``long_count``, the swap count, the read latency bound of seven cycles, that every pass ends before the next swap, and that reads meet their windows. A reset in the case waits until the checked reads are done, so none is dropped unchecked.
+It checks every read against the reference, the ``info_*`` and ``long_*`` outputs (the stream enables included), the four error pulse counts, the parity error count, the corrupt interval count, that ``corrupt_interval`` comes exactly with the ``interval_ready`` of a corrupt interval, ``interval_count``, ``long_count``, the swap count, the read latency bound of seven cycles, that every pass ends before the next swap, and that reads meet their windows. A reset in the case waits until the checked reads are done, so none is dropped unchecked.
 
-A twin of the unit runs in the same testbench with the same inputs and no upsets. Every 200 cycles outside reset, one bit of one copy of a triplicated group is flipped in the unit under test, in random order, until every bit of every copy (3,693 in all) has been flipped once. The group widths come from ``tmr_groups.txt``, the list of the netlist check (``TMR_GROUPS`` in the environment selects another list). The testbench fails if any output differs from the twin's in any cycle, or if an upset does not give exactly one cycle of ``tmr_corrected``.
+A twin of the unit runs in the same testbench with the same inputs and no upsets. Every 200 cycles outside reset, one bit of one copy of a triplicated group is flipped in the unit under test, in random order, until every bit of every copy (3,720 in all) has been flipped once. The group widths come from ``tmr_groups.txt``, the list of the netlist check (``TMR_GROUPS`` in the environment selects another list). The testbench fails if any output differs from the twin's in any cycle, or if an upset does not give exactly one cycle of ``tmr_corrected``.
 
 The Verilator run writes its first 30,000 cycles (reset, the first interval and its flag pass, Stokes pass and reads) as a trace. ``tb_replay.v`` replays it in Icarus from a reset and compares every output with the trace, with unknown or high-impedance values counted as mismatches, and read data compared for the checked reads. ``tb_secded_split.v`` compares ``dsp72_secded_dec`` with ``secded_dec`` on 400 words per code.
 
@@ -499,7 +502,7 @@ The Verilator run writes its first 30,000 cycles (reset, the first interval and 
    * - reference against the model
      - 4,248 checks, 2,569 flags, no mismatch
    * - Verilator testbench, pacing seeds 1, 2 and 3
-     - 45,415 passed, 0 failed on each seed in 937,311 to 938,541 cycles, 3,693 upsets, no cycle different from the twin, worst input queue 25 words
+     - 45,415 passed, 0 failed on each seed in 937,136 to 938,809 cycles, 3,720 upsets, no cycle different from the twin, worst input queue 25 words
    * - Icarus, split decoder
      - 800 passed, 0 failed
    * - Icarus, replay
@@ -510,6 +513,8 @@ The Verilator run writes its first 30,000 cycles (reset, the first interval and 
      - 49,541, 20,483, 20,488, 14, 20,487, 20,486 and 40 passed, 0 failed
 
 The whole script took 8 min 13 s with 5 min 7 s of processor time on a loaded shared machine, the seeds, the lint, the decoder comparison and the FIFO bench running side by side. The mutations that each new check was seen to fail on are in the run record. The run made with the formatter write-back of the sweep (section Standby Stokes sweep) gave every figure of the table again, and the row of the directed tests is from that run, 328,592 passed and 0 failed in all. The RTL before that change gave the same figures with the earlier F13 script, 328,550 passed and 0 failed, and failed the present F13 with 11 passed, 3 failed. ``directed_mutants.sh`` (outside CI) runs F13 against the RTL without the cancel, without the write-back and with the write-back counted, and ``deposit`` against an RTL that drops the count word's uncorrectable flag.
+
+The table is from the run after SCIENCE_CTRL joined the bank record, 328,592 passed and 0 failed in all. The earlier runs gave the same counts with 3,693 upsets. The same build, given an expected-results file with the diagnostic enable of interval 21 and the product enable of long integration 3 inverted, gave 45,413 passed and 2 failed on seed 1 (the information of that interval and of that long integration).
 
 Not covered: ``cfg_loaded`` falling at an interval end while frames keep coming, an interval in which no frame is whole, a cut frame 1 after a cut frame 0, a run of the model's own sequencer (``rfimodel.pipeline``) on the unit's case (the model is compared function by function only), upsets in the single-copy registers listed under Single copies, and spectrum words with an even number of flips in one field.
 
