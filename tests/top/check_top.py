@@ -76,6 +76,8 @@ class Segment:
         self.slips = []                      # capture slips: kind (lost or repeated), sample number
         self.node_states = []                # link state changes at the nodes: link, time, state
         self.model_lines = []                # model settings lines from the fault campaign's checker
+        self.controls = {}                   # SCIENCE_CTRL at each interval start, where the scenario logs it
+        self.drop_counts = []                # drop counters read: stream, time, value
 
 
 def parse_log(path):
@@ -120,6 +122,10 @@ def parse_log(path):
                                      "status": int(words[7]), "expect": int(words[8]), "mask": int(words[9])})
         elif kind == "interval_set":
             current.sets[int(words[2])] = tuple(int(w) for w in words[3:11])
+        elif kind == "interval_control":
+            current.controls[int(words[2])] = int(words[3])
+        elif kind == "drop_count":
+            current.drop_counts.append((words[1], float(words[2]), int(words[3])))
         elif kind == "adc_clock":
             current.clock.append((float(words[1]), int(words[2])))
         elif kind == "window":
@@ -492,12 +498,22 @@ def interval_commits(checks, segment, commits):
             checks.record("interval_commit", False, "segment %d interval %d: no latched settings logged" % (
                 segment.index, number))
             return None
+        # Where the scenario logs SCIENCE_CTRL at each start, it picks the
+        # commit among those that the other fields allow.
+        control = segment.controls.get(number)
+        if segment.controls and control is None:
+            checks.record("interval_commit", False, "segment %d interval %d: no SCIENCE_CTRL logged" % (
+                segment.index, number))
+            return None
         lowest = max([j for j, c in enumerate(commits) if c[1] <= time], default=0)
         highest = max([j for j, c in enumerate(commits) if c[0] < time], default=0)
         match = [j for j in range(max(lowest, chosen), highest + 1)
-                 if tuple(commits[j][2][name] for name in SET_FIELDS) == latched]
-        checks.record("interval_commit", bool(match), "segment %d interval %d at %.0f ns: latched %s, allowed "
-                      "commits %d to %d" % (segment.index, number, time, latched, max(lowest, chosen), highest))
+                 if tuple(commits[j][2][name] for name in SET_FIELDS) == latched
+                 and (control is None or commits[j][2]["science_ctrl"] == control)]
+        checks.record("interval_commit", bool(match), "segment %d interval %d at %.0f ns: latched %s%s, allowed "
+                      "commits %d to %d" % (segment.index, number, time, latched,
+                                            "" if control is None else " SCIENCE_CTRL %d" % control,
+                                            max(lowest, chosen), highest))
         if not match:
             return None
         chosen = match[0]
@@ -738,6 +754,8 @@ def check_science(checks, segment, model, registers, gaps, skip=(), previous=Non
         if key not in packets:
             checks.record(name + "_expected", False, "segment %d: %s slice %d number %d not in the model run" % (
                 segment.index, name, key[1], number))
+            # it took a sequence number all the same
+            sequence = (int.from_bytes(data[4:6], "big") + 1) & 0xFFFF
             continue
         # A failover restarts the product set, so product slices may arrive again after one.
         # A link break within the release guard after a packet's EOP sends it again
@@ -832,6 +850,87 @@ def check_science(checks, segment, model, registers, gaps, skip=(), previous=Non
               ", %d carried from the segment before, %d marked intervals" % (len(carried), len(skip))
               if previous is not None or skip else ""))
     return sequence, seen
+
+
+COUNT_MARGIN_NS = 100000.0     # a drop reaches its counter within this time of its interval start
+DROP_KINDS = {"flags": FLAGS, "diagnostic": DIAGNOSTIC, "product": PRODUCT}
+
+
+def drop_points(segment, model):
+    """Time at which each science packet of the model is either written or
+    dropped and counted: the second interval start after its interval for
+    flags and diagnostic slices, and the start of the long integration after
+    the next one for product slices (interface specification, Meeting
+    requests). None where that start is not in the log."""
+    packets, longs = model
+    starts = {i["number"]: i["time"] for i in segment.intervals}
+    following = {number: first + length for number, length, first in longs}
+    points = {}
+    for key in packets:
+        kind, slice_index, number = key
+        if kind == PRODUCT:
+            swap = following.get(number + 1)
+            points[key] = starts.get(swap) if swap is not None else None
+        else:
+            points[key] = starts.get(number + 2)
+    return points
+
+
+def check_streams(checks, segment, model, seen):
+    """Which intervals carry which stream, and the drop counters. Every
+    packet that the model gives and whose drop point came before a counter
+    read has either arrived or been counted in that read."""
+    packets, longs = model
+    points = drop_points(segment, model)
+    for name, time, value in segment.drop_counts:
+        kind = DROP_KINDS[name]
+        keys = [k for k in packets if k[0] == kind]
+        near = [k for k in keys if points[k] is not None and abs(points[k] - time) < COUNT_MARGIN_NS]
+        due = [k for k in keys if points[k] is not None and points[k] <= time - COUNT_MARGIN_NS]
+        arrived = [k for k in due if k in seen]
+        checks.record("drop_count_read", value >= 0 and not near, "segment %d %s counter read at %.0f ns: %s%s" % (
+            segment.index, name, time, "no reply" if value < 0 else "value %d" % value,
+            ", %d packets with a drop point within %.0f us" % (len(near), COUNT_MARGIN_NS / 1000.0) if near else ""))
+        checks.record("drop_count_" + name, value >= 0 and len(arrived) + value == len(due),
+                      "segment %d: %d %s packets due by %.0f ns, %d arrived, counter %d" % (
+                          segment.index, len(due), name, time, len(arrived), value))
+
+    # A diagnostic stream switched on must deliver. Every run of intervals
+    # whose slices the model gives sends at least one of them.
+    numbers = sorted(i["number"] for i in segment.intervals)
+    runs, current = [], []
+    for number in numbers:
+        if (DIAGNOSTIC, 0, number) in packets:
+            current.append(number)
+        elif current:
+            runs.append(current)
+            current = []
+    if current:
+        runs.append(current)
+    for run in runs:
+        settled = [n for n in run if points.get((DIAGNOSTIC, 0, n)) is not None]
+        if not settled:
+            continue
+        arrived = sum(1 for k in seen if k[0] == DIAGNOSTIC and k[2] in run)
+        checks.record("diagnostic_run", arrived > 0, "segment %d intervals %d to %d: %d of %d diagnostic slices "
+                      "arrived" % (segment.index, run[0], run[-1], arrived, 8 * len(run)))
+
+    # streams of each interval, for the record
+    for number in numbers:
+        control = segment.controls.get(number)
+        counts = []
+        for kind, label in ((FLAGS, "flags"), (DIAGNOSTIC, "diagnostic")):
+            want = sum(1 for k in packets if k[0] == kind and k[2] == number)
+            got = sum(1 for k in seen if k[0] == kind and k[2] == number)
+            counts.append("%s %d of %d" % (label, got, want))
+        products = [(n, length, first) for n, length, first in longs if first + length - 1 == number]
+        if products:
+            n = products[0][0]
+            want = sum(1 for k in packets if k[0] == PRODUCT and k[2] == n)
+            got = sum(1 for k in seen if k[0] == PRODUCT and k[2] == n)
+            counts.append("products of long integration %d %d of %d" % (n, got, want))
+        print("segment %d interval %d: SCIENCE_CTRL %s, %s" % (
+            segment.index, number, "-" if control is None else control, ", ".join(counts)))
 
 
 def check_replies(checks, segment, dest):
@@ -1098,6 +1197,8 @@ def main():
         check_interval_frames(checks, segment, os.path.join(args.out, "segment%d.expected" % segment.index))
         science_sequence, seen = check_science(checks, segment, model, registers, gaps, skip,
                                                previous if segment.kind == "adc" else None, science_sequence)
+        if segment.drop_counts or segment.controls:
+            check_streams(checks, segment, model, seen)
         check_resume(checks, segment)
 
         # What the next segment may still receive after an ADC clock loss:
