@@ -11,6 +11,8 @@
     integer   start_number = -1;
     bit       start_long_new = 1'b0;
     realtime  landed_time = 0.0;
+    realtime  landed_offset = 0.0;             // from the start of its interval
+    realtime  landed_next = -1.0;              // start of the interval after the landing
     integer   landed_number = -1;
     integer   landed_value = -1;
     integer   number_zero = -1;                // number of the interval of index 0
@@ -20,6 +22,8 @@
             if (dut.science_ctrl != control_seen) begin
                 control_seen  = dut.science_ctrl;
                 landed_time   = $realtime;
+                landed_offset = $realtime - start_time;
+                landed_next   = -1.0;
                 landed_number = start_number;
                 landed_value  = dut.science_ctrl;
                 $fwrite(log_fd, "control_landed %0.3f %0d interval %0d\n", $realtime, control_seen, start_number);
@@ -27,6 +31,8 @@
             if (!dut.dsp72_hold && dut.dsp72.seq_step && dut.dsp72.s0_frame_start && dut.dsp72.record_start) begin
                 $fwrite(log_fd, "interval_control %0d %0d %0d\n", segment, dut.dsp72.interval_count,
                         dut.science_ctrl);
+                if (landed_number == start_number && landed_next < 0.0)
+                    landed_next = $realtime;
                 start_before   = start_time;
                 start_time     = $realtime;
                 start_number   = dut.dsp72.interval_count;
@@ -51,10 +57,12 @@
             product_slice_seen = open_slice(2, 0);
 
     // COMMIT AT A PLACE IN AN INTERVAL
-    // SCIENCE_CTRL is staged first, because a reply can wait up to 0.7 ms
-    // behind a diagnostic slice. COMMIT is then sent 15 us after the start
-    // of interval index (early), at 40% of it (mid), or 40 us before the
-    // next start (before), and where it lands is checked. With pending set,
+    // SCIENCE_CTRL is staged first, because a reply can wait 0.7 ms behind
+    // a diagnostic slice. COMMIT is then sent 15 us after the start of
+    // interval index (early), at 40% of it (mid), or 40 us before the next
+    // start (before), and where it lands is checked. Commits are three
+    // intervals apart or more, so that the two replies of one commit and
+    // the next staging write cannot delay the next commit. With pending set,
     // a mid-interval commit waits until a diagnostic slice of the interval
     // before is on the link, or until the product set of long integration
     // 0 has reached the link and its last slice has not.
@@ -76,10 +84,11 @@
 
         // slices that must still be pending when the commit lands
         if (pending != "") begin
-            while (!ready && $realtime < start_time + 0.65 * period) begin
+            forever begin
                 slice = pending == "diagnostic" ? open_slice(3, start_number - 1) : product_slice_seen;
                 ready = slice >= 0 && slice <= 6;
-                if (!ready) #500;
+                if (ready || $realtime >= start_time + 0.65 * period) break;
+                #500;
             end
             check($sformatf("switch_%0d_pending", index), ready,
                   pending == "diagnostic" ?
@@ -99,24 +108,23 @@
         end
         check("commit_done", reply_status_out == 0 && (reply_data_out & 1) == 0,
               $sformatf("COMMIT reads %0d", reply_data_out));
-        read_register(0, 32'h01AC, value);
 
         // where the set landed
         if (place == "before") begin
             automatic realtime wait_start = $realtime;
-            while (start_number <= landed_number && $realtime - wait_start < 2000000.0) #1000;
-            check($sformatf("switch_%0d_before", index), landed_value == value && landed_number == start_number - 1
-                  && start_time - landed_time >= 2000.0 && start_time - landed_time <= 0.12 * period,
+            while (landed_next < 0.0 && $realtime - wait_start < 2000000.0) #1000;
+            check($sformatf("switch_%0d_before", index),
+                  landed_value == value && landed_number == index + number_zero && landed_next > 0.0
+                  && landed_next - landed_time >= 2000.0 && landed_next - landed_time <= 0.12 * period,
                   $sformatf("SCIENCE_CTRL %0d landed in interval %0d, %0.1f us before the next start", landed_value,
-                            landed_number, (start_time - landed_time) / 1000.0));
+                            landed_number, (landed_next - landed_time) / 1000.0));
         end else begin
-            automatic realtime offset = landed_time - (landed_number == start_number ? start_time : start_before);
-            automatic bit placed = place == "early" ? offset <= 0.15 * period :
-                                   offset >= 0.25 * period && offset <= 0.75 * period;
+            automatic bit placed = place == "early" ? landed_offset <= 0.15 * period :
+                                   landed_offset >= 0.25 * period && landed_offset <= 0.75 * period;
             check($sformatf("switch_%0d_%s", index, place),
                   landed_value == value && landed_number == index + number_zero && placed,
                   $sformatf("SCIENCE_CTRL %0d landed in interval %0d, %0.1f us after its start", landed_value,
-                            landed_number, offset / 1000.0));
+                            landed_number, landed_offset / 1000.0));
         end
         $fwrite(log_fd, "switch %s %0d landed %0.3f interval %0d pending slice %0d\n", place, value, landed_time,
                 landed_number, slice);
@@ -136,34 +144,32 @@
         wait_intervals(2, 2000000.0);
         commit_control(6, "mid", 2, "diagnostic");
 
-        // diagnostics on early, flags off just before a start
-        commit_control(7, "early", 4);
-        commit_control(3, "before", 6);
+        // diagnostics on early, flags off just before long integration 1 starts
+        commit_control(7, "early", 5);
+        commit_control(3, "before", 7);
 
-        // Flags on in mid-interval, then products off in mid-interval while
-        // the slices of long integration 0 go out (intervals 8 to 15).
-        commit_control(7, "mid", 8);
+        // Flags on and products off in mid-interval while the slices of long
+        // integration 0 go out (intervals 8 to 15), then products on just
+        // before long integration 2 starts, so the set of long integration 1
+        // stays off.
         commit_control(5, "mid", 10, "product");
-
-        // Products on just before long integration 2 starts, so the set of
-        // long integration 1 stays off.
         commit_control(7, "before", 15);
         check("switch_long_start", start_long_new == 1'b1 && start_number == number_zero + 16,
               $sformatf("interval %0d after the commit, long-integration start %0d", start_number, start_long_new));
 
         // diagnostics off early and on just before a start, flags off early
         commit_control(6, "early", 18);
-        commit_control(7, "before", 20);
-        commit_control(3, "early", 22);
+        commit_control(7, "before", 21);
+        commit_control(3, "early", 24);
 
         // Flags on and diagnostics off, so that every diagnostic slice is
-        // settled by interval 26 and the counters can be compared.
-        commit_control(6, "mid", 24);
+        // settled by interval 29 and the counters can be compared.
+        commit_control(6, "mid", 27);
 
         // DROP COUNTERS
-        // Read 200 us into interval 27, away from the interval starts at
+        // Read 200 us into interval 30, away from the interval starts at
         // which flags and diagnostic slices are dropped.
-        wait_intervals(28 - intervals_started, 6000000.0);
+        wait_intervals(31 - intervals_started, 6000000.0);
         #200000;
         begin
             automatic integer addresses [3] = '{32'h00A8, 32'h00A4, 32'h00AC};
