@@ -460,6 +460,11 @@ Eleven scenarios put faults on the links, reset each domain alone in mid-traffic
      - operations of the retiring bank in flight at the interval starts (white-box), each interval in the other bank, flags of every interval equal to the model. The link carries no diagnostic slice at M = 8, so the moments of F8 are compared in the dsp72 core directed testbench
      - 2.8 ms
      - 38 s
+   * - ``science_switch``
+     - ten commits of SCIENCE_CTRL (M = 32, L = 8), early, in mid-interval and just before an interval start, each stream switched off and on again (run record "SCIENCE_CTRL switch scenario")
+     - every science packet against the model run with each interval's set from the dsp72 shadow (white-box), every flags packet and product slice due received, FLAGS_DROPPED, DIAG_DROPPED and PRODUCTS_DROPPED equal to the due packets missing
+     - 23.6 ms
+     - 442 s
 
 These scenarios pass on the RTL of commit bbd8b8e (``link_faults`` 322, ``reset_ext`` 169, ``reset_adc_midframe`` 237 passed, none failed), and run in CI. Before the fixes of the product repeat, the shift mark and the frame cut, ``link_faults`` lost the last product slice of the set restarted by a failover at L = 8, ``reset_ext`` took a new FFT_SHIFT inside an interval without a mark, and ``reset_adc_midframe`` found the frame in progress not cut by an adc reset alone (run record "Link fault and reset scenarios").
 
@@ -524,5 +529,5 @@ What is not covered
 * A ctrl25 reset alone. The ctrl25 reset net also drives every other domain's reset inside ``clock_reset``, so forcing it equals the external reset.
 * An access at the pins in the first cycle after a reset. The first command can arrive only after the link restarts, about 40 us after the reset ends, so the scenarios above make that access at the unit's own port (white-box) and send the command as early as the link allows.
 * Directed tests F11 to F14 of the protocol models, which cannot be placed from the pins. They run in the dsp72 core directed testbench (Protocol models, section Directed tests).
-* A change of SCIENCE_CTRL. The formatter applies the bits when the commit lands and clears the diagnostic slices still pending from the interval before, while the interface specification (section Configuration) applies the committed set at the next interval start and the model gates each interval by its own set. A six-interval run of ``settings_full`` that switched the diagnostic stream off one interval ahead of M = 192 lost the slices of intervals 1 and 2 that way (8 of 24 due slices received, DIAG_DROPPED 0), so the case leaves SCIENCE_CTRL at 7.
+* A commit of SCIENCE_CTRL that lands in the cycle of an interval start, and a switch of the products during a failover. The commits of ``science_switch`` land at least 18 us from an interval start.
 * Setting changes at full size until ``tests/settings_full/run.sh`` has run at full length, and an FFT_SHIFT change in mid-run.
