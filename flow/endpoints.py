@@ -27,7 +27,7 @@ def database_root():
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("report", help="report.json of a run with --detailed-timing-report")
-    parser.add_argument("clock", help="part of the clock net name, such as dsp72")
+    parser.add_argument("clock", help="the clock net name, or a part of it that names one clock, such as dsp72")
     parser.add_argument("--margin", type=float, default=0.5, help="ns below the period to list from")
     parser.add_argument("--speed", type=int, default=7)
     parser.add_argument("--depth", type=int, default=3, help="instance levels to group by")
@@ -45,7 +45,8 @@ def main():
             if entry["type"] == "SetupHold":
                 pin = re.sub(r"\d+$", "", entry["pin"])
                 setup[pin] = max(setup.get(pin, 0.0), max(entry["setup"]) / 1000.0)
-        clocks = [name for name in report["fmax"] if args.clock in name]
+        clocks = ([name for name in report["fmax"] if name == args.clock] or
+                  [name for name in report["fmax"] if args.clock in name])
         if len(clocks) != 1:
             raise KeyError("clock %r matches %s in the report" % (args.clock, clocks or "nothing"))
         clock = clocks[0]
