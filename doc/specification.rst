@@ -552,7 +552,7 @@ A second upset of the same bit in another copy before the repair defeats the vot
      - next edge
    * - Link manager
      - tx100
-     - engine (34), release guard (10), failover (26), credit stall (27), microsecond tick (8)
+     - engine (37), release guard (10), failover (26), credit stall (27), microsecond tick (8)
      - voted
      - next edge
    * - Link status to ctrl25

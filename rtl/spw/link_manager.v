@@ -93,14 +93,13 @@ module link_manager #(
     wire       link;
     wire       reply;
     wire       opened;                       // a byte went out on the link
-    wire       picked;                       // next packet chosen, starts now
-    wire       pick_drain;
     wire       release_q;
     wire       rewind_q;
     reg  [2:0] position;
 
     // The byte offered to the codec sits in a holding register, so neither
     // the codec's accept pulse nor its credit reaches the FIFO read enables.
+    // hold_last is set only together with hold_valid, for a held last byte.
     wire       hold_valid;
     wire       hold_last;
     reg  [7:0] hold_data;
@@ -114,14 +113,23 @@ module link_manager #(
     // accept and EOP pulses are taken from both codecs without a select.
     // The accept pulse is registered here, so the engine sees a character
     // taken a cycle after the codec loaded it.
-    wire sending   = state[SEND] || state[EOP] || state[ABORT];
+    wire in_idle   = state[IDLE];
+    wire in_send   = state[SEND];
+    wire in_eop    = state[EOP];
+    wire in_sent   = state[SENT];
+    wire in_drain  = state[DRAIN];
+    wire in_abort  = state[ABORT];
+    wire in_guard  = state[GUARD];
+    wire in_packet = in_send || in_eop || in_sent;
+    wire sending   = in_send || in_eop || in_abort;
+
     wire taken;
     wire taken_end;                          // the character taken was an end marker
-    wire eop_sent  = |tx_eop_sent;
-    wire run_now   = link_run[link];
-    wire stalling  = sending && (hold_valid || !state[SEND]) && run_now && !link_credit[link];
-    wire cut_next  = (sending || state[SENT] || state[GUARD]) && !run_now;
-    wire flush_next = (state[SEND] || state[DRAIN]) && src_flushed;
+    wire eop_sent   = |tx_eop_sent;
+    wire run_now    = link_run[link];
+    wire stalling   = sending && (hold_valid || !in_send) && run_now && !link_credit[link];
+    wire cut_next   = !in_idle && !in_drain && !run_now;
+    wire flush_next = (in_send || in_drain) && src_flushed;
 
     // A cut link, an expired credit stall and an emptied FIFO are acted on
     // a cycle after they are seen, to keep the codecs' and FIFOs' status out
@@ -139,13 +147,15 @@ module link_manager #(
     // from registers only. A reply being drained is read until its last
     // byte is held. A byte taken in the cycle in which a packet fails stays
     // held, so a reply that fails on its last byte is not drained further.
-    wire reading  = (state[SEND] && !hold_valid) || (state[DRAIN] && !(hold_valid && hold_last));
+    wire reading  = (in_send && !hold_valid) || (in_drain && !hold_last);
     wire advance  = reading && src_valid;
-    wire all_read = !state[SEND] || (hold_valid && hold_last);
+    wire all_read = !in_send || hold_last;
+    wire last_out = hold_last && taken;
 
     // FIFO HEADS
-    // The heads are registered every cycle and the next packet is chosen
-    // from these copies. A copy can be a cycle old, which only delays a pick.
+    // The heads are registered every cycle, and a head is cleared in the
+    // cycle in which its FIFO is rewound, because the queue that it shows
+    // then is the one before the rewind.
     wire ctl_reply = !ctl_tag[1];
     wire ctl_link  = ctl_reply ? ctl_tag[0] : active_link;
     wire head_ctl;                           // control packet waiting
@@ -154,9 +164,8 @@ module link_manager #(
     wire head_sci;                           // science packet waiting
 
     // FIFO and codec ports
-    // Release and rewind reach the FIFO a cycle late, and the engine waits a
-    // cycle in IDLE so that it never looks at a queue about to be rewound.
-    // A rewind in IDLE also acknowledges a FIFO that was emptied by a reset.
+    // Release and rewind reach the FIFO a cycle late. A rewind in IDLE
+    // acknowledges a FIFO that was emptied by a reset.
     wire settling = release_q || rewind_q;
 
     assign tx_data     = hold_data;
@@ -167,34 +176,44 @@ module link_manager #(
     assign sci_rewind  = !source && rewind_q;
     assign ctl_rewind  = source && rewind_q;
 
+    // NEXT PACKET
+    // The choice is registered from the head and Run copies, and the engine
+    // starts it from IDLE in the next cycle, so neither the heads nor the
+    // Run copies reach the state. A choice is made only in IDLE, outside a
+    // rewind and after a cycle without one, so every choice is made while
+    // the engine is still in IDLE and none from a queue before its rewind.
+    wire choice_valid;                       // a packet can start
+    wire choice_drain;                       // reply whose link is not in Run
+    wire choice_source;
+    wire choice_link;
+    wire choice_reply;
+
+    wire head_run          = run_seen[head_link];
+    wire choice_free       = in_idle && !rewind_q && !choice_valid;
+    wire choice_valid_next = choice_free && (head_ctl ? head_reply || head_run : head_sci && run_seen[active_link]);
+    wire choice_drain_next = head_ctl && head_reply && !head_run;
+    wire choice_link_next  = head_ctl ? head_link : active_link;
+
+    wire any_flushed = ctl_flushed || sci_flushed;
+    wire start       = choice_valid && !any_flushed;
+    wire flush_ack   = in_idle && !settling && any_flushed;
+
     // ENGINE
-    // Every state bit and output has its own sum of terms, which keeps the
-    // logic from the registered conditions below to the copies shallow.
-    wire in_idle   = state[IDLE];
-    wire in_send   = state[SEND];
-    wire in_eop    = state[EOP];
-    wire in_sent   = state[SENT];
-    wire in_drain  = state[DRAIN];
-    wire in_abort  = state[ABORT];
-    wire in_guard  = state[GUARD];
-    wire in_packet = in_send || in_eop || in_sent;
-    wire last_out  = hold_valid && hold_last && taken;
-    wire held_last = hold_valid && hold_last;
+    // Every state bit and output has its own sum of terms over registered
+    // conditions. The terms use the one-hot code, so a state's exit names
+    // only the states that have it.
 
     // A writer reset empties the FIFO under a packet. If bytes of it went
     // out, the packet is closed with EEP, and it is lost.
     wire flush_abort = in_send && flush && (opened || taken) && !cut;
-    wire flush_idle  = in_send && flush && !((opened || taken) && !cut);
 
     // A link that leaves Run or a credit stall ends the packet. A credit
     // stall also resets the link, so the peer closes the open packet with EEP
     // before anything else arrives.
-    wire fail_now    = in_packet && !flush && fail;
-    wire fail_rewind = fail_now && !reply;
-    wire fail_drop   = fail && reply && (in_eop || in_sent || (in_send && !flush && held_last));
-    wire fail_drain  = fail_now && reply && !all_read;
-    wire sent_done   = in_sent && !fail && eop_sent;
-    wire drain_done  = in_drain && !flush && held_last;
+    wire fail_rewind = in_packet && !flush && fail && !reply;
+    wire fail_drop   = fail && reply && (in_eop || in_sent || (in_send && !flush && hold_last));
+    wire fail_drain  = in_send && !flush && fail && reply && !all_read;
+    wire drain_done  = in_drain && !flush && hold_last;
 
     // The byte offered before an abort can still be taken after it, so the
     // abort ends only when the end marker itself has been taken.
@@ -208,42 +227,31 @@ module link_manager #(
     wire guard_fail  = in_guard && fail;
     wire guard_done  = in_guard && !fail && guard_over;
 
-    // The next packet is chosen in one cycle and started in the next, which
-    // keeps the FIFO heads and the link status apart from the state. A packet
-    // whose FIFO is emptied or whose link drops in between is abandoned as
-    // usual once it has started. A rewind in IDLE acknowledges a FIFO that
-    // was emptied by a reset.
-    wire idle_free   = in_idle && !picked && !settling;
-    wire any_flushed = ctl_flushed || sci_flushed;
-    wire flush_ack   = idle_free && any_flushed;
-    wire pick_reply  = idle_free && !any_flushed && head_ctl && head_reply && !run_seen[head_link];
-    wire pick_ctl    = idle_free && !any_flushed && head_ctl && run_seen[head_link];
-    wire pick_sci    = idle_free && !any_flushed && !head_ctl && head_sci && run_seen[active_link];
-    wire pick_any    = pick_reply || pick_ctl || pick_sci;
-
     wire [6:0] state_next;
 
-    assign state_next[IDLE]  = (in_idle && !picked) || ~|state || flush_idle || fail_rewind || fail_drop ||
-                               (in_packet && !in_send && fail) || guard_fail || guard_done || abort_done ||
-                               drain_done || (in_drain && flush);
-    assign state_next[SEND]  = (in_idle && picked && !pick_drain) || (in_send && !flush && !fail && !last_out);
-    assign state_next[EOP]   = (in_send && !flush && !fail && last_out) || (in_eop && !fail && !taken);
-    assign state_next[SENT]  = (in_eop && !fail && taken) || (in_sent && !fail && !eop_sent);
-    assign state_next[DRAIN] = (in_idle && picked && pick_drain) || fail_drain ||
-                               (in_drain && !flush && !held_last);
+    assign state_next[IDLE]  = (in_idle && !start) || ~|state ||
+                               (in_send && flush && !((opened || taken) && !cut)) ||
+                               (in_send && !flush && fail && (!reply || hold_last)) ||
+                               ((in_eop || in_sent) && fail) || (in_drain && (flush || hold_last)) ||
+                               abort_done || (in_guard && (fail || guard_over));
+    assign state_next[SEND]  = (start && !choice_drain) || (in_send && !flush && !fail && !last_out);
+    assign state_next[EOP]   = !fail && ((in_send && !flush && last_out) || (in_eop && !taken));
+    assign state_next[SENT]  = !fail && ((in_eop && taken) || (in_sent && !eop_sent));
+    assign state_next[DRAIN] = (start && choice_drain) || fail_drain || (in_drain && !flush && !hold_last);
     assign state_next[ABORT] = flush_abort || (in_abort && !abort_done);
-    assign state_next[GUARD] = sent_done || (in_guard && !fail && !guard_over);
+    assign state_next[GUARD] = !fail && ((in_sent && eop_sent) || (in_guard && !guard_over));
 
-    wire       source_next     = flush_ack ? ctl_flushed : (pick_reply || pick_ctl) ? 1'b1 :
-                                 pick_sci ? 1'b0 : source;
-    wire       link_next       = (pick_reply || pick_ctl) ? head_link : pick_sci ? active_link : link;
-    wire       reply_next      = pick_reply ? 1'b1 : pick_ctl ? head_reply : pick_sci ? 1'b0 : reply;
-    wire       picked_next     = pick_any;
-    wire       pick_drain_next = pick_any ? pick_reply : pick_drain;
+    // Only SEND and DRAIN hold a byte, so the holding register is empty in
+    // every other state.
+    wire       keep_held       = !taken && !flush && !fail;
+    wire       source_next     = flush_ack ? ctl_flushed : start ? choice_source : source;
+    wire       link_next       = start ? choice_link : link;
+    wire       reply_next      = start ? choice_reply : reply;
     wire       opened_next     = !in_idle && (opened || taken);
-    wire       hold_valid_next = !in_idle && (advance ||
-                                 (hold_valid && !(in_send && (taken || flush)) && !(in_packet && fail)));
-    wire       hold_last_next  = advance ? src_last : hold_last;
+    wire       hold_valid_next = (in_send && (hold_valid ? keep_held : src_valid)) ||
+                                 (in_drain && (hold_valid || src_valid));
+    wire       hold_last_next  = (in_send && (hold_valid ? hold_last && keep_held : src_valid && src_last)) ||
+                                 (in_drain && (hold_last || (src_valid && src_last)));
     wire       release_next    = fail_drop || guard_done || drain_done;
     wire       rewind_next     = flush_ack || fail_rewind || guard_fail;
     wire       dropped_next    = fail_drop || drain_done;
@@ -254,19 +262,22 @@ module link_manager #(
     // follows the state a cycle late. Characters load at least four strobes
     // apart, and the accept pulse is already a cycle late, so an offer is
     // withdrawn one cycle before the next character can load.
-    wire ending_now   = state[EOP] || state[ABORT];
-    wire offer_now    = state[SEND] ? hold_valid : ending_now;
+    wire ending_now   = in_eop || in_abort;
+    wire offer_now    = in_send ? hold_valid : ending_now;
 
-    tmr_group #(.WIDTH(34), .INIT({5'd0, 7'd1, 22'd0})) u_engine (
+    tmr_group #(.WIDTH(37), .INIT({8'd0, 7'd1, 22'd0})) u_engine (
         .clk(clk), .rst(rst), .load(1'b1),
-        .d({|tx_ready && tx_end, cut_next || (stalled && stall_reached), flush_next, link_run,
+        .d({head_ctl, choice_link_next, head_ctl && head_reply,
+            |tx_ready && tx_end, cut_next || (stalled && stall_reached), flush_next, link_run,
             state_next, source_next, link_next, reply_next, opened_next,
             hold_valid_next, hold_last_next, release_next, rewind_next, link_reset_next,
-            link && offer_now, !link && offer_now, ending_now, state[ABORT], cut_next,
-            picked_next, pick_drain_next, ctl_valid, ctl_reply, ctl_link, sci_valid, |tx_ready}),
-        .q({taken_end, fail, flush, run_seen, state, source, link, reply, opened,
+            link && offer_now, !link && offer_now, ending_now, in_abort, cut_next,
+            choice_valid_next, choice_drain_next, ctl_valid && !ctl_rewind, ctl_reply, ctl_link,
+            sci_valid && !sci_rewind, |tx_ready}),
+        .q({choice_source, choice_link, choice_reply,
+            taken_end, fail, flush, run_seen, state, source, link, reply, opened,
             hold_valid, hold_last, release_q, rewind_q, link_reset,
-            tx_valid, tx_end, tx_error, cut, picked, pick_drain, head_ctl, head_reply, head_link, head_sci,
+            tx_valid, tx_end, tx_error, cut, choice_valid, choice_drain, head_ctl, head_reply, head_link, head_sci,
             taken}),
         .corrected(corrected[1]));
 

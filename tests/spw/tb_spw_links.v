@@ -804,6 +804,27 @@ module tb_spw_links;
               partial[0][2][59] == 1 && whole[0][2][59] == 0 && whole[1][2][59] == 0 &&
               drops == base_count + 1 && last_drop_link == 0 && last_drop_sequence == 59);
 
+        // reply inside its guard, housekeeping queued behind it
+        // The housekeeping packet is already fetched into the FIFO's queue
+        // when the reply is rewound, and the reply must not take its link.
+        wait_run(2'b11, 200);
+        wait_us(5);
+        base_count = drops;
+        fork
+            begin
+                write_control(8'hC0, 60, 26, 0);
+                write_control(8'hB0, 61, 64, 2);
+            end
+            break_after_eop(25.0, 1'b0);
+        join
+        wait_us(20);
+        scan;
+        check("reply rewound before queued housekeeping: reply discarded, not sent on the other link",
+              partial[0][2][60] == 1 && whole[0][2][60] == 0 && whole[1][2][60] == 0 &&
+              drops == base_count + 1 && last_drop_sequence == 60);
+        check("reply rewound before queued housekeeping: housekeeping whole on the active link",
+              whole[1][1][61] == 1 && whole[0][1][61] + partial[1][1][61] == 0 && malformed == 0);
+
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1);
         $finish;
