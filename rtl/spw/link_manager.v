@@ -62,12 +62,11 @@ module link_manager #(
     output wire        tmr_corrected
 );
 
-    // ENGINE STATES, one-hot
+    // ENGINE STATES, one-hot, as in link_engine (DRAIN is 4)
     localparam IDLE  = 0;
     localparam SEND  = 1;
     localparam EOP   = 2;
     localparam SENT  = 3;
-    localparam DRAIN = 4;
     localparam ABORT = 5;
     localparam GUARD = 6;
 
@@ -99,75 +98,58 @@ module link_manager #(
 
     // The byte offered to the codec sits in a holding register, so neither
     // the codec's accept pulse nor its credit reaches the FIFO read enables.
-    // hold_last is set only together with hold_valid, for a held last byte.
     wire       hold_valid;
-    wire       hold_last;
+    wire       hold_last;                    // the held byte ends the packet
     reg  [7:0] hold_data;
-
-    wire       src_valid   = source ? ctl_valid : sci_valid;
-    wire       src_last    = source ? ctl_last  : sci_last;
-    wire [7:0] src_data    = source ? ctl_data  : sci_data;
-    wire       src_flushed = source ? ctl_flushed : sci_flushed;
 
     // Only the codec of the packet's link is offered characters, so its
     // accept and EOP pulses are taken from both codecs without a select.
     // The accept pulse is registered here, so the engine sees a character
     // taken a cycle after the codec loaded it.
-    wire in_idle   = state[IDLE];
-    wire in_send   = state[SEND];
-    wire in_eop    = state[EOP];
-    wire in_sent   = state[SENT];
-    wire in_drain  = state[DRAIN];
-    wire in_abort  = state[ABORT];
-    wire in_guard  = state[GUARD];
-    wire in_packet = in_send || in_eop || in_sent;
-    wire sending   = in_send || in_eop || in_abort;
-
-    wire taken;
-    wire taken_end;                          // the character taken was an end marker
-    wire eop_sent   = |tx_eop_sent;
-    wire run_now    = link_run[link];
-    wire stalling   = sending && (hold_valid || !in_send) && run_now && !link_credit[link];
-    wire cut_next   = !in_idle && !in_drain && !run_now;
-    wire flush_next = (in_send || in_drain) && src_flushed;
-
-    // A cut link, an expired credit stall and an emptied FIFO are acted on
-    // a cycle after they are seen, to keep the codecs' and FIFOs' status out
-    // of the next-state logic. The next packet is chosen from a copy of the
-    // links' Run bits that is a cycle old for the same reason.
+    wire       taken;
+    wire       taken_end;                    // the character taken was an end marker
     wire       cut;
-    wire       stall_out;
-    wire       fail;                         // cut or stall_out
+    wire       fail;                         // cut or stall expired
+    wire       flush;                        // the packet's FIFO was emptied
+    wire [1:0] run_seen;                     // Run bits a cycle old
+    wire       head_ctl;                     // control packet waiting
+    wire       head_reply;
+    wire       head_link;
+    wire       head_sci;                     // science packet waiting
+    wire       choice_valid;                 // next packet chosen, starts now
+    wire       choice_drain;                 // a reply whose link is not in Run
+    wire       choice_source;
+    wire       choice_link;
+    wire       choice_reply;
+
     wire       stalled;
     wire       stall_reached;
-    wire       flush;
-    wire [1:0] run_seen;
+    wire       stall_out;
+    wire       guard_over;
+    wire       reading;
+    wire       advance;
+    wire       dropped_next;
 
-    // The FIFO is read when the holding register is empty, a decision made
-    // from registers only. A reply being drained is read until its last
-    // byte is held. A byte taken in the cycle in which a packet fails stays
-    // held, so a reply that fails on its last byte is not drained further.
-    wire reading  = (in_send && !hold_valid) || (in_drain && !hold_last);
-    wire advance  = reading && src_valid;
-    wire all_read = !in_send || hold_last;
-    wire last_out = hold_last && taken;
+    wire [7:0] src_data = source ? ctl_data : sci_data;
+    wire       in_send  = state[SEND];
+    wire       in_guard = state[GUARD];
+    wire       sending  = state[SEND] || state[EOP] || state[ABORT];
+    wire       run_now  = link_run[link];
+    wire       eop_sent = |tx_eop_sent;
+    wire       stalling = sending && (hold_valid || !in_send) && run_now && !link_credit[link];
 
-    // FIFO HEADS
-    // The heads are registered every cycle, and a head is cleared in the
-    // cycle in which its FIFO is rewound, because the queue that it shows
-    // then is the one before the rewind.
-    wire ctl_reply = !ctl_tag[1];
-    wire ctl_link  = ctl_reply ? ctl_tag[0] : active_link;
-    wire head_ctl;                           // control packet waiting
-    wire head_reply;
-    wire head_link;
-    wire head_sci;                           // science packet waiting
+    // The accept pulse of an end marker is an instantiated LUT, because
+    // Yosys otherwise takes it from the OR of the plain accept pulse, one
+    // LUT more on the codec's accept path into the engine.
+    wire       taken_end_next;
+
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(16'hE0E0)) end_taken (.A(tx_ready[0]), .B(tx_ready[1]), .C(tx_end), .D(1'b0), .Z(taken_end_next));
+`else
+    assign taken_end_next = |tx_ready && tx_end;
+`endif
 
     // FIFO and codec ports
-    // Release and rewind reach the FIFO a cycle late. A rewind in IDLE
-    // acknowledges a FIFO that was emptied by a reset.
-    wire settling = release_q || rewind_q;
-
     assign tx_data     = hold_data;
     assign sci_ready   = !source && reading;
     assign ctl_ready   = source && reading;
@@ -176,109 +158,56 @@ module link_manager #(
     assign sci_rewind  = !source && rewind_q;
     assign ctl_rewind  = source && rewind_q;
 
-    // NEXT PACKET
-    // The choice is registered from the head and Run copies, and the engine
-    // starts it from IDLE in the next cycle, so neither the heads nor the
-    // Run copies reach the state. A choice is made only in IDLE, outside a
-    // rewind and after a cycle without one, so every choice is made while
-    // the engine is still in IDLE and none from a queue before its rewind.
-    wire choice_valid;                       // a packet can start
-    wire choice_drain;                       // reply whose link is not in Run
-    wire choice_source;
-    wire choice_link;
-    wire choice_reply;
-
-    wire head_run          = run_seen[head_link];
-    wire choice_free       = in_idle && !rewind_q && !choice_valid;
-    wire choice_valid_next = choice_free && (head_ctl ? head_reply || head_run : head_sci && run_seen[active_link]);
-    wire choice_drain_next = head_ctl && head_reply && !head_run;
-    wire choice_link_next  = head_ctl ? head_link : active_link;
-
-    wire any_flushed = ctl_flushed || sci_flushed;
-    wire start       = choice_valid && !any_flushed;
-    wire flush_ack   = in_idle && !settling && any_flushed;
-
     // ENGINE
-    // Every state bit and output has its own sum of terms over registered
-    // conditions. The terms use the one-hot code, so a state's exit names
-    // only the states that have it.
-
-    // A writer reset empties the FIFO under a packet. If bytes of it went
-    // out, the packet is closed with EEP, and it is lost.
-    wire flush_abort = in_send && flush && (opened || taken) && !cut;
-
-    // A link that leaves Run or a credit stall ends the packet. A credit
-    // stall also resets the link, so the peer closes the open packet with EEP
-    // before anything else arrives.
-    wire fail_rewind = in_packet && !flush && fail && !reply;
-    wire fail_drop   = fail && reply && (in_eop || in_sent || (in_send && !flush && hold_last));
-    wire fail_drain  = in_send && !flush && fail && reply && !all_read;
-    wire drain_done  = in_drain && !flush && hold_last;
-
-    // The byte offered before an abort can still be taken after it, so the
-    // abort ends only when the end marker itself has been taken.
-    wire abort_done  = in_abort && (cut || taken_end || stall_out);
-
-    // When tx_eop_sent pulses, the EOP can still be on the cable or reach a
-    // peer that has already dropped the link. The packet is released only
-    // after its link has stayed in Run for GUARD_CYCLES, a break inside the
-    // guard rewinds it, and the next packet waits for the guard to end.
-    wire guard_over;
-    wire guard_fail  = in_guard && fail;
-    wire guard_done  = in_guard && !fail && guard_over;
-
+    // The next-state logic is kept as a module of its own, so that synthesis
+    // maps it for its own depth. Mapped together with the image, its sums
+    // were stretched towards the depth of slower paths elsewhere, and every
+    // level of its loop through the vote runs between the copies' regions.
     wire [6:0] state_next;
+    wire       source_next, link_next, reply_next, opened_next;
+    wire       hold_valid_next, hold_last_next, release_next, rewind_next;
+    wire [1:0] link_reset_next, tx_valid_next;
+    wire       tx_end_next, tx_error_next;
+    wire       fail_next, flush_next, cut_next;
+    wire       head_ctl_next, head_reply_next, head_link_next, head_sci_next;
+    wire       choice_valid_next, choice_drain_next, choice_source_next, choice_link_next, choice_reply_next;
 
-    assign state_next[IDLE]  = (in_idle && !start) || ~|state ||
-                               (in_send && flush && !((opened || taken) && !cut)) ||
-                               (in_send && !flush && fail && (!reply || hold_last)) ||
-                               ((in_eop || in_sent) && fail) || (in_drain && (flush || hold_last)) ||
-                               abort_done || (in_guard && (fail || guard_over));
-    assign state_next[SEND]  = (start && !choice_drain) || (in_send && !flush && !fail && !last_out);
-    assign state_next[EOP]   = !fail && ((in_send && !flush && last_out) || (in_eop && !taken));
-    assign state_next[SENT]  = !fail && ((in_eop && taken) || (in_sent && !eop_sent));
-    assign state_next[DRAIN] = (start && choice_drain) || fail_drain || (in_drain && !flush && !hold_last);
-    assign state_next[ABORT] = flush_abort || (in_abort && !abort_done);
-    assign state_next[GUARD] = !fail && ((in_sent && eop_sent) || (in_guard && !guard_over));
-
-    // Only SEND and DRAIN hold a byte, so the holding register is empty in
-    // every other state.
-    wire       keep_held       = !taken && !flush && !fail;
-    wire       source_next     = flush_ack ? ctl_flushed : start ? choice_source : source;
-    wire       link_next       = start ? choice_link : link;
-    wire       reply_next      = start ? choice_reply : reply;
-    wire       opened_next     = !in_idle && (opened || taken);
-    wire       hold_valid_next = (in_send && (hold_valid ? keep_held : src_valid)) ||
-                                 (in_drain && (hold_valid || src_valid));
-    wire       hold_last_next  = (in_send && (hold_valid ? hold_last && keep_held : src_valid && src_last)) ||
-                                 (in_drain && (hold_last || (src_valid && src_last)));
-    wire       release_next    = fail_drop || guard_done || drain_done;
-    wire       rewind_next     = flush_ack || fail_rewind || guard_fail;
-    wire       dropped_next    = fail_drop || drain_done;
-    wire       reset_link      = stall_out && ((in_packet && (opened || !reply)) || (in_abort && !taken_end));
-    wire [1:0] link_reset_next = {reset_link && link, reset_link && !link};
-
-    // The offer to the codecs is registered from the present state, so it
-    // follows the state a cycle late. Characters load at least four strobes
-    // apart, and the accept pulse is already a cycle late, so an offer is
-    // withdrawn one cycle before the next character can load.
-    wire ending_now   = in_eop || in_abort;
-    wire offer_now    = in_send ? hold_valid : ending_now;
+    link_engine engine (
+        .state(state), .source(source), .link(link), .reply(reply), .opened(opened),
+        .hold_valid(hold_valid), .hold_last(hold_last), .release_q(release_q), .rewind_q(rewind_q),
+        .taken(taken), .taken_end(taken_end), .fail(fail), .flush(flush), .cut(cut),
+        .run_seen(run_seen), .head_ctl(head_ctl), .head_reply(head_reply), .head_link(head_link),
+        .head_sci(head_sci), .choice_valid(choice_valid), .choice_drain(choice_drain),
+        .choice_source(choice_source), .choice_link(choice_link), .choice_reply(choice_reply),
+        .active_link(active_link), .stalled(stalled), .stall_reached(stall_reached), .stall_out(stall_out),
+        .guard_over(guard_over), .link_run(link_run), .tx_eop_sent(tx_eop_sent),
+        .sci_valid(sci_valid), .sci_last(sci_last), .sci_flushed(sci_flushed),
+        .ctl_valid(ctl_valid), .ctl_last(ctl_last), .ctl_tag(ctl_tag), .ctl_flushed(ctl_flushed),
+        .state_next(state_next), .source_next(source_next), .link_next(link_next), .reply_next(reply_next),
+        .opened_next(opened_next), .hold_valid_next(hold_valid_next), .hold_last_next(hold_last_next),
+        .release_next(release_next), .rewind_next(rewind_next), .link_reset_next(link_reset_next),
+        .tx_valid_next(tx_valid_next), .tx_end_next(tx_end_next), .tx_error_next(tx_error_next),
+        .fail_next(fail_next), .flush_next(flush_next), .cut_next(cut_next), .head_ctl_next(head_ctl_next),
+        .head_reply_next(head_reply_next), .head_link_next(head_link_next), .head_sci_next(head_sci_next),
+        .choice_valid_next(choice_valid_next), .choice_drain_next(choice_drain_next),
+        .choice_source_next(choice_source_next), .choice_link_next(choice_link_next),
+        .choice_reply_next(choice_reply_next),
+        .reading(reading), .advance(advance), .dropped_next(dropped_next));
 
     tmr_group #(.WIDTH(37), .INIT({8'd0, 7'd1, 22'd0})) u_engine (
         .clk(clk), .rst(rst), .load(1'b1),
-        .d({head_ctl, choice_link_next, head_ctl && head_reply,
-            |tx_ready && tx_end, cut_next || (stalled && stall_reached), flush_next, link_run,
-            state_next, source_next, link_next, reply_next, opened_next,
-            hold_valid_next, hold_last_next, release_next, rewind_next, link_reset_next,
-            link && offer_now, !link && offer_now, ending_now, in_abort, cut_next,
-            choice_valid_next, choice_drain_next, ctl_valid && !ctl_rewind, ctl_reply, ctl_link,
-            sci_valid && !sci_rewind, |tx_ready}),
+        .d({choice_source_next, choice_link_next, choice_reply_next,
+            taken_end_next, fail_next, flush_next, link_run, state_next,
+            source_next, link_next, reply_next, opened_next, hold_valid_next, hold_last_next,
+            release_next, rewind_next, link_reset_next, tx_valid_next, tx_end_next, tx_error_next,
+            cut_next, choice_valid_next, choice_drain_next,
+            head_ctl_next, head_reply_next, head_link_next, head_sci_next, |tx_ready}),
         .q({choice_source, choice_link, choice_reply,
-            taken_end, fail, flush, run_seen, state, source, link, reply, opened,
-            hold_valid, hold_last, release_q, rewind_q, link_reset,
-            tx_valid, tx_end, tx_error, cut, choice_valid, choice_drain, head_ctl, head_reply, head_link, head_sci,
-            taken}),
+            taken_end, fail, flush, run_seen, state,
+            source, link, reply, opened, hold_valid, hold_last,
+            release_q, rewind_q, link_reset, tx_valid, tx_end, tx_error,
+            cut, choice_valid, choice_drain,
+            head_ctl, head_reply, head_link, head_sci, taken}),
         .corrected(corrected[1]));
 
     // RELEASE GUARD
