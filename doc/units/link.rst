@@ -96,7 +96,13 @@ The link manager sends one packet at a time, byte for byte as written, and appen
 * A tag 2 packet is sent on the active link once it is in Run. Until then it waits, and so does everything behind it.
 * When the control FIFO is empty, a science packet is sent on the active link once it is in Run.
 
-The byte offered to the codec sits in a holding register. The FIFO is read when that register is empty, a decision taken from registers only, so the codec's accept pulse and credit never reach the FIFO read enables. The offer to the codec, the accept pulse, a cut link, an expired credit stall and an emptied FIFO are all registered, and the next packet is chosen from registered copies of the FIFO heads and of the Run bits one cycle before it starts. Each of these costs one cycle and no rate, because characters load at least four strobes apart.
+The byte offered to the codec sits in a holding register. The FIFO is read when that register is empty, a decision taken from registers only, so the codec's accept pulse and credit never reach the FIFO read enables. The offer to the codec, the accept pulse, a cut link, an expired credit stall and an emptied FIFO are all registered. Each of these costs one cycle and no rate, because characters load at least four strobes apart.
+
+The next packet is chosen in IDLE from registered copies of the FIFO heads and of the Run bits, and the choice itself (packet found, reply to drain, source, link and kind) is registered. The engine starts the chosen packet from IDLE in the next cycle, so neither the heads nor the Run copies reach its state. A packet found in an idle engine starts three cycles after its first byte appears at the FIFO's read port, and after a release the engine spends two cycles in IDLE before the next packet (three in the previous revision).
+
+A rewind reaches the FIFO a cycle late, and in that cycle the FIFO still shows the queue from before the rewind, which can hold the next packet already fetched. The head copy of a rewound FIFO is therefore registered as empty in that cycle, and no choice is made while the rewind goes out, so the rewound packet is chosen again only once the FIFO presents it afresh. When a link is in Run for it, it starts seven cycles after the rewind instead of three. The previous revision chose from those stale heads, and a reply rewound inside its guard went out whole on the link of the housekeeping packet queued behind it, without being reported. The link testbench found this with a housekeeping packet written right after such a reply.
+
+The engine's next-state logic is the module ``link_engine``, kept through synthesis (``keep_hierarchy``), so that Yosys maps it for its own depth. Mapped together with the whole image, its sums were stretched towards the depth of slower paths elsewhere, and the loop through the vote reached ten LUT levels between copies placed in separate regions. The accept pulse of an end marker is an instantiated LUT for the same reason.
 
 A writer reset (dsp72 or ctrl25) empties that FIFO. If the packet being sent came from it and at least one byte has gone out, the link manager closes the packet with an EEP on its link (``tx_end`` with ``tx_error``) and the link stays in Run. Otherwise the packet is simply abandoned. In both cases the packet is lost, and the link manager acknowledges the FIFO with a rewind before it reads it again.
 
@@ -165,8 +171,8 @@ The protected state sits in ``tmr_group`` instances, as described in the control
      - 1
      - launch copies of the epoch, each crossing into rx through its own synchronizer and voted there (``cdc_sync_voted``)
    * - ``manager.u_engine``
-     - 34
-     - engine state (one-hot), packet source, link and kind, holding register valid and last, release, rewind, link resets, offer to the codecs, accept pulse and end marker taken, cut, stall and flush flags, copies of the Run bits and FIFO heads, chosen packet
+     - 37
+     - engine state (one-hot), packet source, link and kind, holding register valid and last, release, rewind, link resets, offer to the codecs, accept pulse and end marker taken, cut, stall and flush flags, copies of the Run bits and FIFO heads, chosen packet with its source, link and kind
    * - ``manager.u_guard``
      - 10
      - 9-bit guard timer, guard ended
@@ -180,7 +186,7 @@ The protected state sits in ``tmr_group`` instances, as described in the control
      - 8
      - microsecond prescaler and tick
 
-That is 239 protected bits in 717 flip-flops. The receivers, the token and received-packet paths, the receive buffer and its stage register, the transmitters' serializers, the holding register's data byte, the time-code registers and the status pulses (``link_error``, ``failover``, ``reply_dropped``) are single copies. An upset there spoils one character or one packet, which the peer's parity check or the packet CRC catches, or one count. The correction flags of the thirteen groups are ORed and registered into ``tmr_corrected``, which is high for one cycle after each edge on which a copy disagreed, so the top level can count corrections. The flag logic of the eleven state groups takes 291 LUT4 and 12 flip-flops, because every protected bit is compared across the copies. The epoch launch copies compare their one bit in tx100. An upset in one of their synchronizer flops in rx is outvoted but not flagged (specification, Triplicated state).
+That is 242 protected bits in 726 flip-flops. The receivers, the token and received-packet paths, the receive buffer and its stage register, the transmitters' serializers, the holding register's data byte, the time-code registers and the status pulses (``link_error``, ``failover``, ``reply_dropped``) are single copies. An upset there spoils one character or one packet, which the peer's parity check or the packet CRC catches, or one count. The correction flags of the thirteen groups are ORed and registered into ``tmr_corrected``, which is high for one cycle after each edge on which a copy disagreed, so the top level can count corrections. The flag logic of the eleven state groups takes 291 LUT4 and 12 flip-flops, because every protected bit is compared across the copies. The epoch launch copies compare their one bit in tx100. An upset in one of their synchronizer flops in rx is outvoted but not flagged (specification, Triplicated state).
 
 Meeting requests
 ----------------
@@ -431,11 +437,11 @@ The 7.5 ns figures are one tx100 period at the 133 MHz closure target, which is 
 Timing
 ------
 
-The unit was placed and routed out of context on five seeds side by side (``SEEDS="1 2 3 4 5" tests/spw/ooc.sh``, run record "Link unit out-of-context timing", section Release guard). With the release guard, the end-marker flag and ``tmr_corrected`` in place, tx100 reaches 138.73, 145.05, 142.53 and 136.99 MHz on seeds 1 to 4 against 133 MHz and misses on seed 5 (131.48 MHz). The receive clocks (half-period paths included), dsp72 and ctrl25 pass on every seed. Seeds 1, 3 and 4 end on the receive buffer's forward into the ctrl25 crossing and the credit counts, seed 2 on the microsecond tick into the stall timer, and seed 5 on the engine's Run copy through the failover choice into the loss timer (7.61 ns, 5.90 ns of it routing). None of these paths passes through the new logic.
+The unit was placed and routed out of context on four seeds side by side (``SEEDS="1 2 3 4" tests/spw/ooc.sh``, run record "Link unit out-of-context timing", section Engine loop). With the registered choice and the kept next-state module, tx100 reaches 144.68, 140.63 and 143.49 MHz on seeds 1, 2 and 4 against 133 MHz and misses on seed 3 (129.50 MHz). The seed 3 path is the redundant codec's loop through the vote of its link state, eight LUT levels that this revision did not change. The receive clocks (half-period paths included), dsp72 and ctrl25 pass on every seed. From the engine's vote to its copies the next state takes five LUT levels, in the unit and in the synthesized image, against nine and ten before. No tx100 path into the engine's copies takes more than 6.17 ns with its setup time on the four seeds (7.01 to 7.97 ns before). The deepest path into the copies is now the accept pulse, from the engine's offer through the transmitter's load decision back into the engine (six levels in the image, as before).
 
 The receive budget at the pins is in the external interface timing note (section SpaceWire inputs), computed from the routed netlist by ``flow/spw_rx_budget.py``. On the release runs it fails, first because the receiver of that netlist took D through LUTs into its rising-edge logic, which the sampling flops above remove, and second because the recovered clock takes a long way from the xor LUT to a DCC at the top centre, which breaks the hold of edges made by S on the redundant link of t2 to t4. Binding the xor LUT beside its pins and its DCC on the right side is still open.
 
-The unit takes 2,993 LUT4, 256 CCU2C, 1,648 flip-flops, 42 distributed RAM blocks and 11 EBR for both links (3,963 TRELLIS_COMB in nextpnr). The previous revision took 2,604 LUT4, 247 CCU2C and 1,600 flip-flops. The correction flags take 291 LUT4 and 12 flip-flops of the difference, and the guard timer and the two new engine bits the rest.
+The unit takes 2,637 LUT4, 250 CCU2C, 1,722 flip-flops, 42 distributed RAM blocks and 11 EBR for both links (3,587 TRELLIS_COMB in nextpnr). The RTL before the registered choice gives 2,610 LUT4 and 1,713 flip-flops with the same Yosys, so the three new engine bits and the kept module cost 27 LUT4 and 9 flip-flops.
 
 Verification
 ------------
@@ -450,7 +456,7 @@ Verification
    * - ``tb_spw_codec``
      - start-up to Run within 40 us, 200 packets of 1 to 40 bytes each way in order, sender stopped by credit while the far reader stalls, bit period of 10 ns in Run, no link error in normal traffic, disable seen as a disconnect by the far side, restart after enable, and each epoch launch copy of each codec flipped once during traffic just after a transmit edge that comes less than 9 ns before a receive clock edge, so that its synchronizer samples it, with the packets, the error count and one correction pulse per flip checked
    * - ``tb_spw_links``
-     - start-up of both links, science packets whole on the active link, housekeeping and replies on the tagged links, commands and EEP into ctrl25, time-codes and tag, 37 single-bit flips of one copy spread over every group during a science packet with both links kept in Run, no link error or failover, the packet whole once, the copies equal one edge later and one ``tmr_corrected`` pulse per flip, short credit stall without failover, disconnect and parity error in mid-packet with the packet cut and sent again whole, credit-starvation failover with the old link forced through ErrorReset and the packet sent whole on the new link, no switch back, reply discarded on a dead link with its sequence number, reply discarded after a credit stall with housekeeping still flowing, host select, dsp72 reset in mid-write with the port closed and the next packet whole, ctrl25 reset with a command half delivered (tail dropped, next command whole), ctrl25 reset while a control packet goes out, dsp72 reset while a science packet goes out (each closed with EEP by the unit, link kept in Run, queued packet lost), the same dsp72 reset at ten phases of a character with every cut packet closed by EEP and the next one whole, tx100 reset with packets queued in both FIFOs (open packet closed with EEP by the peer, queued packets lost, links back), an access in the first cycle after each of these resets (writer ports at zero room and a packet offered there never leaving, ``rx_valid`` low, host select taken after tx100), directed test F1 of the protocol models note (peer dropped 25 ns after A's EOP left, the peer log shows A closed with EEP, then A whole, then B whole, no failover), a break 3.1 us after the EOP (release 300 to 305 cycles after ``tx_eop_sent``, the packet not sent again, the next one whole), a failover inside the guard (A closed with EEP on the nominal link, then A and B whole on the redundant link), and a reply inside its guard (discarded and reported with its sequence number)
+     - start-up of both links, science packets whole on the active link, housekeeping and replies on the tagged links, commands and EEP into ctrl25, time-codes and tag, 38 single-bit flips of one copy spread over every group during a science packet with both links kept in Run, no link error or failover, the packet whole once, the copies equal one edge later and one ``tmr_corrected`` pulse per flip, short credit stall without failover, disconnect and parity error in mid-packet with the packet cut and sent again whole, credit-starvation failover with the old link forced through ErrorReset and the packet sent whole on the new link, no switch back, reply discarded on a dead link with its sequence number, reply discarded after a credit stall with housekeeping still flowing, host select, dsp72 reset in mid-write with the port closed and the next packet whole, ctrl25 reset with a command half delivered (tail dropped, next command whole), ctrl25 reset while a control packet goes out, dsp72 reset while a science packet goes out (each closed with EEP by the unit, link kept in Run, queued packet lost), the same dsp72 reset at ten phases of a character with every cut packet closed by EEP and the next one whole, tx100 reset with packets queued in both FIFOs (open packet closed with EEP by the peer, queued packets lost, links back), an access in the first cycle after each of these resets (writer ports at zero room and a packet offered there never leaving, ``rx_valid`` low, host select taken after tx100), directed test F1 of the protocol models note (peer dropped 25 ns after A's EOP left, the peer log shows A closed with EEP, then A whole, then B whole, no failover), a break 3.1 us after the EOP (release 300 to 305 cycles after ``tx_eop_sent``, the packet not sent again, the next one whole), a failover inside the guard (A closed with EEP on the nominal link, then A and B whole on the redundant link), a reply inside its guard (discarded and reported with its sequence number), and a reply inside its guard with a housekeeping packet queued behind it (the reply discarded and reported and never sent on the other link, the housekeeping packet whole on the active link)
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +464,9 @@ Verification
    * - Run
      - Result
    * - ``tests/spw/run.sh``
-     - 95 passed, 0 failed (lint 1, netlist check 26, ``tb_spw_codec`` 11, ``tb_spw_links`` 57), with the sampling flops and the voted epoch crossing
+     - 97 passed, 0 failed (lint 1, netlist check 26, ``tb_spw_codec`` 11, ``tb_spw_links`` 59), with the registered choice and the kept next-state module
+   * - Rewound reply with housekeeping queued behind it, on the RTL before the registered choice
+     - ``tb_spw_links`` 58 passed, 1 failed (the reply went out whole on the redundant link and was not reported)
    * - Epoch taken from the synchronizer of copy A alone (mutation in a copy of ``cdc_sync_voted``)
      - ``tb_spw_codec`` 9 passed, 2 failed (the receivers restart on the flips of copy A, and packets arrive broken)
    * - New ``tb_spw_links`` on the RTL of the previous revision, upset flips and ``tmr_corrected`` left out
@@ -472,6 +480,6 @@ Verification
    * - ``keep_hierarchy`` removed from a copy of ``tmr_copy``, previous revision
      - netlist check 0 passed, 20 failed
 
-The last two runs and the mutation runs before them (credit failover without ``link_reset``, rewind never asserted, inverted data parity) were not repeated on this revision.
+The mutation runs of the table and the earlier ones (credit failover without ``link_reset``, rewind never asserted, inverted data parity) were not repeated on the revision with the registered choice.
 
 Not covered: upsets in the single-copy registers, a flip in two copies at once, time-code transmission, peers at rates other than 10 and 100 Mb/s, and the netlist smoke test of the unit. Directed test F1 of the protocol models note is in ``tb_spw_links``, while F2 to F4 are covered only by the credit-starvation and reply scenarios and are not run as written. The guard figure rests on the assumed cable delay and on a peer that keeps to the standard's disconnect timeout, and the testbench peer drops at once, so the margin of the guard is not tested. The placement of the copies in separated regions is left to the floorplan of the top level, so ``check_tmr.py`` checks the netlist only.

@@ -3,6 +3,82 @@ Link unit out-of-context timing
 
 The whole link unit (``spw_links``, both codecs, both packet FIFOs and the link manager) was synthesized with ``synth_ecp5 -nowidelut`` and placed and routed by ``tests/spw/ooc.sh`` with ``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static``, seeds side by side. The clocks are constrained in ``tests/spw/ooc_clocks.py``: tx100 at 133 MHz, each recovered receive clock at 67 MHz, dsp72 at 96 MHz and ctrl25 at 33.3 MHz. The receive clocks use both edges, and nextpnr times the falling-edge flop into the rising-edge logic as a half-period path.
 
+Engine loop
+-----------
+
+On the routed image the link engine's loop through its vote set the tx100 limit: s4 of the place and route record ("Place and route of rfi_top") met 100 MHz with no margin, with its two worst endpoints on the next state of ``u_engine`` bits 5 and 21, the drain flag and the source of the chosen packet. ``flow/logic_depth.py`` counts the LUT levels on the synthesized netlist from the engine's copies through the vote back into the copies. On commit 7d0ec18 the unit (``spw_links``) took nine levels and the image (``rfi_top``) ten, both through the choice of the next packet: the vote of IDLE, the pick from the heads, and the source, link and kind loaded in the same cycle. ``link_manager`` synthesized alone maps the same logic in seven levels. The depth therefore also grows with the design around it, because ABC relaxes every path that has slack against the deepest path of the module that it maps.
+
+We made two changes:
+
+* Commit 816daf4 registers the choice (packet found, reply to drain, source, link and kind), and the engine starts the chosen packet from IDLE in the next cycle. The head copies of a FIFO are registered as empty while its rewind goes out, which also removes a fault. The pick in the cycle after a rewind used heads from before it, and a reply rewound inside its guard went out on the link of the housekeeping packet queued behind it (new check in ``tb_spw_links``, 58 passed, 1 failed on commit 7d0ec18). The state terms now use the one-hot code, and the held byte's last flag is set only with its valid flag. The unit's loop fell to eight levels, then on IDLE.
+* Commit 62b2c25 moves the next-state logic into ``link_engine``, kept through synthesis, and instantiates the LUT of the end-marker accept pulse, which Yosys had taken from the OR of the plain accept pulse. The engine's next state is five levels in the unit and in the image.
+
+.. list-table:: LUT levels from the engine's copies back into them (``flow/logic_depth.py``)
+   :header-rows: 1
+
+   * - Netlist
+     - Commit
+     - Next state, accept pulses left out
+     - Accept pulses, from the engine / from any start
+   * - ``spw_links``
+     - 7d0ec18
+     - 9
+     - 6 / 7
+   * - ``spw_links``
+     - 62b2c25
+     - 5
+     - 5 / 6
+   * - ``rfi_top``
+     - 7d0ec18
+     - 10
+     - 6 / 7
+   * - ``rfi_top``
+     - 62b2c25
+     - 5
+     - 6 / 7
+
+The accept pulses (bits 0 and 33) run from the engine's offer through the transmitter's load decision and back, and their depth lies in the codec. Paths from the codec's copies take one level more.
+
+``SEEDS="1 2 3 4" tests/spw/ooc.sh`` was run on both commits. Each seed was placed and routed again with ``--detailed-timing-report`` and otherwise the same options, which gave the same Fmax, and ``flow/endpoints.py REPORT clk --margin 7.5`` gave the latest tx100 arrival with setup into any copy of ``u_engine``.
+
+.. list-table:: Before and after, tx100 against 133 MHz
+   :header-rows: 1
+
+   * - Commit
+     - tx100, seeds 1 / 2 / 3 / 4 (MHz)
+     - Worst path into ``u_engine`` (ns)
+     - The same without the accept pulses (ns)
+     - LUT4
+     - Flip-flops
+     - TRELLIS_COMB
+   * - 7d0ec18
+     - 133.21 / 135.06 / 125.52 (fail) / 141.66
+     - 7.36 / 7.40 / 7.97 / 7.01
+     - 6.84 / 7.15 / 7.58 / 7.00
+     - 2,610
+     - 1,713
+     - 3,560
+   * - 62b2c25
+     - 144.68 / 140.63 / 129.50 (fail) / 143.49
+     - 6.17 / 5.89 / 5.94 / 5.81
+     - 5.55 / 5.82 / 5.83 / 5.75
+     - 2,637
+     - 1,722
+     - 3,587
+
+Every other clock passes on every seed of both commits. Before the change seeds 2 and 3 ended on the accept pulse into the engine (7.40 and 7.97 ns) and seeds 1 and 4 on the redundant codec's state through the transmitter (7.51 and 7.06 ns). After it seeds 1 and 2 end on the failover loss timer (6.91 and 7.11 ns), seed 4 on the control FIFO's fetch pointer (6.97 ns), and seed 3 misses on the redundant codec's loop through the vote of its link state (7.72 ns), eight LUT levels on both commits::
+
+    Info:   clk-to-q  0.46  0.46 Source redundant.u_state.tmr_a.state_TRELLIS_FF_Q_20.Q
+    Info:      logic  0.21  7.60 Source redundant.u_state.tmr_c.bits[26].hold.F
+    Info: 2.12 ns logic, 5.60 ns routing
+    ERROR: Max frequency for clock              'clk': 129.50 MHz (FAIL at 133.01 MHz)
+
+A run of the kept module before the end-marker LUT was instantiated (not committed) reached 139.14 / 144.45 / 133.55 / 137.95 MHz, so the seed 3 miss follows the placement of a path that this change did not touch. The codec's link-state loop is now the deepest loop of the unit and the next one to shorten.
+
+The tests ran on commit 62b2c25: ``tests/spw/run.sh`` 97 passed, 0 failed, ``flow/lint.sh`` clean, and the top-level scenarios ``default``, ``credit_failover``, ``reply_credit``, ``link_faults``, ``reset_tx100``, ``fault`` and ``fault_events`` 376, 135, 127, 323, 117, 703 and 542 passed, 0 failed. The fault campaign registers ``links.manager.u_engine`` at 37 bits per copy. Its CI sample flipped three of them, and scenario ``fault_full`` (the first simulation of ``tests/faults/run.sh --full``) flipped all 111 bits of the three copies with the outcome expected, 9,634 passed, 0 failed. ``fault_full_2`` was not run. The testbench of the commit that adds this record also flips the chosen packet's link in ``tb_spw_links``, and ``tests/spw/run.sh`` gave 97 passed, 0 failed with it.
+
+Not run: the whole-image place and route, so the loop with the copies in their separated regions is not measured for this change. Holds were reported clean by nextpnr and not examined per path.
+
 Release guard
 -------------
 

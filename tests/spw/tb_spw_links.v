@@ -441,6 +441,7 @@ module tb_spw_links;
         `FLIP(dut.manager.u_engine, tmr_c, 10)         // offer
         `FLIP(dut.manager.u_engine, tmr_b, 7)          // cut
         `FLIP(dut.manager.u_engine, tmr_c, 6)          // packet chosen
+        `FLIP(dut.manager.u_engine, tmr_b, 35)         // link of the chosen packet
         `FLIP(dut.manager.u_engine, tmr_a, 1)          // science head copy
         `FLIP(dut.manager.u_engine, tmr_b, 0)          // accept pulse
         `FLIP(dut.manager.u_engine, tmr_a, 17)         // hold valid
@@ -465,7 +466,7 @@ module tb_spw_links;
         check("upsets in one copy: packet whole once on the active link",
               whole[0][0][21] == 1 && partial[0][0][21] == 0 && whole[1][0][21] == 0 && malformed == 0);
         check("upsets in one copy: copies agree one edge later", copies_differ == 0);
-        check("upsets in one copy: tmr_corrected once per flip", corrections - base_count == 37);
+        check("upsets in one copy: tmr_corrected once per flip", corrections - base_count == 38);
 
         // short credit stall, no failover
         peer_nom.grant = 1'b0;
