@@ -62,12 +62,11 @@ module link_manager #(
     output wire        tmr_corrected
 );
 
-    // ENGINE STATES, one-hot
+    // ENGINE STATES, one-hot, as in link_engine (DRAIN is 4)
     localparam IDLE  = 0;
     localparam SEND  = 1;
     localparam EOP   = 2;
     localparam SENT  = 3;
-    localparam DRAIN = 4;
     localparam ABORT = 5;
     localparam GUARD = 6;
 
@@ -93,8 +92,6 @@ module link_manager #(
     wire       link;
     wire       reply;
     wire       opened;                       // a byte went out on the link
-    wire       picked;                       // next packet chosen, starts now
-    wire       pick_drain;
     wire       release_q;
     wire       rewind_q;
     reg  [2:0] position;
@@ -102,63 +99,57 @@ module link_manager #(
     // The byte offered to the codec sits in a holding register, so neither
     // the codec's accept pulse nor its credit reaches the FIFO read enables.
     wire       hold_valid;
-    wire       hold_last;
+    wire       hold_last;                    // the held byte ends the packet
     reg  [7:0] hold_data;
-
-    wire       src_valid   = source ? ctl_valid : sci_valid;
-    wire       src_last    = source ? ctl_last  : sci_last;
-    wire [7:0] src_data    = source ? ctl_data  : sci_data;
-    wire       src_flushed = source ? ctl_flushed : sci_flushed;
 
     // Only the codec of the packet's link is offered characters, so its
     // accept and EOP pulses are taken from both codecs without a select.
     // The accept pulse is registered here, so the engine sees a character
     // taken a cycle after the codec loaded it.
-    wire sending   = state[SEND] || state[EOP] || state[ABORT];
-    wire taken;
-    wire taken_end;                          // the character taken was an end marker
-    wire eop_sent  = |tx_eop_sent;
-    wire run_now   = link_run[link];
-    wire stalling  = sending && (hold_valid || !state[SEND]) && run_now && !link_credit[link];
-    wire cut_next  = (sending || state[SENT] || state[GUARD]) && !run_now;
-    wire flush_next = (state[SEND] || state[DRAIN]) && src_flushed;
-
-    // A cut link, an expired credit stall and an emptied FIFO are acted on
-    // a cycle after they are seen, to keep the codecs' and FIFOs' status out
-    // of the next-state logic. The next packet is chosen from a copy of the
-    // links' Run bits that is a cycle old for the same reason.
+    wire       taken;
+    wire       taken_end;                    // the character taken was an end marker
     wire       cut;
-    wire       stall_out;
-    wire       fail;                         // cut or stall_out
+    wire       fail;                         // cut or stall expired
+    wire       flush;                        // the packet's FIFO was emptied
+    wire [1:0] run_seen;                     // Run bits a cycle old
+    wire       head_ctl;                     // control packet waiting
+    wire       head_reply;
+    wire       head_link;
+    wire       head_sci;                     // science packet waiting
+    wire       choice_valid;                 // next packet chosen, starts now
+    wire       choice_drain;                 // a reply whose link is not in Run
+    wire       choice_source;
+    wire       choice_link;
+    wire       choice_reply;
+
     wire       stalled;
     wire       stall_reached;
-    wire       flush;
-    wire [1:0] run_seen;
+    wire       stall_out;
+    wire       guard_over;
+    wire       reading;
+    wire       advance;
+    wire       dropped_next;
 
-    // The FIFO is read when the holding register is empty, a decision made
-    // from registers only. A reply being drained is read until its last
-    // byte is held. A byte taken in the cycle in which a packet fails stays
-    // held, so a reply that fails on its last byte is not drained further.
-    wire reading  = (state[SEND] && !hold_valid) || (state[DRAIN] && !(hold_valid && hold_last));
-    wire advance  = reading && src_valid;
-    wire all_read = !state[SEND] || (hold_valid && hold_last);
+    wire [7:0] src_data = source ? ctl_data : sci_data;
+    wire       in_send  = state[SEND];
+    wire       in_guard = state[GUARD];
+    wire       sending  = state[SEND] || state[EOP] || state[ABORT];
+    wire       run_now  = link_run[link];
+    wire       eop_sent = |tx_eop_sent;
+    wire       stalling = sending && (hold_valid || !in_send) && run_now && !link_credit[link];
 
-    // FIFO HEADS
-    // The heads are registered every cycle and the next packet is chosen
-    // from these copies. A copy can be a cycle old, which only delays a pick.
-    wire ctl_reply = !ctl_tag[1];
-    wire ctl_link  = ctl_reply ? ctl_tag[0] : active_link;
-    wire head_ctl;                           // control packet waiting
-    wire head_reply;
-    wire head_link;
-    wire head_sci;                           // science packet waiting
+    // The accept pulse of an end marker is an instantiated LUT, because
+    // Yosys otherwise takes it from the OR of the plain accept pulse, one
+    // LUT more on the codec's accept path into the engine.
+    wire       taken_end_next;
+
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(16'hE0E0)) end_taken (.A(tx_ready[0]), .B(tx_ready[1]), .C(tx_end), .D(1'b0), .Z(taken_end_next));
+`else
+    assign taken_end_next = |tx_ready && tx_end;
+`endif
 
     // FIFO and codec ports
-    // Release and rewind reach the FIFO a cycle late, and the engine waits a
-    // cycle in IDLE so that it never looks at a queue about to be rewound.
-    // A rewind in IDLE also acknowledges a FIFO that was emptied by a reset.
-    wire settling = release_q || rewind_q;
-
     assign tx_data     = hold_data;
     assign sci_ready   = !source && reading;
     assign ctl_ready   = source && reading;
@@ -168,106 +159,55 @@ module link_manager #(
     assign ctl_rewind  = source && rewind_q;
 
     // ENGINE
-    // Every state bit and output has its own sum of terms, which keeps the
-    // logic from the registered conditions below to the copies shallow.
-    wire in_idle   = state[IDLE];
-    wire in_send   = state[SEND];
-    wire in_eop    = state[EOP];
-    wire in_sent   = state[SENT];
-    wire in_drain  = state[DRAIN];
-    wire in_abort  = state[ABORT];
-    wire in_guard  = state[GUARD];
-    wire in_packet = in_send || in_eop || in_sent;
-    wire last_out  = hold_valid && hold_last && taken;
-    wire held_last = hold_valid && hold_last;
-
-    // A writer reset empties the FIFO under a packet. If bytes of it went
-    // out, the packet is closed with EEP, and it is lost.
-    wire flush_abort = in_send && flush && (opened || taken) && !cut;
-    wire flush_idle  = in_send && flush && !((opened || taken) && !cut);
-
-    // A link that leaves Run or a credit stall ends the packet. A credit
-    // stall also resets the link, so the peer closes the open packet with EEP
-    // before anything else arrives.
-    wire fail_now    = in_packet && !flush && fail;
-    wire fail_rewind = fail_now && !reply;
-    wire fail_drop   = fail && reply && (in_eop || in_sent || (in_send && !flush && held_last));
-    wire fail_drain  = fail_now && reply && !all_read;
-    wire sent_done   = in_sent && !fail && eop_sent;
-    wire drain_done  = in_drain && !flush && held_last;
-
-    // The byte offered before an abort can still be taken after it, so the
-    // abort ends only when the end marker itself has been taken.
-    wire abort_done  = in_abort && (cut || taken_end || stall_out);
-
-    // When tx_eop_sent pulses, the EOP can still be on the cable or reach a
-    // peer that has already dropped the link. The packet is released only
-    // after its link has stayed in Run for GUARD_CYCLES, a break inside the
-    // guard rewinds it, and the next packet waits for the guard to end.
-    wire guard_over;
-    wire guard_fail  = in_guard && fail;
-    wire guard_done  = in_guard && !fail && guard_over;
-
-    // The next packet is chosen in one cycle and started in the next, which
-    // keeps the FIFO heads and the link status apart from the state. A packet
-    // whose FIFO is emptied or whose link drops in between is abandoned as
-    // usual once it has started. A rewind in IDLE acknowledges a FIFO that
-    // was emptied by a reset.
-    wire idle_free   = in_idle && !picked && !settling;
-    wire any_flushed = ctl_flushed || sci_flushed;
-    wire flush_ack   = idle_free && any_flushed;
-    wire pick_reply  = idle_free && !any_flushed && head_ctl && head_reply && !run_seen[head_link];
-    wire pick_ctl    = idle_free && !any_flushed && head_ctl && run_seen[head_link];
-    wire pick_sci    = idle_free && !any_flushed && !head_ctl && head_sci && run_seen[active_link];
-    wire pick_any    = pick_reply || pick_ctl || pick_sci;
-
+    // The next-state logic is kept as a module of its own, so that synthesis
+    // maps it for its own depth. Mapped together with the image, its sums
+    // were stretched towards the depth of slower paths elsewhere, and every
+    // level of its loop through the vote runs between the copies' regions.
     wire [6:0] state_next;
+    wire       source_next, link_next, reply_next, opened_next;
+    wire       hold_valid_next, hold_last_next, release_next, rewind_next;
+    wire [1:0] link_reset_next, tx_valid_next;
+    wire       tx_end_next, tx_error_next;
+    wire       fail_next, flush_next, cut_next;
+    wire       head_ctl_next, head_reply_next, head_link_next, head_sci_next;
+    wire       choice_valid_next, choice_drain_next, choice_source_next, choice_link_next, choice_reply_next;
 
-    assign state_next[IDLE]  = (in_idle && !picked) || ~|state || flush_idle || fail_rewind || fail_drop ||
-                               (in_packet && !in_send && fail) || guard_fail || guard_done || abort_done ||
-                               drain_done || (in_drain && flush);
-    assign state_next[SEND]  = (in_idle && picked && !pick_drain) || (in_send && !flush && !fail && !last_out);
-    assign state_next[EOP]   = (in_send && !flush && !fail && last_out) || (in_eop && !fail && !taken);
-    assign state_next[SENT]  = (in_eop && !fail && taken) || (in_sent && !fail && !eop_sent);
-    assign state_next[DRAIN] = (in_idle && picked && pick_drain) || fail_drain ||
-                               (in_drain && !flush && !held_last);
-    assign state_next[ABORT] = flush_abort || (in_abort && !abort_done);
-    assign state_next[GUARD] = sent_done || (in_guard && !fail && !guard_over);
+    link_engine engine (
+        .state(state), .source(source), .link(link), .reply(reply), .opened(opened),
+        .hold_valid(hold_valid), .hold_last(hold_last), .release_q(release_q), .rewind_q(rewind_q),
+        .taken(taken), .taken_end(taken_end), .fail(fail), .flush(flush), .cut(cut),
+        .run_seen(run_seen), .head_ctl(head_ctl), .head_reply(head_reply), .head_link(head_link),
+        .head_sci(head_sci), .choice_valid(choice_valid), .choice_drain(choice_drain),
+        .choice_source(choice_source), .choice_link(choice_link), .choice_reply(choice_reply),
+        .active_link(active_link), .stalled(stalled), .stall_reached(stall_reached), .stall_out(stall_out),
+        .guard_over(guard_over), .link_run(link_run), .tx_eop_sent(tx_eop_sent),
+        .sci_valid(sci_valid), .sci_last(sci_last), .sci_flushed(sci_flushed),
+        .ctl_valid(ctl_valid), .ctl_last(ctl_last), .ctl_tag(ctl_tag), .ctl_flushed(ctl_flushed),
+        .state_next(state_next), .source_next(source_next), .link_next(link_next), .reply_next(reply_next),
+        .opened_next(opened_next), .hold_valid_next(hold_valid_next), .hold_last_next(hold_last_next),
+        .release_next(release_next), .rewind_next(rewind_next), .link_reset_next(link_reset_next),
+        .tx_valid_next(tx_valid_next), .tx_end_next(tx_end_next), .tx_error_next(tx_error_next),
+        .fail_next(fail_next), .flush_next(flush_next), .cut_next(cut_next), .head_ctl_next(head_ctl_next),
+        .head_reply_next(head_reply_next), .head_link_next(head_link_next), .head_sci_next(head_sci_next),
+        .choice_valid_next(choice_valid_next), .choice_drain_next(choice_drain_next),
+        .choice_source_next(choice_source_next), .choice_link_next(choice_link_next),
+        .choice_reply_next(choice_reply_next),
+        .reading(reading), .advance(advance), .dropped_next(dropped_next));
 
-    wire       source_next     = flush_ack ? ctl_flushed : (pick_reply || pick_ctl) ? 1'b1 :
-                                 pick_sci ? 1'b0 : source;
-    wire       link_next       = (pick_reply || pick_ctl) ? head_link : pick_sci ? active_link : link;
-    wire       reply_next      = pick_reply ? 1'b1 : pick_ctl ? head_reply : pick_sci ? 1'b0 : reply;
-    wire       picked_next     = pick_any;
-    wire       pick_drain_next = pick_any ? pick_reply : pick_drain;
-    wire       opened_next     = !in_idle && (opened || taken);
-    wire       hold_valid_next = !in_idle && (advance ||
-                                 (hold_valid && !(in_send && (taken || flush)) && !(in_packet && fail)));
-    wire       hold_last_next  = advance ? src_last : hold_last;
-    wire       release_next    = fail_drop || guard_done || drain_done;
-    wire       rewind_next     = flush_ack || fail_rewind || guard_fail;
-    wire       dropped_next    = fail_drop || drain_done;
-    wire       reset_link      = stall_out && ((in_packet && (opened || !reply)) || (in_abort && !taken_end));
-    wire [1:0] link_reset_next = {reset_link && link, reset_link && !link};
-
-    // The offer to the codecs is registered from the present state, so it
-    // follows the state a cycle late. Characters load at least four strobes
-    // apart, and the accept pulse is already a cycle late, so an offer is
-    // withdrawn one cycle before the next character can load.
-    wire ending_now   = state[EOP] || state[ABORT];
-    wire offer_now    = state[SEND] ? hold_valid : ending_now;
-
-    tmr_group #(.WIDTH(34), .INIT({5'd0, 7'd1, 22'd0})) u_engine (
+    tmr_group #(.WIDTH(37), .INIT({8'd0, 7'd1, 22'd0})) u_engine (
         .clk(clk), .rst(rst), .load(1'b1),
-        .d({|tx_ready && tx_end, cut_next || (stalled && stall_reached), flush_next, link_run,
-            state_next, source_next, link_next, reply_next, opened_next,
-            hold_valid_next, hold_last_next, release_next, rewind_next, link_reset_next,
-            link && offer_now, !link && offer_now, ending_now, state[ABORT], cut_next,
-            picked_next, pick_drain_next, ctl_valid, ctl_reply, ctl_link, sci_valid, |tx_ready}),
-        .q({taken_end, fail, flush, run_seen, state, source, link, reply, opened,
-            hold_valid, hold_last, release_q, rewind_q, link_reset,
-            tx_valid, tx_end, tx_error, cut, picked, pick_drain, head_ctl, head_reply, head_link, head_sci,
-            taken}),
+        .d({choice_source_next, choice_link_next, choice_reply_next,
+            taken_end_next, fail_next, flush_next, link_run, state_next,
+            source_next, link_next, reply_next, opened_next, hold_valid_next, hold_last_next,
+            release_next, rewind_next, link_reset_next, tx_valid_next, tx_end_next, tx_error_next,
+            cut_next, choice_valid_next, choice_drain_next,
+            head_ctl_next, head_reply_next, head_link_next, head_sci_next, |tx_ready}),
+        .q({choice_source, choice_link, choice_reply,
+            taken_end, fail, flush, run_seen, state,
+            source, link, reply, opened, hold_valid, hold_last,
+            release_q, rewind_q, link_reset, tx_valid, tx_end, tx_error,
+            cut, choice_valid, choice_drain,
+            head_ctl, head_reply, head_link, head_sci, taken}),
         .corrected(corrected[1]));
 
     // RELEASE GUARD
