@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by readers who had taken no part in it and worked from the requirements and the architecture alone. Each of them worked concrete cases through the plan (ordinary operation, limits and mode changes, budgets) and reported only faults shown by a failing case. Findings R1 to R15 came from that review. Findings C1 to C4 were found later by reading the plan, without a run, and the specification carries their fixes. Findings P1 to P4 came from the protocol models and their directed tests, T1 to T6 from the top-level testbench, and F1 to F3 from the fault campaign. Findings H1 to H4 came from the review of the first version of the present triplication scheme, in which most groups kept their own value between loads (specification, Triplicated state), made like the first review by a reader who had no part in the change and worked single upsets through it cycle by cycle. Findings I1 to I3 came from the same kind of review of three later changes (the counts carried by ``event_crossing``, the formatter's repeat of product slices after a failover, and the capture frame index with the front end's realignment), each row listing the cases worked through the RTL.
+The architecture was reviewed before design work by readers who had taken no part in it and worked from the requirements and the architecture alone. Each of them worked concrete cases through the plan (ordinary operation, limits and mode changes, budgets) and reported only faults shown by a failing case. Findings R1 to R15 came from that review. Findings C1 to C4 were found later by reading the plan, without a run, and the specification carries their fixes. Findings P1 to P4 came from the protocol models and their directed tests, T1 to T6 from the top-level testbench, and F1 to F3 from the fault campaign. Findings H1 to H4 came from the review of the first version of the present triplication scheme, in which most groups kept their own value between loads (specification, Triplicated state), made like the first review by a reader who had no part in the change and worked single upsets through it cycle by cycle. Findings I1 to I3 came from the same kind of review of three later changes (the counts carried by ``event_crossing``, the formatter's repeat of product slices after a failover, and the capture frame index with the front end's realignment), each row listing the cases worked through the RTL. Findings S1 and L1 came after release 1.0: S1 from the first plan of the settings case at full size, L1 from reading the link manager's pick while its loop was shortened.
 
 A test or run is named only where it exists in the tree. "Not yet built" names the part that the test waits for. The top-level testbench forces the dsp72 and tx100 resets on their nets (white-box), and its results are those of the run record "Top-level testbench record" (336 passed, 3 failed, the three failures being T1).
 
@@ -209,3 +209,13 @@ A test or run is named only where it exists in the tree. "Not yet built" names t
      - minor (a), note (b to d)
      - (a) The Capture stream section is to say that the front end counts a slip found from the index alone once. (b) to (d) are to be stated in the specification (Capture stream, Loss and return of the ADC clock), where it is now silent. No RTL change.
      - ``tb_pfb_frontend`` covers cuts, grid and marks for a lost word, a repeat, five lost words, a lost frame and a restart, but leaves ``slip_found`` unconnected. Top-level ``capture_slip`` (listed miss) places its two slips in frame 8 of an interval and checks the counts and marks, and ``reset_adc_midframe`` an adc reset in mid-frame. The dsp72 core testbench (F10, case a) covers a cut last frame of an interval at the dsp72 port. ``tests/pfb/run_capture_slips.sh`` (``tb_capture_slips``): 14 passed, 0 failed, and 13 passed, 1 failed when the front end also counts slips with the gap bit. (b) and (c) are printed there but not checked, and (d) has no test.
+   * - S1
+     - A commit of SCIENCE_CTRL in mid-interval (diagnostics off one interval ahead of M = 192 in a first plan of ``settings_full``). The formatter took the bits when the commit reached dsp72 and cleared the diagnostic slices still pending from the interval before: 8 of 24 due slices arrived with DIAG_DROPPED at 0, while the interface note (Configuration) applies the committed set at the next interval start and the model gates each interval by its own set.
+     - serious
+     - SCIENCE_CTRL is latched into the bank record with the interval's other settings, and reaches the formatter with the interval information (flags and diagnostics) and the long-integration information (products, by the set of its last interval). The formatter keeps no copy of it and never clears slices already due.
+     - Top-level ``science_switch`` (ten commits early, in mid-interval and just before an interval start): 390 passed, 24 failed on release 1.0, 409 passed, 0 failed with the fix. ``tb_formatter`` directed cases (diagnostics off with 7 slices pending, products off during a set and on again) and the dsp72 unit case, which switches SCIENCE_CTRL in mid-interval and on the last word before an interval start.
+   * - L1
+     - A reply rewound inside its release guard. In the cycle after the rewind the link manager picked the next packet from FIFO heads that still showed the queue from before it, so the reply went out whole on the link of the housekeeping packet queued behind it and was not reported as dropped.
+     - serious
+     - The next packet is chosen into registers and started from IDLE a cycle later, and a FIFO's head copies read as empty while its rewind goes out. A packet restarts 7 cycles after a rewind instead of 3 (link unit note).
+     - ``tb_spw_links``: the rewound reply's check gives 58 passed, 1 failed on release 1.0 and passes with the fix (97 passed in the link unit run). The protocol models were not extended with this case.
