@@ -530,4 +530,4 @@ What is not covered
 * An access at the pins in the first cycle after a reset. The first command can arrive only after the link restarts, about 40 us after the reset ends, so the scenarios above make that access at the unit's own port (white-box) and send the command as early as the link allows.
 * Directed tests F11 to F14 of the protocol models, which cannot be placed from the pins. They run in the dsp72 core directed testbench (Protocol models, section Directed tests).
 * A commit of SCIENCE_CTRL that lands in the cycle of an interval start, and a switch of the products during a failover. The commits of ``science_switch`` land at least 18 us from an interval start.
-* Setting changes at full size until ``tests/settings_full/run.sh`` has run at full length, and an FFT_SHIFT change in mid-run.
+* An FFT_SHIFT change in mid-run. ``tests/settings_full/run.sh`` ran at full length once, on release 1.0 (5,530 passed, 0 failed, release run record).

@@ -3,8 +3,26 @@ Full-rate run record
 
 ``tests/fullrate/run.sh`` runs the top-level testbench on one long integration at full rate: M = 384, L = 128, SCIENCE_CTRL 7 (flags, products and the diagnostic stream), 138 intervals so that the eight product slices of long integration 0 are due, 1.123 s of device time. The ADC model computes its samples (``+adc_generator``, case ``tests/cases/top_fullrate.txt``: 32 LSB rms noise with correlation 0.6, the three tones and the pulsed interferer of the default case), and ``tests/fullrate/gen_stream.py`` computes the same 110.6 million sample pairs for the checker. The build is single-threaded Verilator 5.046 at ``-O3`` with ``NO_DIAGNOSTIC_PROBES``, from copies of ``rtl/`` and ``tests/top`` made at its start. The scenario reads and clears the counters after the configuration, reads STATUS and DIAG_DROPPED every eight intervals and every counter at the end. ``check_top.py`` compares every packet with the model, and ``check_fullrate.py`` checks that every diagnostic slice due has arrived, that no capture or spectrum FIFO error was logged, and the link load.
 
-Result
-------
+Release 1.0
+-----------
+
+``make fullrate`` in the release run of commit 7d0ec18 (release record), from a clean checkout, with the PLL simulation model that locks in phase to its reference (commit f6c512d, ``tests/sim_models``). ``sources.txt`` names commit 7d0ec18 with no local change (hash dd626a4d of the copied sources). The run took 16,305 s for 1,123.6 ms of device time, 0.069 ms per second, beside the rest of the release, and ended with 4,710 passed, 0 failed from ``check_top.py`` and 6 passed, 0 failed from ``check_fullrate.py``::
+
+    segment 0: 138 intervals started, 1259 model packets, 1233 received and compared (1088 of 1112 diagnostic slices, 8 product slices)
+    4710 passed, 0 failed
+    pass log_complete end of the simulation reached
+    pass intervals_started 138 of 138 intervals started
+    pass diagnostic_complete 1088 of 1088 due diagnostic slices received after intervals of M >= 290
+    pass diagnostic_dropped DIAG_DROPPED 0 at the end, 0 of 1088 due slices not received
+    pass no_overflow 0 spectrum FIFO or capture errors in the log
+    link load by packet type, intervals 1 to 136: diagnostic 60.5%, flags 0.5%, housekeeping 0.6%, product 0.3%, reply 0.0%
+    link load over 136 intervals: mean 61.9%, peak 67.1% in interval 135 (549344 of 819203 bit times), specification budget 75.5% (618532 of 819200)
+    pass link_load peak 67.1% of the link
+
+Every packet received, the eight product slices of long integration 0 among them, equals the model, no diagnostic slice due was lost, and no capture or spectrum FIFO error occurred, so the acceptance run of one long integration with the diagnostic stream and no overflow is met. The partial checks every 30 minutes had passed at every stage (3,737 passed at 110 intervals, the one failure being the unfinished log). The earlier runs below overflowed the capture FIFO from 1,080.5 ms with the PLL model that followed only the period, and this run passes that point with no error.
+
+Run before the phase-locked PLL model
+-------------------------------------
 
 The run of the working tree of 20:28 UTC (``sources.txt`` hash b652b917) took 11,792 s for 1,123.5 ms, 0.095 ms per second, with a load average between 10 and 45 on the machine. It ends with 4,663 passed, 47 failed from ``check_top.py`` and 3 passed, 1 failed from ``check_fullrate.py``.
 
@@ -72,6 +90,6 @@ The two time-step options (lanes that change on the ADC clock edges, a node that
 Not checked
 -----------
 
-* No run passed the overflow check, so the acceptance run is not met.
+* The runs before release 1.0 did not pass the overflow check (section Run before the phase-locked PLL model).
 * The speed depends on the load of the shared machine. At the evening's worst rate (0.04 ms per second) the run would take about eight hours.
 * Only the nominal link carries science traffic, and the link budget's resend of a diagnostic slice never happened.

@@ -161,6 +161,11 @@ Every unit test file was seen to fail on a planted fault. A copy of ``model/``, 
 
 The model encoder was also compared with ``rtl/common/secded_enc.v`` under Icarus for 1,000 random words of each code, and the model decoder with ``secded_dec.v`` (64-bit) for 3,000 words carrying no, one or two errors. Both matched on every word. That comparison is not part of the unit tests.
 
+Release 1.0
+-----------
+
+``make stats`` on commit 7d0ec18, in a second clean clone made beside the release run so that its figures were in before the release's own sequence of stages reached it (release record). ``thresholds.txt``, ``noise.txt`` and ``pulsed.txt`` are that run's output. The constants came out as before, the thermal noise run flagged 11,060 of 4,096,000 bin-polarizations (0.2700%, pass band 0.2160% to 0.3240%, bin 0 12 of 4,000), and the pulsed run flagged the burst bin in 1,000 of 1,000 intervals. The pulsed run of the earlier table took SK_HIGH_BIN0 as 262,143 and this one as 263,178, the present default, which bin 1 to 1,023 bursts do not read.
+
 Not checked
 -----------
 

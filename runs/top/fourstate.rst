@@ -36,6 +36,11 @@ Lines of the two runs of 23:32::
 
 A run that checked from 100 ns, while ``ext_reset_n`` was still low, also found no unknown output (19 passed up to 20 us), so the outputs are known from the first reset edges on.
 
+Release 1.0
+~~~~~~~~~~~
+
+``make fourstate`` on commit 7d0ec18, in the second clean clone of the release record: the design 19 passed, 0 failed from 2.1 us to 400 us (358 s), and the copy with ``hk_spi_cs_n`` undriven 18 passed, 1 failed (``FAIL hk_spi_cs_n unknown at 2.100 us``), so the script printed ``fourstate: PASS``.
+
 Not covered
 -----------
 

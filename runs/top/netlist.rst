@@ -57,3 +57,8 @@ Release RTL
 -----------
 
 ``make netlist-sim`` on the RTL of commit 2ab7142 (reset replicas, per-copy record loads): synthesis and netlist 338 s, build 515 s, smoke scenario 93 passed, 0 failed, with 79 probe names served and 2 not in the netlist (unconnected in the wrapper, unused by the smoke scenario). The planted-fault run was not repeated.
+
+Release 1.0
+-----------
+
+``make netlist-sim`` on commit 7d0ec18, in a second clean clone made beside the release run, because the release's own sequence of stages did not reach it within the session (release record): synthesis and netlist 732 s, build 780 s, simulation 262 s, 82 probe names served and 2 not in the netlist, smoke scenario 94 passed, 0 failed. The planted-fault run of the netlist was not repeated.
