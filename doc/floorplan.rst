@@ -3,7 +3,7 @@ Floorplan
 
 The image is placed by the static placer of nextpnr-ecp5 after the pre-place script ``flow/floorplan.py`` has bound every block RAM and multiplier to the rows of its unit and the LUT that forms each link's receive clock beside its pins. With ``TMR_REGIONS`` set, the same script then runs ``flow/tmr_regions.py``, which binds every copy of a triplicated group into a region of its own, and the rest of the logic is placed freely around them and the pins. ``flow/pnr.sh`` then runs every check on the routed netlist, and fails the run if any of them fails: the clock table and ``flow/pnr_report.py`` (every clock met), ``flow/check_crossings.py`` (the routed delay of every clock crossing) and the same script with ``--hold`` (hold slack of every clock), a search of the log for hold violations, ``flow/check_tmr_netlist.py`` (the three copies of every protected register in their own regions and the paths into them) and ``flow/spw_rx_budget.py`` (SpaceWire receive budget, external interface timing note). A run with ``--no-route`` gets the netlist check without timing only.
 
-``make pnr`` and ``make pnr-seeds`` run ``flow/pnr.sh`` with the Makefile's ``PNR_REGIONS`` settings: ``TMR_REGIONS=1``, ``TMR_SPLIT=1``, ``TMR_ASPECT=12``, ``TMR_FILL=0.72`` and ``ROUTER=router1``. Every copy of all 57 groups is then bound to its region, and router1 routes the image with no ``--timing-allow-fail``. A seed that router1 has not finished within ``PNR_TIME_LIMIT`` (12,000 s by default) fails. Called without these settings, ``flow/pnr.sh`` binds no copy and routes with router2. Router2 left the bound placement with a few overused wires after 180 iterations, and with the earlier triplication scheme, in which every copy had its own voter, it did not converge at all (place and route run record, sections Every copy in its region, release netlist and Held copies and one vote per group). The receive clock LUT (data xor strobe) of each link is bound to the free LUT site nearest its two pins, which keeps the clock path of the SpaceWire receive budget short.
+``make pnr`` and ``make pnr-seeds`` run ``flow/pnr.sh`` with the Makefile's ``PNR_REGIONS`` settings: ``TMR_REGIONS=1``, ``TMR_SPLIT=1``, ``TMR_ASPECT=12``, ``TMR_FILL=0.72`` and ``ROUTER=router1``. Every copy of all 57 groups is then bound to its region, and router1 routes the image with no ``--timing-allow-fail``. A seed that router1 has not finished within ``PNR_TIME_LIMIT`` (12,000 s by default) fails. Called without these settings, ``flow/pnr.sh`` binds no copy and routes with router2. Router2 left the bound placement with a few overused wires after 180 iterations, and with the earlier triplication scheme, in which every copy had its own voter, it did not converge at all (place and route run record, sections Every copy in its region, release netlist and Held copies and one vote per group). The receive clock LUT (data xor strobe) of each link is bound to the free LUT site nearest its two pins, its DCC is moved to the free DCC nearest the LUT (on the right edge, X123/Y46), and the two flip-flops that D reaches directly are bound beside the LUT, which keeps both the clock path and the data path of the SpaceWire receive budget short (external interface timing note). Release 1.0 bound the LUT only.
 
 Block RAM and multiplier rows
 -----------------------------
@@ -218,7 +218,7 @@ The arrival is the routed delay of the whole path from the launching clock edge,
 Results
 -------
 
-The results below are those of the netlist before the block RAM floorplan (commit 7ffc21f and earlier), kept for the record of the region script and the checks. The runs since then are in the place and route run record. Of the runs with all 57 groups bound and router1 (section Held copies and one vote per group), y4 (commit bbd8b8e) passed the crossing check (385 passed, 0 failed), ``--hold`` (19 passed, 0 failed), the netlist check (86 passed, 0 failed, every copy in its own region) and the SpaceWire receive budget, and missed dsp96 at 90.0 MHz on one path. No run of the present RTL has routed.
+The results below are those of the netlist before the block RAM floorplan (commit 7ffc21f and earlier), kept for the record of the region script and the checks. The runs since then are in the place and route run record. Of the runs with all 57 groups bound and router1 (section Held copies and one vote per group), y4 (commit bbd8b8e) passed the crossing check (385 passed, 0 failed), ``--hold`` (19 passed, 0 failed), the netlist check (86 passed, 0 failed, every copy in its own region) and the SpaceWire receive budget, and missed dsp96 at 90.0 MHz on one path. On release 1.0 (commit 7d0ec18, place and route run record, section Release 1.0) seeds 4, 6 and 7 meet every clock with every copy of all 57 groups in its own region (netlist check 86 passed, 0 failed), the crossing check 385 passed, 0 failed and ``--hold`` 19 passed, 0 failed, and seed 5 misses tx100 at 94.1 MHz. With the later DCC and flip-flop binding, b4 and b6 of the same netlist pass every check, the SpaceWire receive budget among them.
 
 The design is the netlist of ``flow/synth.sh`` that the top-level runs used (Yosys 0.69, ``synth_ecp5 -nowidelut``), placed and routed by nextpnr-ecp5 0.11.1 with ``--85k --package CABGA554 --speed 7``, the pin constraints and ``--timing-allow-fail``. The runs are kept in ``build/floorplan`` and listed in the floorplan run record.
 
@@ -393,7 +393,7 @@ Open points
 -----------
 
 * The static placer's stall on the block RAMs, seen in the whole-image runs of this note, is solved by binding the block RAMs and multipliers before placement (above).
-* Runs with every copy in its region have routed with router1 (v6, x4, y2 and y4 of the place and route run record), but none of the present RTL, and none since v6 has met every clock.
+* Runs with every copy in its region route with router1, and on release 1.0 three of four seeds meet every clock (place and route run record, Release 1.0). The RTL after release 1.0 (the SCIENCE_CTRL record bits and the link engine) has not been routed.
 * The separation of two free tiles is a choice, not derived from an upset model. The routing of the copies is not constrained, so nets of two copies can pass through the same switch box between regions, and an upset of one routing bit there is not masked. Nothing checks this.
 * The regions cost the link unit its margin out of context (run record). At the top level the copies are timed against 100 MHz.
 * The fallback image is not floorplanned.
