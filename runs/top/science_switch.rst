@@ -63,7 +63,7 @@ The scenario simulates 23.6 ms of device time in 442 s (404 s in an earlier run 
 
    * - Run
      - Result
-   * - ``science_switch``, committed RTL
+   * - ``science_switch``, committed RTL (release 1.0, commit 7d0ec18)
      - 390 passed, 24 failed
    * - ``science_switch``, copy of ``rtl/`` whose formatter takes the enables of each interval at its bank swap and keeps pending packets when a bit falls (``RTL_ROOT``, not committed)
      - 409 passed, 0 failed
@@ -81,6 +81,8 @@ On the committed RTL the formatter applies SCIENCE_CTRL when the commit lands, w
 * ``product_expected`` (8): all eight slices of long integration 1, whose last interval (15) had products off.
 * ``science_arrived`` (8): the flags of intervals 7, 23 and 24, which the formatter had not yet written when the bit fell, and slices 3 to 7 of long integration 0.
 * ``drop_count_flags``, ``drop_count_diagnostic`` and ``drop_count_product`` (1 each): 23 flags packets due, 20 arrived and 0 counted; 176 diagnostic slices due, 10 arrived and 140 counted; 8 product slices due, 3 arrived and 0 counted. The pending packets that were cleared when a bit fell were never counted.
+
+With the fix (SCIENCE_CTRL recorded with each interval's set, design review row S1) the scenario gives 409 passed, 0 failed on commit 0135142, in the top-level run of the merge and in its clean-clone CI run, where it now runs.
 
 Where the documents are silent
 ------------------------------
