@@ -42,7 +42,7 @@ stage unit-misses make --no-print-directory unit-misses
 stage faults-full make --no-print-directory faults-full &
 
 # The coverage build runs its scenarios four or more times slower than the CI
-# build. In the release run of 7d0ec18 three of them passed the 3,600 s limit
+# build. In the release run of 7d0ec18 four of them passed the 3,600 s limit
 # and the stage held every stage behind it for hours, so it now runs beside
 # them with more scenarios at a time and a longer limit.
 stage coverage env JOBS=6 TIME_LIMIT=14400 make --no-print-directory coverage &

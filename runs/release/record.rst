@@ -19,7 +19,7 @@ Stages
     PASS fullrate 16527 s
     PASS settings-full 16911 s
 
-The stages after the CI stage run one after the other at lower priority, and the coverage stage, the first of them, had not ended when the session's runs ended, after 2 h 30 min (coverage run record, Release 1.0). The stages behind it (``netlist-sim``, ``fourstate``, ``utilization``, ``stats``, ``model``, ``fallback``) and ``multiboot`` were therefore not reached in this run. They were run instead from a second clean clone of commit 7d0ec18, made at 17:19 UTC beside the release, side by side at lower priority, with ``multiboot`` given the s4 bitstream of the release run (section Results). The two stages that failed are the listed misses, and failed on exactly the listed checks:
+The stages after the CI stage ran one after the other at lower priority, and the coverage stage, the first of them, started at 15:02 UTC and had not ended when the session's runs ended, four of its scenarios having reached their time limit (coverage run record, Release 1.0). The stages behind it (``netlist-sim``, ``fourstate``, ``utilization``, ``stats``, ``model``, ``fallback``) and ``multiboot`` were therefore not reached in this run. They were run instead from a second clean clone of commit 7d0ec18, made at 17:19 UTC beside the release, side by side at lower priority, with ``multiboot`` given the s4 bitstream of the release run (section Results). The two stages that failed are the listed misses, and failed on exactly the listed checks:
 
 * ``top-misses``: ``clockloss_slow``, 235 passed, 1 failed, ``FAIL resume_interval segment 1: first interval 15270.2 us, first interval not corrupt 15270.2 us after the clock returned, lock 15000.0 us, budget 8192 us``.
 * ``unit-misses``: ``formatter_outage`` 8 passed, 2 failed, and ``event_crossing_cases`` 9 passed, 0 failed.
@@ -53,7 +53,7 @@ Results
      - 5,530 passed, 0 failed, end checks 9 passed, 0 failed, 1,135.9 ms in 16,542 s (below)
    * - ``coverage``
      - release
-     - not ended, three scenarios at the 3,600 s limit (coverage run record, Release 1.0)
+     - not ended, four scenarios at the 3,600 s limit (coverage run record, Release 1.0)
    * - ``netlist-sim``
      - second clone
      - 94 passed, 0 failed (netlist run record, Release 1.0)
