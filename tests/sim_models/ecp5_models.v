@@ -102,8 +102,8 @@ endmodule
 
 // PLL
 // The output period follows the measured reference period. Lock is
-// dropped on reset or when the reference stops, and the outputs keep
-// running unlocked.
+// dropped on reset or when the reference stops. The outputs keep running
+// unlocked, and stop while RST is held.
 module EHXPLLL #(
     parameter CLKI_DIV         = 1,
     parameter CLKFB_DIV        = 1,
@@ -161,10 +161,16 @@ module EHXPLLL #(
     // assumes. Lock needs the reset low and a steady reference for
     // SIM_PLL_LOCK_CYCLES edges, or for lock_time_ns when a testbench sets
     // it to zero or more.
+    //
+    // In reset the outputs stop at the level they have, because no edge of
+    // a PLL output can be relied on once RST is high, and a clock switch
+    // that still selects the PLL must stay parked on it. After the release
+    // they run on from the same count at the last measured period.
     localparam integer STEPS = 2 * CLKFB_DIV * CLKOP_DIV / CLKI_DIV;
     localparam integer WRAP  = 2 * CLKOP_DIV * CLKOS_DIV;
 
     real     lock_time_ns;
+    real     lock_loss_ns;
     realtime last_edge;
     realtime last_gap;
     realtime period_in;
@@ -176,12 +182,14 @@ module EHXPLLL #(
     integer  step_index;
     integer  step_count;
     integer  anchor_id;
+    reg      reset_seen;
 
     initial begin
         CLKOP        = 1'b0;
         CLKOS        = 1'b0;
         LOCK         = 1'b0;
         lock_time_ns = -1.0;
+        lock_loss_ns = -1.0;
         last_edge    = 0.0;
         last_gap     = 0.0;
         period_in    = 0.0;
@@ -192,6 +200,7 @@ module EHXPLLL #(
         step_index   = 0;
         step_count   = 0;
         anchor_id    = 0;
+        reset_seen   = 1'b0;
     end
 
     wire in_reset = PLLRST_ENA == "ENABLED" && RST;
@@ -222,11 +231,13 @@ module EHXPLLL #(
                 // again, so no output phase is cut short by more than half
                 // of its length.
                 step_time = period_in / STEPS;
-                if (step_index >= STEPS / 2)
-                    advance(STEPS - step_index);
-                anchor     = $realtime;
-                step_index = 0;
-                anchor_id  = anchor_id + 1;
+                if (!in_reset) begin
+                    if (step_index >= STEPS / 2)
+                        advance(STEPS - step_index);
+                    anchor     = $realtime;
+                    step_index = 0;
+                    anchor_id  = anchor_id + 1;
+                end
             end else begin
                 steady     = 0;
                 lock_start = -1.0;
@@ -248,17 +259,21 @@ module EHXPLLL #(
             LOCK = steady >= `SIM_PLL_LOCK_CYCLES;
     end
 
+    // A change due while RST was high is dropped, however short the pulse
     always @(posedge RST)
         if (PLLRST_ENA == "ENABLED") begin
             steady     = 0;
             lock_start = -1.0;
             LOCK       = 1'b0;
+            reset_seen = 1'b1;
+            anchor_id  = anchor_id + 1;
         end
 
-    // Reference watchdog: lock drops four periods after the last edge.
+    // Reference watchdog: lock drops four periods after the last edge, or
+    // lock_loss_ns after it when a testbench sets that to zero or more.
     always begin
         #(period_in > 0.0 ? period_in : 10.0);
-        if (last_edge > 0.0 && ($realtime - last_edge) > 4.0 * period_in) begin
+        if (last_edge > 0.0 && ($realtime - last_edge) > (lock_loss_ns >= 0.0 ? lock_loss_ns : 4.0 * period_in)) begin
             steady     = 0;
             lock_start = -1.0;
             LOCK       = 1'b0;
@@ -273,6 +288,12 @@ module EHXPLLL #(
         integer  steps;
         integer  id;
         realtime due;
+        if (in_reset || reset_seen) begin
+            wait (!in_reset);
+            reset_seen = 1'b0;
+            anchor     = $realtime - step_index * step_time;
+            anchor_id  = anchor_id + 1;
+        end
         id    = anchor_id;
         steps = 1;
         while (!changes_at((step_count + steps) % WRAP))
@@ -280,11 +301,11 @@ module EHXPLLL #(
         if (step_index + steps < STEPS) begin
             due = anchor + (step_index + steps) * step_time;
             if (due > $realtime) #(due - $realtime);
-            if (anchor_id == id) advance(steps);
+            if (anchor_id == id && !in_reset) advance(steps);
         end else begin
             due = anchor + (STEPS + 0.5) * step_time;
             if (due > $realtime) #(due - $realtime);
-            if (anchor_id == id) begin
+            if (anchor_id == id && !in_reset) begin
                 anchor     = anchor + STEPS * step_time;
                 step_index = step_index - STEPS;
             end
