@@ -635,6 +635,35 @@ def check_expected_events(checks, segments):
                   "expected %s" % (sorted(seen), expected))
 
 
+def check_event_budget(checks, segments, path):
+    """Events of one code at most once per interval (specification, Link
+    budget), for scenarios that log the interval length and the time that
+    an event may wait behind packets on the link: any three events of one
+    code span more than one interval, and the run holds no more of them
+    than the intervals that it touches."""
+    budget = [line.split() for line in open(path) if line.startswith("event_budget ")]
+    if not budget:
+        return
+    interval, slack = float(budget[0][1]), float(budget[0][2])
+    times = {}
+    for segment in segments:
+        for packet in segment.packets:
+            data = packet["data"]
+            if packet["end"] == "eop" and len(data) == 22 and data[2] == EVENT:
+                times.setdefault(data[16], []).append(packet["time"])
+    start = segments[0].start if segments else 0.0
+    end = max([s.end for s in segments if s.end is not None], default=start)
+    allowed = int(np.ceil((end - start) / interval)) + 1
+    for code in sorted(set(times) | {4}):
+        found = sorted(times.get(code, []))
+        bursts = [(found[i], found[i + 2]) for i in range(len(found) - 2) if found[i + 2] - found[i] <= interval - slack]
+        checks.record("event_budget", not bursts and len(found) <= allowed,
+                      "code 0x%02x: %d events in %.1f us (at most %d), %d runs of three within one interval of "
+                      "%.1f us%s" % (code, len(found), (end - start) / 1000.0, allowed, len(bursts),
+                                     interval / 1000.0, ", the first from %.1f to %.1f us" % (
+                                         bursts[0][0] / 1000.0, bursts[0][1] / 1000.0) if bursts else ""))
+
+
 def check_resume(checks, segment):
     """Time from the ADC clock's return to the first interval start and to
     the first interval not marked corrupt, against one interval of the
@@ -1131,6 +1160,7 @@ def main():
             defaults[address] = value
     commits = commit_history(segments, defaults)
     check_expected_events(checks, segments)
+    check_event_budget(checks, segments, args.log)
 
     link_changes(segments)
     control_sequence = 0

@@ -11,8 +11,10 @@ fail() {
     exit 1
 }
 
-# RTL_ROOT points the build at a copy of rtl/ for mutation runs
+# RTL_ROOT points the build at a copy of rtl/ for mutation runs, MODELS at
+# another copy of the primitive models
 RTL_ROOT=${RTL_ROOT:-.}
+MODELS=${MODELS:-tests/sim_models/ecp5_models.v}
 
 # SCENARIO LIST
 for file in tests/top/scenario_*.svh; do
@@ -29,7 +31,7 @@ done
 verilator --binary --timing -j 8 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --Mdir $BUILD/obj -o tb_top +incdir+tests/top +incdir+$BUILD \
     -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O2 OPT_GLOBAL=-O1" \
-    tests/sim_models/ecp5_models.v $SOURCES tests/top/adc_model.sv tests/top/spw_node.sv tests/top/tb_top.sv \
+    $MODELS $SOURCES tests/top/adc_model.sv tests/top/spw_node.sv tests/top/tb_top.sv \
     > $BUILD/build.log 2>&1 || { tail -20 $BUILD/build.log; fail "Verilator build failed"; }
 
 # CASES AND SIMULATIONS
