@@ -364,7 +364,7 @@ The LANE_DELAY registers hold the DELAYF tap (0 to 127) that the delay search ch
 Counters
 ~~~~~~~~
 
-Counters are 16-bit, saturate at 0xFFFF and are cleared by any write to COUNTER_CLEAR (0x00FC). MOMENT_CORRECTED and MOMENT_UNCORRECTABLE also count the words of the flag bitmap and bin-corrupt map memories. PARITY_FFT also counts the spectrum FIFO parity errors and every twiddle table word found in error, whether it was corrected or had to be rebuilt. A twiddle word is counted once, when it is taken for repair, not at every read. Errors that pulse in the same dsp96 cycle (the two FFTs, or the delay lines and the tables of one FFT) count once, and so do an FFT error and a spectrum FIFO error that reach ctrl25 in the same cycle.
+Counters are 16-bit, saturate at 0xFFFF and are cleared by any write to COUNTER_CLEAR (0x00FC). TAP_UNCORRECTABLE counts each uncorrectable tap word once, and again only after a write to that word has been performed, and after a dsp96 reset every uncorrectable word counts once more. MOMENT_CORRECTED and MOMENT_UNCORRECTABLE also count the words of the flag bitmap and bin-corrupt map memories. PARITY_FFT also counts the spectrum FIFO parity errors and every twiddle table word found in error, whether it was corrected or had to be rebuilt. A twiddle word is counted once, when it is taken for repair, not at every read. Errors that pulse in the same dsp96 cycle (the two FFTs, or the delay lines and the tables of one FFT) count once, and so do an FFT error and a spectrum FIFO error that reach ctrl25 in the same cycle.
 
 .. list-table::
    :header-rows: 1

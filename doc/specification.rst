@@ -374,7 +374,7 @@ Bit q of flag word w is the flag of bit index 64w + q (bin (64w + q) / 2, polari
 Memories
 --------
 
-The table lists every memory of the image. The EBR counts are those of the first full place and route (run record "Place and route of rfi_top", section First full run), 158 of the device's 208, except the twiddle tables, which take two EBRs each since they carry a code (FFT timing run record, run 6). That makes 162, a count that no full place and route has confirmed yet. The unit notes give the same count for each of their memories. "Rewritten" gives how often every word is read through its check and written again, which bounds how long an upset can wait for a second one.
+The table lists every memory of the image. The EBR counts are those of the first full place and route (run record "Place and route of rfi_top", section First full run), 158 of the device's 208, except the twiddle tables, which take two EBRs each since they carry a code (FFT timing run record, run 6). With the tap report map, one EBR, that makes 163, a count that no full place and route has confirmed yet. The unit notes give the same count for each of their memories. "Rewritten" gives how often every word is read through its check and written again, which bounds how long an upset can wait for a second one.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +391,12 @@ The table lists every memory of the image. The EBR counts are those of the first
      - two ports, read before write, port A reads word p and port B word 2047 - p in every cycle, queued writes ride on those reads
      - SECDED with write-back
      - read twice per frame, see below
+   * - Tap report map
+     - 2,048 x 3, {parity, V, H}, the reported bit of word w of each channel at address w
+     - 1
+     - one read port, one write port, a read written back two cycles later
+     - even parity, a failing word counts as unreported
+     - only by an operation on the word, and wiped after a dsp96 reset, so two upsets in one word can pass the parity and hide or repeat a report
    * - Filter bank delay line, 7 frame memories
      - 2,048 x 26 each, {parity_v, v, parity_h, h}
      - 3 each, 21

@@ -3,7 +3,7 @@ Polyphase front end
 
 ``pfb_frontend`` filters both channels with the 8-tap, 2,048-branch polyphase filter bank of the specification. It takes one H and V sample pair per valid cycle and gives one H and V output pair 21 cycles later. One frame counter (p = 0 to 2,047) serves both channels, so H and V stay sample-aligned. The pipeline never stalls. Every register stage runs every cycle and carries a valid bit, gaps in ``in_valid`` pass through as gaps on ``out_valid``, and only the counters and the delay-line writes advance on a valid sample.
 
-Each channel has its own tap RAM (``pfb_tap_bank``) with SECDED, a pending-write queue and two read pipelines (``pfb_tap_read``). One delay line of seven frame memories holds both channels (``pfb_delay_ram``), and each channel has eight multipliers and an adder tree (``pfb_filter``).
+Each channel has its own tap RAM (``pfb_tap_bank``) with SECDED, a pending-write queue and two read pipelines (``pfb_tap_read``). One delay line of seven frame memories holds both channels (``pfb_delay_ram``), and each channel has eight multipliers and an adder tree (``pfb_filter``). A map of the reported uncorrectable words (``pfb_report_ram``) serves both channels.
 
 Ports
 -----
@@ -172,7 +172,8 @@ The queue state, the ahead and fresh bits and the staging register are triplicat
 The following stay single copies, and a single upset in them changes no tap word:
 
 * The scrub word addresses and codewords (``address5_a``, ``code5_a`` and those of port B) and the read pipelines are used only after a corrected read, so a wrong scrub needs a second upset.
-* A flipped report bit or remembered report word repeats or delays a ``tap_uncorrectable`` report. The frame marks come from the read itself.
+* A flipped report bit or a flipped register of the report map's pipeline (operation, word, forwarded bits, wipe count) repeats, delays or drops a ``tap_uncorrectable`` report. The frame marks come from the read itself.
+* The report map carries even parity per word. A word that fails it counts as unreported and is written back with fresh parity by the same operation, so a single upset in the map can only repeat a report. The parity failure is not counted. The map is not swept, so a second upset in the same word before its next operation can pass the parity and hide a report of that word until the next write to it.
 * ``owed_v`` and its address can lose or add one ``tap_corrected`` pulse.
 * An upset in the read address, the frame counter or the sample and tap pipelines spoils the outputs in flight, as in every data path. An upset in the tap-change window or the corrupt-mark pipeline can drop one frame mark.
 * An upset in the expected index or the resync bit makes a slip, which cuts a frame and refills the delay line, so its frames are marked. An upset that clears the locked bit fixes a new grid at the next sample with the same marks, and one in the phase moves the grid at the next slip. The frames after either are whole frames on a grid shifted against the ADC's count.
@@ -184,7 +185,21 @@ Error reports
 
 ``tap_corrected`` pulses in the cycle after a scrub is granted (r + 6), with ``tap_error_channel`` and ``tap_error_addr`` giving its word. When both channels queue a scrub in one cycle, the V pulse is owed and follows in the first later cycle in which H queues none, and V queues no scrub while its pulse is owed. It counts write-backs, so an upset found by both ports of a frame counts once. An upset on a word that an upload overwrites before its scrub is queued is corrected in the data but not counted.
 
-``tap_uncorrectable`` pulses in cycle r + 6 for a checked, not stale read of an uncorrectable word, with the word on ``tap_error_channel`` and ``tap_error_addr``. Each channel remembers the last word that it reported and does not report it again until a write is performed to that word, so one bad word gives one report and not two per frame. When both channels report in one cycle, H is reported and V waits for its next read. When a correction and a report fall in the same cycle, the error outputs name the uncorrectable word. A word can be reported twice when the input stops on it, or when the channel performs a write in the reporting cycle.
+``tap_uncorrectable`` gives one pulse per uncorrectable word, with the word on ``tap_error_channel`` and ``tap_error_addr``. A word is reported once, and again only after a write has been performed to it, for any number of bad words in either channel. When a correction and a report fall in the same cycle, the error outputs name the uncorrectable word.
+
+The report map holds a reported bit per word and channel. It is 2,048 words of {parity, V, H} in one DP16KD, with one read port and one write port. A read of word w in cycle r is a report candidate when it is checked, uncorrectable and not stale, and in cycle r + 4 no write to w is queued (upload, fault write or scrub), staged or taken at the upload port. The candidate is registered in cycle r + 5. One operation per cycle starts on the map in the next cycle, in this order of priority:
+
+* a clear of the staged upload's word and channel (the upload was taken in the cycle before),
+* a lookup of the port A candidates, for H and V at once, since both banks read the same word,
+* a lookup of the port B candidates.
+
+An operation reads the map in its first cycle (r + 6 for a lookup). The map word is registered two cycles later (r + 8), where the operation decides and writes the word back with fresh parity, and ``tap_uncorrectable`` pulses in the cycle after (r + 9). A lookup reports H when the H bit is clear and sets it. It reports V when the V bit is clear and H is not reported in the same cycle, and only then sets the V bit. A clear clears the bit of its channel. The two writes that an operation's read can miss, those of the two operations before it, are forwarded from registers, so the operations act in their order.
+
+A candidate that gets no operation is dropped, and the word is looked up again at a later read. Port A reads every word once per frame or sweep and gives way only to a clear. A bad word is therefore reported at the latest by the first port A read after it went bad that is a candidate, or by the next one when the other channel reported the same word in that cycle, unless a clear took the cycle of that lookup. A port B candidate that loses, or a V report that waits for H, is at most one frame or one sweep late.
+
+The clear of an upload starts two cycles after the port takes it. Every read made five or more cycles before the take has started its lookup by then or was dropped, and every later read of the word is not a candidate while the write is pending, or is stale. A read after the performed write starts its lookup at least eight cycles after the clear. The first report after the write therefore concerns the new word, so an upload of a bad codeword (a fault write with two mask bits) is reported again, and an upload of a good word rearms the report for a later error. A scrub write does not clear the bit. It can meet a reported word only after a third upset in that word has made it look correctable.
+
+An uncorrectable word that an upload replaces before any of its lookups is made is never reported, although the frames that read it are marked corrupt.
 
 Frame marks
 -----------
@@ -217,6 +232,8 @@ Hold and reset
 
 ``rst`` clears everything except the RAM contents and is asserted asynchronously. ``upload_ready`` is low while ``rst`` is high. A sample and an upload are taken in the first cycle after ``rst`` falls. A frame cut off by ``rst``, ``hold`` or a slip ends without its last word, and the next output word is a frame start.
 
+The report map is wiped in the 2,048 cycles after ``rst`` falls, and no lookup is made meanwhile. Every uncorrectable word is therefore reported once more after a reset, at its first port A read after the wipe.
+
 Fault injection
 ---------------
 
@@ -236,6 +253,8 @@ Resources and timing
 --------------------
 
 The full image stretched the routing of the front end by about 1.8 times, so the unit is timed out of context against 160 MHz. With the triplicated queue (the run record of the front end, run 8) it uses 5,122 LUT4, 264 CCU2C, 4,969 flip-flops, 37 DP16KD and 16 MULT18X18D, and reaches 132.8, 131.7 and 129.8 MHz on seeds 1, 2 and 3. It therefore meets the 128 MHz unit target on all three seeds and misses the 160 MHz target on all three. Every worst path now runs from a voted copy of a slot address or valid bit through the slot compares into a copy of the same group. The cross-channel scrub grant is gone, because each channel grants its own scrubs into its own scrub slot. These figures predate the triplicated ahead and fresh bits, which put a vote between those registers and the RAM write enables, and the unit has not been placed and routed again since.
+
+With the report map, ``runs/pfb/ooc.sh`` gave 130.2, 124.6 and 126.2 MHz on seeds 1, 2 and 3, with 5,052 LUT4, 270 CCU2C, 5,059 flip-flops, 38 DP16KD and 16 MULT18X18D. The RTL before it, with one remembered word per channel, gave 124.2, 116.8 and 111.0 MHz in the same session (5,140 LUT4, 5,020 flip-flops, 37 DP16KD), so these runs no longer reproduce the figures above, and the 128 MHz unit target is met on seed 1 only. The worst paths still run through the tap queue (8.02 ns on seed 2, into a copy of ``bank_v.u_queue``). The latest report map endpoints on seed 2 arrive at 6.33 ns (the enable of ``tap_error_addr``) and 6.31 ns (``stored3`` from the EBR output), from a run with the detailed timing report read by ``flow/endpoints.py``.
 
 Each multiplier is a MULT18X18D with its input and output registers (``pfb_multiply``), instantiated because Yosys does not pack registers into the block. nextpnr does not time the path between the two internal registers. In simulation ``pfb_multiply`` is a behavioral model with the same two registers, so the instance and its parameters are checked only by synthesis.
 
@@ -260,7 +279,7 @@ Verification
    * - single-bit upsets
      - five upsets in data, Hamming and parity bits of both channels, and word 600 of both channels found by the same read, outputs unchanged, one ``tap_corrected`` per upset with its word (the V pulse of word 600 one cycle after the H pulse), words clean afterwards
    * - double-bit errors
-     - frames that read the word are corrupt, one report per word, a reload clears it and a second error on the reloaded word is reported again
+     - two words with two errors in each channel (H 300 and 1151, V 1900 and 147, which port B reads with 1900), frames that read them are corrupt, one report per word, a reload clears it and a second error on the reloaded word is reported again
    * - R4 scrub and upload on one word
      - upset on word q, then an upload of q taken from 8 cycles before to 40 cycles after the read that finds the upset, both channels, and on words 1023 and 1024 an upload written by the other port one cycle after that read, the RAM holds the upload at the end in every case
    * - tap-change marks
@@ -279,5 +298,7 @@ Verification
      - after a reset, one lost word in mid-frame, a repeated word, the last five words of a frame lost, a whole frame lost (found by ``in_gap`` alone) and a capture that starts again on a frame start, with 10% gaps in ``in_valid`` in part. Every output frame start lies on index 0 of the grid, four frames are cut (300, 301, 2,043 and 1,000 words), and 42 frames are marked corrupt (seven after the reset and after each slip)
    * - prototype taps
      - nine frames with ``rtl/pfb/pfb_taps.hex``
+
+On the RTL with the report map, ``tests/pfb/run.sh`` gave 13 passed, 0 failed, and its capture slips step 14 passed, 0 failed. The double-bit test with two bad words per channel, run on the RTL before the map, failed with 5, 7, 5 and 6 reports of the four words instead of 2, 1, 1 and 1.
 
 On the RTL with the frame alignment, ``tests/pfb/run.sh`` gave 13 passed, 0 failed. The capture slips test was also run on a copy of the earlier ``pfb_frontend.v`` that takes the two new ports and ignores them, and it failed as it should: 4,543 unexpected output words, 36 frame starts off the grid, one cut frame instead of four and 7 marked frames instead of 42.

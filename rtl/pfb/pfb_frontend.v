@@ -317,8 +317,6 @@ module pfb_frontend #(
     wire        bad_ha, bad_hb, bad_va, bad_vb;
     wire        fresh_ha, fresh_hb, fresh_va, fresh_vb;
     wire [10:0] error_address_ha, error_address_hb, error_address_va, error_address_vb;
-    wire [10:0] check_address_ha, check_address_hb, check_address_va, check_address_vb;
-    wire        write_ha, write_hb, write_va, write_vb;
     wire        upload_written_h, upload_written_v;
     wire        upset_h, upset_v;
 
@@ -333,8 +331,7 @@ module pfb_frontend #(
         .taps_a(taps_ha), .taps_b(taps_hb),
         .uncorrectable_a(bad_ha), .uncorrectable_b(bad_hb), .report_a(fresh_ha), .report_b(fresh_hb),
         .error_address_a(error_address_ha), .error_address_b(error_address_hb),
-        .check_address_a(check_address_ha), .check_address_b(check_address_hb),
-        .write_a(write_ha), .write_b(write_hb), .upload_written(upload_written_h),
+        .upload_written(upload_written_h),
         .upset(upset_h)
     );
 
@@ -349,8 +346,7 @@ module pfb_frontend #(
         .taps_a(taps_va), .taps_b(taps_vb),
         .uncorrectable_a(bad_va), .uncorrectable_b(bad_vb), .report_a(fresh_va), .report_b(fresh_vb),
         .error_address_a(error_address_va), .error_address_b(error_address_vb),
-        .check_address_a(check_address_va), .check_address_b(check_address_vb),
-        .write_a(write_va), .write_b(write_vb), .upload_written(upload_written_v),
+        .upload_written(upload_written_v),
         .upset(upset_v)
     );
 
@@ -374,52 +370,94 @@ module pfb_frontend #(
     wire scrub_v = grant_va | grant_vb;
 
     // UNCORRECTABLE REPORTS
-    // Each channel remembers the last word reported and reports it again
-    // only after a write to that word, so a bad word read twice per frame
-    // gives one report. The compare with the remembered word is made a
-    // cycle ahead. The word is not remembered if the channel writes any
-    // word in the reporting cycle, which may repeat a report but never
-    // hides one.
-    reg         known_h, known_v;
-    reg  [10:0] known_address_h, known_address_v;
-    reg         known_ha, known_hb, known_va, known_vb;
+    // The map holds a reported bit per word and channel. One operation per
+    // cycle reads a map word and writes it back two cycles later: a clear
+    // for the staged upload, else a lookup of the port A reads, else one of
+    // the port B reads. A lookup that loses is dropped,
+    // and its word is found again at a later read. The two writes that the
+    // read of an operation can miss are forwarded from registers.
+    // A map word that fails its parity counts as unreported, so an upset
+    // there can only repeat a report. After reset the map is wiped, and
+    // lookups wait for the 2,048 cycles of the wipe.
+    reg  [11:0] wipe;                      // next word to wipe, bit 11 set when done
+    reg         clear1, clear2, clear3;
+    reg         lookup1, lookup2, lookup3;
+    reg  [1:0]  channels1, channels2, channels3;   // {V, H}
+    reg  [10:0] word1, word2, word3, word4;
+    reg         written4;
+    reg  [1:0]  bits4, bits5;              // map word as written
+    reg         near3, far3;               // word3 written one or two edges ago
+    reg  [2:0]  stored3;                   // {parity, V, H} as read
+    wire [2:0]  map_q;
 
-    // A word reported in this cycle counts as known in the compare made for
-    // the next one, because words 1,023 and 1,024 come back on the other
-    // port one cycle later.
-    wire        report_ha, report_hb, report_va, report_vb;
-    wire        report_h       = report_ha | report_hb;
-    wire        report_v       = ~report_h & (report_va | report_vb);
-    wire [10:0] report_address = report_ha ? error_address_ha :
-                                 report_hb ? error_address_hb :
-                                 report_va ? error_address_va : error_address_vb;
-    wire        remember_h     = report_h & ~(write_ha | write_hb);
-    wire        remember_v     = report_v & ~(write_va | write_vb);
+    wire        wiping = ~wipe[11];
+    wire        clear0 = staged_h | staged_v;
+    wire        look_a = fresh_ha | fresh_va;
+    wire        look_b = fresh_hb | fresh_vb;
 
-    always @(posedge clk) begin
-        known_ha <= (known_h & known_address_h == check_address_ha) | (remember_h & report_address == check_address_ha);
-        known_hb <= (known_h & known_address_h == check_address_hb) | (remember_h & report_address == check_address_hb);
-        known_va <= (known_v & known_address_v == check_address_va) | (remember_v & report_address == check_address_va);
-        known_vb <= (known_v & known_address_v == check_address_vb) | (remember_v & report_address == check_address_vb);
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            wipe     <= 12'd0;
+            clear1   <= 1'b0;
+            clear2   <= 1'b0;
+            clear3   <= 1'b0;
+            lookup1  <= 1'b0;
+            lookup2  <= 1'b0;
+            lookup3  <= 1'b0;
+            written4 <= 1'b0;
+        end else begin
+            if (wiping)
+                wipe <= wipe + 12'd1;
+            clear1   <= ~wiping & clear0;
+            lookup1  <= ~wiping & ~clear0 & (look_a | look_b);
+            clear2   <= clear1;
+            lookup2  <= lookup1;
+            clear3   <= clear2;
+            lookup3  <= lookup2;
+            written4 <= clear3 | lookup3;
+        end
     end
 
-    assign report_ha = fresh_ha & ~known_ha;
-    assign report_hb = fresh_hb & ~known_hb;
-    assign report_va = fresh_va & ~known_va;
-    assign report_vb = fresh_vb & ~known_vb;
+    wire [1:0] kept     = ^stored3 ? 2'b00 : stored3[1:0];
+    wire [1:0] previous = near3 ? bits4 : far3 ? bits5 : kept;
+    wire       report_h = lookup3 & channels3[0] & ~previous[0];
+    wire       report_v = lookup3 & channels3[1] & ~previous[1] & ~report_h;
+    wire [1:0] map_next = clear3 ? previous & ~channels3 : previous | {report_v, report_h};
+
+    always @(posedge clk) begin
+        if (clear0) begin
+            channels1 <= {staged_v, staged_h};
+            word1     <= staged_address;
+        end else if (look_a) begin
+            channels1 <= {fresh_va, fresh_ha};
+            word1     <= fresh_ha ? error_address_ha : error_address_va;
+        end else begin
+            channels1 <= {fresh_vb, fresh_hb};
+            word1     <= fresh_hb ? error_address_hb : error_address_vb;
+        end
+        channels2 <= channels1;
+        word2     <= word1;
+        stored3   <= map_q;
+        channels3 <= channels2;
+        word3     <= word2;
+        near3     <= (clear3 | lookup3) & word3 == word2;
+        far3      <= written4 & word4 == word2;
+        word4     <= word3;
+        bits4     <= map_next;
+        bits5     <= bits4;
+    end
+
+    pfb_report_ram report_map (
+        .clk(clk), .read_address(word1), .q(map_q),
+        .write(wiping | clear3 | lookup3), .write_address(wiping ? wipe[10:0] : word3),
+        .data(wiping ? 3'd0 : {^map_next, map_next})
+    );
 
     wire [10:0] scrub_address_h = grant_ha ? error_address_ha : error_address_hb;
     wire [10:0] scrub_address_v = grant_va ? error_address_va : error_address_vb;
 
-    wire cleared_h = (write_ha & known_address_h == read_address) | (write_hb & known_address_h == ~read_address);
-    wire cleared_v = (write_va & known_address_v == read_address) | (write_vb & known_address_v == ~read_address);
-
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            known_h           <= 1'b0;
-            known_v           <= 1'b0;
-            known_address_h   <= 11'd0;
-            known_address_v   <= 11'd0;
             tap_corrected     <= 1'b0;
             tap_uncorrectable <= 1'b0;
             tap_error_channel <= 1'b0;
@@ -427,18 +465,6 @@ module pfb_frontend #(
             owed_v            <= 1'b0;
             owed_address_v    <= 11'd0;
         end else begin
-            if (report_h && !(write_ha || write_hb))
-                known_h <= 1'b1;
-            else if (report_h || cleared_h)
-                known_h <= 1'b0;
-            if (report_v && !(write_va || write_vb))
-                known_v <= 1'b1;
-            else if (report_v || cleared_v)
-                known_v <= 1'b0;
-            if (report_h)
-                known_address_h <= report_address;
-            if (report_v)
-                known_address_v <= report_address;
             tap_corrected     <= scrub_h | scrub_v | owed_v;
             tap_uncorrectable <= report_h | report_v;
             owed_v            <= scrub_h & (scrub_v | owed_v);
@@ -446,7 +472,7 @@ module pfb_frontend #(
                 owed_address_v <= scrub_address_v;
             if (report_h || report_v) begin
                 tap_error_channel <= report_v;
-                tap_error_addr    <= report_address;
+                tap_error_addr    <= word3;
             end else if (scrub_h) begin
                 tap_error_channel <= 1'b0;
                 tap_error_addr    <= scrub_address_h;

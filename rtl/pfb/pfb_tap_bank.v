@@ -31,11 +31,7 @@ module pfb_tap_bank #(
     output wire        report_b,
     output wire [10:0] error_address_a,   // words of the requests and reports
     output wire [10:0] error_address_b,
-    output wire [10:0] check_address_a,   // words checked this cycle
-    output wire [10:0] check_address_b,
 
-    output wire        write_a,           // performed this cycle
-    output wire        write_b,
     output wire        upload_written,
     output reg         upset              // a queue copy disagreed or a check failed
 );
@@ -155,8 +151,9 @@ module pfb_tap_bank #(
     wire attempt_a = |match_a;
     wire attempt_b = |match_b;
 
-    assign write_a        = |done_a;
-    assign write_b        = |done_b;
+    wire write_a = |done_a;
+    wire write_b = |done_b;
+
     assign upload_written = upload_a | upload_b;
 
     reg [SLOTS-1:0] ahead_next_a, ahead_next_b;
@@ -208,8 +205,6 @@ module pfb_tap_bank #(
     assign taps_b          = data3_b;
     assign uncorrectable_a = checked4_a & uncorrectable4_a;
     assign uncorrectable_b = checked4_b & uncorrectable4_b;
-    assign check_address_a = address4_a;
-    assign check_address_b = address4_b;
 
     // SLOT SELECTION
     // An upload merges into the entry of its address, which takes the new
@@ -249,7 +244,10 @@ module pfb_tap_bank #(
     // Checked four cycles after the read and registered, then queued in the
     // fifth. A request is dropped when its word was written since the read,
     // when a write to the word is queued, staged or taken at the port, or
-    // when the other registered request names the same word.
+    // when the other registered request names the same word. A report is
+    // dropped on the first two grounds, because the front end forgets a
+    // reported word when the port takes a write to it, not when the write
+    // is performed.
     // Dropping a request is always safe, so each request is kept twice and
     // raised only when both copies agree.
     // The word address and codeword of a request are single copies. They
@@ -268,14 +266,16 @@ module pfb_tap_bank #(
     wire raised_a = request5_a & request_copy_a;
     wire raised_b = request5_b & request_copy_b;
 
-    wire blocked4_a = queued_a
+    wire pending4_a = queued_a
                     || (insert_valid && insert_address == address4_a)
-                    || (accept_valid && accept_address == address4_a)
+                    || (accept_valid && accept_address == address4_a);
+    wire pending4_b = queued_b
+                    || (insert_valid && insert_address == address4_b)
+                    || (accept_valid && accept_address == address4_b);
+    wire blocked4_a = pending4_a
                     || (raised_a && address5_a == address4_a)
                     || (raised_b && address5_b == address4_a);
-    wire blocked4_b = queued_b
-                    || (insert_valid && insert_address == address4_b)
-                    || (accept_valid && accept_address == address4_b)
+    wire blocked4_b = pending4_b
                     || (raised_a && address5_a == address4_b)
                     || (raised_b && address5_b == address4_b);
 
@@ -292,8 +292,8 @@ module pfb_tap_bank #(
         end else begin
             request5_a <= request4_a;
             request5_b <= request4_b;
-            report5_a  <= checked4_a & fresh4_a & uncorrectable4_a;
-            report5_b  <= checked4_b & fresh4_b & uncorrectable4_b;
+            report5_a  <= checked4_a & fresh4_a & uncorrectable4_a & ~pending4_a;
+            report5_b  <= checked4_b & fresh4_b & uncorrectable4_b & ~pending4_b;
         end
     end
 

@@ -5,7 +5,7 @@ out=${OUT:-build/pfb/ooc}
 mkdir -p "$out"
 
 yosys -q -l "$out/synth.log" -p "read_verilog -DSYNTHESIS rtl/common/secded_enc.v rtl/common/secded_dec.v \
-    rtl/pfb/pfb_tap_ram.v rtl/pfb/pfb_delay_ram.v rtl/pfb/pfb_tap_read.v rtl/pfb/pfb_tap_bank.v rtl/pfb/pfb_multiply.v rtl/pfb/pfb_filter.v \
+    rtl/pfb/pfb_tap_ram.v rtl/pfb/pfb_delay_ram.v rtl/pfb/pfb_report_ram.v rtl/pfb/pfb_tap_read.v rtl/pfb/pfb_tap_bank.v rtl/pfb/pfb_multiply.v rtl/pfb/pfb_filter.v \
     rtl/pfb/pfb_frontend.v rtl/ctrl/tmr_copy.v rtl/ctrl/tmr_group.v; \
     synth_ecp5 -nowidelut -top pfb_frontend -json $out/pfb_frontend.json; tee -o $out/stat.txt stat; \
     select -module pfb_frontend t:DP16KD; tee -o $out/ebr.txt dump"

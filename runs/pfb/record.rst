@@ -272,3 +272,51 @@ With run 7, ``tests/pfb/run.sh`` ended with ``10 passed, 0 failed`` in 32 s of w
 * The stage 1 compare of the stale mark moved to stage 2 (``address1 == next_port_address`` in place of ``address == next_port_address`` in ``pfb_tap_read.v``) passed all ten tests. In a stream without gaps a write one cycle after a checked read can only come from the other port on words 1023 and 1024, which port A and port B read in consecutive cycles, and the R4 test had no case there. Two cases were added: an upset on word 1024 (channel H) and on word 1023 (channel V), found by one port, and an upload written by the other port in the next cycle. The mutant then ended ``9 passed, 1 failed`` with "word 1024 of channel 0: upload -2 cycles from the read was overwritten". The committed RTL of run 6 passes the new cases.
 
 During development the tests found a testbench race (the upload handshake sampled at the clock edge under Verilator), a reference that kept the output of a token whose output register was cleared by ``rst``, and a second report of an uncorrectable word whose reload had been performed at the read that found it. The last was an RTL fault, fixed by applying the stale rule to reports.
+
+Report map
+----------
+
+With two uncorrectable words in one channel, the front end reported each of them at every read. Each channel remembered one reported word (``known_h``, ``known_address_h`` and the V copies), so the second word displaced the first and every read of either was new again, up to twice per frame per word. The report bit now lives in a map of 2,048 x {parity, V, H} in one EBR (``pfb_report_ram``), read and written back by one operation per cycle, with a clear when an upload is staged. The unit note gives the rules.
+
+The double-bit test now has two bad words in each channel, V 147 being the word that port B reads with V 1900. On the RTL before the map it failed, and with the map it passed::
+
+    FAIL double-bit errors marked and reported
+         word 300 of H reported 5 times, expected 2 (before and after reload)
+         word 1900 of V reported 7 times, expected 1
+         word 1151 of H reported 5 times, expected 1
+         word 147 of V reported 6 times, expected 1
+
+``tests/pfb/run.sh`` on the new RTL ended ``13 passed, 0 failed`` and the capture slips step ``14 passed, 0 failed``, with the Verilator lint clean.
+
+Two stimuli were also run by hand from scripts in the build folder, which are not committed. The first made 64 to 66 words bad in both channels (pairs w and 2047 - w, the same word in both channels, words 0, 1023, 1024 and 2047, and random words) within 130 cycles, with ten single-bit upsets, 10% input gaps, 6,144 cycles without samples, and 16 reloads, half of them fault writes with two mask bits. Over seeds 1 to 5 every word was reported exactly as often as it was made bad (72 to 74 reports). The RTL before the map gave 1,035 reports for 74 on seed 1. The second placed about 108 uploads, good words and fault writes, from 10 cycles before to 44 cycles after a read of an already reported word. Seeds 1 and 3 gave exactly the expected reports. Seed 2 missed one report (H word 589, 161 reports for 162): the testbench's request queue was backed up, so uploads were staged in close succession, and a clear took the cycle of the word's only port A lookup before its reload, while its two port B lookups lost to port A lookups of the bad word 1458. That is the documented rule, in which a bad word replaced before any lookup is made is not reported.
+
+``runs/pfb/ooc.sh`` was run on the RTL before the map and with it, in the same session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - LUT4, FF, DP16KD
+   * - before the map
+     - 124.19
+     - 116.81
+     - 111.04
+     - 5,140, 5,020, 37
+   * - with the map
+     - 130.21
+     - 124.63
+     - 126.21
+     - 5,052, 5,059, 38
+
+::
+
+    seed 2: ERROR: Max frequency for clock 'clk': 124.63 MHz (FAIL at 160.00 MHz)
+    Info:                          Sink bank_v.u_queue.tmr_c.state_TRELLIS_FF_Q_49.DI
+    Info: 1.71 ns logic, 6.32 ns routing
+
+The worst paths of all six runs end in the tap queue (``u_queue`` or ``u_ahead`` copies). A seed 2 run with ``--detailed-timing-report``, read by ``flow/endpoints.py --margin 6.25``, put the latest map endpoints at 6.33 ns (the enable of ``tap_error_addr``), 6.31 ns (``stored3`` from the EBR output) and 6.23 ns (the map's data input), against 8.02 ns for the worst queue endpoint. The check of the triplicated groups passed (10 passed, 0 failed), and all 38 DP16KD came out READBEFOREWRITE on both ports.
+
+Not checked: the map is not in the fault campaign's list of protected memories, its parity was exercised only by reasoning, not by an injected upset, and no Murphi model covers its forwarding. The whole image was not placed again.

@@ -307,7 +307,8 @@ def test_single_upset(bench):
 
 
 def test_double_error(bench):
-    """Double-bit errors mark frames and report the word, a reload clears them."""
+    """Double-bit errors in two words of each channel mark frames and report
+    each word once, a reload clears them."""
     s = Stimulus(4)
     s.reset()
     s.stream(14 * FRAME)
@@ -315,6 +316,9 @@ def test_double_error(bench):
     start = 16 + 7 * FRAME + 100
     s.request(start, 0, 300, bench.taps[0][300] & ((1 << 64) - 1), fault=True, mask=(1 << 3) | (1 << 40))
     s.request(start + 10, 1, 1900, bench.taps[1][1900] & ((1 << 64) - 1), fault=True, mask=(1 << 66) | (1 << 9))
+    # a second word in each channel, in V the word that port B reads with 1900
+    s.request(start + 20, 0, 1151, bench.taps[0][1151] & ((1 << 64) - 1), fault=True, mask=(1 << 12) | (1 << 50))
+    s.request(start + 30, 1, 147, bench.taps[1][147] & ((1 << 64) - 1), fault=True, mask=(1 << 0) | (1 << 70))
     reload_data = random_word(rng)
     s.request(start + 2 * FRAME + 500, 0, 300, reload_data)
     s.request(start + 4 * FRAME, 0, 300, reload_data, fault=True, mask=(1 << 1) | (1 << 2))
@@ -326,8 +330,10 @@ def test_double_error(bench):
     reports = [(c, a) for _, c, a in log["uncorrectable"]]
     check.expect(reports.count((0, 300)) == 2, "word 300 of H reported %d times, expected 2 (before and after reload)"
                  % reports.count((0, 300)))
-    check.expect(reports.count((1, 1900)) == 1, "word 1900 of V reported %d times" % reports.count((1, 1900)))
-    check.expect(len(reports) == 3, "unexpected reports %s" % reports)
+    for channel, address in ((1, 1900), (0, 1151), (1, 147)):
+        check.expect(reports.count((channel, address)) == 1, "word %d of %s reported %d times, expected 1"
+                     % (address, "HV"[channel], reports.count((channel, address))))
+    check.expect(len(reports) == 5, "unexpected reports %s" % reports[:12])
     corrupt = sum(1 for v in log["outputs"].values() if v[3])
     check.expect(corrupt > 7, "double-bit errors marked no frame")
     return check
