@@ -636,32 +636,31 @@ def check_expected_events(checks, segments):
 
 
 def check_event_budget(checks, segments, path):
-    """Events of one code at most once per interval (specification, Link
-    budget), for scenarios that log the interval length and the time that
-    an event may wait behind packets on the link: any three events of one
-    code span more than one interval, and the run holds no more of them
-    than the intervals that it touches."""
+    """Events of one code at most once in 8.192 ms (interface specification,
+    Event), for scenarios that log the spacing and the time that an event
+    may wait behind packets on the link: the millisecond counts in the
+    headers of two events of one code differ by at least 8, and they reach
+    the node at least the spacing less that wait apart."""
     budget = [line.split() for line in open(path) if line.startswith("event_budget ")]
     if not budget:
         return
-    interval, slack = float(budget[0][1]), float(budget[0][2])
-    times = {}
+    spacing, slack = float(budget[0][1]), float(budget[0][2])
+    found = {}
     for segment in segments:
         for packet in segment.packets:
             data = packet["data"]
             if packet["end"] == "eop" and len(data) == 22 and data[2] == EVENT:
-                times.setdefault(data[16], []).append(packet["time"])
-    start = segments[0].start if segments else 0.0
-    end = max([s.end for s in segments if s.end is not None], default=start)
-    allowed = int(np.ceil((end - start) / interval)) + 1
-    for code in sorted(set(times) | {4}):
-        found = sorted(times.get(code, []))
-        bursts = [(found[i], found[i + 2]) for i in range(len(found) - 2) if found[i + 2] - found[i] <= interval - slack]
-        checks.record("event_budget", not bursts and len(found) <= allowed,
-                      "code 0x%02x: %d events in %.1f us (at most %d), %d runs of three within one interval of "
-                      "%.1f us%s" % (code, len(found), (end - start) / 1000.0, allowed, len(bursts),
-                                     interval / 1000.0, ", the first from %.1f to %.1f us" % (
-                                         bursts[0][0] / 1000.0, bursts[0][1] / 1000.0) if bursts else ""))
+                found.setdefault(data[16], []).append((packet["time"], int.from_bytes(data[8:12], "big")))
+    for code in sorted(set(found) | {4}):
+        events = sorted(found.get(code, []))
+        close = [(a, b) for a, b in zip(events, events[1:])
+                 if b[0] - a[0] < spacing - slack or (b[1] - a[1]) % (1 << 32) < 8]
+        checks.record("event_budget", not close,
+                      "code 0x%02x: %d events, %d following the one before within %.1f us or 8 ms of header time%s" % (
+                          code, len(events), len(close), spacing / 1000.0,
+                          ", the first at %.1f and %.1f us (ms counts %d and %d)" % (
+                              close[0][0][0] / 1000.0, close[0][1][0] / 1000.0, close[0][0][1], close[0][1][1])
+                          if close else ""))
 
 
 def check_resume(checks, segment):

@@ -28,7 +28,8 @@ SOURCES=""
 for pattern in $(cat flow/rfi_top.f); do
     SOURCES="$SOURCES +incdir+$RTL_ROOT/$(dirname $pattern) $(ls $RTL_ROOT/$pattern)"
 done
-verilator --binary --timing -j 8 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+# JOBS sets the compile jobs, fewer on a machine short of memory
+verilator --binary --timing -j ${JOBS:-8} --top-module tb_top -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --Mdir $BUILD/obj -o tb_top +incdir+tests/top +incdir+$BUILD \
     -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O2 OPT_GLOBAL=-O1" \
     $MODELS $SOURCES tests/top/adc_model.sv tests/top/spw_node.sv tests/top/tb_top.sv \

@@ -32,6 +32,19 @@
                         window / 1000.0, window / period_96, window / period_72));
     endtask
 
+    // An event of a code follows the one before by at least 8.192 ms
+    // (interface specification, Event), so an event 0x01 or 0x02 of a second
+    // outage can wait that long.
+    task automatic outage_wait_events(input integer code, input integer count);
+        automatic realtime start = $realtime;
+        while (node_nom.event_seen[code] + node_red.event_seen[code] < count && $realtime - start < 9192000.0)
+            #1000;
+        check($sformatf("event_%0d_%0d", code, segment), node_nom.event_seen[code] + node_red.event_seen[code] >= count,
+              $sformatf("%0d events 0x%02x, %0d expected, %0.1f us after the wait began",
+                        node_nom.event_seen[code] + node_red.event_seen[code], code, count,
+                        ($realtime - start) / 1000.0));
+    endtask
+
     // One flipped twiddle word of the B = 2,048 unit of an FFT. It must be
     // written back, or rebuilt from its mirror, within 5,640 cycles of the
     // backup clock (225.6 us).
@@ -132,7 +145,7 @@
         check("switches_returned", !dut.clocks.dsp96_switch.current && !dut.clocks.dsp72_switch.current,
               "dsp96 and dsp72 back on the PLL");
         outage_clock_window("return_clock_rate", $realtime, 20000.0, 1000.0 / 96.0, 1000.0 / 72.0);
-        wait_trained(trained_before);
+        outage_wait_events(2, trained_before + 1);
         read_register(0, 32'h0008, 32'h00F, 32'h00F);
         if (upset)
             check("tap_word_after_outage", dut.front_end.bank_h.ram.memory[1500] == clean,
@@ -175,6 +188,7 @@
         adc_outage(1500000.0, 1'b1, lock_ns, short_outage ? 2 : 1);
         wait_intervals(4, 4000000.0);
         read_register(0, 32'h00CC, short_outage ? 2 : 1);
+        outage_wait_events(1, short_outage ? 2 : 1);
         #300000;
 
         check("node_errors", node_nom.credit_errors == 0 && node_red.credit_errors == 0,

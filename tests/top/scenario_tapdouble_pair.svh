@@ -12,9 +12,11 @@
     real pair_interval_ns = 0.0;              // committed interval, M frames of 21.33 us
     localparam real PAIR_INTERVAL_TRAFFIC_NS = 80680.0;
 
-    // An event may wait on the link behind one flags packet, a housekeeping
-    // packet and a reply with their guards, so the checker takes the event
-    // spacing at the node less this.
+    // Events of one code leave at most once in 8.192 ms. An event may wait
+    // on the link behind one flags packet, a housekeeping packet and a reply
+    // with their guards, so the checker takes the spacing at the node less
+    // this.
+    localparam real PAIR_EVENT_SPACING_NS = 8192000.0;
     localparam real PAIR_EVENT_SLACK_NS = 60000.0;
 
     task automatic pair_quiet_reads(input integer count);
@@ -62,16 +64,25 @@
         return node_nom.event_seen[4] + node_red.event_seen[4];
     endfunction
 
+    task automatic pair_wait_events(input integer count, input realtime since);
+        automatic realtime start = $realtime;
+        while (pair_events() < count && $realtime - start < PAIR_EVENT_SPACING_NS + 1000000.0)
+            #10000;
+        check("pair_events_arrived", pair_events() >= count,
+              $sformatf("%0d events 0x04 arrived, %0d expected, %0.1f us after the deposit", pair_events(), count,
+                        ($realtime - since) / 1000.0));
+    endtask
+
     initial if (scenario_is("tapdouble_pair")) begin
         automatic bit [71:0] clean_first  = dut.front_end.bank_h.ram.memory[368];
         automatic bit [71:0] clean_second = dut.front_end.bank_h.ram.memory[1151];
         automatic integer    trained_before;
-        automatic realtime   made, stopped, waited;
+        automatic realtime   made, stopped;
 
         open_log();
         power_up();
         pair_interval_ns = committed_frames() * 2048.0 / 0.096;
-        $fwrite(log_fd, "event_budget %0.3f %0.3f\n", pair_interval_ns, PAIR_EVENT_SLACK_NS);
+        $fwrite(log_fd, "event_budget %0.3f %0.3f\n", PAIR_EVENT_SPACING_NS, PAIR_EVENT_SLACK_NS);
         start_adc();
         wait_trained(0);
         wait_intervals(1, 2000000.0);
@@ -100,6 +111,11 @@
         check("pair_last_stopped", reply_data_out == 368 || reply_data_out == 1151,
               $sformatf("TAP_LAST_UNCORRECTABLE reads %0d, one of the two words expected", reply_data_out));
 
+        // The second event follows the first after the spacing of its code.
+        // A third report before it left would replace its detail, so the
+        // run waits for it.
+        pair_wait_events(2, made);
+
         // SAMPLES ARRIVING
         // Each bad word is now read twice per frame, and every frame is marked.
         segment = segment + 1;
@@ -125,15 +141,10 @@
         read_register(0, 32'h0084, 3);
         read_register(0, 32'h0088, 368);
 
-        // Events of one code may be held back to the next interval, so the
-        // run waits for the three reports, then two intervals for any extra.
-        waited = $realtime;
-        while (pair_events() < 3 && $realtime - waited < 10000000.0)
-            #10000;
-        check("pair_events_arrived", pair_events() >= 3,
-              $sformatf("%0d events 0x04 arrived, 3 expected, %0.1f us after the last deposit",
-                        pair_events(), ($realtime - waited + 200000.0) / 1000.0));
-        #(2 * pair_interval_ns);
+        // Any further report shows in the count, which the spacing does not
+        // hold back.
+        pair_wait_events(3, $realtime - 200000.0);
+        #300000;
         expect_marks("corrupt", made, made + 2 * 21333.3, $realtime, $realtime);
         read_register(0, 32'h0084, 3);
 
