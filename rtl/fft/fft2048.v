@@ -16,7 +16,8 @@ module fft2048 (
     output reg  [17:0] out_im,
     output reg         out_corrupt,
     output reg         out_tap_change,
-    output reg         parity_error
+    output reg         parity_error,
+    output wire        tmr_corrected           // a copy of a twiddle scrub slot disagreed
 );
 
     // INPUT FRAMING
@@ -91,6 +92,7 @@ module fft2048 (
     wire [1:0] twiddle_mark;
     wire [1:0] twiddle_at [0:1];
     wire [3:0] twiddle_event;                  // corrected and uncorrectable table words
+    wire [1:0] slot_corrected;
     integer    k;
 
     always @(*) begin
@@ -131,7 +133,7 @@ module fft2048 (
     wire [12:0] c1, c1r, c2, c2t, c3, c3r, c4, c4t, c5, c5r, c6, c6t, c7, c7r, c8, c8t, c9, c9r, c10, c10t, c11;
     wire [5:0]  no_parity;
     wire [11:0] no_tag;
-    wire [14:0] no_table;                      // twiddle tables in LUTs
+    wire [17:0] no_table;                      // twiddle tables in LUTs
 
     fft_stage #(.STAGE(1), .COMPLEX(0), .EBR(1)) stage1 (
         .clk(clk), .rst(rst), .in_valid(s0_valid), .in_advance(s0_valid), .in_index(s0_index), .in_re(s0_data), .in_im(18'd0),
@@ -148,7 +150,7 @@ module fft2048 (
         .clk(clk), .rst(rst), .in_valid(v2), .in_index(i2), .in_re(r2), .in_im(m2), .in_record(c2),
         .out_valid(v2t), .out_index(i2t), .out_re(r2t), .out_im(m2t), .out_record(c2t),
         .table_corrected(twiddle_event[0]), .table_uncorrectable(twiddle_event[1]),
-        .table_mark(twiddle_mark[0]), .table_mark_tag(twiddle_at[0]));
+        .table_mark(twiddle_mark[0]), .table_mark_tag(twiddle_at[0]), .slot_corrected(slot_corrected[0]));
 
     fft_stage #(.STAGE(3), .EBR(1)) stage3 (
         .clk(clk), .rst(rst), .in_valid(v2t), .in_advance(v2t), .in_index(i2t), .in_re(r2t), .in_im(m2t),
@@ -165,7 +167,7 @@ module fft2048 (
         .clk(clk), .rst(rst), .in_valid(v4), .in_index(i4), .in_re(r4), .in_im(m4), .in_record(c4),
         .out_valid(v4t), .out_index(i4t), .out_re(r4t), .out_im(m4t), .out_record(c4t),
         .table_corrected(twiddle_event[2]), .table_uncorrectable(twiddle_event[3]),
-        .table_mark(twiddle_mark[1]), .table_mark_tag(twiddle_at[1]));
+        .table_mark(twiddle_mark[1]), .table_mark_tag(twiddle_at[1]), .slot_corrected(slot_corrected[1]));
 
     fft_stage #(.STAGE(5), .EBR(1)) stage5 (
         .clk(clk), .rst(rst), .in_valid(v4t), .in_advance(v4t), .in_index(i4t), .in_re(r4t), .in_im(m4t),
@@ -194,7 +196,7 @@ module fft2048 (
         .clk(clk), .rst(rst), .in_valid(v6), .in_index(i6), .in_re(r6), .in_im(m6), .in_record(c6),
         .out_valid(v6t), .out_index(i6t), .out_re(r6t), .out_im(m6t), .out_record(c6t),
         .table_corrected(no_table[0]), .table_uncorrectable(no_table[1]),
-        .table_mark(no_table[2]), .table_mark_tag(no_table[4:3]));
+        .table_mark(no_table[2]), .table_mark_tag(no_table[4:3]), .slot_corrected(no_table[15]));
 
     fft_stage #(.STAGE(7)) stage7 (
         .clk(clk), .rst(rst), .in_valid(v6t), .in_advance(v6t), .in_index(i6t), .in_re(r6t), .in_im(m6t),
@@ -211,7 +213,7 @@ module fft2048 (
         .clk(clk), .rst(rst), .in_valid(v8), .in_index(i8), .in_re(r8), .in_im(m8), .in_record(c8),
         .out_valid(v8t), .out_index(i8t), .out_re(r8t), .out_im(m8t), .out_record(c8t),
         .table_corrected(no_table[5]), .table_uncorrectable(no_table[6]),
-        .table_mark(no_table[7]), .table_mark_tag(no_table[9:8]));
+        .table_mark(no_table[7]), .table_mark_tag(no_table[9:8]), .slot_corrected(no_table[16]));
 
     fft_stage #(.STAGE(9)) stage9 (
         .clk(clk), .rst(rst), .in_valid(v8t), .in_advance(v8t), .in_index(i8t), .in_re(r8t), .in_im(m8t),
@@ -228,7 +230,7 @@ module fft2048 (
         .clk(clk), .rst(rst), .in_valid(v10), .in_index(i10), .in_re(r10), .in_im(m10), .in_record(c10),
         .out_valid(v10t), .out_index(i10t), .out_re(r10t), .out_im(m10t), .out_record(c10t),
         .table_corrected(no_table[10]), .table_uncorrectable(no_table[11]),
-        .table_mark(no_table[12]), .table_mark_tag(no_table[14:13]));
+        .table_mark(no_table[12]), .table_mark_tag(no_table[14:13]), .slot_corrected(no_table[17]));
 
     fft_stage #(.STAGE(11)) stage11 (
         .clk(clk), .rst(rst), .in_valid(v10t), .in_advance(v10t), .in_index(i10t), .in_re(r10t), .in_im(m10t),
@@ -261,6 +263,9 @@ module fft2048 (
             out_tap_change  <= mark_tap[last_tag];
             parity_error    <= (|parity_event) || (|twiddle_event);
         end
+
+    // The scrub slots run through the FFT reset, so their flags bypass it.
+    assign tmr_corrected = |slot_corrected;
 
     always @(posedge clk) begin
         out_bin <= {i11[1], i11[2], i11[3], i11[4], i11[5], i11[6], i11[7], i11[8], i11[9], i11[10]};

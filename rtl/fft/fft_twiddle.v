@@ -17,7 +17,8 @@ module fft_twiddle #(
     output wire        table_corrected,       // table word taken for write-back
     output wire        table_uncorrectable,   // table word taken for a rebuild
     output wire        table_mark,            // a valid word was multiplied with an uncorrectable table word
-    output wire [1:0]  table_mark_tag
+    output wire [1:0]  table_mark_tag,
+    output wire        slot_corrected         // a copy of the scrub slot disagreed
 );
 
     // The EBR tables carry a SECDED code, and their decode adds two cycles.
@@ -67,7 +68,7 @@ module fft_twiddle #(
 
     // TABLE
     wire [40:0] table_word;
-    wire [33:0] word_zero, word_half;
+    wire [40:0] code_zero, code_half;
     wire        write_enable;
     wire [K-1:0] write_addr;
     wire [40:0] write_data;
@@ -79,8 +80,8 @@ module fft_twiddle #(
         .write_enable (write_enable),
         .write_addr   (write_addr),
         .write_data   (write_data),
-        .word_zero    (word_zero),
-        .word_half    (word_half)
+        .code_zero    (code_zero),
+        .code_half    (code_half)
     );
 
     // CODE
@@ -120,9 +121,15 @@ module fft_twiddle #(
         reg  [1:0] quadrant [2:5];
         reg  [40:0] code_held;
         reg  [33:0] stored;
+        reg  [6:0]  stored_check;             // parity and Hamming bits as read
         reg  [5:0]  syndrome;
         reg         check_parity;
+        reg  [6:0]  mirror_raw;               // parity and Hamming bits of the swapped read data
+        reg  [5:0]  syndrome_inverse;         // for the mirror code only
+        reg         parity_inverse;
         reg  [33:0] word_value;
+        reg  [6:0]  word_check;
+        reg  [6:0]  mirror_check;
         reg         word_corrected, word_uncorrectable;
         integer     s;
 
@@ -164,14 +171,64 @@ module fft_twiddle #(
             assign flip[i] = check_parity && syndrome_wide == POSITION;
         end
 
+        // A single error in a Hamming bit or in the parity bit itself
+        wire [6:0] check_flip;
+
+        for (b = 0; b < 6; b = b + 1) begin : g_check_flip
+            assign check_flip[b] = check_parity && syndrome == (6'd1 << b);
+        end
+        assign check_flip[6] = check_parity && syndrome == 6'd0;
+
+        // MIRROR CODE
+        // The word rebuilt from a mirror holds the mirror's data with c and s
+        // swapped, so bit i comes from bit (i + 17) mod 34, and its check bits
+        // are a fixed XOR of the mirror's data bits. They are taken from the
+        // raw read and adjusted for the bit that the decoder flips.
+        wire [33:0] mirror_mask [0:6];
+        wire [6:0]  mirror_raw_next;
+        wire [6:0]  mirror_adjust;
+        wire [33:0] copy_flip;
+        wire [31:0] copy_wide = {26'd0, ~syndrome_inverse};
+
+        for (b = 0; b < 6; b = b + 1) begin : g_mirror_mask
+            for (i = 0; i < 34; i = i + 1) begin : g_bit
+                assign mirror_mask[b][i] = hamming_mask[b][(i + 17) % 34];
+            end
+        end
+        for (i = 0; i < 34; i = i + 1) begin : g_mirror_parity
+            assign mirror_mask[6][i] = ~^{mirror_mask[0][i], mirror_mask[1][i], mirror_mask[2][i],
+                                          mirror_mask[3][i], mirror_mask[4][i], mirror_mask[5][i]};
+        end
+
+        for (i = 0; i < 34; i = i + 1) begin : g_copy_flip
+            localparam integer POSITION = data_pos(i);
+            assign copy_flip[i] = !parity_inverse && copy_wide == POSITION;
+        end
+
+        for (b = 0; b < 7; b = b + 1) begin : g_mirror
+            assign mirror_raw_next[b] = ^(code_held[33:0] & mirror_mask[b]);
+            assign mirror_adjust[b]   = |(copy_flip & mirror_mask[b]);
+        end
+
         always @(posedge clk) begin
             code_held          <= table_word;
             stored             <= code_held[33:0];
+            stored_check       <= code_held[40:34];
             syndrome           <= syndrome_next;
             check_parity       <= ^code_held;
+            mirror_raw         <= mirror_raw_next;
             word_value         <= stored ^ flip;
+            word_check         <= stored_check ^ check_flip;
+            mirror_check       <= mirror_raw ^ mirror_adjust;
             word_corrected     <= check_parity & syndrome_valid;
             word_uncorrectable <= (~check_parity & (syndrome != 6'd0)) | (check_parity & ~syndrome_valid);
+        end
+
+        // The copy is held inverted, so that synthesis cannot merge it with the
+        // decoder's syndrome.
+        always @(posedge clk) begin
+            syndrome_inverse <= ~syndrome_next;
+            parity_inverse   <= ~^code_held;
         end
 
         assign table_value    = word_value;
@@ -182,26 +239,26 @@ module fft_twiddle #(
         // word, whose c and s are this word's s and c. A request that finds the
         // slot busy is raised again at the next read of its word. The scrub state
         // has no reset, so it keeps working while the FFT is held in reset.
-        reg         job, job_rebuild;
-        reg [K-1:0] job_addr, job_mirror, sweep;
-        reg [33:0]  job_data;
-        reg [2:0]   quiet;
+        // The slot control is triplicated. The slot's code word is a single copy
+        // and is written as it stands, so an upset in it fails the word's next
+        // check instead of being sealed with a fresh code.
+        wire         job, job_rebuild;
+        wire [K-1:0] job_addr, job_mirror;
+        wire [2:0]   quiet;
+        reg  [40:0]  job_code;
+        reg  [K-1:0] sweep;
+        reg          scrub_start;
 
         initial begin
-            job         = 1'b0;
-            job_rebuild = 1'b0;
-            job_addr    = {K{1'b0}};
-            job_mirror  = {K{1'b0}};
-            job_data    = 34'd0;
+            job_code    = 41'd0;
             sweep       = {K{1'b0}};
-            quiet       = 3'd0;
+            scrub_start = 1'b1;
         end
 
-        wire [5:0] job_check;
-
-        for (b = 0; b < 6; b = b + 1) begin : g_job_check
-            assign job_check[b] = ^(job_data & hamming_mask[b]);
-        end
+        // The copies start at zero as the bitstream loads them. The pulse after
+        // configuration gives them the same start in simulation.
+        always @(posedge clk)
+            scrub_start <= 1'b0;
 
         // Reads issued before a write reach stage 5 up to three cycles after it
         // with the old code word, so no request is taken in those cycles.
@@ -215,35 +272,63 @@ module fft_twiddle #(
         // EBR returns undefined data for that read.
         assign write_enable = job && !job_rebuild && exponent[K-1:0] != job_addr;
         assign write_addr   = job_addr;
-        assign write_data   = {^{job_data, job_check}, job_check, job_data};
+        assign write_data   = job_code;
         assign idle_addr    = (job && job_rebuild) ? job_mirror : sweep;
 
-        always @(posedge clk) begin
-            if (!in_valid && !(job && job_rebuild))
-                sweep <= sweep + 1'b1;
+        // SLOT CONTROL
+        reg         job_next, rebuild_next;
+        reg [K-1:0] addr_next, mirror_next;
+        reg [2:0]   quiet_next;
+        wire        upset;
 
-            quiet <= quiet == 3'd0 ? 3'd0 : quiet - 3'd1;
+        always @(*) begin
+            job_next     = job;
+            rebuild_next = job_rebuild;
+            addr_next    = job_addr;
+            mirror_next  = job_mirror;
+            quiet_next   = quiet == 3'd0 ? 3'd0 : quiet - 3'd1;
             if (write_enable) begin
-                job   <= 1'b0;
-                quiet <= 3'd4;
+                job_next   = 1'b0;
+                quiet_next = 3'd4;
             end else if (take_corrected) begin
-                job         <= 1'b1;
-                job_rebuild <= 1'b0;
-                job_addr    <= addr_5;
-                job_data    <= word_value;
+                job_next     = 1'b1;
+                rebuild_next = 1'b0;
+                addr_next    = addr_5;
             end else if (take_uncorrectable) begin
-                job         <= 1'b1;
-                job_rebuild <= !fixed;
-                job_addr    <= addr_5;
-                job_mirror  <= {K{1'b0}} - addr_5;
-                job_data    <= addr_5 == {K{1'b0}} ? word_zero : word_half;
+                job_next     = 1'b1;
+                rebuild_next = !fixed;
+                addr_next    = addr_5;
+                mirror_next  = {K{1'b0}} - addr_5;
             end else if (mirror_read) begin
                 // A mirror that cannot be corrected either leaves the word to be found again
-                job         <= !word_uncorrectable;
-                job_rebuild <= 1'b0;
-                job_data    <= {word_value[16:0], word_value[33:17]};
+                job_next     = !word_uncorrectable;
+                rebuild_next = 1'b0;
             end
         end
+
+        tmr_group #(.WIDTH(2 * K + 5), .INIT({(2 * K + 5){1'b0}})) u_slot (
+            .clk(clk), .rst(scrub_start), .load(1'b1),
+            .d({job_next, rebuild_next, addr_next, mirror_next, quiet_next}),
+            .q({job, job_rebuild, job_addr, job_mirror, quiet}),
+            .corrected(upset));
+
+        // SLOT CODE WORD
+        // A corrected word keeps the check bits that it was read with. A rebuilt
+        // word takes check bits that were computed from the mirror's raw data and
+        // adjusted by a second copy of its syndrome, so an upset of the data or
+        // of either syndrome leaves a word that fails its next check.
+        always @(posedge clk) begin
+            if (take_corrected)
+                job_code <= {word_check, word_value};
+            else if (take_uncorrectable)
+                job_code <= addr_5 == {K{1'b0}} ? code_zero : code_half;
+            else if (mirror_read)
+                job_code <= {mirror_check, word_value[16:0], word_value[33:17]};
+        end
+
+        always @(posedge clk)
+            if (!in_valid && !(job && job_rebuild))
+                sweep <= sweep + 1'b1;
 
         // EVENTS
         reg       event_corrected, event_uncorrectable, event_mark;
@@ -266,6 +351,7 @@ module fft_twiddle #(
         assign table_uncorrectable = event_uncorrectable;
         assign table_mark          = event_mark;
         assign table_mark_tag      = event_tag;
+        assign slot_corrected      = upset;
 
     end else begin : g_plain
         reg [33:0] table_held;
@@ -289,8 +375,9 @@ module fft_twiddle #(
         assign table_uncorrectable = 1'b0;
         assign table_mark          = 1'b0;
         assign table_mark_tag      = 2'd0;
+        assign slot_corrected      = 1'b0;
 
-        wire unused_plain = &{1'b0, table_word[40:34], word_zero, word_half, idle_addr, out_record[12:11]};
+        wire unused_plain = &{1'b0, table_word[40:34], code_zero, code_half, idle_addr, out_record[12:11]};
     end
     endgenerate
 

@@ -8,12 +8,12 @@ module fft_twiddle_rom #(
     input  wire         write_enable,
     input  wire [K-1:0] write_addr,
     input  wire [40:0]  write_data,
-    output wire [33:0]  word_zero,
-    output wire [33:0]  word_half
+    output wire [40:0]  code_zero,
+    output wire [40:0]  code_half
 );
 
-    assign word_zero = 34'h200000000;
-    assign word_half = 34'h16a0ab505;
+    assign code_zero = 41'h1a200000000;
+    assign code_half = 41'h0196a0ab505;
 
     generate
     if (K == 9) begin : g_code

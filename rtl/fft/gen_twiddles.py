@@ -10,7 +10,7 @@ import sys
 # The tables for B = 2,048 and 512 sit in EBR and are stored as (41,34) SECDED words
 # of the project code. Their scrub rebuilds an uncorrectable word r from its mirror
 # word B/4 - r, because c[r] = s[B/4 - r] and s[r] = c[B/4 - r]. Words 0 and B/8 are
-# their own mirrors and are rebuilt from the two constants that the module exports.
+# their own mirrors and are rebuilt from the two code words that the module exports.
 # The script proves the mirror rule for every word and both constants.
 
 BLOCKS = [2048, 512, 128, 32, 8]
@@ -102,12 +102,12 @@ def main():
         "    input  wire         write_enable,",
         "    input  wire [K-1:0] write_addr,",
         "    input  wire [40:0]  write_data,",
-        "    output wire [33:0]  word_zero,",
-        "    output wire [33:0]  word_half",
+        "    output wire [40:0]  code_zero,",
+        "    output wire [40:0]  code_half",
         ");",
         "",
-        f"    assign word_zero = 34'h{zero:09x};",
-        f"    assign word_half = 34'h{half:09x};",
+        f"    assign code_zero = 41'h{encode(zero):011x};",
+        f"    assign code_half = 41'h{encode(half):011x};",
         "",
         "    generate",
     ]

@@ -183,6 +183,7 @@ module rfi_top #(
     );
     wire        fft_h_valid, fft_h_frame_start, fft_h_corrupt, fft_h_tap_change, fft_h_parity;
     wire        fft_v_valid, fft_v_frame_start, fft_v_corrupt, fft_v_tap_change, fft_v_parity;
+    wire        fft_h_corrected, fft_v_corrected;
     wire [9:0]  fft_h_bin, fft_v_bin;
     wire [17:0] fft_h_re, fft_h_im, fft_v_re, fft_v_im;
 
@@ -222,7 +223,7 @@ module rfi_top #(
         .in_corrupt(pfb_corrupt), .in_tap_change(fft_tap_mark), .inject_parity(1'b0),
         .out_valid(fft_h_valid), .out_frame_start(fft_h_frame_start), .out_bin(fft_h_bin),
         .out_re(fft_h_re), .out_im(fft_h_im), .out_corrupt(fft_h_corrupt), .out_tap_change(fft_h_tap_change),
-        .parity_error(fft_h_parity)
+        .parity_error(fft_h_parity), .tmr_corrected(fft_h_corrected)
     );
 
     fft2048 fft_v (
@@ -231,7 +232,7 @@ module rfi_top #(
         .in_corrupt(pfb_corrupt), .in_tap_change(fft_tap_mark), .inject_parity(1'b0),
         .out_valid(fft_v_valid), .out_frame_start(fft_v_frame_start), .out_bin(fft_v_bin),
         .out_re(fft_v_re), .out_im(fft_v_im), .out_corrupt(fft_v_corrupt), .out_tap_change(fft_v_tap_change),
-        .parity_error(fft_v_parity)
+        .parity_error(fft_v_parity), .tmr_corrected(fft_v_corrected)
     );
 
     // SPECTRUM FIFO (dsp96 to dsp72)
@@ -540,7 +541,7 @@ module rfi_top #(
                                             .dst_clk(ctrl25_clk), .dst_rst(ctrl25_rst),
                                             .dst_pulse(capture_corrected_ctrl));
 
-    event_crossing dsp96_corrected_cross (.src_clk(dsp96_clk), .src_rst(dsp96_rst), .src_pulse(dsp96_corrected | pfb_corrected),
+    event_crossing dsp96_corrected_cross (.src_clk(dsp96_clk), .src_rst(dsp96_rst), .src_pulse(dsp96_corrected | pfb_corrected | fft_h_corrected | fft_v_corrected),
                                           .dst_clk(ctrl25_clk), .dst_rst(ctrl25_rst),
                                           .dst_pulse(dsp96_corrected_ctrl));
     event_crossing dsp72_corrected_cross (.src_clk(dsp72_clk), .src_rst(dsp72_rst), .src_pulse(dsp72_corrected),

@@ -6,7 +6,8 @@ mkdir -p "$out"
 
 # Memories go to flip-flops here, because the library model of DP16KD has no behaviour.
 yosys -q -l "$out/synth.log" -p "read_verilog rtl/fft/fft_delay.v rtl/fft/fft_stage.v rtl/fft/fft_rotate.v \
-    rtl/fft/fft_twiddle.v rtl/fft/fft_twiddle_rom.v rtl/fft/fft2048.v; hierarchy -top fft2048; proc; \
+    rtl/fft/fft_twiddle.v rtl/fft/fft_twiddle_rom.v rtl/fft/fft2048.v rtl/ctrl/tmr_copy.v rtl/ctrl/tmr_group.v; \
+    hierarchy -top fft2048; proc; \
     attrmap -remove ram_style; synth_ecp5 -nowidelut -nobram -nolutram -top fft2048; \
     write_verilog -noattr $out/fft2048_syn.v"
 

@@ -11,6 +11,7 @@ import fft_reference as ref  # noqa: E402
 FULL = 1 << 17
 INJECT_READ = 1024 + 16             # accepted words from a stage 1 write to its read, with margin
 TABLE_WORDS = {1: 512, 2: 128}      # twiddle units with coded tables
+SLOT_BITS = {1: 23, 2: 19}          # scrub slot copies {job, rebuild, address, mirror, quiet}
 
 
 def twiddle_mask(unit, address, double):
@@ -98,6 +99,10 @@ class Writer:
                     if at == p:
                         assert 0 <= address < TABLE_WORDS[unit]
                         words.append(("T", unit, address, twiddle_mask(unit, address, double)))
+                for at, unit, target, bit, when in frame.get("upset", ()):
+                    if at == p:
+                        assert bit < (41 if target in ("code", "mirror") else SLOT_BITS[unit])
+                        words.append(("U", unit, target, bit, when))
                 words.append((gap(style, rng), int(p == 0), int(x[p]), corrupt, tap, inject, shift))
             frame["samples"] = x
             frame["start"] = len(words) - length
@@ -105,6 +110,9 @@ class Writer:
         for w in words:
             if w[0] == "T":
                 self.stimulus.write(f"T {w[1]} {w[2]} 0x{w[3]:011X}\n")
+                continue
+            if w[0] == "U":
+                self.stimulus.write(f"U {w[1]} {w[2]} {w[3]} {w[4]}\n")
                 continue
             g, fs, data, corrupt, tap, inject, shift = w
             if inject == 2 and g == 0:
@@ -133,6 +141,15 @@ class Writer:
                     assert style == "none" and 0 < f < complete - 1
                     doubles += 1
                     maybe |= {f - 1, f, f + 1}
+
+        # A slot copy upset is outvoted. An upset code word is written with its
+        # error, which the next read of the word finds and corrects. An error in
+        # the mirror of a waiting rebuild is corrected on the way into the
+        # rebuilt word and found again at the mirror's next read.
+        for frame in frames:
+            for _, _, target, _, when in frame.get("upset", ()):
+                if (target == "code" and when == "write") or target == "mirror":
+                    parity += 1
 
         # A frame cut short spoils the output of the frame before it, which comes
         # out as one run of words up to the next frame start, and marks the next one.
@@ -239,6 +256,28 @@ def main():
             frames[11]["twiddle"] = [(2047, 2, 127, False)]
             frames[13]["twiddle"] = [(10, 2, 17, True)]
             frames[15]["twiddle"] = [(1200, 1, 256, True)]
+            writer.segment(rng, frames, "none", idle=150)
+            stimulus.write("R 2\n")
+
+            # Scrub slot upsets at full rate: the job bit of an idle slot, the
+            # address, mirror and rebuild bits while a repair waits, and the
+            # slot's code word while a corrected, rebuilt or fixed word waits for
+            # its write, and a data bit of the mirror that a rebuild waits for.
+            # Bits of the copies from the low end are quiet 0..2,
+            # mirror, address, rebuild and job.
+            frames = [{"kind": str(rng.choice(["full", "tone", "tones"])), "shift": 0x7FF} for _ in range(14)]
+            frames[1]["upset"] = [(200, 1, "a", 22, "now"), (1200, 2, "b", 18, "now"), (1300, 2, "c", 1, "now")]
+            frames[2]["upset"] = [(400, 2, "code", 5, "now")]
+            frames[3]["twiddle"] = [(300, 1, 0, False)]
+            frames[3]["upset"] = [(301, 1, "code", 20, "write")]
+            frames[5]["twiddle"] = [(300, 1, 0, False), (900, 2, 0, False)]
+            frames[5]["upset"] = [(301, 1, "c", 12, "write"), (901, 2, "a", 10, "write"), (902, 2, "code", 38, "write")]
+            frames[7]["twiddle"] = [(100, 1, 300, True)]
+            frames[7]["upset"] = [(101, 1, "a", 3, "rebuild"), (102, 1, "b", 21, "rebuild"), (103, 1, "c", 20, "rebuild")]
+            frames[9]["twiddle"] = [(100, 1, 300, True)]
+            frames[9]["upset"] = [(101, 1, "mirror", 23, "rebuild"), (102, 1, "code", 7, "write")]
+            frames[11]["twiddle"] = [(600, 2, 0, True)]
+            frames[11]["upset"] = [(601, 2, "code", 30, "write")]
             writer.segment(rng, frames, "none", idle=150)
             stimulus.write("R 2\n")
 

@@ -8,13 +8,14 @@ mkdir -p "$out"
 python3 rtl/fft/gen_twiddles.py "$out/fft_twiddle_rom.v"
 cmp "$out/fft_twiddle_rom.v" rtl/fft/fft_twiddle_rom.v
 
-verilator --lint-only -Wall -I"$rtl" --top-module fft2048 "$rtl"/*.v
+tmr="rtl/ctrl/tmr_copy.v rtl/ctrl/tmr_group.v"
+verilator --lint-only -Wall -I"$rtl" --top-module fft2048 "$rtl"/*.v $tmr
 
 python3 tests/fft/compare_model.py
 python3 tests/fft/make_vectors.py --out "$out" ${FFT_SEED:+--seed "$FFT_SEED"}
 
 # The testbench writes twiddle errors straight into the table memories.
 verilator --cc --exe --build -O2 -j 4 --top-module fft2048 -I"$rtl" -CFLAGS -DTWIDDLE_ACCESS \
-    -Mdir "$out/obj" -o tb_fft2048 "$rtl"/*.v "$PWD/tests/fft/tb_fft2048.cpp" > "$out/build.log"
+    -Mdir "$out/obj" -o tb_fft2048 tests/fft/tb_fft2048.vlt "$rtl"/*.v $tmr "$PWD/tests/fft/tb_fft2048.cpp" > "$out/build.log"
 
 "$out/obj/tb_fft2048" "$out"

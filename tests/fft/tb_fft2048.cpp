@@ -22,6 +22,7 @@ struct Event {
     int gap, frame_start, data, corrupt, tap, inject, shift;
     int unit, address;
     uint64_t mask;
+    char target, when;                   // slot copy a, b, c, code word k or mirror word m; now, write or rebuild
 };
 
 // Mode 0 clean, 1 corrupt, 2 parity mark from some word on, 3 twiddle mark possible.
@@ -34,6 +35,7 @@ struct Expect {
 static long passed = 0, failed = 0;
 static long parity_frames = 0, spoiled_runs = 0, saturated = 0, marked_words = 0;
 static long twiddle_errors = 0, twiddle_frames = 0, twiddle_marked = 0;
+static long slot_upsets = 0, slot_edges = 0, code_upsets = 0, slot_pulses = 0;
 
 static void check(bool ok, const char *what, long cycle, long word) {
     if (ok) {
@@ -67,6 +69,11 @@ int main(int argc, char **argv) {
             std::string mask;
             in >> e.unit >> e.address >> mask;
             e.mask = std::stoull(mask, nullptr, 16);
+        } else if (e.kind == 'U') {
+            std::string target, when;
+            in >> e.unit >> target >> e.address >> when;
+            e.target = target == "code" ? 'k' : target == "mirror" ? 'm' : target[0];
+            e.when = when[0];
         }
         events.push_back(e);
     }
@@ -97,9 +104,69 @@ int main(int argc, char **argv) {
         top->eval();
         cycle++;
     };
+#ifdef TWIDDLE_ACCESS
+    // SCRUB SLOT UPSETS
+    // A waiting upset is applied between edges as soon as its unit's slot
+    // holds the job it names.
+    std::vector<Event> waiting;
+    auto *root = top->rootp;
+    auto slot_copy = [&](int unit, char copy) -> uint32_t & {
+        if (unit == 1)
+            return copy == 'a' ? root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__u_slot__DOT__tmr_a__DOT__state
+                 : copy == 'b' ? root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__u_slot__DOT__tmr_b__DOT__state
+                               : root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__u_slot__DOT__tmr_c__DOT__state;
+        return copy == 'a' ? root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__u_slot__DOT__tmr_a__DOT__state
+             : copy == 'b' ? root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__u_slot__DOT__tmr_b__DOT__state
+                           : root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__u_slot__DOT__tmr_c__DOT__state;
+    };
+    auto slot_code = [&](int unit) -> uint64_t & {
+        return unit == 1 ? root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job_code
+                         : root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job_code;
+    };
+    auto apply_upsets = [&]() {
+        bool changed = false, copies = false;
+        for (size_t i = 0; i < waiting.size();) {
+            const Event &e = waiting[i];
+            int k = e.unit == 1 ? 9 : 7;
+            uint32_t a = slot_copy(e.unit, 'a'), b = slot_copy(e.unit, 'b'), c = slot_copy(e.unit, 'c');
+            uint32_t vote = (a & b) | (a & c) | (b & c);
+            bool job = vote >> (2 * k + 4) & 1, rebuild = vote >> (2 * k + 3) & 1;
+            bool due = e.when == 'n' || (e.when == 'w' && job && !rebuild) || (e.when == 'r' && job && rebuild);
+            if (!due) {
+                i++;
+                continue;
+            }
+            if (e.target == 'k') {
+                slot_code(e.unit) ^= 1ull << e.address;
+                code_upsets++;
+            } else if (e.target == 'm') {
+                int mirror = vote >> 3 & ((1 << k) - 1);
+                if (e.unit == 1)
+                    root->fft2048__DOT__twiddle1__DOT__rom__DOT__g_code__DOT__words[mirror] ^= 1ull << e.address;
+                else
+                    root->fft2048__DOT__twiddle2__DOT__rom__DOT__g_code__DOT__words[mirror] ^= 1ull << e.address;
+                twiddle_errors++;
+            } else {
+                slot_copy(e.unit, e.target) ^= 1u << e.address;
+                slot_upsets++;
+                copies = true;
+            }
+            changed = true;
+            waiting.erase(waiting.begin() + i);
+        }
+        if (copies)
+            slot_edges++;
+        if (changed)
+            top->eval();
+    };
+#else
+    auto apply_upsets = [&]() {};
+#endif
+
     auto fall = [&]() {
         top->clk = 0;
         top->eval();
+        apply_upsets();
     };
 
     top->clk = 0;
@@ -150,6 +217,8 @@ int main(int argc, char **argv) {
     auto sample = [&]() {
         if (top->parity_error)
             segment_parity++;
+        if (top->tmr_corrected)
+            slot_pulses++;
         if (!top->out_valid)
             return;
         char text[256];
@@ -310,15 +379,31 @@ int main(int argc, char **argv) {
 #else
             check(false, "twiddle table error in the vectors, but the build has no table access", cycle, 0);
 #endif
+        } else if (e.kind == 'U') {
+#ifdef TWIDDLE_ACCESS
+            waiting.push_back(e);
+            apply_upsets();
+#else
+            check(false, "scrub slot upset in the vectors, but the build has no table access", cycle, 0);
+#endif
         }
     }
     check(expect_at == expects.size(), "expected entries left over", cycle, segment_words);
+#ifdef TWIDDLE_ACCESS
+    check(waiting.empty(), "scrub slot upset never applied", cycle, 0);
+#endif
+    // The upsets of slot copies between two edges are flagged once
+    char tally[96];
+    std::snprintf(tally, sizeof tally, "%ld slot disagreements flagged, %ld expected", slot_pulses, slot_edges);
+    check(slot_pulses == slot_edges, tally, cycle, 0);
 
     delete top;
     std::printf("%ld cycles, %ld words at full scale, %ld marked words, %ld parity-marked frames, %ld spoiled runs\n",
                 cycle, saturated, marked_words, parity_frames, spoiled_runs);
     std::printf("%ld twiddle errors, %ld of %ld frames in their windows marked\n", twiddle_errors, twiddle_marked,
                 twiddle_frames);
+    std::printf("%ld scrub slot copy upsets, %ld slot code word upsets, %ld disagreements flagged\n", slot_upsets,
+                code_upsets, slot_pulses);
     std::printf("%ld passed, %ld failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
 }
