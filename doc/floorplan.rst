@@ -3,7 +3,7 @@ Floorplan
 
 The image is placed by the static placer of nextpnr-ecp5 after the pre-place script ``flow/floorplan.py`` has bound every block RAM and multiplier to the rows of its unit and the LUT that forms each link's receive clock beside its pins. With ``TMR_REGIONS`` set, the same script then runs ``flow/tmr_regions.py``, which binds every copy of a triplicated group into a region of its own, and the rest of the logic is placed freely around them and the pins. ``flow/pnr.sh`` then runs every check on the routed netlist, and fails the run if any of them fails: the clock table and ``flow/pnr_report.py`` (every clock met), ``flow/check_crossings.py`` (the routed delay of every clock crossing) and the same script with ``--hold`` (hold slack of every clock), a search of the log for hold violations, ``flow/check_tmr_netlist.py`` (the three copies of every protected register in their own regions and the paths into them) and ``flow/spw_rx_budget.py`` (SpaceWire receive budget, external interface timing note). A run with ``--no-route`` gets the netlist check without timing only.
 
-``make pnr`` and ``make pnr-seeds`` run ``flow/pnr.sh`` with the Makefile's ``PNR_REGIONS`` settings: ``TMR_REGIONS=1``, ``TMR_SPLIT=1``, ``TMR_ASPECT=12``, ``TMR_FILL=0.72`` and ``ROUTER=router1``. Every copy of all 57 groups is then bound to its region, and router1 routes the image with no ``--timing-allow-fail``. A seed that router1 has not finished within ``PNR_TIME_LIMIT`` (12,000 s by default) fails. Called without these settings, ``flow/pnr.sh`` binds no copy and routes with router2. Router2 left the bound placement with a few overused wires after 180 iterations, and with the earlier triplication scheme, in which every copy had its own voter, it did not converge at all (place and route run record, sections Every copy in its region, release netlist and Held copies and one vote per group). The receive clock LUT (data xor strobe) of each link is bound to the free LUT site nearest its two pins, its DCC is moved to the free DCC nearest the LUT (on the right edge, X123/Y46), and the two flip-flops that D reaches directly are bound beside the LUT, which keeps both the clock path and the data path of the SpaceWire receive budget short (external interface timing note). Release 1.0 bound the LUT only.
+``make pnr`` and ``make pnr-seeds`` run ``flow/pnr.sh`` with the Makefile's ``PNR_REGIONS`` settings: ``TMR_REGIONS=1``, ``TMR_SPLIT=1``, ``TMR_ASPECT=12``, ``TMR_FILL=0.72`` and ``ROUTER=router1``. Every copy of all 61 groups is then bound to its region, and router1 routes the image with no ``--timing-allow-fail``. A seed that router1 has not finished within ``PNR_TIME_LIMIT`` (12,000 s by default) fails. Called without these settings, ``flow/pnr.sh`` binds no copy and routes with router2. Router2 left the bound placement with a few overused wires after 180 iterations, and with the earlier triplication scheme, in which every copy had its own voter, it did not converge at all (place and route run record, sections Every copy in its region, release netlist and Held copies and one vote per group). The receive clock LUT (data xor strobe) of each link is bound to the free LUT site nearest its two pins, its DCC is moved to the free DCC nearest the LUT (on the right edge, X123/Y46), and the two flip-flops that D reaches directly are bound beside the LUT, which keeps both the clock path and the data path of the SpaceWire receive budget short (external interface timing note). Release 1.0 bound the LUT only.
 
 Block RAM and multiplier rows
 -----------------------------
@@ -125,6 +125,12 @@ The size of a region follows from the bits of the block's copy A (one slice per 
    * - ``config_dsp72``
      - ``configuration.u_dsp72.u_shadow``, ``u_dsp72.u_state``
      - 72, 32
+   * - ``fft_h_twiddle1``, ``fft_v_twiddle1``
+     - ``fft_h.twiddle1.g_coded.u_slot``, ``fft_v.twiddle1.g_coded.u_slot``, beside the B = 2,048 tables in EBR row 46
+     - 27, 44 and 54, 44
+   * - ``fft_h_twiddle2``, ``fft_v_twiddle2``
+     - ``fft_h.twiddle2.g_coded.u_slot``, ``fft_v.twiddle2.g_coded.u_slot``, beside the B = 512 tables in EBR row 22
+     - 6, 24 and 32, 24
    * - ``dsp72_engine``
      - ``dsp72.u_engine_pipe``, ``u_stokes_pipe``, ``u_flag_read``, ``u_flag_meta``
      - 80, 64
@@ -168,7 +174,7 @@ Netlist check of the triplicated state
 * a cell of a copy is unplaced, carries no region (the placement was made without the pre-place script), or lies outside its region, or the cells of one copy are spread over more than one region,
 * two copies of a group share a region, or two regions of a group overlap or are closer than one free tile, or the copies' bounding boxes touch,
 * with ``--report``, a copy flip-flop has no timed input or the worst path into a copy is longer than its clock period,
-* with ``--expect``, a group listed in a unit's list (``tests/spw/tmr_groups.txt``, ``tests/dsp72/tmr_groups.txt``, ``tests/pfb/tmr_groups.txt``, ``tests/ctrl/tmr_groups.txt``, all four given by ``flow/pnr.sh``) is missing.
+* with ``--expect``, a group listed in a unit's list (``tests/spw/tmr_groups.txt``, ``tests/dsp72/tmr_groups.txt``, ``tests/pfb/tmr_groups.txt``, ``tests/ctrl/tmr_groups.txt``, ``tests/fft/tmr_groups.txt`` for each FFT, all given by ``flow/pnr.sh``) is missing.
 
 It prints for each group the bits, the bounding box of each copy, the gap between the copies in free tiles, the worst path into the copies and the clock period.
 

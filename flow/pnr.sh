@@ -43,7 +43,8 @@ fi
 # Every check runs, and the script fails if any of them fails. A placement
 # made with --no-route has no timing, so only its placement is checked.
 EXPECT="--expect links.=tests/spw/tmr_groups.txt --expect dsp72.=tests/dsp72/tmr_groups.txt
-        --expect front_end.=tests/pfb/tmr_groups.txt --expect control.=tests/ctrl/tmr_groups.txt"
+        --expect front_end.=tests/pfb/tmr_groups.txt --expect control.=tests/ctrl/tmr_groups.txt
+        --expect fft_h.=tests/fft/tmr_groups.txt --expect fft_v.=tests/fft/tmr_groups.txt"
 python3 flow/placement_png.py $OUT/rfi_top.json $OUT/placement.png || status=1
 case " $* " in
 *" --no-route "*)
