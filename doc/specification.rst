@@ -530,6 +530,11 @@ A second upset of the same bit in another copy before the repair defeats the vot
      - tap queue of each channel, slot valid, upload and address bits with the merge choice (56 each), ahead and fresh bits of each channel (12 each), upload staging with the ready bit (15)
      - voted
      - next edge
+   * - FFT twiddle units, per channel
+     - dsp96
+     - scrub slot of the B = 2,048 table (23) and of the B = 512 table (19), each with its job, rebuild, word address, mirror address and pause count
+     - voted
+     - next edge
    * - dsp72 sequencer and pipelines
      - dsp72
      - sequencer (173), passes and sweep (70), moment pipeline control (117), Stokes pass and sweep pipeline control (139)
@@ -582,7 +587,7 @@ Each group flags an edge on which its copies started to disagree (``corrected``)
 
 Two groups leave their domain as levels: the epoch of each codec into its receive domain, and the Run bits and active link into ctrl25. Each copy of such a group is launched from its own flop and passes its own synchronizer, and the three are voted in the receiving domain (``cdc_sync_voted``), because a vote taken before the crossing is a LUT that can glitch. An upset in a launch copy is outvoted and flagged in the source domain. An upset in a synchronizer flop is outvoted as well, but it is not flagged, because the three synchronizers may take a change of the level on different edges.
 
-The counters, the packet writers, the receive paths, the formatter's packet engine, and the data registers and data paths of the pipelines are single copies. They hold data, not state: each is rewritten by the next word, packet, read or command, so an upset changes a count, spoils one packet or one command, or spoils the words in flight, and never a setting. The valid, bank and bin bits of the dsp72 pipelines are triplicated. The queued and staged tap codewords are single copies too, because they carry their own SECDED code and every read of a tap word is checked. The receive buffer of each command receiver is a single copy, and its CRC is checked again as the decoder takes the command, so an upset there rejects the command rather than changing it (interface specification, Commands and replies).
+The counters, the packet writers, the receive paths, the formatter's packet engine, and the data registers and data paths of the pipelines are single copies. They hold data, not state: each is rewritten by the next word, packet, read or command, so an upset changes a count, spoils one packet or one command, or spoils the words in flight, and never a setting. The valid, bank and bin bits of the dsp72 pipelines are triplicated. The queued and staged tap codewords and the code word of each twiddle scrub slot are single copies too, because they carry their own SECDED code and every read of a tap or twiddle word is checked. The twiddle slot writes its word with the check bits of the read that found it, or for a rebuild with check bits formed from the mirror's raw read and a second copy of its syndrome, never with a code computed from the slot's data, so an upset there leaves a word that fails its next check. The receive buffer of each command receiver is a single copy, and its CRC is checked again as the decoder takes the command, so an upset there rejects the command rather than changing it (interface specification, Commands and replies).
 
 The following dsp72 registers are data in the same sense, rewritten on every use, but a single upset in one of them is neither masked nor marked:
 

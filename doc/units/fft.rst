@@ -42,6 +42,9 @@ Ports
    * - ``parity_error``
      - out
      - pulse for each failed delay-line read and each twiddle word taken for repair
+   * - ``tmr_corrected``
+     - out
+     - a copy of a twiddle scrub slot started to disagree, not reset with ``rst``
 
 Butterfly stages
 ----------------
@@ -133,7 +136,7 @@ The multiplier registers the table word, then W, then W again, then the four 18 
    * - 7
      - W held at the multipliers
 
-The scrub of a unit is the state machine below, with one slot. It has no reset, and its registers start at zero as the bitstream loads them, so it runs while the FFT is held in reset. Cycle 5 of every read, valid or not, is looked at:
+The scrub of a unit is the state machine below, with one slot. It is not reset with the FFT, so it runs while the FFT is held in reset. Cycle 5 of every read, valid or not, is looked at:
 
 * a corrected word takes a free slot and is written back encoded at the next edge whose read address differs,
 * an uncorrectable word takes a free slot for a rebuild. Words 0 and B/8 are written from the constants at once. Any other word waits for a read of its mirror B/4 - r, which the idle reads go to meanwhile, and is written as the mirror's {s, c}. An uncorrectable mirror frees the slot, and the word is found again,
@@ -141,6 +144,38 @@ The scrub of a unit is the state machine below, with one slot. It has no reset, 
 * a valid word whose table word is uncorrectable pulses a mark with the tag of its frame, which sets the frame's entry in the table of marks, as a parity error does.
 
 ``parity_error`` pulses once for each word that takes the slot. The write waits while the same address is being read, because the EBR returns undefined data then. The specification derives the repair time (section Memories).
+
+The slot's control is a voted triplicated group (``u_slot``), and its code word (``job_code``, 41 bits) is a single copy that is written to the table as it stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Kept as
+   * - ``job``, ``job_rebuild``, ``job_addr``, ``job_mirror``, ``quiet``
+     - 2 K + 5 (23 for B = 2,048, 19 for B = 512)
+     - ``u_slot``, three copies, from the low end ``quiet``, ``job_mirror``, ``job_addr``, ``job_rebuild``, ``job``
+   * - ``job_code``
+     - 41
+     - one copy, a code word of the project code
+   * - ``sweep``
+     - K
+     - one copy, an upset changes only the order of the idle reads
+   * - ``scrub_start``
+     - 1
+     - one copy, set by the bitstream, resets ``u_slot`` until the first edge
+   * - ``syndrome_inverse``, ``parity_inverse``
+     - 7
+     - second, inverted copy of the syndrome and check parity, for the mirror code only
+
+The copies start at zero from the bitstream, and ``scrub_start`` gives them the same start in simulation. An upset of ``scrub_start`` clears the slot, which drops at most one repair, and the word is found again. The code word takes its check bits where its data is produced, never from the slot's data:
+
+* a corrected word takes the read's own data and check bits with the one flipped bit put right,
+* words 0 and B/8 take the two code words that the table exports (``code_zero``, ``code_half``),
+* a rebuilt word takes the mirror's corrected data with c and s swapped, and check bits that are a fixed XOR of the mirror's raw data, taken in cycle 4 beside the syndrome and adjusted in cycle 5 for the flipped bit by the second syndrome copy.
+
+An upset of the code word, of the held data or check bits, or of either syndrome copy therefore leaves a word that fails its next check. One wrong bit is corrected on the way to the multiplier and written back, and two (a syndrome upset that flips the wrong bit) are found uncorrectable, so the word is rebuilt and the frames that read it meanwhile are marked. A wrong word with a valid code needs two upsets, for example a table error and an upset of the stage 5 address in the three cycles before the take.
 
 Frames, shift and marks
 -----------------------
@@ -178,7 +213,7 @@ The front end sends whole frames of 2,048 words, and a frame start is expected e
 Resources and timing
 --------------------
 
-Figures from run 10 of the FFT timing run record (``synth_ecp5 -nowidelut``, nextpnr-ecp5 out of context with ``--placer static`` at 128 MHz):
+Figures from run 11 of the FFT timing run record (``synth_ecp5 -nowidelut`` with ``SYNTHESIS`` defined, nextpnr-ecp5 out of context with ``--placer static`` at 128 MHz):
 
 .. list-table::
    :header-rows: 1
@@ -186,23 +221,23 @@ Figures from run 10 of the FFT timing run record (``synth_ecp5 -nowidelut``, nex
    * - Resource
      - Count
    * - LUT4
-     - 3,556
+     - 4,021 (126 of them the hold LUTs of the slot copies)
    * - CCU2C (two LUT4 each)
      - 1,155
    * - TRELLIS_COMB after packing
-     - 6,352
+     - 6,817
    * - Flip-flops
-     - 8,663
+     - 8,834 (126 in the slot copies)
    * - DP16KD
      - 14 (10 delay lines, 4 for the two coded twiddle tables)
    * - MULT18X18D
      - 20
 
-Routed Fmax was 135.4, 148.7 and 136.2 MHz on seeds 1, 2 and 3, against 140.6, 147.6 and 145.9 MHz for the tables without code with the same tools (run 6). The worst path on every seed is still an operand register, a MULT18X18D and the product register, with 3.5 ns in the multiplier and 2.8 to 3.4 ns of routing. The decode and scrub logic is not on a critical path.
+Routed Fmax was 141.7, 131.5 and 138.3 MHz on seeds 1, 2 and 3. The worst path of seeds 1 and 3 is the loop of the B = 2,048 scrub slot, from a copy through the vote, the take decision and the next state back into a copy (7.06 and 7.23 ns, six LUT levels), and that of seed 2 an operand register, a MULT18X18D and the product register. With the copies of the ``fft_h`` slots bound to their regions of the image's floorplan (run 12), the slot loops took 6.57 and 7.24 ns against the 7.81 ns period, and the unit reached 138.1 MHz.
 
 Verification
 ------------
 
-``tests/fft/run.sh`` regenerates the twiddle tables, lints the RTL, compares the Python reference in ``tests/fft`` with the project model on 80 frames, and runs a Verilator testbench against the reference. The vectors cover impulses, tones, full-scale and small random frames, constant and alternating extremes, FFT_SHIFT 0x7FF, 0x000 and others (saturation), shift changes inside frames, random gaps, full rate, every other cycle, marks on the first and last word, parity injections on words at positions 0, 1023, 1024 and 2047 and at random, a flipped word left over a reset, resets in mid-frame with junk words before the next frame start, and a frame cut short. Every output word is compared bit for bit (value, bin, frame start, marks), with its latency. A parity-marked frame must carry the mark on its last word and keep it once set. A segment at full rate puts single errors into word 5 of the B = 2,048 table and words 100 and 127 of the B = 512 table, and double errors into words 300, 0 and 256 of the first and words 64 and 17 of the second, written straight into the memories by the testbench (Verilator ``public_flat_rw`` on the table arrays). A single error must leave every output word exact, a double error flips two check bits, so the data stay exact and only marks may differ in the frame before, the frame and the frame after it, and at least one of those frames must be marked. The frames after that must be clean, which shows the rebuild, and every twiddle error must pulse ``parity_error`` exactly once. A single error in word 511 sits in the segment with random gaps. In simulation each EBR delay line also stops the run if it ever reads and writes one address in the same cycle, which the read-ahead scheme above rules out.
+``tests/fft/run.sh`` regenerates the twiddle tables, lints the RTL, compares the Python reference in ``tests/fft`` with the project model on 80 frames, and runs a Verilator testbench against the reference. The vectors cover impulses, tones, full-scale and small random frames, constant and alternating extremes, FFT_SHIFT 0x7FF, 0x000 and others (saturation), shift changes inside frames, random gaps, full rate, every other cycle, marks on the first and last word, parity injections on words at positions 0, 1023, 1024 and 2047 and at random, a flipped word left over a reset, resets in mid-frame with junk words before the next frame start, and a frame cut short. Every output word is compared bit for bit (value, bin, frame start, marks), with its latency. A parity-marked frame must carry the mark on its last word and keep it once set. A segment at full rate puts single errors into word 5 of the B = 2,048 table and words 100 and 127 of the B = 512 table, and double errors into words 300, 0 and 256 of the first and words 64 and 17 of the second, written straight into the memories by the testbench (Verilator ``public_flat_rw`` on the table arrays). A single error must leave every output word exact, a double error flips two check bits, so the data stay exact and only marks may differ in the frame before, the frame and the frame after it, and at least one of those frames must be marked. The frames after that must be clean, which shows the rebuild, and every twiddle error must pulse ``parity_error`` exactly once. A single error in word 511 sits in the segment with random gaps. A further segment at full rate flips bits of the scrub slots between edges through ``tests/fft/tb_fft2048.vlt``: the job bit of an idle slot in copy A of the first unit and copy B of the second, a pause bit, an address, mirror or rebuild bit of one copy while a repair waits, the code word of an idle slot and of a slot whose corrected, rebuilt or fixed word waits for its write, and a data bit of the mirror word that a rebuild waits for. Every output word must stay exact, every code word upset and mirror error must add exactly one ``parity_error`` pulse, and ``tmr_corrected`` must pulse once for each edge before which a copy was flipped. In simulation each EBR delay line also stops the run if it ever reads and writes one address in the same cycle, which the read-ahead scheme above rules out.
 
 ``tests/fft/gate.sh`` runs the same testbench on the synthesized netlist, with the memories in flip-flops because the library model of DP16KD has no behaviour, and without the twiddle errors, which need the table arrays. It takes about 40 minutes and is not part of CI. Results of both, and of the mutated copies that the testbench must reject, are in the FFT timing run record.

@@ -239,3 +239,57 @@ Not checked
 * The coded twiddle tables in the whole image. The block RAM plan of the place and route flow gives each FFT the 12 EBR sites of row 46 in its columns (0 to 28 for ``fft_h``, 29 to 56 for ``fft_v``, counted with a nextpnr script over the device's sites), and each FFT now needs 14, so that plan stops with its "sites in rows" error until it gives the FFTs two more sites each. ``make pnr`` was not run.
 * The gate-level run with the coded tables (``tests/fft/gate.sh`` now leaves the twiddle errors out, and was not run).
 * A twiddle word whose mirror is uncorrectable too, and a framing fault during a rebuild.
+
+Triplicated scrub slot
+----------------------
+
+Cause. The scrub slot of each coded twiddle unit held its control (``job``, ``job_rebuild``, ``job_addr``, ``job_mirror``) and its data (``job_data``) in single copies, and the write took a fresh code computed from ``job_data``. One upset of ``job`` in an idle slot wrote word 0 with data 0 and a valid code, and an upset of ``job_addr`` or ``job_data`` while a repair waited stored a wrong word the same way. No later read could find either.
+
+Fix. The slot control and the pause count are one voted ``tmr_group`` (``u_slot``, 23 bits for B = 2,048 and 19 for B = 512), loaded on every edge from its own vote. The slot holds a whole code word (``job_code``) and writes it as it stands. A corrected word keeps the check bits it was read with, the fixed words come from two exported code words, and a rebuilt word takes check bits formed from the mirror's raw read in cycle 4 and adjusted for the corrected bit by a second, inverted copy of the syndrome. The first synthesis merged a plain second copy of the syndrome with the first, although it carried ``keep``, so the copy is now held inverted. The units report a disagreeing slot copy on ``tmr_corrected``, which the image counts with the other dsp96 corrections.
+
+The unit testbench gained a segment of slot upsets (FFT unit notes, Verification). The same vectors, run against the RTL before the fix with the copy flips mapped onto the single registers, fail, and pass on the fixed RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``tests/fft/run.sh`` result
+   * - before the fix, copy flips applied to ``job``, ``job_addr`` and the other single registers, code word flips to ``job_data``
+     - 158,208 passed, 9,017 failed (first: bin 323 im 1, expected 0)
+   * - fixed
+     - 167,226 passed, 0 failed
+   * - fixed, with the mirror code left without its adjustment for the corrected bit
+     - 166,623 passed, 603 failed
+
+Runs 11 and 12 used ``runs/fft/ooc.sh``, which now reads the sources with ``SYNTHESIS`` defined as the image flow does, so the hold LUTs of the copies are instantiated, keeps the exit status of each seed and runs ``tools/check_tmr_groups.py`` against ``tests/fft/tmr_groups.txt`` (4 passed, 0 failed). Run 12 wraps ``fft2048`` as instance ``fft_h`` and places it with ``flow/floorplan.py`` and ``TMR_REGIONS=1 TMR_SPLIT=1 TMR_ASPECT=12 TMR_FILL=0.72``, as ``make pnr`` does, on seed 1, and then runs ``flow/check_tmr_netlist.py`` on the routed unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Worst path
+   * - 11
+     - triplicated slot, code word carried
+     - 141.72
+     - 131.54
+     - 138.31
+     - B = 2,048 slot loop, copy C through the vote and the take decision into copy C (7.06 ns, seed 1, and 7.23 ns, seed 3), ``twiddle2`` operand register and MULT18X18D (seed 2)
+   * - 12
+     - same, ``fft_h`` with its slot copies in their regions
+     - 138.12
+     -
+     -
+     - B = 512 slot loop (7.24 ns)
+
+Run 12 placed the copies of ``fft_h.twiddle1.g_coded.u_slot`` in X22 to X31, Y43 to Y45 and those of ``fft_h.twiddle2.g_coded.u_slot`` in X2 to X11, Y23 to Y24, two tiles apart, beside the tables that the floorplan binds to EBR row 46 (X26, X28) and row 22 (X4, X6)::
+
+    group                                 bits  copy A           copy B           copy C            gap    loop  period
+    fft_h.twiddle1.g_coded.u_slot           23  X26-27 Y43-45    X22-23 Y43-45    X30-31 Y43-45       2    6.57    7.81
+    fft_h.twiddle2.g_coded.u_slot           19  X6-7 Y23-24      X2-3 Y23-24      X10-11 Y23-24       2    7.24    7.81
+    4 passed, 0 failed
+
+The slot loop has six LUT levels, and it is now the path that sets the margin of the unit on two seeds out of three, with 0.6 ns of slack at 128 MHz and 3.2 ns at dsp96. The ``fft_v`` blocks were not placed out of context, and the whole image was not placed with the new groups. ``tests/fft/gate.sh`` was not run.
