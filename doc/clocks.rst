@@ -71,7 +71,7 @@ PLLs
      - 8, 72 MHz
      - not used
    * - Reset
-     - held while the ADC clock is absent
+     - held while the ADC clock is absent, once both switches have left it
      - none
 
 The DSP PLL reference comes from the ADC clock pin through the clock network, not from a dedicated PLL input, because the plan puts the ADC clock on a PCLK pair of bank 6 and the bank's PLL input pair (LLC_GPLL0T_IN, W2) is kept free. The charge pump and loop filter attributes are the values that ``ecppll`` writes. The CPHASE settings (DIV - 1) give zero phase.
@@ -81,7 +81,44 @@ Backup clock switch
 
 ``dsp96_clk`` and ``dsp72_clk`` each come from a DCSC (the device has two). CLK0 is the PLL output and CLK1 the 25 MHz oscillator. ``SEL0`` is high for the backup, ``SEL1`` and ``MODESEL`` are low and ``DCSMODE`` is POS, the glitch-free mode. The PLL is selected only while the ADC clock is present and the PLL has been locked for 256 ctrl25 cycles (10.24 us). On a loss the select drops on the next ctrl25 edge.
 
-A glitch-free switch has to see the old clock to leave it. After the ADC clock stops, the DSP PLL output is the old clock, and the switch relies on the PLL output running on unlocked. We assume that from the behaviour of the VCO when its reference is lost, but nothing in the data sheet states it, and it has not been shown on hardware. The simulation model of the PLL keeps its outputs running when unlocked. The model of the DCSC parks its output low at the next falling edge of the old clock and follows the new clock from its next falling edge, and it stays parked if the old clock has stopped. Both models are written from this description and not from the silicon.
+A glitch-free switch has to see the old clock to leave it. After the ADC clock stops, the DSP PLL output is the old clock, and the switch relies on the PLL output running on unlocked. We assume that from the behaviour of the VCO when its reference is lost, but nothing in the data sheet states it, and it has not been shown on hardware. We do not assume that the output runs while the PLL is held in reset, so the reset is raised only after both switches have left the PLL.
+
+The wait is derived from the switching rule. A switch parks at the first falling edge of its old clock after SEL0 changes, and we allow three such edges, in case the switch samples SEL0 on the old clock through flops of its own, which the documents we have do not describe. The slower old clock is CLKOS at 72 MHz, so three falling edges take at most 41.7 ns. SEL0 comes from the flop ``pll_selected`` through an inverter, and we take its routing to be under one ctrl25 cycle (40 ns), far above a routed net of the image, though the flow does not check it. The switches have thus left the PLL 81.7 ns after the edge on which ``pll_selected`` falls, and ``dsp_pll_reset`` rises on the third ctrl25 edge after it (120 ns, ``SWITCH_WAIT``). The margin also covers an unlocked PLL output that has slowed to 37.5 MHz, whose three falling edges still come within 80 ns.
+
+.. list-table:: DSP PLL reset and switch select, in ctrl25 edges
+   :header-rows: 1
+
+   * - Event
+     - Edge
+     - Change
+   * - loss
+     - L
+     - ``adc_clock_present`` falls
+   * -
+     - L + 1
+     - ``pll_selected`` falls, both switches are told to leave the PLL, hold is requested
+   * -
+     - L + 4
+     - ``dsp_pll_reset`` rises
+   * - return
+     - R
+     - ``adc_clock_present`` rises
+   * -
+     - R + 1
+     - ``dsp_pll_reset`` falls, and the lock is awaited
+   * -
+     - after lock
+     - ``pll_selected`` rises once the synchronized lock has held for 256 cycles, and hold falls 64 cycles later
+   * - ctrl25 reset
+     - asserted
+     - ``pll_selected`` falls at once, and ``dsp_pll_reset`` is held low, so the PLL runs while the switches leave it
+   * -
+     - release + 3
+     - ``dsp_pll_reset`` rises, since the ADC clock counts as present only 1,024 divided edges after the release
+
+A select that is already low when the ADC clock is lost (the PLL never locked, or lost lock first) has waited out the three edges, and the reset rises on the edge after the loss.
+
+The simulation model of the PLL keeps its outputs running when unlocked and stops them while RST is held. The model of the DCSC parks its output low at the next falling edge of the old clock and follows the new clock from its next falling edge, and it stays parked if the old clock has stopped. Both models are written from this description and not from the silicon.
 
 ADC clock activity monitor
 --------------------------
@@ -130,8 +167,9 @@ Loss and return of the ADC clock
 
 On a loss:
 
-* the monitor declares the clock lost within 0.76 us, and the DSP PLL is put into reset,
+* the monitor declares the clock lost within 0.76 us,
 * the switches go to the oscillator and hold is raised, so dsp96 and dsp72 run at 25 MHz with the data path held,
+* the DSP PLL is put into reset three ctrl25 cycles after the switch select fell (Backup clock switch),
 * the adc domain is reset, which clears the lane training,
 * STATUS bits 0, 1 and 3 fall and event 0x01 is sent (bit 1 because the DSP PLL is held in reset).
 
@@ -334,4 +372,4 @@ The train requests cross as independent levels. A request that rises while the a
 Verification
 ------------
 
-``tests/top_smoke/run.sh`` runs ``tb_clock_reset`` in Icarus with the simulation models of EHXPLLL and DCSC (lock after 200 reference edges). It checks the power-up of every domain, that a stopped ADC clock is reported once within 1 us, that the adc domain is reset and the data path held while dsp96 and dsp72 keep running on the 25 MHz backup, that both clocks return to 96 and 72 MHz, that no clock phase shorter than 4.5 ns appears on either switched clock, and that ``ext_reset_n`` resets every domain. The run gave 21 passed, 0 failed, with 100.4 us from the return of the ADC clock to the release of hold. The same testbench builds and passes under Verilator 5.046 with ``--timing``.
+``tests/top_smoke/run.sh`` runs ``tb_clock_reset`` in Icarus with the simulation models of EHXPLLL and DCSC (lock after 200 reference edges). It checks the power-up of every domain, that a stopped ADC clock is reported once within 1 us, that the adc domain is reset and the data path held while dsp96 and dsp72 keep running on the 25 MHz backup, that both clocks return to 96 and 72 MHz, that no clock phase shorter than 4.5 ns appears on either switched clock, that ``ext_reset_n`` resets every domain, and, at every rise of ``dsp_pll_reset``, that ``pll_selected`` fell at least three ctrl25 edges before. The run gave 24 passed, 0 failed, with 100.4 us from the return of the ADC clock to the release of hold. The same testbench builds and passes under Verilator 5.046 with ``--timing``.

@@ -910,7 +910,7 @@ An access in the first cycle after a release is taken where the unit's own port 
 Loss and return of the ADC clock
 --------------------------------
 
-The ctrl25 activity monitor declares the ADC clock lost within 0.76 us (16 ctrl25 cycles without a change of the divided clock, after the synchronizer). The DSP PLL is put into reset, dsp96 and dsp72 switch to the 25 MHz backup, the capture, front end, FFT and moment data path is held, and the interval and long integration in progress are dropped. The adc domain is reset, STATUS bits 0, 1 and 3 fall and event 0x01 is sent. The sequencer, the tap sweep, the standby Stokes sweep and the formatter keep running, so finished products still go out.
+The ctrl25 activity monitor declares the ADC clock lost within 0.76 us (16 ctrl25 cycles without a change of the divided clock, after the synchronizer). dsp96 and dsp72 switch to the 25 MHz backup, the DSP PLL is put into reset three ctrl25 cycles after the switches were told to leave it (clock and reset plan, Backup clock switch), the capture, front end, FFT and moment data path is held, and the interval and long integration in progress are dropped. The adc domain is reset, STATUS bits 0, 1 and 3 fall and event 0x01 is sent. The sequencer, the tap sweep, the standby Stokes sweep and the formatter keep running, so finished products still go out.
 
 On the clock's return the monitor declares it present after 85.3 us, the PLL locks, the lock is qualified for 10.2 us, and the switches return and hold falls after 2.7 us. The ADC setup and the lane training (about 93 us for both channels) run on the raw ADC clock during the lock. The first capture word after hold starts frame 0 at the front end, whose delay line then refills for seven frames (149.3 us), and these fill frames are marked corrupt.
 

@@ -3,7 +3,8 @@ module clock_reset #(
     parameter SILENCE_LIMIT = 15,            // ctrl25 cycles without an ADC clock edge
     parameter PRESENT_EDGES = 1023,          // edges seen before the ADC clock counts as present
     parameter LOCK_SETTLE   = 255,           // ctrl25 cycles of steady lock before switching
-    parameter HOLD_SETTLE   = 63             // ctrl25 cycles from switch-back to hold release
+    parameter HOLD_SETTLE   = 63,            // ctrl25 cycles from switch-back to hold release
+    parameter SWITCH_WAIT   = 3              // ctrl25 edges from switch-away to the DSP PLL reset
 ) (
     input  wire osc25,
     input  wire adc_clk_in,
@@ -92,7 +93,9 @@ module clock_reset #(
 
     // DSP PLL
     // Held in reset while the ADC clock is absent, so lock is reacquired
-    // from a clean start when it returns.
+    // from a clean start when it returns. The reset rises only after both
+    // clock switches have left the PLL, because a switch needs an edge of its
+    // old clock to leave it and the PLL output may stop in reset.
     wire dsp_pll_op;
     wire dsp_pll_os;
     wire dsp_pll_lock;
@@ -158,19 +161,28 @@ module clock_reset #(
     wire link_lock_sync;
     reg  [7:0] dsp_lock_count;
     reg  [7:0] link_lock_count;
+    reg  [1:0] switch_wait;                  // ctrl25 edges since the switches left the PLL
+    reg        pll_selected;
 
     cdc_sync #(.WIDTH(2)) lock_sync (.clk(ctrl25_clk), .rst(ctrl25_rst),
                                      .d({dsp_pll_lock, link_pll_lock}), .q({dsp_lock_sync, link_lock_sync}));
 
+    // The ctrl25 reset drops the select at once, so the PLL is let run
+    // through it and the reset follows the same wait after its release.
     always @(posedge ctrl25_clk or posedge ctrl25_rst)
         if (ctrl25_rst) begin
-            dsp_pll_reset   <= 1'b1;
+            dsp_pll_reset   <= 1'b0;
+            switch_wait     <= 2'd0;
             dsp_lock_count  <= 8'd0;
             link_lock_count <= 8'd0;
             dsp_pll_locked  <= 1'b0;
             link_pll_locked <= 1'b0;
         end else begin
-            dsp_pll_reset <= ~adc_clock_present;
+            if (pll_selected)
+                switch_wait <= 2'd0;
+            else if (switch_wait != SWITCH_WAIT[1:0] - 2'd1)
+                switch_wait <= switch_wait + 2'd1;
+            dsp_pll_reset <= ~adc_clock_present && !pll_selected && switch_wait == SWITCH_WAIT[1:0] - 2'd1;
 
             if (!dsp_lock_sync || dsp_pll_reset)
                 dsp_lock_count <= 8'd0;
@@ -188,7 +200,6 @@ module clock_reset #(
     // BACKUP CLOCK SWITCH
     // SEL0 high selects CLK1, the oscillator. The switch leaves the PLL at
     // once on a loss; hold is released only after the switch-back settled.
-    reg       pll_selected;
     reg       hold_request;
     reg [5:0] hold_count;
 

@@ -77,6 +77,16 @@ module tb_clock_reset;
         if (adc_clock_lost)
             losses = losses + 1;
 
+    // The DSP PLL reset waits three ctrl25 edges after the switches were told
+    // to leave the PLL, because a switch needs an edge of its old clock.
+    realtime select_fell = -1.0;
+
+    always @(negedge dut.pll_selected)
+        select_fell = $realtime;
+    always @(posedge dut.dsp_pll_reset)
+        check(!dut.pll_selected && select_fell >= 0.0 && $realtime - select_fell > 119.0,
+              "PLL reset three ctrl25 edges after the select fell");
+
     function near;
         input real value;
         input real target;
