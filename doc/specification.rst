@@ -536,6 +536,11 @@ A second upset of the same bit in another copy before the repair defeats the vot
      - tap queue of each channel, slot valid, upload and address bits with the merge choice (56 each), ahead and fresh bits of each channel (12 each), upload staging with the ready bit (15)
      - voted
      - next edge
+   * - FFT twiddle units, per channel
+     - dsp96
+     - scrub slot of the B = 2,048 table (23) and of the B = 512 table (19), each with its job, rebuild, word address, mirror address and pause count
+     - voted
+     - next edge
    * - dsp72 sequencer and pipelines
      - dsp72
      - sequencer (173), passes and sweep (70), moment pipeline control (117), Stokes pass and sweep pipeline control (139)
@@ -588,7 +593,7 @@ Each group flags an edge on which its copies started to disagree (``corrected``)
 
 Two groups leave their domain as levels: the epoch of each codec into its receive domain, and the Run bits and active link into ctrl25. Each copy of such a group is launched from its own flop and passes its own synchronizer, and the three are voted in the receiving domain (``cdc_sync_voted``), because a vote taken before the crossing is a LUT that can glitch. An upset in a launch copy is outvoted and flagged in the source domain. An upset in a synchronizer flop is outvoted as well, but it is not flagged, because the three synchronizers may take a change of the level on different edges.
 
-The counters, the packet writers, the receive paths, the formatter's packet engine, and the data registers and data paths of the pipelines are single copies. They hold data, not state: each is rewritten by the next word, packet, read or command, so an upset changes a count, spoils one packet or one command, or spoils the words in flight, and never a setting. The valid, bank and bin bits of the dsp72 pipelines are triplicated. The queued and staged tap codewords are single copies too, because they carry their own SECDED code and every read of a tap word is checked. The receive buffer of each command receiver is a single copy, and its CRC is checked again as the decoder takes the command, so an upset there rejects the command rather than changing it (interface specification, Commands and replies).
+The counters, the packet writers, the receive paths, the formatter's packet engine, and the data registers and data paths of the pipelines are single copies. They hold data, not state: each is rewritten by the next word, packet, read or command, so an upset changes a count, spoils one packet or one command, or spoils the words in flight, and never a setting. The valid, bank and bin bits of the dsp72 pipelines are triplicated. The queued and staged tap codewords and the code word of each twiddle scrub slot are single copies too, because they carry their own SECDED code and every read of a tap or twiddle word is checked. The twiddle slot writes its word with the check bits of the read that found it, or for a rebuild with check bits formed from the mirror's raw read and a second copy of its syndrome, never with a code computed from the slot's data, so an upset there leaves a word that fails its next check. The receive buffer of each command receiver is a single copy, and its CRC is checked again as the decoder takes the command, so an upset there rejects the command rather than changing it (interface specification, Commands and replies).
 
 The following dsp72 registers are data in the same sense, rewritten on every use, but a single upset in one of them is neither masked nor marked:
 
@@ -911,7 +916,7 @@ An access in the first cycle after a release is taken where the unit's own port 
 Loss and return of the ADC clock
 --------------------------------
 
-The ctrl25 activity monitor declares the ADC clock lost within 0.76 us (16 ctrl25 cycles without a change of the divided clock, after the synchronizer). The DSP PLL is put into reset, dsp96 and dsp72 switch to the 25 MHz backup, the capture, front end, FFT and moment data path is held, and the interval and long integration in progress are dropped. The adc domain is reset, STATUS bits 0, 1 and 3 fall and event 0x01 is sent. The sequencer, the tap sweep, the standby Stokes sweep and the formatter keep running, so finished products still go out.
+The ctrl25 activity monitor declares the ADC clock lost within 0.76 us (16 ctrl25 cycles without a change of the divided clock, after the synchronizer). dsp96 and dsp72 switch to the 25 MHz backup, the DSP PLL is put into reset three ctrl25 cycles after the switches were told to leave it (clock and reset plan, Backup clock switch), the capture, front end, FFT and moment data path is held, and the interval and long integration in progress are dropped. The adc domain is reset, STATUS bits 0, 1 and 3 fall and event 0x01 is sent. The sequencer, the tap sweep, the standby Stokes sweep and the formatter keep running, so finished products still go out.
 
 On the clock's return the monitor declares it present after 85.3 us, the PLL locks, the lock is qualified for 10.2 us, and the switches return and hold falls after 2.7 us. The ADC setup and the lane training (about 93 us for both channels) run on the raw ADC clock during the lock. The first capture word after hold starts frame 0 at the front end, whose delay line then refills for seven frames (149.3 us), and these fill frames are marked corrupt.
 
