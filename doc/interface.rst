@@ -129,6 +129,8 @@ Byte 0 is the event code, bytes 1 to 3 its detail.
      - reply discarded
      - link in bit 16, command sequence number in bits 15:0
 
+Each code is sent at most once in any 8.192 ms, the interval at the default M. When an event has been written into the control packet FIFO, the next event of its code waits 204,800 ctrl25 cycles, so the millisecond counts in the headers of two events of one code differ by at least 8. Further occurrences of a code, during that wait or while its event is being written, are merged into one pending event. It is sent when the wait is over and carries the detail of the last of them. The counters count every occurrence, and TAP_LAST_UNCORRECTABLE holds the last word. The codes wait independently and pending events are written lowest code first, so events of different codes can leave in another order than their causes. STATUS gives the present state.
+
 Commands and replies
 --------------------
 
@@ -428,6 +430,8 @@ Meeting requests
      - The order is free. The set applies at this interval start or at the next, never split. A new FFT_SHIFT marks the interval that holds its first frame (status bit 2).
    * - Commands waiting on both links
      - The nominal link's command is taken first. Each command is executed and answered on its own link, one at a time.
+   * - A reply and an event or housekeeping packet for the control packet FIFO
+     - The reply is written first. An event or housekeeping packet is written only while the FIFO keeps room for a reply (26 bytes) behind it, so a reply finds the FIFO full only behind replies that have not left yet. Such a reply is discarded and reported as event 0x05.
    * - A staging write out of range while a commit is pending
      - Status 0x03, not busy. The register is unchanged either way.
    * - An interval end (interval ready or bank swap) while a flags or diagnostic packet of the interval before is being written

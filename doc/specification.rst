@@ -826,7 +826,7 @@ After a tx100 reset both timeouts are held at their maximum until the first sett
 Link budget
 -----------
 
-The link carries 10 Mchar/s at 100 Mb/s. A data character takes 10 bits and an EOP or FCT 4 bits, so one interval of 8.192 ms holds 819,200 bit times, and one frame 2,133.3. We take the host to send at most 16 commands per interval, housekeeping to be at most one packet per interval (HK_PERIOD of 10 ms or more), and at most five events per interval, one of each code. Every packet is followed by its release guard of 300 bit times.
+The link carries 10 Mchar/s at 100 Mb/s. A data character takes 10 bits and an EOP or FCT 4 bits, so one interval of 8.192 ms holds 819,200 bit times, and one frame 2,133.3. We take the host to send at most 16 commands per interval and housekeeping to be at most one packet per interval (HK_PERIOD of 10 ms or more). Events are at most five per interval, because each code is sent at most once in 8.192 ms (interface specification, Event). Every packet is followed by its release guard of 300 bit times.
 
 .. list-table::
    :header-rows: 1

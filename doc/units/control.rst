@@ -54,7 +54,7 @@ We checked that the attribute matters. Without ``keep_hierarchy``, Yosys merges 
      - 17
      - FFT_SHIFT, loaded flag, commit number, acknowledge due
 
-The counters, the millisecond count, the decoder's receive buffers and the packet writers are single copies. An upset there changes a count or spoils one packet or command, and never a setting. The decoder's state machine is triplicated together with the access it drives, because an upset there could start a bus access or change the address or data of a write after the command's CRC was checked. A checked command waits in the 112-bit buffer of its ``command_receiver`` until the decoder takes it, for one cycle when the decoder is idle and for a whole reply when it serves the other link. The receiver therefore checks the held bytes again (``cmd_intact``: the CRC in fourteen byte steps in one cycle, and the header fields and operation as on arrival), and the decoder drops a command that fails as it takes it, with no reply and one COMMANDS_REJECTED pulse through the owed count. An upset that sets ``cmd_valid`` of an idle receiver offers the last command of that link again, which passes only if it was valid, and the sequence number rule then answers it from the saved reply or drops it as late. The recheck costs about 240 LUT4 per receiver (298 against 60 in a ``synth_ecp5 -nowidelut`` run of ``command_receiver`` alone). The correction flags of ctrl25 are counted in a 16-bit saturating count that the housekeeping packet carries. The dsp96 and dsp72 flags (``dsp96_corrected``, ``dsp72_corrected``) reach it through ``event_crossing`` and the ``tmr_corrected_in`` input.
+The counters, the millisecond count, the decoder's receive buffers and the packet writers are single copies. An upset there changes a count or spoils one packet or command, and never a setting. The spacing counts of the event queue are single copies too, and an upset in one holds an event of its code back for at most 262,143 cycles (10.5 ms) or lets one event follow early. The decoder's state machine is triplicated together with the access it drives, because an upset there could start a bus access or change the address or data of a write after the command's CRC was checked. A checked command waits in the 112-bit buffer of its ``command_receiver`` until the decoder takes it, for one cycle when the decoder is idle and for a whole reply when it serves the other link. The receiver therefore checks the held bytes again (``cmd_intact``: the CRC in fourteen byte steps in one cycle, and the header fields and operation as on arrival), and the decoder drops a command that fails as it takes it, with no reply and one COMMANDS_REJECTED pulse through the owed count. An upset that sets ``cmd_valid`` of an idle receiver offers the last command of that link again, which passes only if it was valid, and the sequence number rule then answers it from the saved reply or drops it as late. The recheck costs about 240 LUT4 per receiver (298 against 60 in a ``synth_ecp5 -nowidelut`` run of ``command_receiver`` alone). The correction flags of ctrl25 are counted in a 16-bit saturating count that the housekeeping packet carries. The dsp96 and dsp72 flags (``dsp96_corrected``, ``dsp72_corrected``) reach it through ``event_crossing`` and the ``tmr_corrected_in`` input.
 
 Register bus
 ------------
@@ -253,7 +253,9 @@ Control packets
 
 ``control_writer`` builds replies, events and housekeeping one at a time, replies first, then events, then housekeeping. Byte 0 is DEST_ADDR, bytes 3 and 6 come from the active link's tag (``tag_link``, ``tag_valid``, ``tag_timecode``) and bytes 8 to 11 are the millisecond count, all latched when the packet starts. ``wr_tag`` is 0 or 1 for a reply (the arrival link) and 2 otherwise, held through the packet. The control sequence number counts housekeeping and event packets.
 
-The writer starts a packet only when ``wr_free`` holds all of it (26, 22 or 82 bytes) and waits four cycles after each packet, because ``wr_free`` trails a write by two edges. A reply that finds no room is dropped at once, counted in REPLIES_DROPPED and reported by event 0x05. Events and housekeeping wait for room. Each event code has one pending slot; a second event of a waiting code replaces the detail, and one that comes while its code is being written stays pending. Events go out lowest code first.
+The writer starts a reply when ``wr_free`` holds it (26 bytes), and an event or housekeeping packet when ``wr_free`` holds it and a reply behind it (48 bytes for an event, 108 for housekeeping), which keeps the meeting rule of the interface specification. It waits four cycles after each packet, because ``wr_free`` trails a write by two edges. A reply that finds no room is dropped at once, counted in REPLIES_DROPPED and reported by event 0x05. Events and housekeeping wait for room.
+
+``event_queue`` keeps one pending slot per event code. A second event of a waiting code replaces the detail, and one that comes while its code is being written stays pending. Each code has a spacing count (18 bits in the image), loaded with ``SPACING`` when its event has been written (``event_done``) and counted down to zero, and a pending code is offered to the writer only at zero. ``control_unit`` sets ``SPACING`` to ``CYCLES_PER_MS`` x 8,192 / 1,000, which is 204,800 cycles at 25 MHz and 819 in ``tb_command_decoder``. Of the codes whose count is zero, the lowest goes first.
 
 Housekeeping leaves every HK_PERIOD milliseconds, counted from the millisecond ticks. A period that expires while the previous packet waits is merged with it.
 
@@ -348,7 +350,7 @@ DEST_ADDR comes from the dsp72 shadow, which sits with the moment engine, and th
 Link budget
 -----------
 
-The active link carries 10 bits per data character and 4 per EOP or FCT at 100 Mb/s, which gives 819,200 bit times in an interval of 8.192 ms. The table takes the worst interval at the default M of 384 frames. Command traffic is assumed to stay within 16 commands per interval (about 2,000 per second) and events within five per interval, one of each code. The resend is the largest packet, one diagnostic slice.
+The active link carries 10 bits per data character and 4 per EOP or FCT at 100 Mb/s, which gives 819,200 bit times in an interval of 8.192 ms. The table takes the worst interval at the default M of 384 frames. Command traffic is assumed to stay within 16 commands per interval (about 2,000 per second). Events stay within five per interval, one of each code, because of the spacing counts. The resend is the largest packet, one diagnostic slice.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +398,7 @@ The active link carries 10 bits per data character and 4 per EOP or FCT at 100 M
 
 The worst interval uses 608,632 of 819,200 bit times (74.3%). With HK_PERIOD at 1 ms, nine housekeeping packets raise it to 615,224 (75.1%). The full diagnostic stream fits while M is at least 286 frames (6.09 ms). Below that, diagnostics are dropped and counted while flags and products still go. Flags, one product slice, the control traffic and the resend need 115,640 bit times, which sets M to at least 55 frames for the products of every long integration to arrive whole.
 
-When the peer withholds credit, nothing leaves and the FIFOs fill. The formatter drops diagnostics first, since they need the most room (DIAG_DROPPED). A flags packet not written by the next ``bank_swap`` is dropped (FLAGS_DROPPED), and product slices not written by the next ``long_ready`` are dropped (PRODUCTS_DROPPED). Replies that find the control FIFO full are dropped (REPLIES_DROPPED and event 0x05), while housekeeping and events wait. After CREDIT_TIMEOUT the link manager fails over and ``restart_products`` repeats the slices of the product set already started, after the rest of the set.
+When the peer withholds credit, nothing leaves and the FIFOs fill. The formatter drops diagnostics first, since they need the most room (DIAG_DROPPED). A flags packet not written by the next ``bank_swap`` is dropped (FLAGS_DROPPED), and product slices not written by the next ``long_ready`` are dropped (PRODUCTS_DROPPED). Replies that find the control FIFO full are dropped (REPLIES_DROPPED and event 0x05), while housekeeping and events wait until they leave room for a reply behind them. After CREDIT_TIMEOUT the link manager fails over and ``restart_products`` repeats the slices of the product set already started, after the rest of the set.
 
 Verification
 ------------
@@ -422,7 +424,7 @@ The script reads the defaults straight from ``model/rfimodel/defaults.py`` and h
      - both shadows at the model defaults before the first copy, three clocks (25, 96 and 72 MHz), commits of 20-bit SK values with bits 19 and 18 set, a reset of ctrl25, dsp96 and dsp72 each alone after 0, 1 and 2 commits, a reset of each side 0 to 7 cycles after a commit, a commit in the first cycle after a ctrl25 reset, upsets in the shadows and in the control-side state, tap words in order with both channel bits, the full queue and busy, the upload-active level. A behavioural sequencer starts an interval every 40 dsp72 cycles while loaded and checks the latched set against the committed set (or the previous one while pending), and dsp96 does the same per frame
    * - ``tb_command_decoder``
      - Icarus
-     - ``control_unit`` with both links: good reads and writes, each status, every rejection reason (13 and 15 bytes, an empty packet, address, protocol, type, CRC, a corrupted byte, EEP, an unknown operation) and rejections on both links on one edge, replay on the same and on the other link, a repeated COMMIT, the same and different commands on both links at once, a reply without room and its event, all five events, housekeeping layout and period, a NODE_ADDR change, an upset in the saved reply. After a ctrl25 reset, the stale-command test F5 of the protocol models (HK_PERIOD written with sequence 1 and 2 on the redundant link, then the copy of sequence 1 on the nominal link) and the wrap of the sequence number: 0xFFFF against a saved 0x0000 and a number exactly 32,768 away are dropped, 32,767 ahead and 0x0000 after 0xFFFF are executed, and a repeat after the wrap gets the saved reply. Single bits of single copies of the execution group flipped during a write (address in copy B in the check state, data in copy C a cycle later) and while idle (state, ``bus_valid``, ``reply_request`` and the owed count), with the reply, the register value, no extra bus access and one counted correction per flip checked. Last, one bit of a command is flipped in the redundant receive buffer while the nominal command is served: no reply, no access, the register unchanged, COMMANDS_REJECTED one higher, and the same command executed when it is sent again intact. Then a command to the old address waits on the redundant link while the nominal one writes NODE_ADDR, and it is dropped and counted. Every packet's CRC and header is checked, and a missing packet counts as a failure
+     - ``control_unit`` with both links: good reads and writes, each status, every rejection reason (13 and 15 bytes, an empty packet, address, protocol, type, CRC, a corrupted byte, EEP, an unknown operation) and rejections on both links on one edge, replay on the same and on the other link, a repeated COMMIT, the same and different commands on both links at once, a reply without room and its event, all five events, three tap errors within 110 cycles (one event at once, one with the last detail 819 to 830 cycles after the first was written, and a clock-lost event between them that the spacing of code 0x04 does not hold), an event held with 47 bytes free while a reply is written, and sent with 48, housekeeping layout and period, a NODE_ADDR change, an upset in the saved reply. After a ctrl25 reset, the stale-command test F5 of the protocol models (HK_PERIOD written with sequence 1 and 2 on the redundant link, then the copy of sequence 1 on the nominal link) and the wrap of the sequence number: 0xFFFF against a saved 0x0000 and a number exactly 32,768 away are dropped, 32,767 ahead and 0x0000 after 0xFFFF are executed, and a repeat after the wrap gets the saved reply. Single bits of single copies of the execution group flipped during a write (address in copy B in the check state, data in copy C a cycle later) and while idle (state, ``bus_valid``, ``reply_request`` and the owed count), with the reply, the register value, no extra bus access and one counted correction per flip checked. Last, one bit of a command is flipped in the redundant receive buffer while the nominal command is served: no reply, no access, the register unchanged, COMMANDS_REJECTED one higher, and the same command executed when it is sent again intact. Then a command to the old address waits on the redundant link while the nominal one writes NODE_ADDR, and it is dropped and counted. Every packet's CRC and header is checked, and a missing packet counts as a failure
    * - ``tb_event_crossing``
      - Icarus
      - a 96 MHz source into 25 MHz and a 25 MHz source into 100 MHz at the image's width, and a 96 MHz source with 4-bit counts. A pulse on the first source edge after reset, single pulses, bursts of one pulse per source cycle of 2, 5, 15, 16, 40, 300, 2,000 and 20,000 pulses, each delivered whole, two bursts 3 cycles apart, with the 4-bit counts a burst of 40 (at least 15 and at most 40 arrive), 4,000 cycles of random traffic, six destination resets in mid-traffic (no duplicate, every pulse made from one destination cycle after the reset delivered, the first source edge after the release among them), six source resets in mid-traffic (no duplicate, every pulse from the first source edge after the release delivered), idle resets of each side, and no pulse in destination reset or on the first destination edge after a release
@@ -439,7 +441,9 @@ The script reads the defaults straight from ``model/rfimodel/defaults.py`` and h
    * - Run
      - Result
    * - ``tests/ctrl/run.sh``
-     - defaults 11, lint clean, 359, 540, 474, 122, 100 and 1,101 passed, and 56 in the failover cases, 0 failed (2,764 in all)
+     - defaults 11, lint clean, 359, 540, 507, 122, 100 and 1,101 passed, and 56 in the failover cases, 0 failed (2,797 in all)
+   * - ``event_queue`` without the spacing counts and ``control_writer`` without the room for a reply (the RTL before them), with the present testbench
+     - ``tb_command_decoder`` 497 passed, 7 failed (the second tap event follows the first at once, the clock-lost event comes after it, and the event held for want of room is written)
    * - ``formatter`` before the stream enables moved to the port (SCIENCE_CTRL applied from the shadow on every edge), its ``science_ctrl`` input driven from the testbench's register value
      - ``tb_formatter`` 78 passed, 22 failed (slices of enabled intervals cleared without a count, DIAG_DROPPED 237 for 268 owed, flags and diagnostics of intervals started before a switch sent or lost, a product set cut short at a switch)
    * - previous ``event_crossing`` (one pulse per handshake round trip), with the present testbench before its wrap probe was added
@@ -515,6 +519,8 @@ Each unit was synthesized with ``synth_ecp5 -nowidelut`` and placed and routed w
      - 2,214
      - 1,361
      - 0 (20 RAMW)
+
+With the spacing counts and the room for a reply, ``control_unit`` on seed 1 reached 49.5 MHz with 8,996 TRELLIS_COMB and 3,742 flip-flops, against 52.0 MHz, 8,736 and 3,652 for the RTL before them in the same session. Both worst paths run from the command decoder into a copy of ``u_decoder.u_execute``, and the unit keeps a margin of 1.5 times at 33.3 MHz.
 
 ``event_crossing`` alone, synthesized with ``synth_ecp5 -nowidelut``, takes 88 LUT4, 17 CCU2C and 79 flip-flops with its 16-bit counts, against 17 LUT4 and 19 flip-flops for the previous version with one pulse per round trip. The image holds 23 instances, so the counts add about 1,630 LUT4, 390 CCU2C and 1,380 flip-flops. The repeats after a failover add 20 LUT4 and 9 flip-flops to ``formatter`` (565 LUT4 and 313 flip-flops in the same synthesis). Neither change has been placed and routed yet.
 

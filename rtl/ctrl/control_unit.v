@@ -192,7 +192,8 @@ module control_unit #(
         .hk_adc(hk_adc), .tmr_corrections(corrections),
         .hk_request(hk_request), .hk_payload(hk_payload), .hk_done(hk_done));
 
-    event_queue u_events (
+    // One event of a code per 8.192 ms, the interval of the link budget
+    event_queue #(.SPACING(CYCLES_PER_MS * 8192 / 1000)) u_events (
         .clk(clk), .rst(rst),
         .adc_lost(event_adc_lost), .adc_returned(event_adc_returned),
         .failover(event_failover), .failover_link(event_failover_link),

@@ -74,10 +74,12 @@ module control_writer (
         end
     endfunction
 
+    // Events and housekeeping leave room for a reply behind them, so only
+    // replies not yet sent can fill the FIFO against the next reply.
     wire start_reply = reply_request && wr_free >= REPLY_BYTES;
     wire drop_reply  = reply_request && wr_free < REPLY_BYTES;
-    wire start_event = !reply_request && event_request && wr_free >= EVENT_BYTES;
-    wire start_hk    = !reply_request && !event_request && hk_request && wr_free >= HK_BYTES;
+    wire start_event = !reply_request && event_request && wr_free >= EVENT_BYTES + REPLY_BYTES;
+    wire start_hk    = !reply_request && !event_request && hk_request && wr_free >= HK_BYTES + REPLY_BYTES;
 
     always @(posedge clk or posedge rst)
         if (rst) begin

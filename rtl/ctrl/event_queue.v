@@ -1,5 +1,7 @@
-// One pending event per code, written lowest code first.
-module event_queue (
+// One pending event per code, written lowest code first and spaced per code.
+module event_queue #(
+    parameter SPACING = 204800             // cycles after an event before the next of its code
+) (
     input  wire        clk,
     input  wire        rst,
 
@@ -17,6 +19,8 @@ module event_queue (
     input  wire        event_done
 );
 
+    localparam WIDTH = $clog2(SPACING + 1);
+
     reg [4:0]  pending;                      // bit i is code i + 1
     reg [23:0] detail_failover;
     reg [23:0] detail_tap;
@@ -24,6 +28,32 @@ module event_queue (
     reg [2:0]  current;                      // code being written, minus one
 
     wire [4:0] arrive = {reply_discarded, tap_error, failover, adc_returned, adc_lost};
+
+    // SPACING PER CODE
+    // A code waits SPACING cycles after each of its events is written, so
+    // the events of one code fit the link budget however fast they come.
+    localparam [WIDTH-1:0] FULL = SPACING;
+
+    wire [4:0] ready;
+
+    genvar g;
+    generate
+        for (g = 0; g < 5; g = g + 1) begin : g_spacing
+            reg [WIDTH-1:0] left;
+
+            assign ready[g] = left == {WIDTH{1'b0}};
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    left <= {WIDTH{1'b0}};
+                else if (event_done && current == g)
+                    left <= FULL;
+                else if (!ready[g])
+                    left <= left - {{(WIDTH-1){1'b0}}, 1'b1};
+        end
+    endgenerate
+
+    wire [4:0] eligible = pending & ready;
 
     // A second event of a code that is waiting replaces the detail of the
     // first. One that comes while its code is being written stays pending.
@@ -61,10 +91,10 @@ module event_queue (
 
             if (event_done)
                 event_request <= 1'b0;
-            else if (!event_request && pending != 5'd0) begin
+            else if (!event_request && eligible != 5'd0) begin
                 event_request <= 1'b1;
-                current <= pending[0] ? 3'd0 : pending[1] ? 3'd1 : pending[2] ? 3'd2 :
-                           pending[3] ? 3'd3 : 3'd4;
+                current <= eligible[0] ? 3'd0 : eligible[1] ? 3'd1 : eligible[2] ? 3'd2 :
+                           eligible[3] ? 3'd3 : 3'd4;
             end
         end
 

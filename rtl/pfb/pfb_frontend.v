@@ -370,15 +370,13 @@ module pfb_frontend #(
     wire scrub_v = grant_va | grant_vb;
 
     // UNCORRECTABLE REPORTS
-    // The map holds a reported bit per word and channel. One operation per
-    // cycle reads a map word and writes it back two cycles later: a clear
-    // for the staged upload, else a lookup of the port A reads, else one of
-    // the port B reads. A lookup that loses is dropped,
-    // and its word is found again at a later read. The two writes that the
-    // read of an operation can miss are forwarded from registers.
-    // A map word that fails its parity counts as unreported, so an upset
-    // there can only repeat a report. After reset the map is wiped, and
-    // lookups wait for the 2,048 cycles of the wipe.
+    // One operation per cycle reads a word of the report map and writes it
+    // back two cycles later: a clear for the staged upload, else a lookup of
+    // the port A reads, else one of port B. A lookup that loses is dropped,
+    // and the word is found again at a later read. The two writes that an
+    // operation's read can miss are forwarded from registers. A map word
+    // that fails its parity counts as unreported, so an upset there can only
+    // repeat a report. Lookups wait for the wipe of the map after reset.
     reg  [11:0] wipe;                      // next word to wipe, bit 11 set when done
     reg         clear1, clear2, clear3;
     reg         lookup1, lookup2, lookup3;

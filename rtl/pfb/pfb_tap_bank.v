@@ -27,7 +27,7 @@ module pfb_tap_bank #(
     output wire [63:0] taps_b,            // taps 4..7 of word 2047-p
     output wire        uncorrectable_a,   // the word used by this read was bad
     output wire        uncorrectable_b,
-    output wire        report_a,          // a cycle later, for a read not written since
+    output wire        report_a,          // a cycle later, for a read not written since, no write pending
     output wire        report_b,
     output wire [10:0] error_address_a,   // words of the requests and reports
     output wire [10:0] error_address_b,

@@ -275,3 +275,55 @@ The first version of the case flipped the second bit half a cycle after the firs
     8 passed, 0 failed          (tools/check_tmr_groups.py with tests/ctrl/tmr_groups.txt)
 
 The worst path now starts at a copy of ``bus_addr`` and passes its voter before the register decode, and the unit keeps a margin of 2.4 times at 33.3 MHz. ``tests/ctrl/tmr_groups.txt`` lists the two decoder groups only. The register file groups are left to their owner, whose widths were changing at the time. Seed 2, the netlist check on a placed whole image and the receive buffers of ``command_receiver``, which still hold a checked command as a single copy, are not covered.
+
+Event spacing and room for a reply
+----------------------------------
+
+Nothing limited how often ``control_writer`` sent events of one code. The event queue coalesced only the events of a code that were waiting, so a new event could follow as soon as the last one of its code was written, and a stream of uncorrectable tap words took about 97% of the link with event 0x04. Events also took the last room in the control FIFO, so a reply could be dropped behind them on a healthy link.
+
+``event_queue`` now has an 18-bit spacing count per code, loaded with ``SPACING`` (204,800 cycles, 8.192 ms at 25 MHz) when an event of the code has been written. A pending code is offered to the writer only when its count is zero, and later occurrences merge into the pending event with the last detail. ``control_writer`` starts an event or housekeeping packet only when the FIFO holds it and a reply behind it (48 and 108 bytes).
+
+``tb_command_decoder`` got two cases: three tap errors within 110 cycles, and an event with 47 bytes free while a reply is written. On the RTL before the change (``build/base/rtl``) it ended ``497 passed, 7 failed``::
+
+    FAIL other code not held by the tap spacing at 109480000
+    FAIL second tap event spaced at 110400000
+    FAIL no packet written at 190400000
+    FAIL no packet written at 194480000
+    FAIL packet written at 320400000
+    FAIL event sent with room for a reply behind it at 320400000
+    FAIL housekeeping packet at 331480000
+
+On the new RTL it ended ``507 passed, 0 failed``, and ``tests/ctrl/run.sh`` ``2797 passed, 0 failed``, against 2,764 for the RTL and testbench before. The first version of the new cases wrote past the testbench's store of 64 packets and failed on a reply CRC, so the store now holds 128.
+
+``tests/ctrl/ooc.sh control_unit 1`` on the RTL before and after, in the same session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Fmax (MHz)
+     - TRELLIS_COMB
+     - TRELLIS_FF
+   * - before
+     - 52.00
+     - 8,736
+     - 3,652
+   * - after
+     - 49.46
+     - 8,996
+     - 3,742
+
+::
+
+    Info: Max frequency for clock 'clk': 49.46 MHz (PASS at 33.30 MHz)
+    Info:   clk-to-q  0.46  0.46 Source u_decoder.u_red.bytes_TRELLIS_FF_Q_15.Q
+    Info:                          Sink u_decoder.u_execute.tmr_b.state_TRELLIS_FF_Q.DI
+
+Both worst paths run from the command decoder into a copy of ``u_decoder.u_execute``. These figures are well below the 78.83 MHz of the earlier run above, for RTL that the spacing does not touch, so the session's placement differs, and only the two rows of this table compare. Seed 2 was not run.
+
+The top-level scenarios default (376 passed, 0 failed) and tapdouble (245 passed, 0 failed) pass with both changes and the report map of the front end (``BUILD=build/top SCENARIOS="default tapdouble fault_events" bash tests/top/run.sh``, 48 minutes on a loaded machine). fault_events ends ``548 passed, 2 failed``::
+
+    FAIL trained_event_3 9115210.000 event ADC clock returned, lanes trained
+    FAIL event_lanes_trained segment 0: 1 events 0x02, expected 2
+
+Its events 0x02 and 0x01 arrived at the node at 0.68, 7.64 and 9.38 ms. The retraining after the adc reset at 1.73 ms gave its 0x02 within the spacing of the first, so it waited, and the return of the clock after the hold at 7.75 ms merged into it. The merged event was written 8.19 ms after the first and reached the node at 9.38 ms, behind a science packet, after the scenario's 1 ms wait for it (from 8.12 ms). Both failures are expectations of the testbench that predate the spacing rule of the interface specification, which now allows one event 0x02 in any 8.192 ms, so the scenario stays failing until its expectations are brought to that rule. The other scenarios were not run here.

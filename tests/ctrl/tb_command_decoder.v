@@ -25,6 +25,7 @@ module tb_command_decoder;
     reg        tag_valid = 1;
     reg        event_adc_lost = 0, event_adc_returned = 0, event_failover = 0, event_tap_error = 0;
     reg        event_reply_discarded = 0;
+    reg [11:0] tap_detail = 12'h8AB;
     wire       commit;
     wire [31:0] ms_count;
 
@@ -49,7 +50,7 @@ module tb_command_decoder;
         .hk_adc(64'h0123045607890ABC), .tmr_corrected_in(1'b0),
         .event_adc_lost(event_adc_lost), .event_adc_returned(event_adc_returned),
         .event_failover(event_failover), .event_failover_link(1'b1),
-        .event_tap_error(event_tap_error), .event_tap_detail(12'h8AB),
+        .event_tap_error(event_tap_error), .event_tap_detail(tap_detail),
         .event_reply_discarded(event_reply_discarded), .event_reply_detail(17'h1BEEF),
         .ms_count(ms_count));
     /* verilator lint_on PINCONNECTEMPTY */
@@ -82,10 +83,12 @@ module tb_command_decoder;
     endfunction
 
     // PACKETS WRITTEN INTO THE CONTROL FIFO
-    reg [7:0]  store [0:63][0:127];
-    reg [1:0]  store_tag [0:63];
-    integer    store_length [0:63];
-    reg [31:0] store_ms [0:63];
+    reg [7:0]  store [0:127][0:127];
+    reg [1:0]  store_tag [0:127];
+    integer    store_length [0:127];
+    reg [31:0] store_ms [0:127];
+    time       store_start [0:127];
+    time       store_end [0:127];
     integer    written = 0;
     integer    taken = 0;
     integer    position = 0;
@@ -95,13 +98,16 @@ module tb_command_decoder;
         if (wr_abort)
             aborts = aborts + 1;
         if (wr_valid) begin
-            if (position == 0)
+            if (position == 0) begin
                 store_ms[written] = ms_count;
+                store_start[written] = $time;
+            end
             store[written][position] = wr_data;
             position = position + 1;
             if (wr_end) begin
                 store_tag[written] = wr_tag;
                 store_length[written] = position;
+                store_end[written] = $time;
                 written = written + 1;
                 position = 0;
             end
@@ -267,6 +273,7 @@ module tb_command_decoder;
     integer before, j;
     integer corrections_before;
     reg     ok;
+    time    first_end;
 
     initial begin
         repeat (3) @(negedge clk);
@@ -398,11 +405,56 @@ module tb_command_decoder;
         next_packet(ok);
         check(ok && pk[16] == 8'h02 && pk_length == 22, "clock-returned event");
 
+        // EVENT SPACING
+        // Three tap errors within 110 cycles give one event at once and one
+        // with the last detail 819 cycles (8.192 ms at 100 cycles per ms)
+        // after the first was written. Another code is not held by them.
+        repeat (900) @(negedge clk);
+        taken = written;
+        tap_detail = 12'h111;
+        event_tap_error = 1;
+        @(negedge clk) event_tap_error = 0;
+        repeat (3) @(negedge clk);
+        tap_detail = 12'h222;
+        event_tap_error = 1;
+        @(negedge clk) event_tap_error = 0;
+        repeat (100) @(negedge clk);
+        tap_detail = 12'h333;
+        event_tap_error = 1;
+        @(negedge clk) event_tap_error = 0;
+        next_packet(ok);
+        check(ok && pk[16] == 8'h04 && {pk[17], pk[18], pk[19]} == 24'h000111, "first tap event of a burst");
+        first_end = store_end[taken - 1];
+        @(negedge clk) event_adc_lost = 1;
+        @(negedge clk) event_adc_lost = 0;
+        next_packet(ok);
+        check(ok && pk[16] == 8'h01 && store_start[taken - 1] < first_end + 819 * 40,
+              "other code not held by the tap spacing");
+        next_packet(ok);
+        check(ok && pk[16] == 8'h04 && {pk[17], pk[18], pk[19]} == 24'h000333, "second tap event with the last detail");
+        check(ok && store_start[taken - 1] >= first_end + 819 * 40, "second tap event spaced");
+        check(ok && store_start[taken - 1] <= first_end + 830 * 40, "second tap event not late");
+        expect_silence(2000);
+
+        // ROOM FOR A REPLY
+        // An event waits while the FIFO would hold it but no reply behind it.
+        wr_free = 16'd47;
+        @(negedge clk) event_adc_returned = 1;
+        @(negedge clk) event_adc_returned = 0;
+        expect_silence(100);
+        command(0, 8'h02, 16'd35, 16'h0000, 32'd0);
+        expect_reply(2'd0, 16'd35, 8'h02, 8'h00, 16'h0000, 32'h52464931);
+        expect_silence(100);
+        wr_free = 16'd48;
+        next_packet(ok);
+        check(ok && pk[16] == 8'h02, "event sent with room for a reply behind it");
+        wr_free = 16'd4096;
+
         // HOUSEKEEPING
         command(0, 8'h01, 16'd40, 16'h0034, 32'd2);
         expect_reply(2'd0, 16'd40, 8'h01, 8'h00, 16'h0034, 32'd2);
         next_packet(ok);
-        check(ok && pk[2] == 8'h04 && pk_length == 82 && pk_tag == 2'd2 && {pk[4], pk[5]} == 16'd6,
+        check(ok && pk[2] == 8'h04 && pk_length == 82 && pk_tag == 2'd2 && {pk[4], pk[5]} == 16'd10,
               "housekeeping packet");
         check({pk[16], pk[17], pk[18], pk[19]} == {22'd0, 1'b1, 1'b0, 1'b0, 7'h5A}, "housekeeping status");
         check({pk[20], pk[21], pk[22], pk[23]} == 32'hA1A2A3A4 &&
