@@ -46,9 +46,9 @@ Every packet that the processor sends starts with the same 16-byte header and en
    * - 0
      - link whose time-code is in byte 6 (0 nominal, 1 redundant)
    * - 1
-     - interval corrupt (flags and diagnostics)
+     - interval corrupt (flags and diagnostics, zero in other packets)
    * - 2
-     - interval overlapped a tap change or a change of FFT_SHIFT (flags and diagnostics)
+     - interval overlapped a tap change or a change of FFT_SHIFT (flags and diagnostics, zero in other packets)
    * - 3
      - time-code valid (a time-code had been received on that link since its reset)
    * - 7:4
@@ -156,7 +156,7 @@ A command is exactly 14 bytes and an EOP.
    * - 12, 13
      - CRC-16 of bytes 0 to 11
 
-A packet of another length, with another address, protocol identifier or type, a CRC error, or an EEP is discarded and counted in COMMANDS_REJECTED, with no reply. A command stays in the receive buffer of its link until the decoder takes it, which can be after the command of the other link has been served, and its CRC, address, protocol identifier, type and operation are checked again as it is taken, the address against NODE_ADDR at that time. If the held bytes fail that check, which an upset in the buffer or a NODE_ADDR write by the other link's command can cause, the command is discarded with no reply and counted in COMMANDS_REJECTED, as on arrival. A command is executed and answered with a reply on the link it arrived on. The reply payload is the operation, a status byte, the register address (2 bytes) and the data (4 bytes, the value read, or the value written).
+A packet of another length, with another address, protocol identifier or type, a CRC error, or an EEP is discarded and counted in COMMANDS_REJECTED, with no reply. A command stays in the receive buffer of its link until the decoder takes it, which can be after the command of the other link has been served, and its CRC, address, protocol identifier, type and operation are checked again as it is taken, the address against NODE_ADDR at that time. If the held bytes fail that check, which an upset in the buffer or a NODE_ADDR write by the other link's command can cause, the command is discarded with no reply and counted in COMMANDS_REJECTED, as on arrival. A command is executed and answered with a reply on the link it arrived on. The reply payload is the operation, a status byte, the register address (2 bytes) and the data (4 bytes, the value read, or, for a write, its data, whatever the status).
 
 .. list-table:: Reply status
    :header-rows: 1
@@ -166,7 +166,7 @@ A packet of another length, with another address, protocol identifier or type, a
    * - 0x00
      - done
    * - 0x01
-     - no register at the address
+     - no register at the address (a read then carries data 0)
    * - 0x02
      - read-only register
    * - 0x03
@@ -262,7 +262,7 @@ The science settings are written into staging registers and applied as one set b
 
 The registers at 0x0180 to 0x01AC read back the committed set, in the same order.
 
-DEST_ADDR is not part of the committed set. A write to it takes effect for control packets (housekeeping, events, replies) built after the write, and is sent to dsp72 with the committed set at once, without a COMMIT and without setting the pending bit. Science packets started after it has landed there, a few microseconds later, carry the new address, and a packet already started keeps the old one.
+DEST_ADDR is not part of the committed set. A write to it takes effect for control packets (housekeeping, events, replies) built after the write, including the reply to that write, and is sent to dsp72 with the committed set at once, without a COMMIT and without setting the pending bit. Science packets started after it has landed there, a few microseconds later, carry the new address, and a packet already started keeps the old one.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~
@@ -341,7 +341,7 @@ Control and status
    * - 0x004C
      - TAP_CTRL
      - RW
-     - a write with bit 0 set queues the word for H, with bit 1 set for V, with both for H and then V. Bit 8 is the upload-active level, bit 16 reads queue full. A queueing write while the queue is full returns busy and leaves bit 8 unchanged too
+     - a write with bit 0 set queues the word for H, with bit 1 set for V, with both for H and then V. Bit 8 is the upload-active level, bit 16 reads queue full. A queueing write while the queue is full returns busy and leaves bit 8 unchanged too. Bits 0 and 1 read as zero
    * - 0x0060
      - LANE_DELAY_0
      - RO

@@ -46,7 +46,7 @@ Prototype filter
 
 The prototype is a windowed sinc, h[n] = sinc((n - 8191.5) / 2048) w[n], with a Hamming window w[n] = 0.54 - 0.46 cos(2 pi (n + 0.5) / 16384) over the 16,384 taps. The sinc's ideal band is exactly one bin wide, so the channel crosses at -6 dB halfway between bin centres, and the eight taps give the window room to push the neighbouring bins down. We chose Hamming because it keeps the top flat to a few hundredths of a dB over the middle half of the bin and rejects everything from one bin offset onwards by more than 60 dB. A Blackman window rejects more far out, but at eight taps its top droops more and its transition is wider.
 
-The prototype is scaled to a peak of 32,700, just under full scale, and quantized by floor(x + 0.5). Only the first half is quantized and the second half is its mirror, so h[n] = h[16383 - n] holds exactly after quantization. The figures below are from ``python3 -m rfimodel.prototype --report`` (record ``runs/stats/prototype.txt``).
+The prototype is scaled so that its largest tap is 32,700, just under full scale, and quantized by floor(x + 0.5). Only the first half is quantized and the second half is its mirror, so h[n] = h[16383 - n] holds exactly after quantization. The figures below are from ``python3 -m rfimodel.prototype --report`` (record ``runs/stats/prototype.txt``).
 
 .. list-table::
    :header-rows: 1

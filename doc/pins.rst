@@ -370,7 +370,7 @@ The outputs have these meanings:
    * - ``image_fallback``
      - low in the primary image, high in the fallback image
 
-The housekeeping ADC is read by ``hk_adc_reader`` (ctrl25) in 16-bit SPI frames, mode 0, most significant bit first, at 3.125 MHz. Each frame sends the address of the next channel in bits 13 to 11 and receives the 12-bit conversion of the channel addressed by the frame before in bits 11 to 0. Channels 0 to 3 are read in turn, one frame about every 105 us (a 100 us pause and the frame), and land in the housekeeping packet as four 16-bit values. The frame format is that of the common eight-channel SAR converters with an address in the control word, and the board's part is not named here.
+The housekeeping ADC is read by ``hk_adc_reader`` (ctrl25) in 16-bit SPI frames, mode 0, most significant bit first, at 3.125 MHz. Each frame sends the address of the next channel in bits 13 to 11 and receives the 12-bit conversion of the channel addressed by the frame before in bits 11 to 0. Channels 0 to 3 are read in turn, one frame about every 105 us (a 100 us pause and the frame), and land in the housekeeping packet as four 16-bit values, in which bits 15 to 12 are zero. The frame format is that of the common eight-channel SAR converters with an address in the control word, and the board's part is not named here.
 
 ``ext_reset_n`` resets every domain. It is asserted asynchronously and released through the ctrl25 reset synchronizer.
 

@@ -902,6 +902,8 @@ In the image the ctrl25 reset comes from the power-on count or ``ext_reset_n`` a
 
 An access in the first cycle after a release is taken where the unit's own port is open (a sample and an upload at the front end, a word and a read at the dsp72 core) and finds a crossing closed until it reopens. A writer that offers a packet before ``wr_free`` covers it has the packet dropped at its end.
 
+At power-up every flip-flop starts from the value that the bitstream gives it, and the tap RAMs and twiddle tables start from the bitstream's contents, so a simulation that starts from other values need not match the device. The twiddle scrub has no reset and acts from the first dsp96 edge, while the tap scrub runs only outside the dsp96 reset, so it starts when the power-on reset is released. No reset restores a table word.
+
 Loss and return of the ADC clock
 --------------------------------
 
