@@ -96,11 +96,21 @@ pnr: synth
 	$(PNR_REGIONS) RUN=s$(SEED) bash flow/pnr.sh $(SEED) $(PNR_ARGS)
 	bash flow/pack.sh s$(SEED)
 
+# Each seed keeps its exit status and its checks in its run folder, and the
+# release check reads them. A seed that fails does not stop the others.
 pnr-seeds: synth
 	mkdir -p build/pnr
-	@for seed in $(SEEDS); do $(PNR_REGIONS) RUN=s$$seed bash flow/pnr.sh $$seed $(PNR_ARGS) > build/pnr/seed$$seed.out 2>&1 & done; wait
+	@pids=""; for seed in $(SEEDS); do \
+	    $(PNR_REGIONS) RUN=s$$seed bash flow/pnr.sh $$seed $(PNR_ARGS) > build/pnr/seed$$seed.out 2>&1 & \
+	    pids="$$pids $$seed:$$!"; \
+	done; \
+	for entry in $$pids; do \
+	    status=0; wait $${entry#*:} || status=$$?; \
+	    echo "pnr-seeds: s$${entry%%:*} exited with status $$status"; \
+	done
+	python3 flow/pnr_table.py --release --netlist build/top/rfi_top.json \
+	    build/pnr/s$(SEED) $(foreach seed,$(filter-out $(SEED),$(SEEDS)),build/pnr/s$(seed))
 	bash flow/pack.sh s$(SEED)
-	python3 flow/pnr_table.py --release build/pnr/s$(SEED) $(foreach seed,$(filter-out $(SEED),$(SEEDS)),build/pnr/s$(seed))
 
 fallback:
 	bash flow/fallback.sh 1 2 3 4

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -20,6 +21,12 @@ CLOCKS = [
 PLACE_START = re.compile(r"Running (Static placer|main analytical placer)|Creating initial analytic placement")
 ROUTE_START = re.compile(r"Routing globals|Running router2|Setting up routing queue")
 ROUTE_END = re.compile(r"Routing complete")
+
+# Every check that flow/pnr.sh records in checks.txt, in its order.
+CHECKS = ("nextpnr", "picture", "clocks", "report", "crossings", "hold", "hold_log", "tmr_netlist",
+          "spw_rx_budget")
+CHECK_LINE = re.compile(r"(PASS|FAIL) ([a-z_0-9]+)( .*)?$")
+NETLIST_LINE = re.compile(r"netlist ([0-9a-f]{40})$")
 
 
 def run_row(folder):
@@ -46,8 +53,12 @@ def run_row(folder):
                 route = when
             if ROUTE_END.search(text):
                 done = when
-    with open(os.path.join(folder, "pnr.log")) as handle:
-        log = handle.read()
+    try:
+        with open(os.path.join(folder, "pnr.log")) as handle:
+            log = handle.read()
+    except OSError:
+        row["errors"].append("no pnr.log")
+        log = ""
     seed = re.search(r"--seed\s+(\d+)", open(os.path.join(folder, "command.txt")).read()) \
         if os.path.exists(os.path.join(folder, "command.txt")) else None
     row["seed"] = seed.group(1) if seed else "?"
@@ -76,18 +87,63 @@ def run_row(folder):
             continue
         row["fmax"][label] = entry["achieved"]
         if entry["achieved"] < target:
-            row["errors"].append("%s %.1f MHz < %d" % (label, entry["achieved"], target))
+            row["errors"].append("%s %.1f MHz < %g" % (label, entry["achieved"], target))
     return row
+
+
+def run_checks(folder):
+    """Netlist, exit status and outcome of every check of one run, with the reasons it fails."""
+    result = {"netlist": None, "status": None, "passed": [], "errors": []}
+    errors = result["errors"]
+    try:
+        with open(os.path.join(folder, "exit_status")) as handle:
+            text = handle.read().strip()
+        result["status"] = int(text)
+        if result["status"] != 0:
+            errors.append("flow/pnr.sh exited with status %d" % result["status"])
+    except OSError:
+        errors.append("no exit_status")
+    except ValueError:
+        errors.append("exit_status unparsed: %r" % text[:40])
+
+    seen = {}
+    try:
+        with open(os.path.join(folder, "checks.txt")) as handle:
+            lines = handle.read().splitlines()
+    except OSError:
+        errors.append("no checks.txt")
+        return result
+    for number, line in enumerate(lines, 1):
+        netlist = NETLIST_LINE.match(line)
+        check = CHECK_LINE.match(line)
+        if netlist and result["netlist"] is None:
+            result["netlist"] = netlist.group(1)
+        elif check and check.group(2) in CHECKS and check.group(2) not in seen:
+            seen[check.group(2)] = check.group(1)
+        else:
+            errors.append("checks.txt line %d unparsed or repeated: %r" % (number, line[:60]))
+    if result["netlist"] is None:
+        errors.append("checks.txt names no netlist")
+    for name in CHECKS:
+        if name not in seen:
+            errors.append("check %s missing" % name)
+        elif seen[name] != "PASS":
+            errors.append("check %s failed" % name)
+        else:
+            result["passed"].append(name)
+    return result
 
 
 def main():
     parser = argparse.ArgumentParser(description="Table of place-and-route runs")
     parser.add_argument("folders", nargs="+")
     parser.add_argument("--release", action="store_true",
-                        help="pass when the first run (the committed seed) and at least one other pass")
+                        help="pass when the first run (the committed seed) and at least one other pass every "
+                             "check of flow/pnr.sh on the same netlist")
+    parser.add_argument("--netlist", help="with --release, the synthesized netlist that every run must have used")
     args = parser.parse_args()
     rows = [run_row(folder) for folder in args.folders]
-    header = ["run", "seed", "place min", "route min"] + ["%s (%d)" % (c[0], c[2]) for c in CLOCKS] + ["hold viol."]
+    header = ["run", "seed", "place min", "route min"] + ["%s (%g)" % (c[0], c[2]) for c in CLOCKS] + ["hold viol."]
     print(" | ".join(header))
     failed = 0
     for row in rows:
@@ -102,16 +158,43 @@ def main():
         failed += bool(row["errors"])
     good = [not row["errors"] and not row.get("hold") for row in rows]
     print("pnr_table: %d of %d runs meet every clock with no hold violation" % (sum(good), len(rows)))
-    if args.release:
-        if not good[0]:
-            print("FAIL release: the committed seed (%s) does not pass" % rows[0]["run"])
+    if not args.release:
+        return 0 if all(good) else 1
+
+    # RELEASE
+    # A run counts when it meets every clock and its checks file records a
+    # pass for every check of flow/pnr.sh, on the committed seed's netlist.
+    expected = None
+    if args.netlist:
+        try:
+            with open(args.netlist, "rb") as handle:
+                expected = hashlib.sha1(handle.read()).hexdigest()
+        except OSError:
+            print("FAIL release: cannot read the netlist %s" % args.netlist)
             return 1
-        if len(rows) > 1 and not any(good[1:]):
-            print("FAIL release: no seed but the committed one passes")
-            return 1
-        print("PASS release: the committed seed and %d of %d others pass" % (sum(good[1:]), len(rows) - 1))
-        return 0
-    return 0 if all(good) else 1
+    runs = [run_checks(folder) for folder in args.folders]
+    reference = expected or runs[0]["netlist"]
+    for row, checks in zip(rows, runs):
+        if None not in (checks["netlist"], reference) and checks["netlist"] != reference:
+            checks["errors"].append("netlist %s, not %s" % (checks["netlist"][:12], reference[:12]))
+        print("checks %s: %d of %d passed, exit status %s" % (
+            row["run"], len(checks["passed"]), len(CHECKS), "-" if checks["status"] is None else checks["status"]))
+        for error in checks["errors"]:
+            print("  FAIL %s: %s" % (row["run"], error))
+        row["checks"] = not checks["errors"]
+    released = [ok and row["checks"] for ok, row in zip(good, rows)]
+    if not released[0]:
+        print("FAIL release: the committed seed (%s) does not pass" % rows[0]["run"])
+        return 1
+    if len(rows) < 2:
+        print("FAIL release: no seed but the committed one was given")
+        return 1
+    if not any(released[1:]):
+        print("FAIL release: no seed but the committed one passes")
+        return 1
+    print("PASS release: the committed seed and %d of %d others pass every clock and check"
+          % (sum(released[1:]), len(rows) - 1))
+    return 0
 
 
 if __name__ == "__main__":

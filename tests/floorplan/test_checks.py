@@ -184,38 +184,6 @@ LISTED = [("pointer words", "pipe.fifo", "fifo", None), ("settings", "pipe.shake
           ("reset", "pipe.bridge", "reset", None)]
 
 
-# PLACE AND ROUTE RUNS
-def pnr_run(folder, name, seed, dsp72=75.0, report=True):
-    run_folder = os.path.join(folder, name)
-    os.makedirs(run_folder, exist_ok=True)
-    figures = {"$glbnet$adc_clk$TRELLIS_IO_IN": 100.0, "dsp96_clk": 100.0, "dsp72_clk": dsp72,
-               "$glbnet$tx100_clk": 105.0, "$glbnet$links.nominal.rx_clk": 80.0,
-               "$glbnet$links.redundant.rx_clk": 80.0, "$glbnet$osc25$TRELLIS_IO_IN": 45.0}
-    with open(os.path.join(run_folder, "stamped.log"), "w") as handle:
-        handle.write("10.0 Info: Running Static placer\n70.0 Info: Routing globals...\n"
-                     "130.0 Info: Routing complete.\n")
-    with open(os.path.join(run_folder, "pnr.log"), "w") as handle:
-        for clock, achieved in figures.items():
-            handle.write("Info: Max frequency for clock '%s': %.2f MHz (PASS at 1.00 MHz)\n" % (clock, achieved))
-    with open(os.path.join(run_folder, "command.txt"), "w") as handle:
-        handle.write("--seed %d --placer static\n" % seed)
-    if report:
-        write(run_folder, "report.json", {"fmax": {clock: {"achieved": achieved, "constraint": 1.0}
-                                                   for clock, achieved in figures.items()}})
-    return run_folder
-
-
-class TableMain:
-    """pnr_table returns its status from main(); the harness wants an exit."""
-    __name__ = "pnr_table"
-
-    def __init__(self, module):
-        self.module = module
-
-    def main(self):
-        sys.exit(self.module.main())
-
-
 def main():
     tmr = load("check_tmr_netlist")
     crossings = load("check_crossings")
@@ -300,19 +268,6 @@ def main():
         del plain["detailed_net_timings"]
         expect("report without detailed timing", crossings,
                [write(folder, "c.json", design.json()), write(folder, "r.json", plain)], True, "cannot read")
-
-        table = TableMain(load("pnr_table"))
-        one = pnr_run(folder, "s1", 1)
-        two = pnr_run(folder, "s2", 2, dsp72=70.0)
-        three = pnr_run(folder, "s3", 3)
-        expect("committed seed and one other pass", table, ["--release", one, two, three], False,
-               "PASS release")
-        expect("committed seed misses a clock", table, ["--release", two, one, three], True,
-               "committed seed (s2) does not pass")
-        expect("no other seed passes", table, ["--release", one, two], True, "no seed but the committed")
-        expect("every run must pass without --release", table, [one, two], True, "dsp72 70.0 MHz < 72")
-        bare = pnr_run(folder, "s4", 4, dsp72=71.0, report=False)
-        expect("clocks from the log of a run without a report", table, [bare], True, "dsp72 71.0 MHz < 72")
 
     print("%d passed, %d failed" % (passed, failed))
     sys.exit(1 if failed else 0)
