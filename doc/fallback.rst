@@ -102,7 +102,7 @@ LINK_TIMEOUT and CREDIT_TIMEOUT reach tx100 through a ``cdc_handshake`` whose ou
 Build
 -----
 
-``flow/fallback.sh [seed ...]`` synthesizes with ``synth_ecp5 -nowidelut``, checks the pins, and places and routes every seed given side by side with nextpnr-ecp5 (``--placer static``, seed 1 when none is given, no ``--timing-allow-fail`` and no ``--lpf-allow-unconstrained``). Each seed is then checked for its clocks with ``flow/pnr_report.py``, for unconstrained paths and hold violations in the log, for the hold slack of every clock and for its clock-domain crossings with ``flow/check_crossings.py --image fallback``. A seed that passes gets its placement picture and its bitstream. The first seed given is the committed one, and the script fails unless it passes and, when other seeds are given, at least one of them passes too. The release runs ``flow/fallback.sh 1 2 3 4``. Everything goes to ``build/fallback/`` (or ``$OUT``).
+``flow/fallback.sh [seed ...]`` synthesizes with ``synth_ecp5 -nowidelut``, checks the pins, and places and routes every seed given side by side with nextpnr-ecp5 (``--placer static``, seed 1 when none is given, no ``--timing-allow-fail`` and no ``--lpf-allow-unconstrained``). The pre-place script ``flow/rx_floorplan.py``, which the primary image's floorplan also runs, binds each link's receive clock LUT beside its pins, moves its DCC to the free DCC nearest the LUT and binds the two flip-flops that D reaches directly beside the LUT (floorplan note). Each seed is then checked for its clocks with ``flow/pnr_report.py``, for unconstrained paths and hold violations in the log, for the hold slack of every clock, for its clock-domain crossings with ``flow/check_crossings.py --image fallback`` and for the SpaceWire receive budget with ``flow/spw_rx_budget.py`` (external interface timing note). A seed that passes gets its placement picture and its bitstream. The first seed given is the committed one, and the script fails unless it passes and, when other seeds are given, at least one of them passes too. The release runs ``flow/fallback.sh 1 2 3 4``. Everything goes to ``build/fallback/`` (or ``$OUT``).
 
 ``flow/multiboot.sh [primary.bit] [fallback.bit]`` assembles the flash image ``build/fallback/flash.bin`` with ``ecpmulti``. The primary defaults to ``build/pnr/rfi_top_s1.bit`` from ``flow/pnr.sh`` and ``flow/pack.sh``, and the fallback to ``build/fallback/rfi_fallback_s1.bit``. The script fails if an image does not fit its slot, and then reads the layout back with ``flow/check_flash.py`` (below).
 
@@ -203,7 +203,7 @@ Not verified
 
 * Nothing here has run on hardware. The fallback on a board, its boot from flash, the switch to the golden image after a corrupted primary and the PROGRAMN sequence are unverified.
 * The board's flash part, its size and its SPI mode are assumed. A smaller flash needs the layout to be redone, and a flash that needs four-byte addressing is outside what ``ecpmulti`` writes.
-* The fallback has no floorplan. The triplicated copies of the control and link state are not placed in separated regions, and the link logic is placed near the centre of the device rather than beside banks 2 and 3.
+* The fallback's floorplan covers only the receive clock path. The triplicated copies of the control and link state are not placed in separated regions, and the rest of the link logic is placed near the centre of the device rather than beside banks 2 and 3.
 
 Verification
 ------------

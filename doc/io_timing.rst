@@ -151,7 +151,7 @@ The paths start at the I/O cell's output, so the LVDS receivers are common to da
      - 3.0
      - assumed
 
-``python3 flow/spw_rx_budget.py build/pnr/t1`` computes the budget of a routed run. It loads the routed netlist into nextpnr-ecp5 (``--run`` with the script itself), walks the routing of every net from the data and strobe pins through the xor LUT and the DCC to each sampling flip-flop, checks each walked delay against nextpnr's own route delay, and prints the four slacks per link, edge and corner. It fails on a missing I/O cell, net, routing, cell figure or report, and on any negative slack. It takes 86 s on t1 (143 s with the machine loaded), most of it nextpnr reading the netlist. ``flow/pnr.sh`` runs it on every routed run, and the run fails when it fails. It was seen to fail on the release runs themselves (exit 1, the negative slacks below). The floorplan tests also give it a data net without routing, a run without its report, figures with a data path 9 ns longer or a clock network 9 ns longer, and the pair of receivers described at the end of this section.
+``python3 flow/spw_rx_budget.py build/pnr/t1`` computes the budget of a routed run. It loads the routed netlist into nextpnr-ecp5 (``--run`` with the script itself), walks the routing of every net from the data and strobe pins through the xor LUT and the DCC to each sampling flip-flop, checks each walked delay against nextpnr's own route delay, and prints the four slacks per link, edge and corner. It fails on a missing I/O cell, net, routing, cell figure or report, and on any negative slack. It takes 86 s on t1 (143 s with the machine loaded), most of it nextpnr reading the netlist. ``flow/pnr.sh`` runs it on every routed run and ``flow/fallback.sh`` on every seed of the fallback image (``--netlist`` and ``--report`` name that image's files), and the run or seed fails when it fails. It was seen to fail on the release runs themselves (exit 1, the negative slacks below). The floorplan tests also give it a data net without routing, a run without its report, figures with a data path 9 ns longer or a clock network 9 ns longer, and the pair of receivers described at the end of this section.
 
 Routed paths of the release runs (ns, fast to slow corner):
 

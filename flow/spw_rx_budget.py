@@ -399,6 +399,8 @@ def report(figures, rows, run):
 def main():
     parser = argparse.ArgumentParser(description="SpaceWire receive budget from a routed run")
     parser.add_argument("run", help="run folder with the routed netlist rfi_top.json and report.json")
+    parser.add_argument("--netlist", help="routed netlist, instead of rfi_top.json in the run folder")
+    parser.add_argument("--report", help="nextpnr report, instead of report.json in the run folder")
     parser.add_argument("--figures", help="budget from a figures file instead of running nextpnr")
     parser.add_argument("--save", help="write the extracted figures to this file")
     parser.add_argument("--device", default="--85k")
@@ -411,8 +413,8 @@ def main():
         with open(args.figures) as handle:
             figures = json.load(handle)
     else:
-        netlist = os.path.join(args.run, "rfi_top.json")
-        report_path = os.path.join(args.run, "report.json")
+        netlist = args.netlist or os.path.join(args.run, "rfi_top.json")
+        report_path = args.report or os.path.join(args.run, "report.json")
         for path in (netlist, report_path):
             if not os.path.isfile(path):
                 print("spw_rx_budget: FAIL, no %s" % path)

@@ -234,3 +234,115 @@ Release RTL
 -----------
 
 ``make fallback`` on commit a52ac20, whose link unit and crossings take their resets through replicas: all four seeds pass without ``--timing-allow-fail`` (tx100 125.7, 134.0, 136.4 and 133.8 MHz; ctrl25 69.6 to 75.4 MHz; receive clocks 91.7 to 109.7 MHz), each with hold 9 passed, 0 failed and its crossing check 121 passed, 0 failed, in 4 min 25 s.
+
+Receive clock path and budget
+-----------------------------
+
+Cause. The fallback image ran no SpaceWire receive budget and had no floorplan, so packing put both receive clocks on DCCs at the top centre (X67/Y0) and the placer put the xor LUTs and sampling flip-flops where it liked. The image that must recover the instrument had an external interface without a timing budget.
+
+Fix. The receive clock sections of ``flow/floorplan.py`` moved unchanged into ``flow/rx_floorplan.py``, which the primary floorplan runs at the same point and ``flow/fallback.sh`` gives nextpnr as its pre-place script. It now stops the run when a receive clock net is missing, where it skipped that link before. ``flow/fallback.sh`` runs ``flow/spw_rx_budget.py`` on every seed (``--netlist`` and ``--report`` were added for the fallback's file names), and a seed that fails it fails.
+
+Before, the budget was run by hand on the seeds of the unchanged script (``OUT=build/fallback_before flow/fallback.sh 1 2 3 4`` on the RTL of commit 75283e0, then ``flow/spw_rx_budget.py`` on each seed; the script file was edited while that run was in its last lines, so its closing summary failed with a shell error after every seed had printed its checks). After, ``make fallback`` with the new script. Every seed met its clocks, had no hold violation or unconstrained path in its log, and passed the hold check (9 passed, 0 failed) and the crossing check (124 passed, 0 failed) in both. Smallest slack of the budget over both links, edges and corners (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - LUT to DCC, nominal and redundant, before
+     - Setup D before
+     - Hold S before
+     - Budget before
+     - LUT to DCC after
+     - Setup D after
+     - Hold S after
+     - Budget after
+   * - 1
+     - 1.40 to 1.80, 5.48 to 6.64
+     - -0.085
+     - -0.848
+     - FAIL
+     - 1.69 to 2.12, 1.85 to 2.38
+     - 1.466
+     - 1.647
+     - PASS
+   * - 2
+     - 1.80 to 2.25, 4.94 to 5.90
+     - 0.369
+     - 1.348
+     - PASS
+     - same
+     - 1.574
+     - 1.498
+     - PASS
+   * - 3
+     - 2.76 to 3.40, 5.30 to 6.41
+     - 1.757
+     - -0.637
+     - FAIL
+     - same
+     - 1.466
+     - 1.653
+     - PASS
+   * - 4
+     - 2.55 to 3.15, 3.64 to 4.44
+     - 1.091
+     - -0.503
+     - FAIL
+     - same
+     - 1.502
+     - 1.491
+     - PASS
+
+After the change every seed has its xor LUTs at X124/Y20 and X124/Y77, its DCCs at X123/Y46 and its sampling flip-flops beside the LUTs, so the clock paths are the same on every seed. The failures before were those of the primary's release runs: hold at an edge made by the strobe of the redundant link at the slow corner, with the redundant DCC 3.6 to 6.6 ns from its LUT, and on seed 1 setup D of the nominal link by 0.085 ns at the fast corner. All figures rest on the assumed 3.0 ns bound of the DCC and network.
+
+.. list-table:: Fmax per clock (MHz), targets 25, 100, 50 and 50
+   :header-rows: 1
+
+   * - Seed
+     - ctrl25
+     - tx100
+     - rx nominal
+     - rx redundant
+   * - 1, before
+     - 49.48
+     - 129.42
+     - 102.99
+     - 100.70
+   * - 1, after
+     - 51.12
+     - 130.94
+     - 81.89
+     - 69.52
+   * - 2, after
+     - 50.02
+     - 140.96
+     - 73.30
+     - 74.74
+   * - 3, after
+     - 50.97
+     - 124.84
+     - 84.03
+     - 83.32
+   * - 4, after
+     - 50.09
+     - 125.08
+     - 77.82
+     - 72.97
+
+The receive clocks lose 20 to 30 MHz, as b4 and b6 of the primary did. Their limit stays the half-period path from ``receiver.fall_bit`` to ``receiver.token`` (6.0 to 7.2 ns after, 4.2 to 5.1 ns before), now that ``fall_bit`` sits beside the pins and the token register does not. ``make fallback`` took 8 min 31 s with the machine loaded.
+
+The new check was seen to fail. A copy of ``flow/fallback.sh`` without the pre-place script, seeds 1 and 2 (``OUT=build/fallback_noplan``), gave the placement of the runs before and stopped with exit 1::
+
+    == seed 1
+    negative: nominal fall fast setup D -0.085 at links.nominal.receiver.fall_bit_TRELLIS_FF_Q.M
+    negative: redundant rise slow hold S -0.848 at links.redundant.receiver.rise_bit_TRELLIS_FF_Q.M
+    negative: redundant fall slow hold S -0.711 at links.redundant.receiver.fall_bit_TRELLIS_FF_Q.M
+    spw_rx_budget: FAIL, 3 negative slacks
+    == seed 2
+    spw_rx_budget: PASS
+    fallback: seeds passed: 2
+    FAIL committed seed 1 does not pass
+
+The floorplan tests place the pair of receivers of ``tests/cases/spw_rx_pair.v`` with ``flow/rx_floorplan.py`` (both DCCs moved, budget passes) and on a copy of its netlist with the redundant receive clock net renamed, where the script stops nextpnr with ``floorplan: no net links.redundant.rx_clk`` (exit 125). With the earlier skip in its place that case ran through, and the test failed (10 passed, 1 failed).
+
+Not done: the fallback's triplicated copies are still not placed in separated regions.

@@ -16,19 +16,31 @@ def run(*arguments):
     return result.returncode, result.stdout
 
 
-def build(folder, receiver):
-    # Both receivers alone on their pins, placed and routed in a few seconds.
+def synthesize(folder, receiver):
     sources = " ".join(os.path.join(ROOT, path) for path in (
         receiver, "rtl/cdc/cdc_sync.v", "rtl/cdc/reset_sync.v", "tests/cases/spw_rx_pair.v"))
     subprocess.run(["yosys", "-q", "-p", "read_verilog %s; synth_ecp5 -top spw_rx_pair -json %s"
                     % (sources, os.path.join(folder, "pair.json"))], check=True)
-    subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--seed", "1",
-                    "--json", os.path.join(folder, "pair.json"),
-                    "--lpf", os.path.join(ROOT, "tests/cases/spw_rx_pair.lpf"),
-                    "--write", os.path.join(folder, "rfi_top.json"),
-                    "--report", os.path.join(folder, "report.json"), "--detailed-timing-report",
-                    "--log", os.path.join(folder, "pnr.log")],
-                   check=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+
+
+def place(folder, netlist, constraints, extra=()):
+    result = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--seed", "1",
+                             "--json", netlist, "--lpf", constraints,
+                             "--write", os.path.join(folder, "rfi_top.json"),
+                             "--report", os.path.join(folder, "report.json"), "--detailed-timing-report",
+                             "--log", os.path.join(folder, "pnr.log")] + list(extra),
+                            cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    return result.returncode, result.stdout
+
+
+def build(folder, receiver, extra=()):
+    # Both receivers alone on their pins, placed and routed in a few seconds.
+    synthesize(folder, receiver)
+    code, out = place(folder, os.path.join(folder, "pair.json"), os.path.join(ROOT, "tests/cases/spw_rx_pair.lpf"),
+                      extra)
+    if code != 0:
+        raise RuntimeError("nextpnr-ecp5 failed on the receiver pair:\n" + out[-2000:])
+    return out
 
 
 def main():
@@ -117,6 +129,34 @@ def main():
         old_receiver = os.path.join(ROOT, "tests", "cases", "spw_receiver_lut_path.v")
         build(old_run, old_receiver)
         expect("receiver decoding D through LUTs", run(old_run), True, "rise slow setup D")
+
+        # The receive clock path bound beside the pins by flow/rx_floorplan.py,
+        # as both images do.
+        bound_run = os.path.join(folder, "bound")
+        os.mkdir(bound_run)
+        moves = build(bound_run, "rtl/spw/spw_receiver.v", ["--pre-place", "flow/rx_floorplan.py"])
+        outcome = run(bound_run)
+        expect("receive clock path bound by flow/rx_floorplan.py", outcome, False, "spw_rx_budget: PASS")
+        expect("floorplan moves both DCCs", (0 if moves.count("DCC moved from") == 2 else 1, moves), False,
+               "links.redundant.rx_clk DCC moved")
+
+        # A receive clock net that the floorplan cannot find stops the run
+        # instead of leaving that link to the placer.
+        renamed = os.path.join(folder, "renamed")
+        os.mkdir(renamed)
+        with open(os.path.join(bound_run, "pair.json")) as handle:
+            design = json.load(handle)
+        top = design["modules"]["spw_rx_pair"]["netnames"]
+        top["spare_clk"] = top.pop("links.redundant.rx_clk")
+        with open(os.path.join(renamed, "pair.json"), "w") as handle:
+            json.dump(design, handle)
+        with open(os.path.join(ROOT, "tests/cases/spw_rx_pair.lpf")) as handle:
+            lines = [line for line in handle if "links.redundant.rx_clk" not in line]
+        with open(os.path.join(renamed, "pair.lpf"), "w") as handle:
+            handle.writelines(lines)
+        outcome = place(renamed, os.path.join(renamed, "pair.json"), os.path.join(renamed, "pair.lpf"),
+                        ["--pre-place", "flow/rx_floorplan.py"])
+        expect("floorplan without a receive clock net", outcome, True, "floorplan: no net links.redundant.rx_clk")
 
     print("%d passed, %d failed" % (passed, failed))
     sys.exit(1 if failed else 0)
