@@ -38,7 +38,7 @@ Clocks
      - oscillator, LVCMOS33 on URC_GPLL1T_IN (A24)
      - ``osc25`` port
 
-Every clock has a FREQUENCY constraint in ``constraints/rfi_top.lpf`` (see the pin and bank plan). The receive clocks are constrained at their 50 MHz maximum. They are clocked on both edges, so the half-period paths inside the receiver are timed against 100 MHz.
+Every clock has a FREQUENCY constraint in ``constraints/rfi_top.lpf`` (see the pin and bank plan). The receive clocks run at up to 50 MHz and are constrained at 59.6 MHz, because they are clocked on both edges and their shortest phase is 8.4 ns (external interface timing note, SpaceWire inputs). nextpnr times the half-period paths inside the receiver against 8.389 ns.
 
 PLLs
 ----

@@ -151,6 +151,15 @@ The paths start at the I/O cell's output, so the LVDS receivers are common to da
      - 3.0
      - assumed
 
+The receive clock changes at every bit boundary, so each of its phases, high or low, lasts one bit. The shortest phase is the shortest bit less the skew between the two lines, 9.5 - (0.5 + 0.5 + 0.1) = 8.4 ns, where an edge made by S follows one made by D as late as the skew allows. The receiver launches on one edge and captures on the other, so its half-period paths must fit in 8.4 ns. Both images constrain the receive clocks at 59.6 MHz, 2 x 8.4 = 16.8 ns (59.52 MHz) rounded up to the next 0.1 MHz, which gives a period of 16.779 ns and a half period of 8.389 ns. At 50 MHz the same paths were timed against 10 ns.
+
+nextpnr-ecp5 0.11.1 times a path between the two edges of one clock against half its constrained period. We found this in two ways.
+
+* In the timing analyser of nextpnr (``common/kernel/timing.cc``, read in a copy of its source whose version we did not match against the installed one) the period of a pair of domains of one clock is halved when the launching and capturing edges differ, the Fmax of such a pair is 500 over its delay instead of 1000, and the bound of its critical path is the high or low time of the constraint.
+* In our runs the reported Fmax of every receive clock is 500 over its worst falling-to-rising path. The receiver pair of ``tests/cases/spw_rx_pair.v`` placed at 59.6 MHz reports 127.52 MHz for a 3.921 ns path, and constrained at 200 MHz, where that path (the pair's only path within a receive clock) is below the 5 ns period, nextpnr fails the clock at 127.52 MHz and exits 1. The floorplan tests repeat the second run.
+
+The constraint covers paths between flip-flops of the receive clock only. The paths from the D pin to the sampling flip-flops start at a pin, which nextpnr does not relate to the clock, and they are covered by the budget below. ``flow/spw_rx_budget.py`` also fails a run whose receive clock constraint has a half period longer than 8.4 ns or whose achieved Fmax puts a half-period path beyond it, so a constraint eased back to 50 MHz fails the budget.
+
 ``python3 flow/spw_rx_budget.py build/pnr/t1`` computes the budget of a routed run. It loads the routed netlist into nextpnr-ecp5 (``--run`` with the script itself), walks the routing of every net from the data and strobe pins through the xor LUT and the DCC to each sampling flip-flop, checks each walked delay against nextpnr's own route delay, and prints the four slacks per link, edge and corner. It fails on a missing I/O cell, net, routing, cell figure or report, and on any negative slack. It takes 86 s on t1 (143 s with the machine loaded), most of it nextpnr reading the netlist. ``flow/pnr.sh`` runs it on every routed run and ``flow/fallback.sh`` on every seed of the fallback image (``--netlist`` and ``--report`` name that image's files), and the run or seed fails when it fails. It was seen to fail on the release runs themselves (exit 1, the negative slacks below). The floorplan tests also give it a data net without routing, a run without its report, figures with a data path 9 ns longer or a clock network 9 ns longer, and the pair of receivers described at the end of this section.
 
 Routed paths of the release runs (ns, fast to slow corner):

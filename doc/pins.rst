@@ -404,10 +404,10 @@ Constraints
      - 100
    * - ``links.nominal.rx_clk``
      - FREQUENCY NET
-     - 50
+     - 59.6
    * - ``links.redundant.rx_clk``
      - FREQUENCY NET
-     - 50
+     - 59.6
 
 ``constraints/rfi_fallback.lpf`` is written by ``flow/fallback.sh generate`` from the same plan. It has the same BANK, LOCATE and IOBUF lines and FREQUENCY lines only for ``osc25``, ``tx100_clk`` and the two receive clocks, because the fallback has no ADC or DSP clock. ``flow/fallback.sh`` checks it and the fallback netlist's ports with the checks of ``flow/pins.py`` on every run.
 

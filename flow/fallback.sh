@@ -78,7 +78,7 @@ for seed in $SEEDS; do
     status=0
     grep -q "Program finished normally" $OUT/pnr_s$seed.log || { echo "FAIL nextpnr did not finish"; status=1; }
     python3 flow/pnr_report.py $OUT/report_s$seed.json $OUT/pnr_s$seed.log --clock osc25=25 \
-        --clock tx100_clk=100 --clock links.nominal.rx_clk=50 --clock links.redundant.rx_clk=50 || status=1
+        --clock tx100_clk=100 --clock links.nominal.rx_clk=59.6 --clock links.redundant.rx_clk=59.6 || status=1
     if grep -q '^Warning: .*unconstrained' $OUT/pnr_s$seed.log; then
         echo "FAIL unconstrained paths in $OUT/pnr_s$seed.log"
         status=1

@@ -71,14 +71,17 @@ PLAN = [
 
 # CLOCKS
 # (kind, name, MHz); PORT clocks enter at a pin, NET clocks are internal.
+# The receive clocks are set by their shortest phase of 8.4 ns, not by their
+# 50 MHz rate, because nextpnr times their half-period paths against half the
+# period (external interface timing note, SpaceWire inputs).
 CLOCKS = [
     ("PORT", "adc_clk", 96),
     ("PORT", "osc25", 25),
     ("NET", "dsp96_clk", 96),
     ("NET", "dsp72_clk", 72),
     ("NET", "tx100_clk", 100),
-    ("NET", "links.nominal.rx_clk", 50),
-    ("NET", "links.redundant.rx_clk", 50),
+    ("NET", "links.nominal.rx_clk", 59.6),
+    ("NET", "links.redundant.rx_clk", 59.6),
 ]
 
 

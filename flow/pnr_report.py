@@ -11,8 +11,8 @@ TOP_CLOCKS = {
     "dsp96_clk": 96,
     "dsp72_clk": 72,
     "tx100_clk": 100,
-    "links.nominal.rx_clk": 50,
-    "links.redundant.rx_clk": 50,
+    "links.nominal.rx_clk": 59.6,
+    "links.redundant.rx_clk": 59.6,
 }
 
 RESOURCES = [

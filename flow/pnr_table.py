@@ -13,8 +13,8 @@ CLOCKS = [
     ("dsp96", "dsp96_clk", 96),
     ("dsp72", "dsp72_clk", 72),
     ("tx100", "$glbnet$tx100_clk", 100),
-    ("rx nom", "$glbnet$links.nominal.rx_clk", 50),
-    ("rx red", "$glbnet$links.redundant.rx_clk", 50),
+    ("rx nom", "$glbnet$links.nominal.rx_clk", 59.6),
+    ("rx red", "$glbnet$links.redundant.rx_clk", 59.6),
     ("ctrl25", "$glbnet$osc25$TRELLIS_IO_IN", 25),
 ]
 

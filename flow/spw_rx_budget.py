@@ -22,6 +22,12 @@ RECEIVER_SKEW = 0.1                          # between the two LVDS receivers
 NETWORK_MAX = 3.0                            # DCC and primary network, upper bound
 DERATE = 0.05                                # on-chip delays, against each check
 
+# The receive clock changes at every bit boundary, so each of its phases lasts
+# at least the shortest bit less the skew (8.4 ns). nextpnr times the paths
+# between its two edges against half the constrained period, which must not
+# be longer than that phase.
+SHORTEST_PHASE = BIT_TIME - PEER_JITTER - (PEER_SKEW + CABLE_SKEW + RECEIVER_SKEW)
+
 # The pips of the primary clock network and of the entry into the DCC belong
 # to nextpnr's default timing class, which is a 50 ps placeholder and not a
 # figure of the device. They count as zero for the setup checks and are
@@ -396,6 +402,27 @@ def report(figures, rows, run):
     return failed
 
 
+def phase_check(fmax):
+    """Receive clock constraints and Fmax against the shortest phase, as failure lines."""
+    failed = []
+    for link, _, _, clock in LINKS:
+        found = [name for name in fmax if name in (clock, "$glbnet$" + clock)]
+        if len(found) != 1:
+            failed.append("%s link: clock %s not in the report" % (link, clock))
+            continue
+        entry = fmax[found[0]]
+        half = 500.0 / entry["constraint"]
+        print("%s link: constrained at %.2f MHz, half period %.3f ns against a shortest phase of %.3f ns,"
+              " achieved %.2f MHz" % (link, entry["constraint"], half, SHORTEST_PHASE, entry["achieved"]))
+        if half > SHORTEST_PHASE:
+            failed.append("%s link: half period %.3f ns of the %.2f MHz constraint is longer than the shortest"
+                          " phase %.3f ns" % (link, half, entry["constraint"], SHORTEST_PHASE))
+        if 500.0 / entry["achieved"] > SHORTEST_PHASE:
+            failed.append("%s link: %.2f MHz achieved, a half-period path longer than the shortest phase"
+                          % (link, entry["achieved"]))
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description="SpaceWire receive budget from a routed run")
     parser.add_argument("run", help="run folder with the routed netlist rfi_top.json and report.json")
@@ -409,21 +436,22 @@ def main():
     args = parser.parse_args()
     started = time.time()
 
+    netlist = args.netlist or os.path.join(args.run, "rfi_top.json")
+    report_path = args.report or os.path.join(args.run, "report.json")
+    for path in ([] if args.figures else [netlist]) + [report_path]:
+        if not os.path.isfile(path):
+            print("spw_rx_budget: FAIL, no %s" % path)
+            return 1
+    with open(report_path) as handle:
+        report_data = json.load(handle)
+    if "fmax" not in report_data:
+        print("spw_rx_budget: FAIL, %s has no fmax section (not a routed run)" % report_path)
+        return 1
+
     if args.figures:
         with open(args.figures) as handle:
             figures = json.load(handle)
     else:
-        netlist = args.netlist or os.path.join(args.run, "rfi_top.json")
-        report_path = args.report or os.path.join(args.run, "report.json")
-        for path in (netlist, report_path):
-            if not os.path.isfile(path):
-                print("spw_rx_budget: FAIL, no %s" % path)
-                return 1
-        with open(report_path) as handle:
-            report_data = json.load(handle)
-        if "fmax" not in report_data:
-            print("spw_rx_budget: FAIL, %s has no fmax section (not a routed run)" % report_path)
-            return 1
         handle, figures_path = tempfile.mkstemp(suffix=".json")
         os.close(handle)
         environment = dict(os.environ, SPW_RX_FIGURES=figures_path, SPW_RX_SPEED=args.speed)
@@ -456,11 +484,17 @@ def main():
         print("spw_rx_budget: FAIL, incomplete figures (%s)" % error)
         return 1
     failed = report(figures, rows, args.run)
+    try:
+        phases = phase_check(report_data["fmax"])
+    except (KeyError, TypeError, ZeroDivisionError) as error:
+        phases = ["receive clocks of %s unparsed (%s)" % (report_path, error)]
     print("runtime %.0f s" % (time.time() - started))
-    if failed:
+    if failed or phases:
         for line in failed:
             print("negative: " + line)
-        print("spw_rx_budget: FAIL, %d negative slacks" % len(failed))
+        for line in phases:
+            print("phase: " + line)
+        print("spw_rx_budget: FAIL, %d negative slacks, %d phase failures" % (len(failed), len(phases)))
         return 1
     print("spw_rx_budget: PASS")
     return 0

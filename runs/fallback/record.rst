@@ -346,3 +346,57 @@ The new check was seen to fail. A copy of ``flow/fallback.sh`` without the pre-p
 The floorplan tests place the pair of receivers of ``tests/cases/spw_rx_pair.v`` with ``flow/rx_floorplan.py`` (both DCCs moved, budget passes) and on a copy of its netlist with the redundant receive clock net renamed, where the script stops nextpnr with ``floorplan: no net links.redundant.rx_clk`` (exit 125). With the earlier skip in its place that case ran through, and the test failed (10 passed, 1 failed).
 
 Not done: the fallback's triplicated copies are still not placed in separated regions.
+
+Receive clocks at their shortest phase
+--------------------------------------
+
+Cause. Both images constrained the receive clocks at 50 MHz. The receiver launches on one edge and captures on the other, and nextpnr times such a path against half the period, so these paths were held to 10 ns, while the shortest phase of the recovered clock is 8.4 ns (external interface timing note, SpaceWire inputs).
+
+Fix. The receive clocks are constrained at 59.6 MHz in both LPFs (half period 8.389 ns), and ``flow/pnr_report.py``, ``flow/pnr_table.py`` and ``flow/fallback.sh`` expect that figure. ``flow/spw_rx_budget.py`` fails a run whose receive clock constraint has a half period longer than 8.4 ns or whose achieved Fmax puts a half-period path beyond it.
+
+``make fallback`` with the new constraints: every seed passes every check and the budget, in 9 min 54 s on the loaded machine. The placements and figures came out the same as with 50 MHz in the section above, since no receive clock path was near either bound.
+
+.. list-table:: Fmax per clock (MHz), targets 25, 100, 59.6 and 59.6
+   :header-rows: 1
+
+   * - Seed
+     - ctrl25
+     - tx100
+     - rx nominal
+     - rx redundant
+     - Budget, smallest setup D and hold S (ns)
+   * - 1 (committed)
+     - 51.12
+     - 130.94
+     - 81.89
+     - 69.52
+     - PASS, 1.466 and 1.647
+   * - 2
+     - 50.02
+     - 140.96
+     - 73.30
+     - 74.74
+     - PASS, 1.574 and 1.498
+   * - 3
+     - 50.97
+     - 124.84
+     - 84.03
+     - 83.32
+     - PASS, 1.466 and 1.653
+   * - 4
+     - 50.09
+     - 125.08
+     - 77.82
+     - 72.97
+     - PASS, 1.502 and 1.491
+
+The worst half-period path is 7.19 ns (seed 1, redundant link, ``receiver.fall_bit`` to ``receiver.token``), 1.20 ns inside 8.389 ns. Hold 9 passed, 0 failed and crossings 124 passed, 0 failed on every seed, the crossing bounds into the receive clocks now taken from the 16.779 ns period.
+
+Seen to fail. The budget on seed 2 of the runs before this change (``build/fallback_before``, constrained at 50 MHz, whose slacks all passed) now exits 1::
+
+    nominal link: constrained at 50.00 MHz, half period 10.000 ns against a shortest phase of 8.400 ns, achieved 118.34 MHz
+    phase: nominal link: half period 10.000 ns of the 50.00 MHz constraint is longer than the shortest phase 8.400 ns
+    phase: redundant link: half period 10.000 ns of the 50.00 MHz constraint is longer than the shortest phase 8.400 ns
+    spw_rx_budget: FAIL, 0 negative slacks, 2 phase failures
+
+How nextpnr times the half-period paths was checked on the receiver pair of ``tests/cases/spw_rx_pair.v`` (seed 1). At 59.6 MHz it reports 127.52 MHz for the nominal clock, whose worst path within the clock runs from the falling to the rising edge in 3.921 ns, that is 500 / 3.921. At 200 MHz the same path is below the 5 ns period, and nextpnr fails both clocks (``Max frequency for clock '$glbnet$links.nominal.rx_clk': 127.52 MHz (FAIL at 200.00 MHz)``) and exits 1, so the path is held to half the period. The floorplan tests repeat this run. Paths from the data pin are not related to the clock by nextpnr and stay with the budget.

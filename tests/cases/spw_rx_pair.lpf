@@ -1,5 +1,5 @@
-FREQUENCY NET "links.nominal.rx_clk" 50 MHZ;
-FREQUENCY NET "links.redundant.rx_clk" 50 MHZ;
+FREQUENCY NET "links.nominal.rx_clk" 59.6 MHZ;
+FREQUENCY NET "links.redundant.rx_clk" 59.6 MHZ;
 
 LOCATE COMP "spw_nom_din" SITE "F25";
 IOBUF PORT "spw_nom_din" IO_TYPE=LVDS DIFFRESISTOR=100;

@@ -115,6 +115,14 @@ def test_clocks_from_the_log_of_a_run_without_a_report(tmp_path, capsys):
     assert "dsp72 71.0 MHz < 72" in out
 
 
+def test_receive_clock_below_its_shortest_phase(tmp_path, capsys):
+    # 55 MHz met the former 50 MHz target and misses the 59.6 MHz of the
+    # 8.4 ns phase.
+    code, out = table(capsys, pnr_run(tmp_path, "s1", 1, rx_red=55.0))
+    assert code == 1
+    assert "rx red 55.0 MHz < 59.6" in out
+
+
 # CHECKS OF FLOW/PNR.SH
 def test_one_check_failed_on_the_committed_seed(tmp_path, capsys):
     runs = [pnr_run(tmp_path, "s4", 4, failed=("spw_rx_budget",), status=1),

@@ -130,6 +130,57 @@ def main():
         build(old_run, old_receiver)
         expect("receiver decoding D through LUTs", run(old_run), True, "rise slow setup D")
 
+        # Receive clock constraints against the shortest phase of 8.4 ns.
+        with open(os.path.join(good_run, "report.json")) as handle:
+            report = json.load(handle)
+        for label, change, text in (
+                ("receive clock constrained at 50 MHz", {"constraint": 50.0},
+                 "phase: nominal link: half period 10.000 ns"),
+                ("half-period path longer than the shortest phase", {"achieved": 55.0},
+                 "phase: nominal link: 55.00 MHz achieved"),
+                ("report without the nominal receive clock", None, "phase: nominal link: clock")):
+            changed = copy.deepcopy(report)
+            for name in changed["fmax"]:
+                if "nominal.rx_clk" in name:
+                    if change is None:
+                        del changed["fmax"][name]
+                        break
+                    changed["fmax"][name].update(change)
+            path = os.path.join(folder, "phase.json")
+            with open(path, "w") as handle:
+                json.dump(changed, handle)
+            expect(label, run(good_run, "--figures", figures, "--report", path), True, text)
+
+        # nextpnr times a path from one edge of a clock to the other against
+        # half the constrained period. At 200 MHz the pair's only paths within
+        # a receive clock run from the falling to the rising edge and are
+        # shorter than the 5 ns period, and the run still fails.
+        half_run = os.path.join(folder, "half")
+        os.mkdir(half_run)
+        with open(os.path.join(ROOT, "tests/cases/spw_rx_pair.lpf")) as handle:
+            constraints = handle.read().replace(" 59.6 MHZ;", " 200 MHZ;")
+        with open(os.path.join(half_run, "pair.lpf"), "w") as handle:
+            handle.write(constraints)
+        code, out = place(half_run, os.path.join(good_run, "pair.json"), os.path.join(half_run, "pair.lpf"))
+        findings = []
+        try:
+            with open(os.path.join(half_run, "report.json")) as handle:
+                half = json.load(handle)
+            for name, entry in half["fmax"].items():
+                paths = [path for path in half["critical_paths"]
+                         if path["from"].endswith(" " + name) and path["to"].endswith(" " + name)]
+                delays = [sum(step["delay"] for step in path["path"]) for path in paths]
+                edges = set((path["from"].split()[0], path["to"].split()[0]) for path in paths)
+                findings.append("%s %s %.2f MHz %s" % (
+                    name, sorted(edges), entry["achieved"],
+                    "half period" if paths and all(2.5 < delay < 5.0 for delay in delays)
+                    and abs(entry["achieved"] - 500.0 / max(delays)) < 0.5 else "not shown"))
+        except (OSError, KeyError, ValueError) as error:
+            findings.append("no report (%s)" % error)
+        shown = code != 0 and len(findings) == 2 and all(line.endswith("half period") for line in findings)
+        expect("half-period paths against half the period", (0 if shown else 1, "\n".join(findings) + out[-1500:]),
+               False, "negedge")
+
         # The receive clock path bound beside the pins by flow/rx_floorplan.py,
         # as both images do.
         bound_run = os.path.join(folder, "bound")
