@@ -15,7 +15,8 @@ echo "--seed $SEED --placer ${PLACER:-static} --router ${ROUTER:-router2} TMR_RE
 # exit_status the script's status however it ends. The release check of
 # flow/pnr_table.py reads both, and a line or file that is missing fails it.
 trap 'echo $? > $OUT/exit_status' EXIT
-echo "netlist $(sha1sum < $NETLIST | cut -d' ' -f1)" > $OUT/checks.txt
+netlist_sha1=$(sha1sum < $NETLIST | cut -d' ' -f1)
+echo "netlist $netlist_sha1" > $OUT/checks.txt
 status=0
 
 record() {

@@ -266,3 +266,18 @@ def test_pnr_script_records_a_failed_run(tmp_path, capsys):
         assert "check spw_rx_budget missing" in out
     finally:
         subprocess.run(["rm", "-rf", folder])
+
+
+def test_pnr_script_without_its_netlist(tmp_path):
+    run_name = "test_pnr_table_none_%d" % os.getpid()
+    environment = dict(os.environ, RUN=run_name, NETLIST=str(tmp_path / "none.json"))
+    folder = os.path.join(ROOT, "build", "pnr", run_name)
+    try:
+        result = subprocess.run(["bash", os.path.join(ROOT, "flow", "pnr.sh"), "9"], cwd=ROOT, env=environment,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        assert result.returncode == 1, result.stdout
+        with open(os.path.join(folder, "exit_status")) as handle:
+            assert handle.read().strip() == "1"
+        assert not os.path.exists(os.path.join(folder, "checks.txt"))
+    finally:
+        subprocess.run(["rm", "-rf", folder])
