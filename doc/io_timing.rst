@@ -156,7 +156,7 @@ The receive clock changes at every bit boundary, so each of its phases, high or 
 nextpnr-ecp5 0.11.1 times a path between the two edges of one clock against half its constrained period. We found this in two ways.
 
 * In the timing analyser of nextpnr (``common/kernel/timing.cc``, read in a copy of its source whose version we did not match against the installed one) the period of a pair of domains of one clock is halved when the launching and capturing edges differ, the Fmax of such a pair is 500 over its delay instead of 1000, and the bound of its critical path is the high or low time of the constraint.
-* In our runs the reported Fmax of every receive clock is 500 over its worst falling-to-rising path. The receiver pair of ``tests/cases/spw_rx_pair.v`` placed at 59.6 MHz reports 127.52 MHz for a 3.921 ns path, and constrained at 200 MHz, where that path (the pair's only path within a receive clock) is below the 5 ns period, nextpnr fails the clock at 127.52 MHz and exits 1. The floorplan tests repeat the second run.
+* In our runs the reported Fmax of every receive clock is 500 over its worst falling-to-rising path. The receiver pair of ``tests/cases/spw_rx_pair.v`` placed at 59.6 MHz reports 127.52 MHz for a 3.921 ns path, and constrained at 200 MHz, where that path (the pair's only path within a receive clock) is below the 5 ns period, nextpnr fails the clock at 127.52 MHz and exits 1 (fallback run record, section Receive clocks at their shortest phase). The floorplan tests repeat the second run.
 
 The constraint covers paths between flip-flops of the receive clock only. The paths from the D pin to the sampling flip-flops start at a pin, which nextpnr does not relate to the clock, and they are covered by the budget below. ``flow/spw_rx_budget.py`` also fails a run whose receive clock constraint has a half period longer than 8.4 ns or whose achieved Fmax puts a half-period path beyond it, so a constraint eased back to 50 MHz fails the budget.
 
