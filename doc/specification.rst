@@ -374,7 +374,7 @@ Bit q of flag word w is the flag of bit index 64w + q (bin (64w + q) / 2, polari
 Memories
 --------
 
-The table lists every memory of the image. The EBR counts are those of the first full place and route (run record "Place and route of rfi_top", section First full run), 158 of the device's 208, except the twiddle tables, which take two EBRs each since they carry a code (FFT timing run record, run 6). That makes 162, a count that no full place and route has confirmed yet. The unit notes give the same count for each of their memories. "Rewritten" gives how often every word is read through its check and written again, which bounds how long an upset can wait for a second one.
+The table lists every memory of the image. The EBR counts are those of the first full place and route (run record "Place and route of rfi_top", section First full run), 158 of the device's 208, except the twiddle tables, which take two EBRs each since they carry a code (FFT timing run record, run 6). With the tap report map, one EBR, that makes 163, a count that no full place and route has confirmed yet. The unit notes give the same count for each of their memories. "Rewritten" gives how often every word is read through its check and written again, which bounds how long an upset can wait for a second one.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +391,12 @@ The table lists every memory of the image. The EBR counts are those of the first
      - two ports, read before write, port A reads word p and port B word 2047 - p in every cycle, queued writes ride on those reads
      - SECDED with write-back
      - read twice per frame, see below
+   * - Tap report map
+     - 2,048 x 3, {parity, V, H}, the reported bit of word w of each channel at address w
+     - 1
+     - one read port, one write port, a read written back two cycles later
+     - even parity, a failing word counts as unreported
+     - only by an operation on the word, and wiped after a dsp96 reset, so two upsets in one word can pass the parity and hide or repeat a report
    * - Filter bank delay line, 7 frame memories
      - 2,048 x 26 each, {parity_v, v, parity_h, h}
      - 3 each, 21
@@ -820,7 +826,7 @@ After a tx100 reset both timeouts are held at their maximum until the first sett
 Link budget
 -----------
 
-The link carries 10 Mchar/s at 100 Mb/s. A data character takes 10 bits and an EOP or FCT 4 bits, so one interval of 8.192 ms holds 819,200 bit times, and one frame 2,133.3. We take the host to send at most 16 commands per interval, housekeeping to be at most one packet per interval (HK_PERIOD of 10 ms or more), and at most five events per interval, one of each code. Every packet is followed by its release guard of 300 bit times.
+The link carries 10 Mchar/s at 100 Mb/s. A data character takes 10 bits and an EOP or FCT 4 bits, so one interval of 8.192 ms holds 819,200 bit times, and one frame 2,133.3. We take the host to send at most 16 commands per interval and housekeeping to be at most one packet per interval (HK_PERIOD of 10 ms or more). Events are at most five per interval, because each code is sent at most once in 8.192 ms (interface specification, Event). Every packet is followed by its release guard of 300 bit times.
 
 .. list-table::
    :header-rows: 1
