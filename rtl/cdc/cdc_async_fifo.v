@@ -9,12 +9,14 @@ module cdc_async_fifo #(
     input  wire             wr_valid,
     input  wire [WIDTH-1:0] wr_data,
     output wire             wr_ready,
+    output wire             wr_open,      // out of reset, read side seen out of reset
 
     input  wire             rd_clk,
     input  wire             rd_rst,
     output wire             rd_valid,
     output wire [WIDTH-1:0] rd_data,
-    input  wire             rd_ready
+    input  wire             rd_ready,
+    output wire             rd_open       // out of reset, write side seen out of reset
 );
 
     localparam DEPTH = 1 << ADDR;
@@ -29,16 +31,25 @@ module cdc_async_fifo #(
         end
     endfunction
 
+    // More than DEPTH words apart, which no pair of pointers ever is
+    function over_depth;
+        input [ADDR:0] distance;
+        over_depth = distance[ADDR] && |distance[ADDR-1:0];
+    endfunction
+
     // RESET BRIDGE
     // Either reset clears both sides at once, so a pointer never jumps
-    // while the other side's synchronizer is live.
+    // while the other side's synchronizer is live. A pointer check that
+    // fails on either side restarts the crossing through the same bridge.
     wire wr_rst_local;
     wire rd_rst_local;
+    reg  wr_fault;
+    reg  rd_fault;
 
     reset_replica wr_replica (.clk(wr_clk), .rst_in(wr_rst), .rst_out(wr_rst_local));
     reset_replica rd_replica (.clk(rd_clk), .rst_in(rd_rst), .rst_out(rd_rst_local));
 
-    wire reset_any = wr_rst_local | rd_rst_local;
+    wire reset_any = wr_rst_local | rd_rst_local | wr_fault | rd_fault;
     wire wr_reset;
     wire rd_reset;
 
@@ -51,6 +62,9 @@ module cdc_async_fifo #(
 
     cdc_sync rd_up_to_wr (.clk(wr_clk), .rst(wr_reset), .d(~rd_reset), .q(wr_peer_up));
     cdc_sync wr_up_to_rd (.clk(rd_clk), .rst(rd_reset), .d(~wr_reset), .q(rd_peer_up));
+
+    assign wr_open = !wr_reset && wr_peer_up;
+    assign rd_open = !rd_reset && rd_peer_up;
 
     // STORAGE
     reg [WIDTH-1:0] mem [0:DEPTH-1];
@@ -90,7 +104,7 @@ module cdc_async_fifo #(
         end
     endgenerate
 
-    assign wr_ready = !wr_reset && wr_peer_up && !wr_full;
+    assign wr_ready = wr_open && !wr_full;
 
     cdc_sync #(.WIDTH(ADDR + 1)) rd_ptr_to_wr (
         .clk(wr_clk), .rst(wr_reset), .d(rd_gray), .q(wr_rd_gray));
@@ -108,6 +122,28 @@ module cdc_async_fifo #(
             wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
         end
 
+    // WRITE SIDE CHECK
+    // The Gray register must be the code of the binary one, and the
+    // pointer must lead the read pointer seen by at most DEPTH. The second
+    // test is made on a registered pair, so that it stays off the full flag.
+    reg [ADDR:0] wr_bin_seen;
+    reg [ADDR:0] wr_rd_seen;
+
+    always @(posedge wr_clk or posedge wr_reset)
+        if (wr_reset) begin
+            wr_bin_seen <= {(ADDR + 1){1'b0}};
+            wr_rd_seen  <= {(ADDR + 1){1'b0}};
+        end else begin
+            wr_bin_seen <= wr_bin;
+            wr_rd_seen  <= wr_rd_bin;
+        end
+
+    always @(posedge wr_clk or posedge wr_rst_local)
+        if (wr_rst_local)
+            wr_fault <= 1'b0;
+        else
+            wr_fault <= (wr_gray != (wr_bin ^ (wr_bin >> 1))) || over_depth(wr_bin_seen - wr_rd_seen);
+
     // READ SIDE
     wire [ADDR:0] rd_wr_gray;
     wire [ADDR:0] rd_wr_bin  = gray_to_bin(rd_wr_gray);
@@ -115,7 +151,7 @@ module cdc_async_fifo #(
     wire [ADDR:0] rd_bin_next = rd_bin + 1'b1;
     wire [ADDR-1:0] rd_addr  = rd_take ? rd_bin_next[ADDR-1:0] : rd_bin[ADDR-1:0];
 
-    assign rd_valid = !rd_reset && rd_peer_up && (rd_bin != rd_wr_bin);
+    assign rd_valid = rd_open && (rd_bin != rd_wr_bin);
     assign rd_data  = rd_word;
 
     cdc_sync #(.WIDTH(ADDR + 1)) wr_ptr_to_rd (
@@ -134,5 +170,24 @@ module cdc_async_fifo #(
             rd_bin  <= rd_bin_next;
             rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
         end
+
+    // READ SIDE CHECK
+    reg [ADDR:0] rd_bin_seen;
+    reg [ADDR:0] rd_wr_seen;
+
+    always @(posedge rd_clk or posedge rd_reset)
+        if (rd_reset) begin
+            rd_bin_seen <= {(ADDR + 1){1'b0}};
+            rd_wr_seen  <= {(ADDR + 1){1'b0}};
+        end else begin
+            rd_bin_seen <= rd_bin;
+            rd_wr_seen  <= rd_wr_bin;
+        end
+
+    always @(posedge rd_clk or posedge rd_rst_local)
+        if (rd_rst_local)
+            rd_fault <= 1'b0;
+        else
+            rd_fault <= (rd_gray != (rd_bin ^ (rd_bin >> 1))) || over_depth(rd_wr_seen - rd_bin_seen);
 
 endmodule

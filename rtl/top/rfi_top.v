@@ -140,12 +140,14 @@ module rfi_top #(
     wire        sample_gap;
     wire        sample_ready;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     cdc_async_fifo #(.WIDTH(36), .ADDR(4)) capture_fifo (
         .wr_clk(adc_clk_buf), .wr_rst(adc_rst), .wr_valid(capture_valid),
-        .wr_data({capture_gap, capture_index, capture_data}), .wr_ready(capture_ready),
+        .wr_data({capture_gap, capture_index, capture_data}), .wr_ready(capture_ready), .wr_open(),
         .rd_clk(dsp96_clk), .rd_rst(dsp96_hold), .rd_valid(sample_valid),
-        .rd_data({sample_gap, sample_index, sample_data}), .rd_ready(sample_ready)
+        .rd_data({sample_gap, sample_index, sample_data}), .rd_ready(sample_ready), .rd_open()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // The front end has no ready and takes a word on every valid cycle.
     assign sample_ready = 1'b1;
@@ -266,13 +268,15 @@ module rfi_top #(
 
     dsp72_spectrum_parity spectrum_parity_gen (.word(spectrum_data), .parity(spectrum_parity));
 
+    /* verilator lint_off PINCONNECTEMPTY */
     cdc_async_fifo #(.WIDTH(90), .ADDR(9), .REGISTERED_FULL(1)) spectrum_fifo (
         .wr_clk(dsp96_clk), .wr_rst(dsp96_hold), .wr_valid(fft_h_valid),
         .wr_data({spectrum_parity, spectrum_data}),
-        .wr_ready(spectrum_wr_ready),
+        .wr_ready(spectrum_wr_ready), .wr_open(),
         .rd_clk(dsp72_clk), .rd_rst(dsp72_hold), .rd_valid(spectrum_valid), .rd_data(spectrum_word),
-        .rd_ready(spectrum_ready)
+        .rd_ready(spectrum_ready), .rd_open()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // LINKS (tx100, dsp72 and ctrl25 ports)
     wire [1:0]  link_enable_tx;

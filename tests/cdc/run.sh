@@ -14,10 +14,33 @@ iverilog -g2005 -Wall -Wno-timescale -P tb_cdc.REGISTERED_FULL=1 -o "$out/tb_cdc
 vvp -n "$out/tb_cdc_full.vvp" +seed=${SEED:-7} > "$out/tb_cdc_full.log" 2>&1
 grep -v '\$finish' "$out/tb_cdc_full.log"
 
+# the FIFO with triplicated pointers
+iverilog -g2005 -Wall -Wno-timescale -DVOTED_UNIT -o "$out/tb_cdc_voted.vvp" -s tb_cdc \
+    "$here/tb_cdc.v" "$root"/rtl/cdc/*.v "$root/rtl/ctrl/tmr_copy.v" "$root/rtl/ctrl/tmr_group.v"
+vvp -n "$out/tb_cdc_voted.vvp" +seed=${SEED:-7} > "$out/tb_cdc_voted.log" 2>&1
+grep -v '\$finish' "$out/tb_cdc_voted.log"
+
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_sync_voted.vvp" -s tb_sync_voted "$here/tb_sync_voted.v" \
     "$root"/rtl/cdc/*.v "$root/rtl/ctrl/tmr_copy.v"
 vvp -n "$out/tb_sync_voted.vvp" > "$out/tb_sync_voted.log" 2>&1
 grep -v '\$finish' "$out/tb_sync_voted.log"
 
-grep -qE '^[0-9]+ passed, 0 failed$' "$out/tb_cdc.log" &&
-    grep -qE '^[0-9]+ passed, 0 failed$' "$out/tb_cdc_full.log" && grep -qE '^[0-9]+ passed, 0 failed$' "$out/tb_sync_voted.log"
+# single upsets in both FIFO modules
+upset() {
+    name=$1
+    shift
+    iverilog -g2005 -Wall -Wno-timescale "$@" -o "$out/$name.vvp" -s tb_fifo_upset "$here/tb_fifo_upset.v" \
+        "$root"/rtl/cdc/*.v "$root/rtl/ctrl/tmr_copy.v" "$root/rtl/ctrl/tmr_group.v"
+    vvp -n "$out/$name.vvp" +seed=${SEED:-7} > "$out/$name.log" 2>&1
+    echo "$name:"
+    grep -v '\$finish' "$out/$name.log"
+}
+
+upset tb_fifo_upset
+upset tb_fifo_upset_full -DREGISTERED_UNIT -P tb_fifo_upset.REGISTERED_FULL=1
+upset tb_fifo_upset_voted -DVOTED_UNIT -P tb_fifo_upset.VOTED=1 -P tb_fifo_upset.ADDR=1
+upset tb_fifo_upset_voted8 -DVOTED_UNIT -P tb_fifo_upset.VOTED=1 -P tb_fifo_upset.ADDR=3
+
+for log in tb_cdc tb_cdc_full tb_cdc_voted tb_sync_voted tb_fifo_upset tb_fifo_upset_full tb_fifo_upset_voted tb_fifo_upset_voted8; do
+    grep -qE '^[0-9]+ passed, 0 failed$' "$out/$log.log" || exit 1
+done

@@ -28,9 +28,17 @@ module tb_cdc;
     wire [15:0] rd_data;
     reg         rd_ready = 1'b0;
 
+`ifdef VOTED_UNIT
+    cdc_async_fifo_voted #(.WIDTH(16), .ADDR(3)) fifo (
+        .wr_clk(clk_a), .wr_rst(rst_a), .wr_valid(wr_valid), .wr_data(wr_data), .wr_ready(wr_ready),
+        .wr_corrected(),
+        .rd_clk(clk_b), .rd_rst(rst_b), .rd_valid(rd_valid), .rd_data(rd_data), .rd_ready(rd_ready),
+        .rd_corrected());
+`else
     cdc_async_fifo #(.WIDTH(16), .ADDR(3), .REGISTERED_FULL(REGISTERED_FULL)) fifo (
         .wr_clk(clk_a), .wr_rst(rst_a), .wr_valid(wr_valid), .wr_data(wr_data), .wr_ready(wr_ready),
         .rd_clk(clk_b), .rd_rst(rst_b), .rd_valid(rd_valid), .rd_data(rd_data), .rd_ready(rd_ready));
+`endif
 
     reg         src_valid = 1'b0;
     reg  [15:0] src_data  = 16'd0;
@@ -178,7 +186,16 @@ module tb_cdc;
             err_hs_reset = err_hs_reset + 1;
 
     // Gray pointers may change by more than one bit only while the far side
-    // is held in reset.
+    // is held in reset. In the voted FIFO the launch register of copy A is
+    // looked at, because the wires of the vote settle over delta cycles.
+`ifdef VOTED_UNIT
+    wire [3:0] wr_gray_probe = fifo.wr_ptr_to_rd.launch_a;
+    wire [3:0] rd_gray_probe = fifo.rd_ptr_to_wr.launch_a;
+`else
+    wire [3:0] wr_gray_probe = fifo.wr_gray;
+    wire [3:0] rd_gray_probe = fifo.rd_gray;
+`endif
+
     reg [3:0] wr_gray_seen = 4'd0;
     reg [3:0] rd_gray_seen = 4'd0;
 
@@ -190,14 +207,14 @@ module tb_cdc;
     reg wr_jump = 1'b0;
     reg rd_jump = 1'b0;
 
-    always @(fifo.wr_gray) begin
-        if (ones(fifo.wr_gray ^ wr_gray_seen) > 1) wr_jump <= #0.01 1'b1;
-        wr_gray_seen = fifo.wr_gray;
+    always @(wr_gray_probe) begin
+        if (ones(wr_gray_probe ^ wr_gray_seen) > 1) wr_jump <= #0.01 1'b1;
+        wr_gray_seen = wr_gray_probe;
     end
 
-    always @(fifo.rd_gray) begin
-        if (ones(fifo.rd_gray ^ rd_gray_seen) > 1) rd_jump <= #0.01 1'b1;
-        rd_gray_seen = fifo.rd_gray;
+    always @(rd_gray_probe) begin
+        if (ones(rd_gray_probe ^ rd_gray_seen) > 1) rd_jump <= #0.01 1'b1;
+        rd_gray_seen = rd_gray_probe;
     end
 
     always @(posedge wr_jump) begin
@@ -212,7 +229,15 @@ module tb_cdc;
 
     // RESET PULSES
     // After release, each port must accept within a bounded time, and the
-    // first access must carry the right word.
+    // first access must carry the right word. The voted FIFO launches its
+    // Gray pointer from a register of its own, a write period later, and
+    // the writer's random offers can add another (13.1 periods seen).
+`ifdef VOTED_UNIT
+    localparam real READ_FIRST = 14.0;
+`else
+    localparam real READ_FIRST = 12.0;
+`endif
+
     task reset_side;
         input side;
         input integer cycles;
@@ -239,7 +264,7 @@ module tb_cdc;
             wait (wr_ready === 1'b1);
             if ($realtime - start > 8.0 * slow) err_first_access = err_first_access + 1;
             wait (rd_valid === 1'b1);
-            if ($realtime - start > 12.0 * slow) err_first_access = err_first_access + 1;
+            if ($realtime - start > READ_FIRST * slow) err_first_access = err_first_access + 1;
         end
     endtask
 
