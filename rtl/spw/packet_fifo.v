@@ -37,14 +37,24 @@ module packet_fifo #(
         end
     endfunction
 
+    // More than DEPTH words apart, which no pair of ordered pointers ever is
+    function over_depth;
+        input [ADDR:0] distance;
+        over_depth = distance[ADDR] && |distance[ADDR-1:0];
+    endfunction
+
     // RESET BRIDGE
+    // A pointer check that fails on either side restarts the FIFO through
+    // the bridge, as a reset of either side does.
     wire wr_rst_local;
     wire rd_rst_local;
+    reg  wr_fault;
+    reg  rd_fault;
 
     reset_replica wr_replica (.clk(wr_clk), .rst_in(wr_rst), .rst_out(wr_rst_local));
     reset_replica rd_replica (.clk(rd_clk), .rst_in(rd_rst), .rst_out(rd_rst_local));
 
-    wire reset_any = wr_rst_local | rd_rst_local;
+    wire reset_any = wr_rst_local | rd_rst_local | wr_fault | rd_fault;
     wire wr_reset;
     wire rd_reset;
     wire wr_peer_up;
@@ -57,9 +67,14 @@ module packet_fifo #(
     cdc_sync wr_up_to_rd (.clk(rd_clk), .rst(rd_reset), .d(~wr_reset), .q(rd_peer_up));
 
     // STORAGE
+    // The commit and release pointers move a whole packet at a time, so
+    // each is followed by a counter that steps towards it once per cycle,
+    // and the Gray code of that counter crosses, one bit changing at a time.
     wire [WORD-1:0] rd_word;
-    reg [ADDR:0]   commit_gray;              // writer, packets complete
-    reg [ADDR:0]   start_gray;               // reader, start of the oldest packet
+    reg [ADDR:0]   commit_bin;               // writer, follows wr_commit
+    reg [ADDR:0]   commit_gray;
+    reg [ADDR:0]   start_bin;                // reader, follows rd_start
+    reg [ADDR:0]   start_gray;
 
     // WRITE SIDE
     // A byte offered with no room spoils its packet, which is then dropped
@@ -89,38 +104,72 @@ module packet_fifo #(
     cdc_sync #(.WIDTH(ADDR + 1)) start_to_wr (
         .clk(wr_clk), .rst(wr_reset), .d(start_gray), .q(wr_start_gray));
 
-
     always @(posedge wr_clk or posedge wr_reset)
         if (wr_reset) begin
             wr_ptr       <= {(ADDR + 1){1'b0}};
             wr_commit    <= {(ADDR + 1){1'b0}};
+            commit_bin   <= {(ADDR + 1){1'b0}};
             commit_gray  <= {(ADDR + 1){1'b0}};
             wr_start_bin <= {(ADDR + 1){1'b0}};
             wr_free_q    <= 16'd0;
-            spoiled      <= 1'b0;
         end else begin
             wr_start_bin <= gray_to_bin(wr_start_gray);
             wr_free_q    <= wr_peer_up ? DEPTH[15:0] - {{(15 - ADDR){1'b0}}, wr_used} : 16'd0;
 
+            if (commit_bin != wr_commit) begin
+                commit_bin  <= commit_bin + 1'b1;
+                commit_gray <= (commit_bin + 1'b1) ^ ((commit_bin + 1'b1) >> 1);
+            end
+
             if (wr_abort) begin
-                wr_ptr  <= wr_commit;
-                spoiled <= 1'b0;
+                wr_ptr <= wr_commit;
             end else if (wr_valid && wr_end) begin
                 if (spoiled || !wr_room) begin
                     wr_ptr <= wr_commit;
                 end else begin
-                    wr_ptr      <= wr_ptr + 1'b1;
-                    wr_commit   <= wr_ptr + 1'b1;
-                    commit_gray <= (wr_ptr + 1'b1) ^ ((wr_ptr + 1'b1) >> 1);
+                    wr_ptr    <= wr_ptr + 1'b1;
+                    wr_commit <= wr_ptr + 1'b1;
                 end
-                spoiled <= 1'b0;
-            end else if (wr_valid) begin
-                if (wr_room)
-                    wr_ptr <= wr_ptr + 1'b1;
-                else
-                    spoiled <= 1'b1;
+            end else if (wr_valid && wr_room) begin
+                wr_ptr <= wr_ptr + 1'b1;
             end
         end
+
+    // SPOILED PACKET
+    // These two flags follow the writer, so they are reset with the writer
+    // only. A packet that the writer is in the middle of when the FIFO
+    // restarts has lost its head, and its tail is dropped at its end.
+    reg writing;                             // a packet is started and not ended
+
+    always @(posedge wr_clk or posedge wr_rst_local)
+        if (wr_rst_local) begin
+            writing <= 1'b0;
+            spoiled <= 1'b0;
+        end else begin
+            if (wr_abort)
+                writing <= 1'b0;
+            else if (wr_valid)
+                writing <= !wr_end;
+
+            if (wr_abort || (wr_valid && wr_end))
+                spoiled <= 1'b0;
+            else if ((wr_valid && !wr_room) || (!wr_peer_up && writing))
+                spoiled <= 1'b1;
+        end
+
+    // WRITE SIDE CHECK
+    // The commit counter and its Gray code agree, the pointers keep their
+    // order (release seen, commit counter, commit, write pointer, with the
+    // write pointer at most DEPTH ahead of the release seen), and between
+    // packets the write pointer equals the commit. The last test finds a
+    // flip of the top bit of either, which leaves them exactly DEPTH apart.
+    always @(posedge wr_clk or posedge wr_rst_local)
+        if (wr_rst_local)
+            wr_fault <= 1'b0;
+        else
+            wr_fault <= (commit_gray != (commit_bin ^ (commit_bin >> 1))) ||
+                        over_depth(wr_commit - commit_bin) || over_depth(wr_ptr - wr_commit) ||
+                        over_depth(wr_ptr - wr_start_bin) || (!writing && wr_ptr != wr_commit);
 
     assign wr_free = wr_free_q;
 
@@ -131,6 +180,7 @@ module packet_fifo #(
     // fetches again from the start of the packet.
     reg  [ADDR:0]   rd_ptr;                  // next word handed out
     reg  [ADDR:0]   rd_start;
+    reg             rd_start_parity;
     reg  [ADDR:0]   rd_commit;
     reg  [ADDR:0]   fetch_ptr;
     reg             fetch_1;
@@ -221,7 +271,9 @@ module packet_fifo #(
         if (rd_reset) begin
             rd_ptr      <= {(ADDR + 1){1'b0}};
             rd_start    <= {(ADDR + 1){1'b0}};
+            rd_start_parity <= 1'b0;
             rd_commit   <= {(ADDR + 1){1'b0}};
+            start_bin   <= {(ADDR + 1){1'b0}};
             start_gray  <= {(ADDR + 1){1'b0}};
             fetch_ptr   <= {(ADDR + 1){1'b0}};
             fetch_1     <= 1'b0;
@@ -231,6 +283,11 @@ module packet_fifo #(
             queue_count <= 3'd0;
         end else begin
             rd_commit <= gray_to_bin(rd_commit_gray);
+
+            if (start_bin != rd_start) begin
+                start_bin  <= start_bin + 1'b1;
+                start_gray <= (start_bin + 1'b1) ^ ((start_bin + 1'b1) >> 1);
+            end
 
             if (rd_rewind) begin
                 rd_ptr      <= rd_start;
@@ -258,9 +315,24 @@ module packet_fifo #(
             end
 
             if (rd_release) begin
-                rd_start   <= rd_ptr;
-                start_gray <= rd_ptr ^ (rd_ptr >> 1);
+                rd_start        <= rd_ptr;
+                rd_start_parity <= ^rd_ptr;
             end
         end
+
+    // READ SIDE CHECK
+    // The release counter and its Gray code agree, the release pointer
+    // keeps its parity, every word between the read and the fetch pointer
+    // is in the queue or on its way, the queue count matches its head and
+    // tail, and the fetch pointer is never past the commit seen.
+    wire [ADDR:0] fetched = fetch_ptr - rd_ptr;
+
+    always @(posedge rd_clk or posedge rd_rst_local)
+        if (rd_rst_local)
+            rd_fault <= 1'b0;
+        else
+            rd_fault <= (start_gray != (start_bin ^ (start_bin >> 1))) || (^{rd_start, rd_start_parity}) ||
+                        fetched != {{(ADDR - 2){1'b0}}, in_flight} || over_depth(rd_commit - fetch_ptr) ||
+                        queue_count > 3'd4 || queue_tail - queue_head != queue_count[1:0];
 
 endmodule
