@@ -204,7 +204,7 @@ Any other crossing endpoint fails the check as a crossing that is neither listed
    * - reset bridge, domain reset
      - the smaller of the two periods
 
-Where the link unit note gives a smaller figure, that figure is used: 7.5 ns for the science and control packet FIFOs, the receive activity, the epoch, the receive reset, the received packets and the ctrl25 reset of the packet tail, 7.5 ns for the received tokens towards tx100 and 14.9 ns for their pointer towards rx. The domain resets of ``clock_reset`` are held to the reset bridge rule, as the crossing table of the specification gives them.
+Where the link unit note gives a smaller figure, that figure is used: 7.5 ns for the science and control packet FIFOs, the receive activity, the epoch, the receive reset and the received packets, 7.5 ns for the received tokens towards tx100 and 14.9 ns for their pointer towards rx. The domain resets of ``clock_reset`` are held to the reset bridge rule, as the crossing table of the specification gives them.
 
 Every crossing of the clock and reset plan (crossings made at the top level, the domain resets), of the control note (configuration link) and of the link note is listed in the script by instance path. The check fails when a listed instance is found in neither a cell nor a net name of the routed netlist, or when it is found but no crossing path into it is timed.
 

@@ -40,7 +40,6 @@ for link in LINKS:
         ("epoch", "links.%s.epoch_to_rx" % link, "sync", 7.5),
         ("receive reset", "links.%s.rx_reset_sync" % link, "reset", 7.5),
         ("received packets", "links.%s.packet_crossing" % link, "fifo", 7.5),
-        ("ctrl25 reset for the packet tail", "links.%s.ctrl_reset_to_tx" % link, "sync", 7.5),
     ]
 
 LISTED = [

@@ -37,10 +37,7 @@ module spw_codec #(
 
     // received packets in ctrl25
     input  wire       ctrl_clk,
-    // The ctrl25 reset is also sampled as a level in tx100 (ctrl_reset_to_tx).
-    /* verilator lint_off SYNCASYNCNET */
     input  wire       ctrl_rst,
-    /* verilator lint_on SYNCASYNCNET */
     output wire       rx_valid,
     output wire [7:0] rx_data,
     output wire       rx_end,
@@ -97,15 +94,29 @@ module spw_codec #(
         .token_valid(token_write), .token(token_word), .activity(rx_activity));
 
     // TOKENS INTO TX100
+    // The crossing is reset again at every link restart, and in Run a
+    // restart of the crossing itself, which loses tokens, is a link error
+    // (see CREDIT).
     wire        token_ready;
-    wire        token_ready_unused;
+    wire        token_open;
     wire [11:0] token_out;
     reg  [10:0] token;
+    reg         token_restart;
+    wire        resetting;                   // state is ErrorReset
 
+    always @(posedge clk or posedge rst)
+        if (rst)
+            token_restart <= 1'b1;
+        else
+            token_restart <= resetting;
+
+    /* verilator lint_off PINCONNECTEMPTY */
     cdc_async_fifo #(.WIDTH(12), .ADDR(3)) token_fifo (
         .wr_clk(rx_clk), .wr_rst(rx_reset), .wr_valid(token_write), .wr_data(token_word),
-        .wr_ready(token_ready_unused),
-        .rd_clk(clk), .rd_rst(rst_hold), .rd_valid(token_ready), .rd_data(token_out), .rd_ready(1'b1));
+        .wr_ready(), .wr_open(),
+        .rd_clk(clk), .rd_rst(token_restart), .rd_valid(token_ready), .rd_data(token_out), .rd_ready(1'b1),
+        .rd_open(token_open));
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // The token is decoded and its epoch compared on the way into the
     // register. The epoch changes only on entry to ErrorReset, where every
@@ -120,7 +131,6 @@ module spw_codec #(
     reg        got_nchar;
     reg        got_timecode;
     reg        got_parity;                   // parity or escape error
-    wire       resetting;                    // state is ErrorReset
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -189,6 +199,7 @@ module spw_codec #(
     wire [5:0] rx_granted;                   // N-chars granted to the peer
     reg  [BUFFER_ADDR:0] buffer_count;
     wire       credit_error;
+    reg        buffer_fault;                 // receive buffer pointers disagree
     wire       fct_request;
     wire       fct_taken;
     wire       char_taken;
@@ -300,8 +311,11 @@ module spw_codec #(
 
     // A credit error is acted on a cycle after the character that caused it.
     // The character is not stored, and the state machine then resets the
-    // link and the counts.
-    wire credit_error_next = (got_fct && (char_sent ? over_49 : over_48)) || (got_nchar && !granted_any);
+    // link and the counts. A closed token crossing and a fault of the
+    // receive buffer lose characters too, so they are taken as credit
+    // errors, which keeps them out of the state machine's own logic.
+    wire credit_error_next = (got_fct && (char_sent ? over_49 : over_48)) || (got_nchar && !granted_any) ||
+                             !token_open || buffer_fault;
 
     // FCT request
     // An FCT is requested while the credit granted is at most 48 and the
@@ -368,17 +382,23 @@ module spw_codec #(
                                         kind == KIND_EOP  ? 10'h100 : 10'h300;
     wire [9:0]             head_word  = buffer_mem[buffer_head];
     wire                   forward_ready;
+    wire                   reader_open;       // write side of the crossing open
     reg                    skipping;
     reg                    stage_valid;       // a word waits for the crossing
     reg  [9:0]             stage_word;
-    wire                   forward    = buffer_count != 0 && !stage_valid && !skipping;
-    wire                   skip       = buffer_count != 0 && skipping;
+    wire                   waiting    = buffer_count != 0 && !buffer_fault;
+    wire                   forward    = waiting && reader_open && !stage_valid && !skipping;
+    wire                   skip       = waiting && (!reader_open || skipping);
     wire                   pop        = forward || skip;
 
     always @(posedge clk)
         if (store)
             buffer_mem[buffer_tail] <= store_word;
 
+    // The buffer outlives link restarts, so its pointers are checked: the
+    // count must match head and tail. On a mismatch the buffer is emptied
+    // and, in Run, the link restarts, which resets the credit and closes
+    // the open packet with an EEP.
     always @(posedge clk or posedge rst)
         if (rst) begin
             buffer_head  <= {BUFFER_ADDR{1'b0}};
@@ -390,30 +410,45 @@ module spw_codec #(
                 buffer_tail <= buffer_tail + 1'b1;
                 packet_open <= !store_word[8];
             end
-            if (pop)
-                buffer_head <= buffer_head + 1'b1;
-            if (store && !pop)
-                buffer_count <= buffer_count + 1'b1;
-            else if (pop && !store)
-                buffer_count <= buffer_count - 1'b1;
+            if (buffer_fault) begin
+                buffer_head  <= store ? buffer_tail + 1'b1 : buffer_tail;
+                buffer_count <= {(BUFFER_ADDR + 1){1'b0}};
+            end else begin
+                if (pop)
+                    buffer_head <= buffer_head + 1'b1;
+                if (store && !pop)
+                    buffer_count <= buffer_count + 1'b1;
+                else if (pop && !store)
+                    buffer_count <= buffer_count - 1'b1;
+            end
         end
 
-    // READER RESET
-    // A ctrl25 reset empties the crossing. If that cut a packet, the rest of
-    // it is dropped from the buffer up to its end marker, so the reader never
-    // receives a packet tail.
-    wire reader_reset;
-    reg  forwarded_open;                     // a packet is partly forwarded
+    always @(posedge clk or posedge rst)
+        if (rst)
+            buffer_fault <= 1'b0;
+        else
+            buffer_fault <= !buffer_fault &&
+                            (buffer_count[BUFFER_ADDR-1:0] != buffer_tail - buffer_head ||
+                             (buffer_count[BUFFER_ADDR] && buffer_count[BUFFER_ADDR-1:0] != 0));
 
-    cdc_sync ctrl_reset_to_tx (.clk(clk), .rst(1'b0), .d(ctrl_rst), .q(reader_reset));
+    // READER CLOSED
+    // A reset of either side or a restart of the crossing empties it, and
+    // it may have held the head of a packet that is still arriving. Words
+    // are dropped while the crossing is closed, and a packet cut by that is
+    // dropped up to and including its end marker, so the reader never
+    // receives a packet tail. The next packet reaches ctrl25 whole.
+    reg forwarded_open;                      // a packet is partly forwarded
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             forwarded_open <= 1'b0;
             skipping       <= 1'b0;
-        end else if (reader_reset) begin
+        end else if (!reader_open) begin
             forwarded_open <= 1'b0;
-            skipping       <= skipping || forwarded_open;
+            if (skip)
+                skipping <= !head_word[8];
+            else if (forwarded_open)
+                skipping <= 1'b1;
         end else begin
             if (forward)
                 forwarded_open <= !head_word[8];
@@ -425,13 +460,13 @@ module spw_codec #(
     // A word leaves the buffer into this register only while the register
     // is empty, so the crossing's full flag, computed on the far side of the
     // die with the ctrl25 logic, never reaches the buffer's pop. That halves
-    // the forwarding rate to 50 Mwords/s, five times the link's. A reader
-    // reset drops the staged word with the rest of its packet.
+    // the forwarding rate to 50 Mwords/s, five times the link's. A closed
+    // crossing drops the staged word with the rest of its packet.
     always @(posedge clk or posedge rst)
         if (rst) begin
             stage_valid <= 1'b0;
             stage_word  <= 10'd0;
-        end else if (reader_reset) begin
+        end else if (!reader_open) begin
             stage_valid <= 1'b0;
         end else if (forward) begin
             stage_valid <= 1'b1;
@@ -441,15 +476,40 @@ module spw_codec #(
         end
 
     // PACKETS INTO CTRL25
+    wire       crossing_valid;
+    wire       crossing_open;
     wire [9:0] rx_word;
+    reg        reading;                      // a packet is partly read
+    reg        cut;                          // an EEP is owed to the reader
 
     cdc_async_fifo #(.WIDTH(10), .ADDR(4), .REGISTERED_FULL(1)) packet_crossing (
         .wr_clk(clk), .wr_rst(rst_hold), .wr_valid(stage_valid),
-        .wr_data(stage_word), .wr_ready(forward_ready),
-        .rd_clk(ctrl_clk), .rd_rst(ctrl_rst), .rd_valid(rx_valid), .rd_data(rx_word), .rd_ready(rx_ready));
+        .wr_data(stage_word), .wr_ready(forward_ready), .wr_open(reader_open),
+        .rd_clk(ctrl_clk), .rd_rst(ctrl_rst), .rd_valid(crossing_valid), .rd_data(rx_word),
+        .rd_ready(rx_ready && !cut), .rd_open(crossing_open));
 
-    assign rx_data  = rx_word[7:0];
-    assign rx_end   = rx_word[8];
-    assign rx_error = rx_word[9];
+    // PACKET CUT IN CTRL25
+    // When the crossing closes under a packet that the reader has started,
+    // the reader is given an EEP in its place, so the head is not joined to
+    // the packet after it.
+    always @(posedge ctrl_clk or posedge ctrl_rst)
+        if (ctrl_rst) begin
+            reading <= 1'b0;
+            cut     <= 1'b0;
+        end else if (cut) begin
+            if (rx_ready) begin
+                reading <= 1'b0;
+                cut     <= 1'b0;
+            end
+        end else if (!crossing_open) begin
+            cut <= reading;
+        end else if (crossing_valid && rx_ready) begin
+            reading <= !rx_word[8];
+        end
+
+    assign rx_valid = crossing_valid || cut;
+    assign rx_data  = cut ? 8'd0 : rx_word[7:0];
+    assign rx_end   = rx_word[8] || cut;
+    assign rx_error = rx_word[9] || cut;
 
 endmodule

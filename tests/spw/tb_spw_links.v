@@ -245,10 +245,10 @@ module tb_spw_links;
     // Counts, per link, whole packets (EOP) and cut packets (EEP) by type and
     // sequence number, and counts malformed ones. The place of the last copy
     // of each in the link's packet order is kept for order checks.
-    integer whole [0:1][0:2][0:63];
-    integer partial [0:1][0:2][0:63];
-    integer whole_at [0:1][0:2][0:63];
-    integer partial_at [0:1][0:2][0:63];
+    integer whole [0:1][0:2][0:127];
+    integer partial [0:1][0:2][0:127];
+    integer whole_at [0:1][0:2][0:127];
+    integer partial_at [0:1][0:2][0:127];
     integer malformed;
     integer timecodes [0:1];
 
@@ -273,7 +273,7 @@ module tb_spw_links;
                     if (ok) begin
                         sequence = buffer[1] * 256 + buffer[2];
                         length = buffer[3];
-                        ok = (kind_index >= 0) && (sequence < 64) && (buffer[4] * 256 + buffer[5] == sequence);
+                        ok = (kind_index >= 0) && (sequence < 128) && (buffer[4] * 256 + buffer[5] == sequence);
                     end
                     if (ok) begin : content
                         integer j;
@@ -306,7 +306,7 @@ module tb_spw_links;
             timecodes[1] = 0;
             for (l = 0; l < 2; l = l + 1)
                 for (k = 0; k < 3; k = k + 1)
-                    for (s = 0; s < 64; s = s + 1) begin
+                    for (s = 0; s < 128; s = s + 1) begin
                         whole[l][k][s]      = 0;
                         partial[l][k][s]    = 0;
                         whole_at[l][k][s]   = -1;
@@ -825,6 +825,120 @@ module tb_spw_links;
               drops == base_count + 1 && last_drop_sequence == 60);
         check("reply rewound before queued housekeeping: housekeeping whole on the active link",
               whole[1][1][61] == 1 && whole[0][1][61] + partial[1][1][61] == 0 && malformed == 0);
+
+        // FIFO POINTER UPSETS
+        // Token FIFO of the nominal codec, empty, with wr_bin bit 3 flipped:
+        // the crossing restarts, which in Run is a link error, and the link
+        // comes back and carries a command whole.
+        wait_run(2'b11, 200);
+        @(posedge clk);
+        select_valid <= 1'b1;
+        select_link  <= 1'b0;
+        @(posedge clk);
+        select_valid <= 1'b0;
+        wait_us(20);
+        base_errors    = errors_nom;
+        base_failovers = failovers;
+        #3.3 dut.nominal.token_fifo.wr_bin[3] = ~dut.nominal.token_fifo.wr_bin[3];
+        wait_us(5);
+        wait_run(2'b11, 200);
+        wait_us(5);
+        base_count = cmd_count[0];
+        for (i = 0; i < 14; i = i + 1) peer_nom.push(i + 30);
+        peer_nom.push(256);
+        wait_us(10);
+        k = (cmd_count[0] == base_count + 15) && cmd_log[0][base_count + 14] == 256;
+        for (i = 0; i < 14 && k; i = i + 1)
+            if (cmd_log[0][base_count + i] != i + 30) k = 0;
+        check("token FIFO wr_bin flip while empty: link error, back in Run, no failover",
+              errors_nom > base_errors && link_run == 2'b11 && failovers == base_failovers);
+        check("token FIFO wr_bin flip while empty: next command whole", k);
+
+        // receive buffer count of the nominal codec
+        base_errors = errors_nom;
+        #3.3 dut.nominal.buffer_count[2] = ~dut.nominal.buffer_count[2];
+        wait_us(5);
+        wait_run(2'b11, 200);
+        wait_us(5);
+        base_count = cmd_count[0];
+        for (i = 0; i < 14; i = i + 1) peer_nom.push(i + 60);
+        peer_nom.push(256);
+        wait_us(10);
+        k = (cmd_count[0] == base_count + 15) && cmd_log[0][base_count + 14] == 256;
+        for (i = 0; i < 14 && k; i = i + 1)
+            if (cmd_log[0][base_count + i] != i + 60) k = 0;
+        check("receive buffer count flip: link error, back in Run, next command whole",
+              errors_nom > base_errors && link_run == 2'b11 && k);
+
+        // received-packet crossing, read pointer flipped with a command half
+        // read: the reader gets an EEP in place of the rest, then the next
+        // command whole
+        @(posedge ctrl_clk);
+        rx_ready[0] <= 1'b0;
+        for (i = 0; i < 14; i = i + 1) peer_nom.push(i + 90);
+        peer_nom.push(256);
+        for (i = 0; i < 14; i = i + 1) peer_nom.push(i + 120);
+        peer_nom.push(256);
+        wait_us(4);
+        base_count = cmd_count[0];
+        @(posedge ctrl_clk);
+        rx_ready[0] <= 1'b1;
+        repeat (4) @(posedge ctrl_clk);
+        @(negedge ctrl_clk);
+        dut.nominal.packet_crossing.rd_bin[1] = ~dut.nominal.packet_crossing.rd_bin[1];
+        wait_us(10);
+        for (i = 0; i < 14; i = i + 1) peer_nom.push(i + 150);
+        peer_nom.push(256);
+        wait_us(10);
+        k = 0;
+        for (i = base_count; i < cmd_count[0]; i = i + 1)
+            if (cmd_log[0][i] == 257) k = i + 1;
+        mark = k;
+        k = (mark > base_count) && (cmd_count[0] == mark + 15) && cmd_log[0][mark + 14] == 256;
+        for (i = 0; i < 14 && k; i = i + 1)
+            if (cmd_log[0][mark + i] != i + 150) k = 0;
+        for (i = base_count; i < mark - 1 && k; i = i + 1)
+            if (cmd_log[0][i] >= 256) k = 0;
+        check("received-packet crossing flip: cut command closed with EEP, next command whole", k);
+
+        // science and control FIFOs, one flip per register while a packet
+        // goes out: the FIFO restarts or the flip spoils one packet, and the
+        // next packet is whole
+        for (i = 0; i < 14; i = i + 1) begin
+            write_science(64 + i, 400);
+            wait_us(12);
+            @(negedge clk);
+            case (i)
+                0:  dut.science_fifo.wr_ptr[14]      = ~dut.science_fifo.wr_ptr[14];
+                1:  dut.science_fifo.wr_commit[3]    = ~dut.science_fifo.wr_commit[3];
+                2:  dut.science_fifo.commit_bin[0]   = ~dut.science_fifo.commit_bin[0];
+                3:  dut.science_fifo.commit_gray[7]  = ~dut.science_fifo.commit_gray[7];
+                4:  dut.science_fifo.rd_ptr[2]       = ~dut.science_fifo.rd_ptr[2];
+                5:  dut.science_fifo.rd_start[9]     = ~dut.science_fifo.rd_start[9];
+                6:  dut.science_fifo.start_bin[1]    = ~dut.science_fifo.start_bin[1];
+                7:  dut.science_fifo.start_gray[4]   = ~dut.science_fifo.start_gray[4];
+                8:  dut.science_fifo.fetch_ptr[0]    = ~dut.science_fifo.fetch_ptr[0];
+                9:  dut.science_fifo.queue_count[1]  = ~dut.science_fifo.queue_count[1];
+                10: dut.science_fifo.rd_commit[13]   = ~dut.science_fifo.rd_commit[13];
+                11: dut.science_fifo.wr_start_bin[6] = ~dut.science_fifo.wr_start_bin[6];
+                12: dut.control_fifo.wr_ptr[11]      = ~dut.control_fifo.wr_ptr[11];
+                default: dut.control_fifo.queue_tail[0] = ~dut.control_fifo.queue_tail[0];
+            endcase
+            wait_us(40);
+            write_science(80 + i, 60);
+            write_control(8'hB0, 80 + i, 40, 2);
+            wait_us(30);
+        end
+        wait_us(20);
+        scan;
+        k = 1;
+        for (i = 0; i < 14; i = i + 1)
+            if (whole[0][0][80 + i] != 1 || whole[0][1][80 + i] != 1) begin
+                k = 0;
+                $display("  after flip %0d: science %0d, housekeeping %0d", i, whole[0][0][80 + i], whole[0][1][80 + i]);
+            end
+        check("packet FIFO pointer flips: next science and housekeeping packets whole, links in Run",
+              k && link_run == 2'b11);
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1);
