@@ -96,6 +96,9 @@ OVERRIDES = [("links.*.token_fifo.rd_ptr_to_wr", 14.9), ("links.*.token_fifo.*",
 # pointer's first synchronizer flop to the edge that reads the new word.
 FIFO_POINTERS = (("wr_ptr_to_rd", 1), ("commit_to_rd", 3))
 
+# A triplicated pointer (cdc_async_fifo_voted) crosses through the
+# synchronizer u_sync inside its cdc_sync_voted, so any part of the path
+# may name the pointer.
 GRAY = ("wr_ptr_to_rd", "rd_ptr_to_wr", "start_to_wr", "commit_to_rd")
 META = re.compile(r"^(?P<inst>.+)\.meta(?:\[(?P<bit>\d+)\])?$")
 HOLD = re.compile(r"^(?P<inst>.+)\.hold_data(?:\[(?P<bit>\d+)\])?$")
@@ -493,7 +496,7 @@ def main():
                 if meta and port in ("DI", "M") and role == "data":
                     inst = META.match(meta).group("inst")
                     kind = "async" if ASYNC in foreign else \
-                        "gray" if inst.rsplit(".", 1)[-1] in GRAY else "sync"
+                        "gray" if set(inst.split(".")) & set(GRAY) else "sync"
                 elif chain and role == "reset":
                     inst, kind = CHAIN.match(chain).group("inst"), "reset"
                 elif holds and all(holds) and len(holds) == sum(len(ids) for ids in foreign.values()):

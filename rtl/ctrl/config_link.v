@@ -67,7 +67,7 @@ module config_link (
 
     // COMMIT NUMBER
     wire [3:0] number;
-    wire [2:0] corrected;
+    wire [3:0] corrected;
 
     tmr_group #(.WIDTH(4), .INIT(4'd0)) u_number (
         .clk(ctrl_clk), .rst(ctrl_rst), .load(ctrl_commit), .d(number + 4'd1),
@@ -92,32 +92,36 @@ module config_link (
 
     // DSP96 SET
     wire acked96;
+    wire channel96_corrected;
 
     config_channel #(.WIDTH(11), .INIT(`DEFAULT_FFT_SHIFT)) u_dsp96 (
         .src_clk(ctrl_clk), .src_rst(ctrl_rst),
         .src_set(ctrl_fft_shift), .src_number(number), .src_change(ctrl_commit),
         .src_acked(acked96), .src_corrected(corrected[2]),
         .dst_clk(dsp96_clk), .dst_rst(dsp96_rst),
-        .dst_set(fft_shift), .dst_loaded(cfg96_loaded), .dst_corrected(dsp96_corrected));
+        .dst_set(fft_shift), .dst_loaded(cfg96_loaded), .dst_corrected(channel96_corrected));
 
     assign ctrl_commit_acked = acked72 && acked96;
     assign ctrl_corrected    = |corrected;
 
     // TAP WORDS
     // Two words fit in the crossing. A word with both channel bits set is
-    // written to H and then to V.
+    // written to H and then to V. The pointers of the crossing and the bit
+    // that picks the second channel are triplicated, because a word taken
+    // twice, lost or sent to the wrong channel would change a tap.
     wire        tap_ready;
     wire        word_valid;
     wire [76:0] word;
     wire        word_done;
-    reg         second;
+    wire        second;
+    wire [1:0]  dsp96_flags;
 
-    cdc_async_fifo #(.WIDTH(77), .ADDR(1)) u_tap_queue (
+    cdc_async_fifo_voted #(.WIDTH(77), .ADDR(1)) u_tap_queue (
         .wr_clk(ctrl_clk), .wr_rst(ctrl_rst),
         .wr_valid(ctrl_tap_valid), .wr_data({ctrl_tap_channels, ctrl_tap_addr, ctrl_tap_data}),
-        .wr_ready(tap_ready),
+        .wr_ready(tap_ready), .wr_corrected(corrected[3]),
         .rd_clk(dsp96_clk), .rd_rst(dsp96_rst),
-        .rd_valid(word_valid), .rd_data(word), .rd_ready(word_done));
+        .rd_valid(word_valid), .rd_data(word), .rd_ready(word_done), .rd_corrected(dsp96_flags[0]));
 
     wire both      = word[76] & word[75];
     wire accepted  = upload_valid && upload_ready;
@@ -129,11 +133,11 @@ module config_link (
     assign upload_addr    = word[74:64];
     assign upload_data    = word[63:0];
 
-    always @(posedge dsp96_clk or posedge dsp96_rst)
-        if (dsp96_rst)
-            second <= 1'b0;
-        else if (accepted)
-            second <= both && !second;
+    tmr_group #(.WIDTH(1)) u_second (
+        .clk(dsp96_clk), .rst(dsp96_rst), .load(accepted), .d(both && !second),
+        .q(second), .corrected(dsp96_flags[1]));
+
+    assign dsp96_corrected = channel96_corrected | |dsp96_flags;
 
     // UPLOAD ACTIVE LEVEL
     // Registered before the crossing, since the voter output may glitch on a write.

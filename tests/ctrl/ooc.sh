@@ -22,7 +22,8 @@ case $unit in
         clocks="clk 33.3" ;;
     config_link)
         sources="$ctrl/tmr_copy.v $ctrl/tmr_group.v $ctrl/config_channel.v $ctrl/config_link.v
-                 $cdc/cdc_sync.v $cdc/reset_sync.v $cdc/reset_replica.v $cdc/cdc_handshake.v $cdc/cdc_async_fifo.v"
+                 $cdc/cdc_sync.v $cdc/cdc_sync_voted.v $cdc/reset_sync.v $cdc/reset_replica.v $cdc/cdc_handshake.v
+                 $cdc/cdc_async_fifo_voted.v"
         clocks="ctrl_clk 33.3 dsp96_clk 128 dsp72_clk 96" ;;
     *)
         echo "unknown unit $unit"; exit 1 ;;

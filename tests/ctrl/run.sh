@@ -13,7 +13,8 @@ control="$rtl/ctrl/tmr_copy.v $rtl/ctrl/tmr_group.v $rtl/ctrl/crc16_byte.v
          $rtl/ctrl/event_crossing.v $rtl/ctrl/command_receiver.v $rtl/ctrl/command_decoder.v
          $rtl/ctrl/control_writer.v $rtl/ctrl/housekeeping.v $rtl/ctrl/event_queue.v
          $rtl/ctrl/control_unit.v"
-cdc="$rtl/cdc/cdc_sync.v $rtl/cdc/reset_sync.v $rtl/cdc/reset_replica.v $rtl/cdc/cdc_handshake.v $rtl/cdc/cdc_async_fifo.v"
+cdc="$rtl/cdc/cdc_sync.v $rtl/cdc/cdc_sync_voted.v $rtl/cdc/reset_sync.v $rtl/cdc/reset_replica.v $rtl/cdc/cdc_handshake.v
+     $rtl/cdc/cdc_async_fifo.v $rtl/cdc/cdc_async_fifo_voted.v"
 formatter="$rtl/formatter/formatter.v $rtl/ctrl/crc16_byte.v $rtl/ctrl/tmr_copy.v $rtl/ctrl/tmr_group.v"
 
 total_passed=0

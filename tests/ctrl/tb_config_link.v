@@ -365,6 +365,34 @@ module tb_config_link;
         end
     endtask
 
+    // TAP QUEUE UPSETS
+    // One copy or synchronizer bit of the tap queue, or one copy of the
+    // second-channel bit, flipped between edges. Corrections of either side
+    // are counted while armed.
+    integer tap_corrections = 0;
+    reg     tap_armed = 1'b0;
+
+    always @(posedge ctrl_clk) if (tap_armed && ctrl_corrected === 1'b1) tap_corrections = tap_corrections + 1;
+    always @(posedge dsp96_clk) if (tap_armed && dsp96_corrected === 1'b1) tap_corrections = tap_corrections + 1;
+
+    task flip_tap;
+        input integer which;
+        integer k;
+        begin
+            k = $urandom % 6;
+            case (which)
+                0: begin @(negedge ctrl_clk); dut.u_tap_queue.u_write.tmr_b.state[0] = ~dut.u_tap_queue.u_write.tmr_b.state[0]; end
+                1: begin @(negedge ctrl_clk); dut.u_tap_queue.wr_ptr_to_rd.tmr_c.state[1] = ~dut.u_tap_queue.wr_ptr_to_rd.tmr_c.state[1]; end
+                2: begin @(negedge dsp96_clk); dut.u_tap_queue.u_read.tmr_a.state[1] = ~dut.u_tap_queue.u_read.tmr_a.state[1]; end
+                3: begin @(negedge dsp96_clk); dut.u_tap_queue.rd_ptr_to_wr.tmr_b.state[0] = ~dut.u_tap_queue.rd_ptr_to_wr.tmr_b.state[0]; end
+                4: begin @(negedge dsp96_clk); dut.u_tap_queue.wr_ptr_to_rd.u_sync.stable[k] = ~dut.u_tap_queue.wr_ptr_to_rd.u_sync.stable[k]; end
+                5: begin @(negedge ctrl_clk); dut.u_tap_queue.rd_ptr_to_wr.u_sync.meta[k] = ~dut.u_tap_queue.rd_ptr_to_wr.u_sync.meta[k]; end
+                6: begin @(negedge dsp96_clk); dut.u_second.tmr_c.state[0] = ~dut.u_second.tmr_c.state[0]; end
+                default: begin @(negedge dsp96_clk); dut.u_second.tmr_a.state[0] = ~dut.u_second.tmr_a.state[0]; end
+            endcase
+        end
+    endtask
+
     // SCENARIOS
     integer side, writes, n, delay, busy_seen, starts_before;
     reg [8*40-1:0] label;
@@ -474,6 +502,19 @@ module tb_config_link;
         access(1, 16'h004C, 0);
         repeat (10) @(negedge ctrl_clk);
         check(upload_active === 1'b0, "upload active falls");
+
+        // upsets in the tap queue while words pass
+        ready_mode = 2;
+        tap_armed  = 1'b1;
+        for (writes = 0; writes < 24; writes = writes + 1) begin
+            queue_word(writes % 3 + 1, 11'd200 + writes, {32'hFACE0000, writes});
+            repeat (writes % 4) @(negedge dsp96_clk);
+            flip_tap(writes % 8);
+        end
+        repeat (80) @(negedge ctrl_clk);
+        tap_armed = 1'b0;
+        check(got_count == sent_count && tap_errors == 0, "tap queue upsets: every word once, in order, on its channels");
+        check(tap_corrections == 18, "tap queue upsets: one correction per copy flip, none for a synchronizer flip");
 
         check(set_errors == 0, "every interval started on the committed set");
         check(shift_errors == 0, "every frame started on the committed shift");
