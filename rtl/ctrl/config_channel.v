@@ -30,13 +30,17 @@ module config_channel #(
 
     cdc_sync request_to_src (.clk(src_clk), .rst(src_rst), .d(dst_request), .q(request_seen));
 
+    // The set is sent again while the destination has not returned the
+    // current number, because a single upset in either handshake can drop
+    // a set or its acknowledge, which would otherwise leave COMMIT pending.
+    wire [3:0] acked_next = ack_valid ? ack_number : acked_number;
     wire take       = dirty && send_ready;
-    wire dirty_next = src_change | request_seen | (dirty & ~send_ready);
+    wire dirty_next = src_change | request_seen | (dirty & ~send_ready) | (acked_next != src_number);
 
     tmr_group #(.WIDTH(5), .INIT(5'b00001)) u_source (
         .clk(src_clk), .rst(src_rst),
         .load(src_change | request_seen | take | ack_valid),
-        .d({ack_valid ? ack_number : acked_number, dirty_next}),
+        .d({acked_next, dirty_next}),
         .q({acked_number, dirty}), .corrected(src_corrected));
 
     assign src_acked = !dirty && acked_number == src_number;

@@ -516,6 +516,26 @@ module tb_config_link;
         check(got_count == sent_count && tap_errors == 0, "tap queue upsets: every word once, in order, on its channels");
         check(tap_corrections == 18, "tap queue upsets: one correction per copy flip, none for a synchronizer flip");
 
+        // a set and an acknowledge dropped by an upset of the request flop
+        n = n + 1;
+        fork
+            commit_set(n);
+            begin
+                @(posedge dut.u_dsp72.u_copy.request) #1;
+                dut.u_dsp72.u_copy.request = 1'b0;
+            end
+        join
+        settle("dsp72 set dropped");
+        n = n + 1;
+        fork
+            commit_set(n);
+            begin
+                @(posedge dut.u_dsp96.u_ack.request) #1;
+                dut.u_dsp96.u_ack.request = 1'b0;
+            end
+        join
+        settle("dsp96 acknowledge dropped");
+
         check(set_errors == 0, "every interval started on the committed set");
         check(shift_errors == 0, "every frame started on the committed shift");
         check(interval_starts > 100 && frame_starts > 100, "sequencer ran");
