@@ -525,6 +525,11 @@ A second upset of the same bit in another copy before the repair defeats the vot
      - dsp72 set (208), FFT_SHIFT (11)
      - voted
      - next edge
+   * - Configuration link, tap word queue
+     - ctrl25, dsp96
+     - write pointer with the launch copies of its Gray code (2 and 2), read pointer with the launch copies of its Gray code (2 and 2), second-channel bit (1)
+     - voted, the Gray codes voted after their synchronizers
+     - next edge
    * - Front end
      - dsp96
      - tap queue of each channel, slot valid, upload and address bits with the merge choice (56 each), ahead and fresh bits of each channel (12 each), upload staging with the ready bit (15)
@@ -582,7 +587,7 @@ Each group flags an edge on which its copies started to disagree (``corrected``)
 
 Two groups leave their domain as levels: the epoch of each codec into its receive domain, and the Run bits and active link into ctrl25. Each copy of such a group is launched from its own flop and passes its own synchronizer, and the three are voted in the receiving domain (``cdc_sync_voted``), because a vote taken before the crossing is a LUT that can glitch. An upset in a launch copy is outvoted and flagged in the source domain. An upset in a synchronizer flop is outvoted as well, but it is not flagged, because the three synchronizers may take a change of the level on different edges.
 
-The counters, the packet writers, the receive paths, the formatter's packet engine, and the data registers and data paths of the pipelines are single copies. They hold data, not state: each is rewritten by the next word, packet, read or command, so an upset changes a count, spoils one packet or one command, or spoils the words in flight, and never a setting. The valid, bank and bin bits of the dsp72 pipelines are triplicated. The queued and staged tap codewords are single copies too, because they carry their own SECDED code and every read of a tap word is checked. The receive buffer of each command receiver is a single copy, and its CRC is checked again as the decoder takes the command, so an upset there rejects the command rather than changing it (interface specification, Commands and replies).
+The counters, the packet writers, the receive paths, the FIFOs, the formatter's packet engine, and the data registers and data paths of the pipelines are single copies. They hold data, not state: each is rewritten by the next word, packet, read or command, so an upset changes a count, spoils one packet or one command, or spoils the words in flight, and never a setting. The FIFO pointers among them would hold an upset, so each FIFO checks its pointers on every cycle and restarts on a failed check, which empties it as a reset does and loses only the words in flight. The token FIFO of each codec is emptied at every link restart as well, and a restart of it in Run is a link error. The tap word queue carries settings, so its pointers are triplicated instead. The clock-domain crossing note lists every FIFO with its form (Upsets). The configuration channels send a set again until its commit number comes back, so a set or an acknowledge that an upset drops in a handshake is repeated. The valid, bank and bin bits of the dsp72 pipelines are triplicated. The queued and staged tap codewords are single copies too, because they carry their own SECDED code and every read of a tap word is checked. The receive buffer of each command receiver is a single copy, and its CRC is checked again as the decoder takes the command, so an upset there rejects the command rather than changing it (interface specification, Commands and replies).
 
 The following dsp72 registers are data in the same sense, rewritten on every use, but a single upset in one of them is neither masked nor marked:
 
@@ -702,7 +707,7 @@ The periods are those of the clock constraints (adc and dsp96 10.4 ns, dsp72 13.
    * - ctrl25
      - dsp96
      - tap words
-     - FIFO, 77 bits, two entries
+     - FIFO with triplicated pointers, 77 bits, two entries
      - pointers 10.4, storage 10.4
    * - ctrl25
      - dsp96
@@ -794,13 +799,8 @@ The periods are those of the clock constraints (adc and dsp96 10.4 ns, dsp72 13.
      - received packets (10 bits)
      - FIFO, depth 16
      - pointers 7.5, storage 30
-   * - ctrl25
-     - tx100, per link
-     - ctrl25 reset, for the received-packet tail
-     - synchronizer
-     - 7.5
 
-The DSP PLL reset and the select inputs of the two clock switches are driven from ctrl25 into primitives that take them asynchronously (the switch is glitch-free by design), and they have no bound. A failover or discarded reply that comes while the previous one is still in its handshake (about 0.5 us) loses its count and event, and a second uncorrectable tap word within the round trip of its handshake loses its address and event but not its count.
+The pointer check flags of a FIFO enter its reset bridge beside the two resets and are bounded with it. The DSP PLL reset and the select inputs of the two clock switches are driven from ctrl25 into primitives that take them asynchronously (the switch is glitch-free by design), and they have no bound. A failover or discarded reply that comes while the previous one is still in its handshake (about 0.5 us) loses its count and event, and a second uncorrectable tap word within the round trip of its handshake loses its address and event but not its count.
 
 Links and failover
 ------------------

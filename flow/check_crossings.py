@@ -9,7 +9,9 @@ import sys
 # LISTED CROSSINGS
 # Instance paths in the flat netlist of rfi_top, with the kind of crossing
 # and an explicit bound in ns where a unit note states one. Where no figure
-# is given, the rule of the clock-domain crossing note applies.
+# is given, the rule of the clock-domain crossing note applies. A FIFO row
+# covers the FIFO's reset bridges, whose inputs include the pointer check
+# flags (wr_fault, rd_fault) of both sides.
 LINKS = ("nominal", "redundant")
 PULSES = ("parity_fft_cross", "parity_pfb_cross", "tap_corrected_cross", "tap_uncorrectable_cross",
           "dsp96_corrected_cross", "dsp72_corrected_cross", "sequencer_corrected_cross",

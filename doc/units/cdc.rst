@@ -1,7 +1,7 @@
 Clock-domain crossings
 ======================
 
-Every crossing in the design uses one of six modules in ``rtl/cdc``. A single bit or a Gray-coded bus passes through ``cdc_sync``, a stream of words through ``cdc_async_fifo``, and a word that changes rarely (a committed settings set, a time-code tag) through ``cdc_handshake``. A level that leaves its domain through logic, such as the vote of a triplicated register, is registered first by ``cdc_sync_launch``, because logic with several inputs can glitch and a synchronizer can catch the glitch. Where the level is triplicated state that must stay protected across the crossing (the epoch of each codec, the link levels into ctrl25), ``cdc_sync_voted`` launches each of three copies from its own flop, passes each through its own synchronizer and votes the three in the destination domain. Each domain reset comes from ``reset_sync``, so it is asserted asynchronously and released on two edges of its own clock. All flops in these modules have asynchronous resets, so a reset reaches them even when their clock is stopped (a recovered receive clock stops whenever its link is down).
+Every crossing in the design uses one of seven modules in ``rtl/cdc``. A single bit or a Gray-coded bus passes through ``cdc_sync``, a stream of words through ``cdc_async_fifo`` (or ``cdc_async_fifo_voted`` where the words are settings), and a word that changes rarely (a committed settings set, a time-code tag) through ``cdc_handshake``. A level that leaves its domain through logic, such as the vote of a triplicated register, is registered first by ``cdc_sync_launch``, because logic with several inputs can glitch and a synchronizer can catch the glitch. Where the level is triplicated state that must stay protected across the crossing (the epoch of each codec, the link levels into ctrl25), ``cdc_sync_voted`` launches each of three copies from its own flop, passes each through its own synchronizer and votes the three in the destination domain. Each domain reset comes from ``reset_sync``, so it is asserted asynchronously and released on two edges of its own clock. All flops in these modules have asynchronous resets, so a reset reaches them even when their clock is stopped (a recovered receive clock stops whenever its link is down).
 
 The synchronizer flops of ``cdc_sync``, ``cdc_sync_launch``, ``cdc_sync_voted`` and ``reset_sync`` carry ``keep`` on their processes. Without it Yosys merges two synchronizers that have the same clock and input (two reset bridges released by ctrl25 into the same domain, for example), and the merged flops lose the instance names that the routed check looks for. The ``keep`` on the registers alone does not stop the merge.
 
@@ -28,12 +28,17 @@ Modules
      - ``src_clk``, ``src_rst``, ``d[WIDTH-1:0]``, ``corrected`` (source domain), ``clk``, ``rst``, ``q[WIDTH-1:0]``
    * - ``cdc_async_fifo``
      - ``WIDTH`` (8), ``ADDR`` (4, depth 2^ADDR), ``REGISTERED_FULL`` (0)
-     - ``wr_clk``, ``wr_rst``, ``wr_valid``, ``wr_data[WIDTH-1:0]``, ``wr_ready``, ``rd_clk``, ``rd_rst``, ``rd_valid``, ``rd_data[WIDTH-1:0]``, ``rd_ready``
+     - ``wr_clk``, ``wr_rst``, ``wr_valid``, ``wr_data[WIDTH-1:0]``, ``wr_ready``, ``wr_open``, ``rd_clk``, ``rd_rst``, ``rd_valid``, ``rd_data[WIDTH-1:0]``, ``rd_ready``, ``rd_open``
+   * - ``cdc_async_fifo_voted``
+     - ``WIDTH`` (8), ``ADDR`` (1)
+     - ``wr_clk``, ``wr_rst``, ``wr_valid``, ``wr_data[WIDTH-1:0]``, ``wr_ready``, ``wr_corrected``, ``rd_clk``, ``rd_rst``, ``rd_valid``, ``rd_data[WIDTH-1:0]``, ``rd_ready``, ``rd_corrected``
    * - ``cdc_handshake``
      - ``WIDTH`` (8)
      - ``src_clk``, ``src_rst``, ``src_valid``, ``src_data[WIDTH-1:0]``, ``src_ready``, ``dst_clk``, ``dst_rst``, ``dst_valid`` (pulse), ``dst_data[WIDTH-1:0]``
 
 The FIFO is first-word-fall-through. ``rd_data`` is valid whenever ``rd_valid`` is high, and a word moves when valid and ready are both high on a clock edge. The storage is an inferred memory with a registered read, so Yosys places small FIFOs in distributed RAM and deep or wide ones in EBR. The word at the read pointer is read again on every cycle, so a word written into an empty FIFO is already in the output register when ``rd_valid`` rises. Full and empty are exact. The write side sees a free slot about three read cycles late, and the read side sees a new word about three write-side edges late.
+
+``wr_open`` and ``rd_open`` are high while their side is out of reset and has seen the other side out of reset, so a user can tell that the crossing has emptied under it. ``cdc_async_fifo_voted`` behaves like ``cdc_async_fifo`` without a registered full flag, and its Gray pointers leave one write or read period later (section Upsets).
 
 With ``REGISTERED_FULL`` set, the full flag is a register, computed from the write pointer after the current cycle's write and the read pointer seen in that cycle, so the Gray decode and the compare leave the path from ``wr_valid`` to the memory's write enable. The flag is set exactly when the FIFO becomes full and clears one write cycle later than the exact flag would. The spectrum FIFO and the receive packet crossings use it, because their write enables were the slowest dsp96 and second slowest tx100 endpoints of the routed image (place and route run record).
 
@@ -42,14 +47,93 @@ The handshake is four-phase. The source latches ``src_data`` and raises the requ
 Resets
 ------
 
-A reset on either side of a FIFO or handshake resets both sides. The two reset inputs are ORed and drive one ``reset_sync`` bridge in each domain, so both sides enter reset at once without a clock edge and each leaves it on its own clock. Each side then passes its "out of reset" level to the other side through ``cdc_sync``, and that synchronizer is itself held in reset with its side. ``wr_ready``, ``rd_valid`` and ``src_ready`` stay low until a side is out of reset and has seen the other side out of reset too.
+A reset on either side of a FIFO or handshake resets both sides. The two reset inputs (and in ``cdc_async_fifo`` and ``packet_fifo`` the two check flags of section Upsets) are ORed and drive one ``reset_sync`` bridge in each domain, so both sides enter reset at once without a clock edge and each leaves it on its own clock. Each side then passes its "out of reset" level to the other side through ``cdc_sync``, and that synchronizer is itself held in reset with its side. ``wr_ready``, ``rd_valid`` and ``src_ready`` stay low until a side is out of reset and has seen the other side out of reset too.
 
 The consequences are:
 
-* A FIFO is empty after a reset of either side. Words written before the reset are never read, and no pointer is ever moved back while the far side's synchronizer is live, so no side sees a multi-bit Gray jump.
+* A FIFO is empty after a reset of either side or a restart. Words written before it are never read, and no pointer is ever moved back while the far side's synchronizer is live, so no side sees a multi-bit Gray jump.
 * A handshake in flight when a reset comes is either delivered once or not at all. The request and the acknowledge both return to zero, so the destination sees no rising request and no spurious ``dst_valid``.
 * The first transfer after a reset is accepted on the first edge at which ``wr_ready`` (or ``src_ready``) is high. With two bridge stages and two acknowledge stages, this is four to five edges of the slower clock after the later of the two releases.
 * A side whose clock is stopped holds the other side closed. A receive FIFO whose recovered clock has stopped therefore reopens only after that clock runs again.
+
+Upsets
+------
+
+A pointer that a single upset changes for good leaves a FIFO full or empty until its next reset. Every FIFO pointer is therefore either checked, so that a wrong pointer restarts its FIFO, or triplicated, so that the upset is outvoted. The table lists every FIFO of the design with the form that it uses.
+
+``cdc_async_fifo`` checks each side on every edge of its own clock.
+
+* The Gray register must be the Gray code of the binary register (``wr_gray`` and ``wr_bin``, ``rd_gray`` and ``rd_bin``).
+* The side's pointer and the far pointer that it sees must be at most DEPTH apart. The test is made on a registered pair (``wr_bin_seen`` and ``wr_rd_seen``, ``rd_bin_seen`` and ``rd_wr_seen``), so it stays off the full flag and the read decode.
+
+A failed check sets ``wr_fault`` or ``rd_fault``, a flop that only its side's reset replica clears. The flag enters the reset bridge beside the two reset replicas, so the FIFO restarts as for a reset of either side. Both sides are cleared, the words in flight are lost, and each side reopens on its own clock. The flag falls on the next edge of its clock, because the pointers are zero by then. A side whose clock has stopped keeps its flag, and with it both sides, in reset until the clock runs again. The user sees the restart as ``wr_open`` or ``rd_open`` going low.
+
+.. list-table:: Single upsets in ``cdc_async_fifo``
+   :header-rows: 1
+
+   * - Register
+     - Result
+   * - ``wr_bin``, ``wr_gray``
+     - detected by the Gray check on the next write edge. A write in that edge can land in a wrong slot and step ``wr_gray`` by several bits, but the restart reaches the read side within the bridge bound, before its second synchronizer flop passes the step on.
+   * - ``rd_bin``, ``rd_gray``
+     - detected in the same way on the next read edge. The reader can take one word in that edge, fetched with the old pointer, which is the right word, or an old one if the FIFO was empty.
+   * - synchronizer flops of a pointer (``rd_ptr_to_wr``, ``wr_ptr_to_rd``)
+     - the far pointer is seen wrong for one or two edges. Seen behind, the side waits. Seen ahead, the reader can take up to two words that were not written, or the writer can write over up to two unread words, and the distance check fails, at the latest when the view returns to the true pointer.
+   * - ``full_registered.full_q``
+     - set, the writer waits a cycle. Cleared while the FIFO is full, one word goes over the oldest unread word and the distance check fails.
+   * - ``wr_bin_seen``, ``wr_rd_seen``, ``rd_bin_seen``, ``rd_wr_seen``
+     - a restart, or one edge without the distance check.
+   * - ``wr_fault``, ``rd_fault``
+     - a restart.
+   * - reset replicas, bridge stages, peer synchronizers
+     - a replica resets its side, and with it both. A bridge stage resets its own side alone for one or two edges, which the far side sees as a pointer jump. The distance check then fails, or the reader takes up to DEPTH old words before the two pointers agree again. A peer synchronizer closes its side for a cycle, or opens it a cycle early while the far pointer still reads zero.
+   * - storage, ``rd_word``
+     - one word wrong, as data.
+
+``cdc_async_fifo_voted`` keeps both pointers in voted groups loaded on every edge (``u_write``, ``u_read``). Each Gray code leaves through a ``cdc_sync_voted`` (``wr_ptr_to_rd``, ``rd_ptr_to_wr``), whose three launch copies are loaded from the vote on every edge and whose three synchronizers are voted in the far domain. A synchronizer holds the old or the new code, and the two differ in one bit, so the vote is one of them whatever the third copy holds. A single upset in a pointer copy, a launch copy or a synchronizer flop is therefore outvoted, and a copy is repaired on the next edge of its clock. Corrections of the pointer and launch copies pulse ``wr_corrected`` or ``rd_corrected``. The launch register delays each pointer by one period of its side, so the far side sees a word or a free slot a period later than in ``cdc_async_fifo``. The storage and the read register hold data. The reset replicas, bridge stages and peer synchronizers are single copies as in ``cdc_async_fifo``, and a flip there acts as a reset of the crossing.
+
+.. list-table:: FIFOs of the design
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Crossing
+     - Single pointer upset
+     - User after a restart
+   * - ``capture_fifo``
+     - ``cdc_async_fifo``
+     - adc to dsp96
+     - detected, restart
+     - The capture counts the words refused while the FIFO is closed as overflows and puts the gap bit on the next word. The front end takes the gap as a slip, cuts the frame and refills on the same frame grid.
+   * - ``spectrum_fifo``
+     - ``cdc_async_fifo``, registered full flag
+     - dsp96 to dsp72
+     - detected, restart
+     - Refused words are counted in CAPTURE_ERRORS and the next word carries the corrupt mark. The dsp72 core finds the cut frame and marks its interval corrupt.
+   * - ``links.nominal.token_fifo``, ``links.redundant.token_fifo``
+     - ``cdc_async_fifo``
+     - rx to tx100
+     - detected, restart. The FIFO is also emptied at every link restart.
+     - A closed token FIFO in Run is a link error, so the link restarts (link unit note, Codec).
+   * - ``links.nominal.packet_crossing``, ``links.redundant.packet_crossing``
+     - ``cdc_async_fifo``, registered full flag
+     - tx100 to ctrl25
+     - detected, restart
+     - tx100 drops the rest of a packet that the restart cut, and ctrl25 gives the reader an EEP in place of the part it did not get (link unit note, Codec).
+   * - ``configuration.u_tap_queue``
+     - ``cdc_async_fifo_voted``
+     - ctrl25 to dsp96
+     - masked, copy repaired on the next edge
+     - no restart from an upset
+   * - ``links.science_fifo``, ``links.control_fifo``
+     - ``packet_fifo``
+     - dsp72 and ctrl25 to tx100
+     - detected, restart, except a flip of a low bit of ``wr_ptr`` or ``wr_commit`` inside a packet, which spoils that packet (link unit note, Packet FIFOs)
+     - The link manager sees ``rd_flushed``, closes a packet in transmission with EEP and rewinds. The packet that the writer is in the middle of is dropped at its end.
+
+The tap queue is triplicated because its words are settings. A word taken twice, an old word taken again, or a queued word lost to a restart would change a tap without a report. The other FIFOs carry data, packets or link characters, whose loss the specification allows for single copies (Triplicated state) and whose users recover at the restart.
+
+``cdc_handshake`` and ``event_crossing`` hold no pointer. A flip of a request, an acknowledge or one of their synchronizer flops delivers the held word once more or drops one word, and the next word passes normally. An ``event_crossing`` count that an upset changes drains at one pulse per cycle. Where a dropped word would leave a setting behind, the user repeats it (the configuration channels send the set again until its number is acknowledged, control note, Configuration link).
 
 Routed delay bounds
 -------------------
@@ -66,7 +150,7 @@ The crossings rely on the bounds below on routed delay. ``flow/check_crossings.p
      - source flop to ``meta``
      - below one destination period
    * - Gray pointer in ``cdc_async_fifo``
-     - ``wr_gray`` to ``rd_wr_gray`` synchronizer, and ``rd_gray`` to ``wr_rd_gray``
+     - ``wr_gray`` to ``rd_wr_gray`` synchronizer, and ``rd_gray`` to ``wr_rd_gray`` (in ``cdc_async_fifo_voted`` each launch copy to its synchronizer in ``u_sync``)
      - every bit below the smaller of the two clock periods, which bounds the skew between bits to less than one pointer step
    * - FIFO storage
      - write clock to the word at the read register
@@ -75,7 +159,7 @@ The crossings rely on the bounds below on routed delay. ``flow/check_crossings.p
      - ``hold_data`` to ``dst_data``
      - below one destination period
    * - Reset bridge
-     - ``wr_rst`` or ``rd_rst`` (``src_rst`` or ``dst_rst``) to the asynchronous reset of every flop in both domains
+     - ``wr_rst`` or ``rd_rst`` (``src_rst`` or ``dst_rst``), and ``wr_fault`` or ``rd_fault``, to the asynchronous reset of every flop in both domains
      - below the smaller of the two clock periods, so a synchronizer stage that caught a pointer in the moment of its reset is cleared before the next edge
    * - Source without a clock (PLL ``LOCK``)
      - ``meta`` to ``stable``
@@ -150,6 +234,10 @@ Each phase checks six rules: FIFO order with the first word after a reset being 
 
 ``cdc_sync_voted`` keeps its three launch copies in ``tmr_copy`` cells (``tmr_a``, ``tmr_b``, ``tmr_c``), loaded on every source edge, so the netlist and region checks of the triplicated groups treat them as a group. The three copies cross through one ``cdc_sync`` of three times the width (``u_sync``), and ``q`` is the vote of its outputs. The synchronizers may take a change of the level on different edges, so ``q`` follows the second of them and changes once, one destination edge later at most than a single synchronizer would. ``corrected`` is high for one source cycle after a launch copy disagreed. The crossing check sees three ordinary synchronizer inputs, each fed from one launch flop.
 
+The same script runs ``tb_cdc`` a third time on ``cdc_async_fifo_voted`` of depth 8. Its Gray check looks at launch copy A, because the vote is a wire that settles over delta cycles, and the first read after a reset may take fourteen slower periods instead of twelve, one of them for the launch register.
+
+``tb_fifo_upset`` makes 240 single upsets in each FIFO form, one per trial, in running traffic and in an empty FIFO, at clock ratios of 1, 4 and 1/4, 1.33 and random. A trial flips one bit of the write or read binary pointer, of the write or read Gray register, of a synchronizer flop on either side, or of the registered full flag, and in the voted FIFO one bit of a pointer copy, a launch copy or a synchronizer flop of one copy. After 40 slower periods the reads must follow one another again and at least ten reads must come in the next 150 periods. In ``cdc_async_fifo`` every flip of a pointer or Gray register must restart the FIFO. In ``cdc_async_fifo_voted`` no word may be lost, repeated or reordered at any time, and every copy flip must pulse a correction. The script runs it on ``cdc_async_fifo`` with both forms of the full flag (depth 8) and on ``cdc_async_fifo_voted`` of depth 2 and 8.
+
 The same script runs a second testbench (``tb_sync_voted``) with two instances, 100 MHz into 26.8 MHz and back, each beside a twin without upsets. Random levels change on falling source edges. 600 upsets are made, each a flip of one launch bit between two source edges or of one synchronizer flop between two destination edges. Every output must equal the twin's on every destination edge, a level held for one source and three destination periods must have arrived, and ``corrected`` must pulse once per launch flip and never for a synchronizer flip or in a twin.
 
 .. list-table::
@@ -175,5 +263,15 @@ The same script runs a second testbench (``tb_sync_voted``) with two instances, 
      - 4 passed, 0 failed (464 launch flips with 464 correction pulses, 136 synchronizer flips, no output unlike the twins')
    * - ``tb_sync_voted`` with ``q`` taken from the synchronizer of copy A alone (mutation)
      - 2 passed, 2 failed (165 destination edges unlike the twins, 148 late levels)
+   * - ``tests/cdc/run.sh`` with seeds 1 to 12, with the pointer checks and ``cdc_async_fifo_voted``
+     - every testbench 0 failed (``tb_cdc`` 72 passed in each of its three forms)
+   * - ``tb_fifo_upset``, seed 7
+     - 2 passed (205 restarts) and 2 passed with the registered full flag (177 restarts), 3 passed for the voted FIFO of depth 2 and of depth 8 (168 corrections each)
+   * - ``tb_fifo_upset`` on ``cdc_async_fifo`` without the checks, seed 7
+     - 0 passed, 2 failed. After ``wr_bin`` bit 3 flipped in an empty FIFO no word was read again (trial 37).
+   * - distance check removed (mutation), seeds 7, 1 and 2
+     - 1 passed, 1 failed each (reads out of order after a synchronizer flip)
+   * - vote of ``tmr_group`` replaced by copy A (mutation), voted FIFO of depth 2
+     - 2 passed, 1 failed (words lost)
    * - ``tests/floorplan/run.sh``, synthetic netlists for each failure rule of the routed checks
      - 25 passed, 0 failed

@@ -53,6 +53,14 @@ We checked that the attribute matters. Without ``keep_hierarchy``, Yosys merges 
      - dsp96
      - 17
      - FFT_SHIFT, loaded flag, commit number, acknowledge due
+   * - ``u_tap_queue.u_write``, ``u_tap_queue.wr_ptr_to_rd``
+     - ctrl25
+     - 2, 2
+     - write pointer of the tap queue and the launch copies of its Gray code
+   * - ``u_tap_queue.u_read``, ``u_tap_queue.rd_ptr_to_wr``, ``u_second``
+     - dsp96
+     - 2, 2, 1
+     - read pointer of the tap queue, the launch copies of its Gray code, and the bit that sends a word with both channel bits to V
 
 The counters, the millisecond count, the decoder's receive buffers and the packet writers are single copies. An upset there changes a count or spoils one packet or command, and never a setting. The decoder's state machine is triplicated together with the access it drives, because an upset there could start a bus access or change the address or data of a write after the command's CRC was checked. A checked command waits in the 112-bit buffer of its ``command_receiver`` until the decoder takes it, for one cycle when the decoder is idle and for a whole reply when it serves the other link. The receiver therefore checks the held bytes again (``cmd_intact``: the CRC in fourteen byte steps in one cycle, and the header fields and operation as on arrival), and the decoder drops a command that fails as it takes it, with no reply and one COMMANDS_REJECTED pulse through the owed count. An upset that sets ``cmd_valid`` of an idle receiver offers the last command of that link again, which passes only if it was valid, and the sequence number rule then answers it from the saved reply or drops it as late. The recheck costs about 240 LUT4 per receiver (298 against 60 in a ``synth_ecp5 -nowidelut`` run of ``command_receiver`` alone). The correction flags of ctrl25 are counted in a 16-bit saturating count that the housekeeping packet carries. The dsp96 and dsp72 flags (``dsp96_corrected``, ``dsp72_corrected``) reach it through ``event_crossing`` and the ``tmr_corrected_in`` input.
 
@@ -177,6 +185,7 @@ Configuration link
 * The destination loads the set, its number and the loaded flag in one edge, then returns the number.
 * COMMIT pending falls when both domains have returned the current number and neither channel is marked.
 * ``request`` is high in the destination while it holds no set. It is synchronized into ctrl25 and marks the channel for as long as it is seen, so a set may be sent twice after a reset.
+* The channel also stays marked while the acknowledged number is not the current one, so the set is sent again whenever the handshake is free until the destination returns its number. A set or an acknowledge that an upset drops in either handshake is therefore repeated, and COMMIT pending still falls. In normal operation the set goes out once more while the first acknowledge is on its way, and the destination reloads the same values.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -192,7 +201,7 @@ Configuration link
 
 Loaded therefore means that the shadow holds the set that the registers read back. The sequencer in ``dsp72_core`` must start no interval while ``cfg72_loaded`` is low and latch the set per bank at each interval start, and ``fft2048`` must take ``fft_shift`` only at a frame start while ``cfg96_loaded`` is high. A commit that meets an interval start applies there or at the next start, never split, because the whole set moves in one handshake word.
 
-Tap words go through a ``cdc_async_fifo`` of two entries, so ``ctrl_tap_full`` is its ``wr_ready`` inverted. In dsp96 the head word is offered on ``upload_valid`` until ``upload_ready``. A word queued when dsp96 or ctrl25 resets is lost. The upload-active bit is registered in ctrl25 and passes a ``cdc_sync`` into dsp96.
+Tap words go through a ``cdc_async_fifo_voted`` of two entries (``u_tap_queue``), so ``ctrl_tap_full`` is its ``wr_ready`` inverted. In dsp96 the head word is offered on ``upload_valid`` until ``upload_ready``. A word queued when dsp96 or ctrl25 resets is lost. The queue's pointers and their crossings are triplicated (clock-domain crossing note, Upsets), and so is the bit that sends a word with both channel bits to V after H (``u_second``), because a word lost, taken twice or sent to the wrong channel would change a tap without a report. The 77-bit words themselves are single copies in distributed RAM and in the read register. They carry no code, so an upset in a word between its write and its upload changes that tap, over a window of a few hundred nanoseconds per word. The upload-active bit is registered in ctrl25 and passes a ``cdc_sync`` into dsp96.
 
 .. list-table:: ``config_link`` ports
    :header-rows: 1
@@ -419,7 +428,7 @@ The script reads the defaults straight from ``model/rfimodel/defaults.py`` and h
      - default of every register (the committed set against the model), a value with bit 20 or bit 31 set in each SK register, 20-bit SK values through staging, commit and readback, unmapped and unaligned addresses, read-only writes, every range rule, commit with pending and busy, TAP_CTRL queue and busy, link select pulse, every counter, saturation after 65,540 pulses, COUNTER_CLEAR, one bit flipped in each copy of each group with the vote and the next edge checked, an upset during a write, two copies flipped
    * - ``tb_config_link``
      - Icarus
-     - both shadows at the model defaults before the first copy, three clocks (25, 96 and 72 MHz), commits of 20-bit SK values with bits 19 and 18 set, a reset of ctrl25, dsp96 and dsp72 each alone after 0, 1 and 2 commits, a reset of each side 0 to 7 cycles after a commit, a commit in the first cycle after a ctrl25 reset, upsets in the shadows and in the control-side state, tap words in order with both channel bits, the full queue and busy, the upload-active level. A behavioural sequencer starts an interval every 40 dsp72 cycles while loaded and checks the latched set against the committed set (or the previous one while pending), and dsp96 does the same per frame
+     - both shadows at the model defaults before the first copy, three clocks (25, 96 and 72 MHz), commits of 20-bit SK values with bits 19 and 18 set, a reset of ctrl25, dsp96 and dsp72 each alone after 0, 1 and 2 commits, a reset of each side 0 to 7 cycles after a commit, a commit in the first cycle after a ctrl25 reset, upsets in the shadows and in the control-side state, tap words in order with both channel bits, the full queue and busy, the upload-active level, 24 flips in the tap queue's pointer, launch and synchronizer copies and in ``u_second`` while words pass (every word once, in order, on its channels, one correction per copy flip), and a dropped dsp72 set and a dropped dsp96 acknowledge (the request flop of the handshake cleared just after it rose), after which both settle on the committed set. A behavioural sequencer starts an interval every 40 dsp72 cycles while loaded and checks the latched set against the committed set (or the previous one while pending), and dsp96 does the same per frame
    * - ``tb_command_decoder``
      - Icarus
      - ``control_unit`` with both links: good reads and writes, each status, every rejection reason (13 and 15 bytes, an empty packet, address, protocol, type, CRC, a corrupted byte, EEP, an unknown operation) and rejections on both links on one edge, replay on the same and on the other link, a repeated COMMIT, the same and different commands on both links at once, a reply without room and its event, all five events, housekeeping layout and period, a NODE_ADDR change, an upset in the saved reply. After a ctrl25 reset, the stale-command test F5 of the protocol models (HK_PERIOD written with sequence 1 and 2 on the redundant link, then the copy of sequence 1 on the nominal link) and the wrap of the sequence number: 0xFFFF against a saved 0x0000 and a number exactly 32,768 away are dropped, 32,767 ahead and 0x0000 after 0xFFFF are executed, and a repeat after the wrap gets the saved reply. Single bits of single copies of the execution group flipped during a write (address in copy B in the check state, data in copy C a cycle later) and while idle (state, ``bus_valid``, ``reply_request`` and the owed count), with the reply, the register value, no extra bus access and one counted correction per flip checked. Last, one bit of a command is flipped in the redundant receive buffer while the nominal command is served: no reply, no access, the register unchanged, COMMANDS_REJECTED one higher, and the same command executed when it is sent again intact. Then a command to the old address waits on the redundant link while the nominal one writes NODE_ADDR, and it is dropped and counted. Every packet's CRC and header is checked, and a missing packet counts as a failure
@@ -439,7 +448,11 @@ The script reads the defaults straight from ``model/rfimodel/defaults.py`` and h
    * - Run
      - Result
    * - ``tests/ctrl/run.sh``
-     - defaults 11, lint clean, 359, 540, 474, 122, 100 and 1,101 passed, and 56 in the failover cases, 0 failed (2,764 in all)
+     - defaults 11, lint clean, 359, 560, 474, 122, 100 and 1,101 passed, and 56 in the failover cases, 0 failed (2,784 in all), with the voted tap queue and the resend
+   * - ``config_channel`` without the resend
+     - ``tb_config_link``: 'settles' and 'dsp72 set equals committed set' fail after the dropped set, the next COMMIT and staging write return busy, and the bench then waits for a request that never comes
+   * - read pointer of the tap queue taken from copy A alone (mutation)
+     - ``tb_config_link`` 559 passed, 1 failed (words lost or repeated)
    * - ``formatter`` before the stream enables moved to the port (SCIENCE_CTRL applied from the shadow on every edge), its ``science_ctrl`` input driven from the testbench's register value
      - ``tb_formatter`` 78 passed, 22 failed (slices of enabled intervals cleared without a count, DIAG_DROPPED 237 for 268 owed, flags and diagnostics of intervals started before a switch sent or lost, a product set cut short at a switch)
    * - previous ``event_crossing`` (one pulse per handshake round trip), with the present testbench before its wrap probe was added
@@ -486,7 +499,7 @@ The script reads the defaults straight from ``model/rfimodel/defaults.py`` and h
 Timing and size
 ---------------
 
-Each unit was synthesized with ``synth_ecp5 -nowidelut`` and placed and routed with ``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static`` by ``tests/ctrl/ooc.sh``, seed 1. ``control_unit`` is from the run after the late-copy rule, ``config_link`` from the run after the SK widening, and ``formatter`` from the first run. The run record is kept with the runs of the control units.
+Each unit was synthesized with ``synth_ecp5 -nowidelut`` and placed and routed with ``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static`` by ``tests/ctrl/ooc.sh``, seed 1. ``control_unit`` is from the run after the late-copy rule, ``config_link`` from the run with the voted tap queue and the resend (1,665 LUT4, 1,389 flip-flops and 223.9, 195.8 and 149.1 MHz for the same RTL with single-copy pointers and the same tools), and ``formatter`` from the first run. The run record is kept with the runs of the control units.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +524,9 @@ Each unit was synthesized with ``synth_ecp5 -nowidelut`` and placed and routed w
      - 0
    * - ``config_link``
      - 33.3, 128 and 96 MHz
-     - 218.4, 183.5 and 148.8 MHz
-     - 2,214
-     - 1,361
+     - 165.1, 178.1 and 150.4 MHz
+     - 1,699
+     - 1,430
      - 0 (20 RAMW)
 
 ``event_crossing`` alone, synthesized with ``synth_ecp5 -nowidelut``, takes 88 LUT4, 17 CCU2C and 79 flip-flops with its 16-bit counts, against 17 LUT4 and 19 flip-flops for the previous version with one pulse per round trip. The image holds 23 instances, so the counts add about 1,630 LUT4, 390 CCU2C and 1,380 flip-flops. The repeats after a failover add 20 LUT4 and 9 flip-flops to ``formatter`` (565 LUT4 and 313 flip-flops in the same synthesis). Neither change has been placed and routed yet.

@@ -10,7 +10,7 @@ The transmitter sends one bit per strobe. The strobe comes every tenth tx100 cyc
 
 The receiver samples D in one flip-flop on each edge of the recovered clock (``rise_bit`` and ``fall_bit``) and decodes only those flops, so every rising edge delivers two bits, that of the previous rising edge and that of the falling edge since. D reaches no LUT before these flops, because the clock edge that a D transition makes must find the new bit already in place (external interface timing note, section SpaceWire inputs). The decoder runs one rising edge behind the line. The peer sends NULLs whenever it has nothing else to send, so in Run no character waits for that edge. Before the first NULL it searches a bit history for the NULL pattern at both bit offsets. Data characters are 10 bits and control characters 4 bits, so the offset found stays valid for the whole connection. Each decoded character, parity error or escape error becomes a token in the FIFO to tx100.
 
-The receive domain is reset only with tx100. A link restart reaches the receiver as an epoch bit that the state machine toggles on each entry to ErrorReset. Tokens carry the epoch in which they were decoded, and tx100 drops tokens of an older epoch and all tokens while in ErrorReset. The bit history keeps shifting while the new epoch is synchronized, so the first NULL of a peer that starts while we are already in Started is still found, and the FCTs that follow it are not lost. An earlier version reset the receiver on every ErrorReset. It lost about a dozen bits to the reset release and the FIFO bridge each time the recovered clock started, and against a peer that went to Connecting on our first NULL it missed every FCT and restarted forever. The link testbench found this after the credit-stall scenarios, where the peer restarts later than our codec.
+The receive domain is reset only with tx100. A link restart reaches the receiver as an epoch bit that the state machine toggles on each entry to ErrorReset. Tokens carry the epoch in which they were decoded, and tx100 drops tokens of an older epoch and all tokens while in ErrorReset. The token FIFO itself is reset from a flop that follows ErrorReset, so every link restart empties it and clears any pointer it holds. Its write side reopens on the first rising edges of the recovered clock after ErrorReset. ErrorReset lasts longer than the peer takes to see our disconnect and stop, so those edges come from the peer's restart, and the tokens lost while the write side reopens (about one character) are its first NULL. The peer sends NULLs until it receives ours. A restart of the token FIFO by its pointer check (clock-domain crossing note, Upsets) closes its read side for a few cycles and loses tokens. In Run that counts as a credit error, so the link restarts and the credit counts start again from zero on both ends. The bit history keeps shifting while the new epoch is synchronized, so the first NULL of a peer that starts while we are already in Started is still found, and the FCTs that follow it are not lost. An earlier version reset the receiver on every ErrorReset. It lost about a dozen bits to the reset release and the FIFO bridge each time the recovered clock started, and against a peer that went to Connecting on our first NULL it missed every FCT and restarted forever. The link testbench found this after the credit-stall scenarios, where the peer restarts later than our codec.
 
 Link state machine
 ~~~~~~~~~~~~~~~~~~
@@ -38,7 +38,7 @@ Link state machine
      - Run on a received FCT, ErrorReset after 12.8 us, when disabled, or on a received N-char or time-code
    * - Run (5)
      - everything
-     - ErrorReset on disconnect, parity error, escape error, credit error, disable, or ``link_reset``
+     - ErrorReset on disconnect, parity error, escape error, credit error (a closed token FIFO and a fault of the receive buffer included), disable, or ``link_reset``
 
 The timeouts are counted in tx100 cycles (``RESET_CYCLES`` 640, ``WAIT_CYCLES`` 1,280). Disconnect is declared when no rising edge of the recovered clock has been seen for 85 tx100 cycles after the first one since ErrorReset. The flag is registered, so the state machine acts on it one cycle later (860 ns). Rising edges come every second bit, so this holds down to the 9 Mb/s lower bound of the start-up rate. ``link_error`` pulses for one cycle on every move to ErrorReset caused by disconnect, parity, escape, credit or character-order errors. Timeouts, disable and ``link_reset`` are not counted, so a missing peer does not fill the counter.
 
@@ -49,14 +49,15 @@ Credit
 * The receive buffer holds 64 N-chars in tx100. An FCT is sent while the credit granted and not yet used is at most 48 and the buffer has room for that credit plus 8 plus one spare slot. The spare slot holds the EEP that the codec writes when a link error cuts a received packet.
 * An N-char that arrives with no credit outstanding is a credit error.
 * The buffer drains into a 16-word FIFO into ctrl25 (``rx_data``, ``rx_end``, ``rx_error``). Credit is granted only against the tx100 buffer, so a stalled reader in ctrl25 stops the peer after at most 56 N-chars and nothing is lost.
+* The buffer outlives link restarts, so its count is checked against its head and tail on every cycle. A mismatch (``buffer_fault``) empties the buffer and counts as a credit error, so the link restarts and the open packet is closed with an EEP.
 
 The counts are updated from registered events, so that neither the transmitter's load decision nor the received token reaches the next-state logic in the same cycle. A character sent is counted one cycle after it loads, and a credit error is acted on one cycle after the character that caused it. An FCT is requested from a room check two registers deep and waits four cycles after the previous FCT. None of this changes the protocol, because characters load at least four strobes apart and a granted credit cannot be used before its FCT has crossed the link.
 
 A received packet ends with ``rx_end`` high, with ``rx_error`` high for an EEP, either received or inserted after a link error. The command decoder discards a packet ending in error.
 
-A word leaves the receive buffer into a stage register, and only while that register is empty, so it reaches the crossing at most every second tx100 cycle, five times the link's rate. The crossing's full flag then ends on the stage register and not on the buffer's pop, because on the whole image the crossing's write side is placed with its ctrl25 reader, far from the codec (place and route run record, Final runs). A ctrl25 reset drops the staged word with the rest of its packet.
+A word leaves the receive buffer into a stage register, and only while that register is empty, so it reaches the crossing at most every second tx100 cycle, five times the link's rate. The crossing's full flag then ends on the stage register and not on the buffer's pop, because on the whole image the crossing's write side is placed with its ctrl25 reader, far from the codec (place and route run record, Final runs).
 
-A ctrl25 reset empties the 16-word crossing, which may hold the head of a packet that is still arriving. The codec then drops the rest of that packet from its buffer up to and including its end marker, so the reader never receives a packet tail. The next packet reaches ctrl25 whole.
+A ctrl25 reset, a tx100 reset or a restart of the crossing by its pointer check empties the 16-word crossing, which may hold the head of a packet that is still arriving. The codec watches the crossing's ``wr_open``. While it is low, the staged word is dropped and every word that leaves the buffer is dropped too, with its packet boundaries followed. If a packet was cut, the rest of it is then dropped up to and including its end marker, so the reader never receives a packet tail, and the next packet reaches ctrl25 whole. On the ctrl25 side the codec watches ``rd_open``. When the crossing closes under a packet that the reader has started, the reader gets an EEP (``rx_end`` and ``rx_error``) in its place, and the command receiver discards the part it holds instead of joining it to the next packet.
 
 Packet FIFOs
 ------------
@@ -65,7 +66,44 @@ Packet FIFOs
 
 The read side in tx100 fetches ahead into a four-word queue, because the EBR output (about 5 ns from the clock) is registered twice. A FIFO deeper than 2,048 words keeps one memory per bit, so each bit is one EBR in its 16K x 1 shape and no cascade multiplexer follows the EBR output. ``rd_release`` frees everything handed out so far, which the link manager asserts when the packet's release guard has ended. ``rd_rewind`` returns the read pointer to the start of the unreleased packet.
 
-A reset of either side empties the FIFO through its reset bridge. The read side then raises ``rd_flushed`` and keeps ``rd_valid`` low until the reader answers with ``rd_rewind``, so the bytes of a packet written after the reset are never joined to a packet that the reset cut. ``rd_flushed`` is registered in tx100 from the synchronized peer-up bit, and it rises at most three cycles after the read side enters reset, well before a new packet can be committed.
+The commit pointer (``wr_commit``) and the release pointer (``rd_start``) move a whole packet at a time. Each is followed by a counter that steps towards it once per cycle of its side (``commit_bin``, ``start_bin``), and the Gray code of that counter crosses (``commit_gray``, ``start_gray``), one bit changing at a time. The reader therefore sees a packet's bytes become committed over as many write cycles as the packet has bytes, and it may start the packet before its end is visible. The writer's clock is at least 2.5 times the link's byte rate, so the reader does not catch up with the counter. Bytes of a packet that is dropped or spoiled never become visible, because the counter stops at the commit.
+
+A reset of either side empties the FIFO through its reset bridge. The read side then raises ``rd_flushed`` and keeps ``rd_valid`` low until the reader answers with ``rd_rewind``, so the bytes of a packet written after the reset are never joined to a packet that the reset cut. ``rd_flushed`` is registered in tx100 from the synchronized peer-up bit, and it rises at most three cycles after the read side enters reset, well before a new packet can be committed. The writer's ``spoiled`` and ``writing`` flags are reset with the writer alone, so a packet that the writer is in the middle of when the FIFO empties under it (a reset of the reader side or a restart) is dropped at its end.
+
+Each side checks its pointers on every cycle, and a failed check restarts the FIFO through the bridge as a reset does (``wr_fault``, ``rd_fault``).
+
+.. list-table:: Pointer checks of ``packet_fifo``
+   :header-rows: 1
+
+   * - Side
+     - Check
+     - Registers covered
+   * - writer
+     - ``commit_gray`` is the Gray code of ``commit_bin``
+     - ``commit_bin``, ``commit_gray``
+   * - writer
+     - ``wr_start_bin``, ``commit_bin``, ``wr_commit`` and ``wr_ptr`` in that order, each at most DEPTH ahead of the one before, and ``wr_ptr`` at most DEPTH ahead of ``wr_start_bin``
+     - ``wr_commit``, ``wr_ptr`` outside their low bits, ``wr_start_bin``, synchronizer flops of ``start_to_wr``
+   * - writer
+     - between packets (``writing`` low) ``wr_ptr`` equals ``wr_commit``
+     - ``wr_ptr`` and ``wr_commit`` between packets, including a flip of their top bit, which leaves them exactly DEPTH apart
+   * - reader
+     - ``start_gray`` is the Gray code of ``start_bin``
+     - ``start_bin``, ``start_gray``
+   * - reader
+     - even parity of ``rd_start`` with ``rd_start_parity``
+     - ``rd_start``, ``rd_start_parity``
+   * - reader
+     - ``fetch_ptr`` less ``rd_ptr`` equals the queue count plus the fetches in flight
+     - ``rd_ptr``, ``fetch_ptr``, ``queue_count``, ``fetch_1``, ``fetch_2``
+   * - reader
+     - ``queue_count`` is at most 4 and equals ``queue_tail`` less ``queue_head`` modulo 4
+     - ``queue_count``, ``queue_head``, ``queue_tail``
+   * - reader
+     - ``fetch_ptr`` is never past ``rd_commit``, by at most DEPTH
+     - ``rd_commit`` and the synchronizer flops of ``commit_to_rd``, found at the latest when the view returns to the true pointer
+
+A flip of a low bit of ``wr_ptr`` or ``wr_commit`` inside a packet is not found. It writes or commits the packet with a hole or a wrong length, which spoils that packet and, where the hole held old end bits, splits it into malformed packets on the link. The pointers agree again at the next commit or drop. ``writing`` and ``spoiled`` flipped spoil or drop one packet, ``flushed`` flipped makes the link manager rewind, and the queued words and the storage hold data.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +224,7 @@ The protected state sits in ``tmr_group`` instances, as described in the control
      - 8
      - microsecond prescaler and tick
 
-That is 242 protected bits in 726 flip-flops. The receivers, the token and received-packet paths, the receive buffer and its stage register, the transmitters' serializers, the holding register's data byte, the time-code registers and the status pulses (``link_error``, ``failover``, ``reply_dropped``) are single copies. An upset there spoils one character or one packet, which the peer's parity check or the packet CRC catches, or one count. The correction flags of the thirteen groups are ORed and registered into ``tmr_corrected``, which is high for one cycle after each edge on which a copy disagreed, so the top level can count corrections. The flag logic of the eleven state groups takes 291 LUT4 and 12 flip-flops, because every protected bit is compared across the copies. The epoch launch copies compare their one bit in tx100. An upset in one of their synchronizer flops in rx is outvoted but not flagged (specification, Triplicated state).
+That is 242 protected bits in 726 flip-flops. The receivers, the token and received-packet paths, the receive buffer and its stage register, the packet FIFOs, the transmitters' serializers, the holding register's data byte, the time-code registers and the status pulses (``link_error``, ``failover``, ``reply_dropped``) are single copies. An upset there spoils one character or one packet, which the peer's parity check or the packet CRC catches, or one count. The pointers among them are checked, so that an upset in one cannot last (clock-domain crossing note, Upsets, and sections Codec, Credit and Packet FIFOs above). The correction flags of the thirteen groups are ORed and registered into ``tmr_corrected``, which is high for one cycle after each edge on which a copy disagreed, so the top level can count corrections. The flag logic of the eleven state groups takes 291 LUT4 and 12 flip-flops, because every protected bit is compared across the copies. The epoch launch copies compare their one bit in tx100. An upset in one of their synchronizer flops in rx is outvoted but not flagged (specification, Triplicated state).
 
 Meeting requests
 ----------------
@@ -231,7 +269,7 @@ Each domain's reset is asserted asynchronously and released on its clock. No por
      - In mid-traffic
      - First cycle after release
    * - tx100
-     - Both codecs go to ErrorReset and the peers see a disconnect. Both packet FIFOs and the received-packet crossings are emptied. The packet in transmission is closed with EEP by the peer and lost, and every queued packet is lost too. The sequence numbers show the gap. The active link returns to nominal and the time-code tags are cleared.
+     - Both codecs go to ErrorReset and the peers see a disconnect. Both packet FIFOs and the received-packet crossings are emptied, and a command that ctrl25 had started to read is ended with an EEP and rejected. The packet in transmission is closed with EEP by the peer and lost, and every queued packet is lost too. The sequence numbers show the gap. The active link returns to nominal and the time-code tags are cleared.
      - ``select_valid`` and the other tx100 settings are taken. A writer offering a packet in its first cycle finds ``wr_free`` at zero and the packet is dropped at its end.
    * - dsp72 (science writer)
      - The science FIFO is emptied. The packet being written never leaves, a science packet in transmission is closed with EEP by the link manager, and queued science packets are lost. The links stay in Run.
@@ -427,21 +465,17 @@ Per link, with the routed delay bounds of the clock-domain crossing note.
      - ctrl25, tx100
      - ``packet_fifo`` (12-bit Gray)
      - as above
-   * - ctrl25 reset, for the received-packet tail
-     - ctrl25, tx100
-     - ``cdc_sync``, level
-     - below 7.5 ns
 
 The 7.5 ns figures are one tx100 period at the 133 MHz closure target, which is the smaller period of every pair. The rx domain changes clock edge within a bit, so the paths from the falling-edge flop (``fall_bit``) to the rising-edge logic have half an rx period (7.5 ns at 67 MHz).
 
 Timing
 ------
 
-The unit was placed and routed out of context on four seeds side by side (``SEEDS="1 2 3 4" tests/spw/ooc.sh``, run record "Link unit out-of-context timing", section Engine loop). With the registered choice and the kept next-state module, tx100 reaches 144.68, 140.63 and 143.49 MHz on seeds 1, 2 and 4 against 133 MHz and misses on seed 3 (129.50 MHz). The seed 3 path is the redundant codec's loop through the vote of its link state, eight LUT levels that this revision did not change. The receive clocks (half-period paths included), dsp72 and ctrl25 pass on every seed. From the engine's vote to its copies the next state takes five LUT levels, in the unit and in the synthesized image, against nine and ten before. No tx100 path into the engine's copies takes more than 6.17 ns with its setup time on the four seeds (7.01 to 7.97 ns before). The deepest path into the copies is now the accept pulse, from the engine's offer through the transmitter's load decision back into the engine (six levels in the image, as before).
+The unit was placed and routed out of context on four seeds (``SEEDS="1 2 4" tests/spw/ooc.sh`` and ``SEEDS=3``, run record "FIFO pointer upsets"). With the pointer checks, tx100 reaches 140.27, 140.90, 133.23 and 138.95 MHz on seeds 1 to 4 against 133 MHz. The worst paths are the codec's loops from the vote of its link state through the transmitter's load decision into the credit group, which the checks did not change. The closed token FIFO and the buffer fault reach the state machine as credit errors, which adds no input to its Run terms, and the read side of ``packet_fifo`` keeps only the checks that the others do not cover. Forms with two more inputs or two more order checks on tx100 reached only 126.37 to 132.98 MHz on seeds 1 and 2. The receive clocks (half-period paths included), dsp72 and ctrl25 pass on every seed. From the engine's vote to its copies the next state takes five LUT levels, in the unit and in the synthesized image, against nine and ten before. No tx100 path into the engine's copies takes more than 6.17 ns with its setup time on the four seeds (7.01 to 7.97 ns before). The deepest path into the copies is now the accept pulse, from the engine's offer through the transmitter's load decision back into the engine (six levels in the image, as before).
 
 The receive budget at the pins is in the external interface timing note (section SpaceWire inputs), computed from the routed netlist by ``flow/spw_rx_budget.py``. On the release runs it fails, first because the receiver of that netlist took D through LUTs into its rising-edge logic, which the sampling flops above remove, and second because the recovered clock takes a long way from the xor LUT to a DCC at the top centre, which breaks the hold of edges made by S on the redundant link of t2 to t4. ``flow/floorplan.py`` now binds the xor LUT beside its pins, moves its DCC to the right edge and binds the two sampling flip-flops beside the LUT, which closes the budget on the routed s4 with both moved (run s4rx of the external interface timing note).
 
-The unit takes 2,637 LUT4, 250 CCU2C, 1,722 flip-flops, 42 distributed RAM blocks and 11 EBR for both links (3,587 TRELLIS_COMB in nextpnr). The RTL before the registered choice gives 2,610 LUT4 and 1,713 flip-flops with the same Yosys, so the three new engine bits and the kept module cost 27 LUT4 and 9 flip-flops.
+The unit takes 2,991 LUT4, 352 CCU2C, 1,866 flip-flops, 42 distributed RAM blocks and 11 EBR for both links. The pointer checks, the counters that carry the commit and release pointers and the handling of a cut packet cost 354 LUT4, 102 CCU2C and 144 flip-flops against the RTL before them (2,637 LUT4, 250 CCU2C, 1,722 flip-flops).
 
 Verification
 ------------
@@ -456,13 +490,17 @@ Verification
    * - ``tb_spw_codec``
      - start-up to Run within 40 us, 200 packets of 1 to 40 bytes each way in order, sender stopped by credit while the far reader stalls, bit period of 10 ns in Run, no link error in normal traffic, disable seen as a disconnect by the far side, restart after enable, and each epoch launch copy of each codec flipped once during traffic just after a transmit edge that comes less than 9 ns before a receive clock edge, so that its synchronizer samples it, with the packets, the error count and one correction pulse per flip checked
    * - ``tb_spw_links``
-     - start-up of both links, science packets whole on the active link, housekeeping and replies on the tagged links, commands and EEP into ctrl25, time-codes and tag, 38 single-bit flips of one copy spread over every group during a science packet with both links kept in Run, no link error or failover, the packet whole once, the copies equal one edge later and one ``tmr_corrected`` pulse per flip, short credit stall without failover, disconnect and parity error in mid-packet with the packet cut and sent again whole, credit-starvation failover with the old link forced through ErrorReset and the packet sent whole on the new link, no switch back, reply discarded on a dead link with its sequence number, reply discarded after a credit stall with housekeeping still flowing, host select, dsp72 reset in mid-write with the port closed and the next packet whole, ctrl25 reset with a command half delivered (tail dropped, next command whole), ctrl25 reset while a control packet goes out, dsp72 reset while a science packet goes out (each closed with EEP by the unit, link kept in Run, queued packet lost), the same dsp72 reset at ten phases of a character with every cut packet closed by EEP and the next one whole, tx100 reset with packets queued in both FIFOs (open packet closed with EEP by the peer, queued packets lost, links back), an access in the first cycle after each of these resets (writer ports at zero room and a packet offered there never leaving, ``rx_valid`` low, host select taken after tx100), directed test F1 of the protocol models note (peer dropped 25 ns after A's EOP left, the peer log shows A closed with EEP, then A whole, then B whole, no failover), a break 3.1 us after the EOP (release 300 to 305 cycles after ``tx_eop_sent``, the packet not sent again, the next one whole), a failover inside the guard (A closed with EEP on the nominal link, then A and B whole on the redundant link), a reply inside its guard (discarded and reported with its sequence number), and a reply inside its guard with a housekeeping packet queued behind it (the reply discarded and reported and never sent on the other link, the housekeeping packet whole on the active link)
+     - start-up of both links, science packets whole on the active link, housekeeping and replies on the tagged links, commands and EEP into ctrl25, time-codes and tag, 38 single-bit flips of one copy spread over every group during a science packet with both links kept in Run, no link error or failover, the packet whole once, the copies equal one edge later and one ``tmr_corrected`` pulse per flip, short credit stall without failover, disconnect and parity error in mid-packet with the packet cut and sent again whole, credit-starvation failover with the old link forced through ErrorReset and the packet sent whole on the new link, no switch back, reply discarded on a dead link with its sequence number, reply discarded after a credit stall with housekeeping still flowing, host select, dsp72 reset in mid-write with the port closed and the next packet whole, ctrl25 reset with a command half delivered (tail dropped, next command whole), ctrl25 reset while a control packet goes out, dsp72 reset while a science packet goes out (each closed with EEP by the unit, link kept in Run, queued packet lost), the same dsp72 reset at ten phases of a character with every cut packet closed by EEP and the next one whole, tx100 reset with packets queued in both FIFOs (open packet closed with EEP by the peer, queued packets lost, links back), an access in the first cycle after each of these resets (writer ports at zero room and a packet offered there never leaving, ``rx_valid`` low, host select taken after tx100), directed test F1 of the protocol models note (peer dropped 25 ns after A's EOP left, the peer log shows A closed with EEP, then A whole, then B whole, no failover), a break 3.1 us after the EOP (release 300 to 305 cycles after ``tx_eop_sent``, the packet not sent again, the next one whole), a failover inside the guard (A closed with EEP on the nominal link, then A and B whole on the redundant link), a reply inside its guard (discarded and reported with its sequence number), a reply inside its guard with a housekeeping packet queued behind it (the reply discarded and reported and never sent on the other link, the housekeeping packet whole on the active link), and single upsets of FIFO pointers: ``wr_bin`` bit 3 of the nominal token FIFO flipped while it is empty (a link error, Run again without a failover, the next command whole), a bit of the nominal receive buffer count (the same), bit 1 of the received-packet crossing's ``rd_bin`` with a command half read (an EEP to the reader, the next command whole), and 14 flips in the pointers of the science and control FIFOs while a packet goes out (the next science and housekeeping packets whole)
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
+   * - ``tests/spw/run.sh``
+     - 102 passed, 0 failed (lint 1, netlist check 26, ``tb_spw_codec`` 11, ``tb_spw_links`` 64), with the pointer checks
+   * - token FIFO case of ``tb_spw_links`` on the RTL before the pointer checks
+     - 3 passed, 2 failed (no link error and the command lost, the FIFO full for good)
    * - ``tests/spw/run.sh``
      - 97 passed, 0 failed (lint 1, netlist check 26, ``tb_spw_codec`` 11, ``tb_spw_links`` 59), with the registered choice and the kept next-state module
    * - Rewound reply with housekeeping queued behind it, on the RTL before the registered choice
