@@ -9,7 +9,9 @@ import sys
 # LISTED CROSSINGS
 # Instance paths in the flat netlist of rfi_top, with the kind of crossing
 # and an explicit bound in ns where a unit note states one. Where no figure
-# is given, the rule of the clock-domain crossing note applies.
+# is given, the rule of the clock-domain crossing note applies. A FIFO row
+# covers the FIFO's reset bridges, whose inputs include the pointer check
+# flags (wr_fault, rd_fault) of both sides.
 LINKS = ("nominal", "redundant")
 PULSES = ("parity_fft_cross", "parity_pfb_cross", "tap_corrected_cross", "tap_uncorrectable_cross",
           "dsp96_corrected_cross", "dsp72_corrected_cross", "sequencer_corrected_cross",
@@ -40,7 +42,6 @@ for link in LINKS:
         ("epoch", "links.%s.epoch_to_rx" % link, "sync", 7.5),
         ("receive reset", "links.%s.rx_reset_sync" % link, "reset", 7.5),
         ("received packets", "links.%s.packet_crossing" % link, "fifo", 7.5),
-        ("ctrl25 reset for the packet tail", "links.%s.ctrl_reset_to_tx" % link, "sync", 7.5),
     ]
 
 LISTED = [
@@ -97,6 +98,9 @@ OVERRIDES = [("links.*.token_fifo.rd_ptr_to_wr", 14.9), ("links.*.token_fifo.*",
 # pointer's first synchronizer flop to the edge that reads the new word.
 FIFO_POINTERS = (("wr_ptr_to_rd", 1), ("commit_to_rd", 3))
 
+# A triplicated pointer (cdc_async_fifo_voted) crosses through the
+# synchronizer u_sync inside its cdc_sync_voted, so any part of the path
+# may name the pointer.
 GRAY = ("wr_ptr_to_rd", "rd_ptr_to_wr", "start_to_wr", "commit_to_rd")
 META = re.compile(r"^(?P<inst>.+)\.meta(?:\[(?P<bit>\d+)\])?$")
 HOLD = re.compile(r"^(?P<inst>.+)\.hold_data(?:\[(?P<bit>\d+)\])?$")
@@ -494,7 +498,7 @@ def main():
                 if meta and port in ("DI", "M") and role == "data":
                     inst = META.match(meta).group("inst")
                     kind = "async" if ASYNC in foreign else \
-                        "gray" if inst.rsplit(".", 1)[-1] in GRAY else "sync"
+                        "gray" if set(inst.split(".")) & set(GRAY) else "sync"
                 elif chain and role == "reset":
                     inst, kind = CHAIN.match(chain).group("inst"), "reset"
                 elif holds and all(holds) and len(holds) == sum(len(ids) for ids in foreign.values()):
