@@ -5,7 +5,7 @@ The image is placed by the static placer of nextpnr-ecp5 after the pre-place scr
 
 Each run leaves ``checks.txt`` in its folder, with the sha1 of the netlist and a ``PASS`` or ``FAIL`` line for each of its nine checks (``nextpnr``, ``picture``, ``clocks``, ``report``, ``crossings``, ``hold``, ``hold_log``, ``tmr_netlist``, ``spw_rx_budget``), and ``exit_status`` with the script's status, written however the script ends. ``make pnr-seeds`` waits for every seed and then runs ``flow/pnr_table.py --release --netlist build/top/rfi_top.json`` on the committed seed followed by the others. The release check passes only when the committed seed and at least one other meet every clock, exited with status 0 and record a ``PASS`` for every check on that netlist. A missing file, a missing, repeated or unparsed line, or a committed seed given alone fails it, and the target fails with it.
 
-``make pnr`` and ``make pnr-seeds`` run ``flow/pnr.sh`` with the Makefile's ``PNR_REGIONS`` settings: ``TMR_REGIONS=1``, ``TMR_SPLIT=1``, ``TMR_ASPECT=12``, ``TMR_FILL=0.72`` and ``ROUTER=router1``. Every copy of all 57 groups is then bound to its region, and router1 routes the image with no ``--timing-allow-fail``. A seed that router1 has not finished within ``PNR_TIME_LIMIT`` (12,000 s by default) fails. Called without these settings, ``flow/pnr.sh`` binds no copy and routes with router2. Router2 left the bound placement with a few overused wires after 180 iterations, and with the earlier triplication scheme, in which every copy had its own voter, it did not converge at all (place and route run record, sections Every copy in its region, release netlist and Held copies and one vote per group). The receive clock LUT (data xor strobe) of each link is bound to the free LUT site nearest its two pins, its DCC is moved to the free DCC nearest the LUT (on the right edge, X123/Y46), and the two flip-flops that D reaches directly are bound beside the LUT, which keeps both the clock path and the data path of the SpaceWire receive budget short (external interface timing note). Release 1.0 bound the LUT only. These bindings are made by ``flow/rx_floorplan.py``, which ``flow/floorplan.py`` runs after the block RAMs and which the fallback image runs alone, and it stops the run when a receive clock net, its LUT, its DCC or its two sampling flip-flops are not found.
+``make pnr`` and ``make pnr-seeds`` run ``flow/pnr.sh`` with the Makefile's ``PNR_REGIONS`` settings: ``TMR_REGIONS=1``, ``TMR_SPLIT=1``, ``TMR_ASPECT=12``, ``TMR_FILL=0.72`` and ``ROUTER=router1``. Every copy of all 61 groups is then bound to its region, and router1 routes the image with no ``--timing-allow-fail``. A seed that router1 has not finished within ``PNR_TIME_LIMIT`` (12,000 s by default) fails. Called without these settings, ``flow/pnr.sh`` binds no copy and routes with router2. Router2 left the bound placement with a few overused wires after 180 iterations, and with the earlier triplication scheme, in which every copy had its own voter, it did not converge at all (place and route run record, sections Every copy in its region, release netlist and Held copies and one vote per group). The receive clock LUT (data xor strobe) of each link is bound to the free LUT site nearest its two pins, its DCC is moved to the free DCC nearest the LUT (on the right edge, X123/Y46), and the two flip-flops that D reaches directly are bound beside the LUT, which keeps both the clock path and the data path of the SpaceWire receive budget short (external interface timing note). Release 1.0 bound the LUT only.
 
 Block RAM and multiplier rows
 -----------------------------
@@ -127,6 +127,12 @@ The size of a region follows from the bits of the block's copy A (one slice per 
    * - ``config_dsp72``
      - ``configuration.u_dsp72.u_shadow``, ``u_dsp72.u_state``
      - 72, 32
+   * - ``fft_h_twiddle1``, ``fft_v_twiddle1``
+     - ``fft_h.twiddle1.g_coded.u_slot``, ``fft_v.twiddle1.g_coded.u_slot``, beside the B = 2,048 tables in EBR row 46
+     - 27, 44 and 54, 44
+   * - ``fft_h_twiddle2``, ``fft_v_twiddle2``
+     - ``fft_h.twiddle2.g_coded.u_slot``, ``fft_v.twiddle2.g_coded.u_slot``, beside the B = 512 tables in EBR row 22
+     - 6, 24 and 32, 24
    * - ``dsp72_engine``
      - ``dsp72.u_engine_pipe``, ``u_stokes_pipe``, ``u_flag_read``, ``u_flag_meta``
      - 80, 64
@@ -170,7 +176,7 @@ Netlist check of the triplicated state
 * a cell of a copy is unplaced, carries no region (the placement was made without the pre-place script), or lies outside its region, or the cells of one copy are spread over more than one region,
 * two copies of a group share a region, or two regions of a group overlap or are closer than one free tile, or the copies' bounding boxes touch,
 * with ``--report``, a copy flip-flop has no timed input or the worst path into a copy is longer than its clock period,
-* with ``--expect``, a group listed in a unit's list (``tests/spw/tmr_groups.txt``, ``tests/dsp72/tmr_groups.txt``, ``tests/pfb/tmr_groups.txt``, ``tests/ctrl/tmr_groups.txt``, all four given by ``flow/pnr.sh``) is missing.
+* with ``--expect``, a group listed in a unit's list (``tests/spw/tmr_groups.txt``, ``tests/dsp72/tmr_groups.txt``, ``tests/pfb/tmr_groups.txt``, ``tests/ctrl/tmr_groups.txt``, ``tests/fft/tmr_groups.txt`` for each FFT, all given by ``flow/pnr.sh``) is missing.
 
 It prints for each group the bits, the bounding box of each copy, the gap between the copies in free tiles, the worst path into the copies and the clock period.
 
