@@ -635,6 +635,34 @@ def check_expected_events(checks, segments):
                   "expected %s" % (sorted(seen), expected))
 
 
+def check_event_budget(checks, segments, path):
+    """Events of one code at most once in 8.192 ms (interface specification,
+    Event), for scenarios that log the spacing and the time that an event
+    may wait behind packets on the link: the millisecond counts in the
+    headers of two events of one code differ by at least 8, and they reach
+    the node at least the spacing less that wait apart."""
+    budget = [line.split() for line in open(path) if line.startswith("event_budget ")]
+    if not budget:
+        return
+    spacing, slack = float(budget[0][1]), float(budget[0][2])
+    found = {}
+    for segment in segments:
+        for packet in segment.packets:
+            data = packet["data"]
+            if packet["end"] == "eop" and len(data) == 22 and data[2] == EVENT:
+                found.setdefault(data[16], []).append((packet["time"], int.from_bytes(data[8:12], "big")))
+    for code in sorted(set(found) | {4}):
+        events = sorted(found.get(code, []))
+        close = [(a, b) for a, b in zip(events, events[1:])
+                 if b[0] - a[0] < spacing - slack or (b[1] - a[1]) % (1 << 32) < 8]
+        checks.record("event_budget", not close,
+                      "code 0x%02x: %d events, %d following the one before within %.1f us or 8 ms of header time%s" % (
+                          code, len(events), len(close), spacing / 1000.0,
+                          ", the first at %.1f and %.1f us (ms counts %d and %d)" % (
+                              close[0][0][0] / 1000.0, close[0][1][0] / 1000.0, close[0][0][1], close[0][1][1])
+                          if close else ""))
+
+
 def check_resume(checks, segment):
     """Time from the ADC clock's return to the first interval start and to
     the first interval not marked corrupt, against one interval of the
@@ -1131,6 +1159,7 @@ def main():
             defaults[address] = value
     commits = commit_history(segments, defaults)
     check_expected_events(checks, segments)
+    check_event_budget(checks, segments, args.log)
 
     link_changes(segments)
     control_sequence = 0
