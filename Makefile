@@ -12,7 +12,7 @@ UNITS   := cdc fft pfb dsp72 spw ctrl top_smoke fallback floorplan sim_models
 # top-level scenarios run in CI, side by side from one build
 SCENARIOS_CI := default settings upload tapdouble laneskew fault credit_failover reply_credit \
                 reset_adc reset_dsp96 reset_dsp72 reset_tx100 tap_edge swap_m8 clockloss link_faults reset_ext \
-                overflow reset_adc_midframe capture_slip fault_events science_switch
+                overflow reset_adc_midframe capture_slip fault_events science_switch tapdouble_pair
 # scenarios that fail on listed design defects (README, known issues)
 SCENARIOS_MISSES := clockloss_slow
 export TMPDIR ?= /tmp
