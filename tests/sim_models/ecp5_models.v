@@ -289,7 +289,9 @@ module EHXPLLL #(
         integer  id;
         realtime due;
         if (in_reset || reset_seen) begin
-            wait (!in_reset);
+            // A loop rather than wait(), which Verilator's lint calls constant
+            // where PLLRST_ENA is disabled.
+            while (in_reset) @(in_reset);
             reset_seen = 1'b0;
             anchor     = $realtime - step_index * step_time;
             anchor_id  = anchor_id + 1;
