@@ -11,6 +11,7 @@ import fft_reference as ref  # noqa: E402
 FULL = 1 << 17
 INJECT_READ = 1024 + 16             # accepted words from a stage 1 write to its read, with margin
 TABLE_WORDS = {1: 512, 2: 128}      # twiddle units with coded tables
+SLOT_WAITS = ("now", "rebuild", "write")     # scrub slot upset at once, or once a rebuild or a write waits
 
 
 def twiddle_mask(unit, address, double):
@@ -98,6 +99,9 @@ class Writer:
                     if at == p:
                         assert 0 <= address < TABLE_WORDS[unit]
                         words.append(("T", unit, address, twiddle_mask(unit, address, double)))
+                for at, unit, register, when, mask in frame.get("slot", ()):
+                    if at == p:
+                        words.append(("S", unit, register, when, mask))
                 words.append((gap(style, rng), int(p == 0), int(x[p]), corrupt, tap, inject, shift))
             frame["samples"] = x
             frame["start"] = len(words) - length
@@ -105,6 +109,9 @@ class Writer:
         for w in words:
             if w[0] == "T":
                 self.stimulus.write(f"T {w[1]} {w[2]} 0x{w[3]:011X}\n")
+                continue
+            if w[0] == "S":
+                self.stimulus.write(f"S {w[1]} {w[2]} {SLOT_WAITS.index(w[3])} 0x{w[4]:X}\n")
                 continue
             g, fs, data, corrupt, tap, inject, shift = w
             if inject == 2 and g == 0:
@@ -134,6 +141,17 @@ class Writer:
                     doubles += 1
                     maybe |= {f - 1, f, f + 1}
 
+        # A slot upset must be masked, or leave frames that differ from the
+        # model only where they carry the mark, and only up to two frames after
+        # its own. It may count up to two table events.
+        slot = set()
+        slack = 0
+        for f, frame in enumerate(frames):
+            if frame.get("slot"):
+                assert style == "none" and 0 < f < complete - 3
+                slot |= {f - 1, f, f + 1, f + 2}
+                slack += 2 * len(frame["slot"])
+
         # A frame cut short spoils the output of the frame before it, which comes
         # out as one run of words up to the next frame start, and marks the next one.
         for f, frame in enumerate(frames[:whole]):
@@ -151,6 +169,9 @@ class Writer:
             if f in maybe:
                 assert mode == 0
                 mode = 3
+            if f in slot:
+                assert mode in (0, 3)
+                mode = 4
             if frame.get("corrupt") or (f > 0 and frames[f - 1].get("length", ref.POINTS) < ref.POINTS):
                 mode = 1
             tap = int(bool(frame.get("tap")))
@@ -159,9 +180,48 @@ class Writer:
             self.outputs += 1024
             if f < complete:
                 required += 1024
-        self.expected.write(f"X {required} {parity} {doubles}\n")
+        self.expected.write(f"X {required} {parity} {doubles} {slack}\n")
         self.frames += len(frames)
         self.injections += parity
+
+
+def slot_vectors(writer, rng):
+    """Upsets of the scrub slot of the B = 2,048 unit (1) and the B = 512
+    unit (2), each in a segment of its own at full rate. The first of each
+    unit comes before any table word of the unit has been repaired, so the
+    slot holds its values from configuration. The tables are put back after
+    each segment (C), so that a word left wrong by one case does not spoil
+    the next."""
+    cases = [
+        [(100, 1, "job", "now", 0x1)],
+        [(900, 2, "job", "now", 0x1)],
+        "double", [(1, 1, "job_addr", "rebuild", 0x8)],
+        "double", [(1, 1, "job_mirror", "rebuild", 0x10)],
+        "double", [(1, 1, "job_data", "rebuild", 1 << 20)],
+        "single", [(1, 1, "job_data", "write", 1 << 20)],
+        "single", [(1, 1, "job_addr", "write", 0x2)],
+        "single", [(1, 1, "job_rebuild", "write", 0x1)],
+        "single", [(1, 2, "job_data", "write", 1 << 3)],
+    ]
+    table_error = None
+    for case in cases:
+        if isinstance(case, str):
+            table_error = case
+            continue
+        if writer.frames:
+            writer.stimulus.write("R 2\nC\n")
+        frames = [{"kind": str(rng.choice(["full", "tone", "tones"])), "shift": 0x7FF} for _ in range(9)]
+        at, unit, _, _, _ = case[0]
+        if table_error == "double":
+            frames[2]["twiddle"] = [(400, unit, 300 if unit == 1 else 17, True)]
+        elif table_error == "single":
+            frames[2]["twiddle"] = [(400, unit, 5, False)]
+        if table_error:
+            case = [(400 + at, *rest) for _, *rest in case]
+        frames[2]["slot"] = case
+        writer.segment(rng, frames, "none", idle=150)
+        table_error = None
+    writer.stimulus.write("E\n")
 
 
 def main():
@@ -170,12 +230,18 @@ def main():
     parser.add_argument("--out", default="build/fft")
     parser.add_argument("--no-twiddle", action="store_true",
                         help="leave out the twiddle table errors, for a netlist without the table memories")
+    parser.add_argument("--slot", action="store_true",
+                        help="upsets of the twiddle scrub slot instead, from the slot's state after configuration")
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "stimulus.txt"), "w") as stimulus, \
             open(os.path.join(args.out, "expected.txt"), "w") as expected:
         writer = Writer(stimulus, expected)
+        if args.slot:
+            slot_vectors(writer, rng)
+            print(f"{writer.frames} frames, {writer.outputs} expected words, {writer.injections} table errors")
+            return
 
         # Default shift, every kind of input, marks and parity injections, random gaps
         frames = [

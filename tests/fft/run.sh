@@ -12,9 +12,16 @@ verilator --lint-only -Wall -I"$rtl" --top-module fft2048 "$rtl"/*.v
 
 python3 tests/fft/compare_model.py
 python3 tests/fft/make_vectors.py --out "$out" ${FFT_SEED:+--seed "$FFT_SEED"}
+python3 tests/fft/make_vectors.py --slot --out "$out/slot" ${FFT_SEED:+--seed "$FFT_SEED"}
 
-# The testbench writes twiddle errors straight into the table memories.
-verilator --cc --exe --build -O2 -j 4 --top-module fft2048 -I"$rtl" -CFLAGS -DTWIDDLE_ACCESS \
-    -Mdir "$out/obj" -o tb_fft2048 "$rtl"/*.v "$PWD/tests/fft/tb_fft2048.cpp" > "$out/build.log"
+# The testbench writes twiddle errors straight into the table memories, and
+# slot upsets into the scrub registers, which the configuration file makes public.
+verilator --cc --exe --build -O2 -j 4 --top-module fft2048 -I"$rtl" -CFLAGS "-DTWIDDLE_ACCESS -DSLOT_ACCESS" \
+    -Mdir "$out/obj" -o tb_fft2048 tests/fft/tb_fft2048.vlt "$rtl"/*.v "$PWD/tests/fft/tb_fft2048.cpp" \
+    > "$out/build.log"
 
-"$out/obj/tb_fft2048" "$out"
+status=0
+"$out/obj/tb_fft2048" "$out" || status=1
+echo "slot upsets:"
+"$out/obj/tb_fft2048" "$out/slot" || status=1
+exit $status

@@ -22,18 +22,22 @@ struct Event {
     int gap, frame_start, data, corrupt, tap, inject, shift;
     int unit, address;
     uint64_t mask;
+    std::string slot;
+    int when;
 };
 
-// Mode 0 clean, 1 corrupt, 2 parity mark from some word on, 3 twiddle mark possible.
+// Mode 0 clean, 1 corrupt, 2 parity mark from some word on, 3 twiddle mark possible,
+// 4 after a scrub slot upset: equal to the model, or marked.
 struct Expect {
     char kind;
     int frame_start, bin, re, im, mode, tap;
-    long minimum, parity, doubles;
+    long minimum, parity, doubles, slack;
 };
 
 static long passed = 0, failed = 0;
 static long parity_frames = 0, spoiled_runs = 0, saturated = 0, marked_words = 0;
 static long twiddle_errors = 0, twiddle_frames = 0, twiddle_marked = 0;
+static long slot_upsets = 0, slot_frames = 0, slot_differ = 0, slot_marked = 0;
 
 static void check(bool ok, const char *what, long cycle, long word) {
     if (ok) {
@@ -67,6 +71,10 @@ int main(int argc, char **argv) {
             std::string mask;
             in >> e.unit >> e.address >> mask;
             e.mask = std::stoull(mask, nullptr, 16);
+        } else if (e.kind == 'S') {
+            std::string mask;
+            in >> e.unit >> e.slot >> e.when >> mask;
+            e.mask = std::stoull(mask, nullptr, 16);
         }
         events.push_back(e);
     }
@@ -79,7 +87,7 @@ int main(int argc, char **argv) {
         if (x.kind == 'O')
             in >> x.frame_start >> x.bin >> x.re >> x.im >> x.mode >> x.tap;
         else if (x.kind == 'X')
-            in >> x.minimum >> x.parity >> x.doubles;
+            in >> x.minimum >> x.parity >> x.doubles >> x.slack;
         expects.push_back(x);
     }
     if (events.empty() || expects.empty()) {
@@ -115,6 +123,15 @@ int main(int argc, char **argv) {
     top->rst = 0;
     top->eval();
 
+#ifdef TWIDDLE_ACCESS
+    // table contents after configuration, put back by a C line of the vectors
+    std::vector<uint64_t> table1(512), table2(128);
+    for (int i = 0; i < 512; i++)
+        table1[i] = top->rootp->fft2048__DOT__twiddle1__DOT__rom__DOT__g_code__DOT__words[i];
+    for (int i = 0; i < 128; i++)
+        table2[i] = top->rootp->fft2048__DOT__twiddle2__DOT__rom__DOT__g_code__DOT__words[i];
+#endif
+
     // segment state
     size_t expect_at = 0;
     long segment_words = 0, segment_parity = 0, segment_twiddle_marked = 0;
@@ -126,6 +143,7 @@ int main(int argc, char **argv) {
     bool in_blob = false, blob_corrupt = false;
     long blob_words = 0;
     bool frame_seen_corrupt = false, frame_prev_corrupt = false, frame_last_corrupt = false;
+    bool frame_differs = false;
     int frame_mode = -1;
     long frame_words = 0;
 
@@ -142,9 +160,61 @@ int main(int argc, char **argv) {
                 segment_twiddle_marked++;
             }
         }
+        if (frame_mode == 4 && frame_words == 1024) {
+            slot_frames++;
+            slot_differ += frame_differs;
+            slot_marked += frame_last_corrupt;
+            segment_twiddle_marked += frame_last_corrupt;
+            check(!frame_differs || frame_last_corrupt, "frame after a slot upset differs from the model without a mark",
+                  cycle, segment_words);
+        }
         frame_mode = -1;
         frame_words = 0;
-        frame_seen_corrupt = frame_prev_corrupt = frame_last_corrupt = false;
+        frame_seen_corrupt = frame_prev_corrupt = frame_last_corrupt = frame_differs = false;
+    };
+
+    // SCRUB SLOT UPSETS
+    // Deposited between edges, at once or at the first falling edge at which
+    // a rebuild (when 1) or a write (when 2) waits in the slot.
+    bool slot_pending = false;
+    Event slot_event{};
+    long segment_slot_differ = 0, segment_slot_marked = 0, segment_failed = 0;
+
+    auto slot_apply = [&]() {
+        if (!slot_pending)
+            return;
+#ifdef SLOT_ACCESS
+        auto *root = top->rootp;
+        bool one = slot_event.unit == 1;
+        bool job = one ? root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job
+                       : root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job;
+        bool rebuild = one ? root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job_rebuild
+                           : root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job_rebuild;
+        if ((slot_event.when == 1 && !(job && rebuild)) || (slot_event.when == 2 && !(job && !rebuild)))
+            return;
+        const std::string &name = slot_event.slot;
+        uint64_t mask = slot_event.mask;
+        if (one) {
+            if (name == "job")              root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job ^= mask;
+            else if (name == "job_rebuild") root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job_rebuild ^= mask;
+            else if (name == "job_addr")    root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job_addr ^= mask;
+            else if (name == "job_mirror")  root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job_mirror ^= mask;
+            else if (name == "job_data")    root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job_data ^= mask;
+            else check(false, "unknown slot register", cycle, 0);
+        } else {
+            if (name == "job")              root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job ^= mask;
+            else if (name == "job_rebuild") root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job_rebuild ^= mask;
+            else if (name == "job_addr")    root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job_addr ^= mask;
+            else if (name == "job_mirror")  root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job_mirror ^= mask;
+            else if (name == "job_data")    root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job_data ^= mask;
+            else check(false, "unknown slot register", cycle, 0);
+        }
+        top->eval();
+        slot_upsets++;
+#else
+        check(false, "slot upset in the vectors, but the build has no slot access", cycle, 0);
+#endif
+        slot_pending = false;
     };
 
     auto sample = [&]() {
@@ -192,8 +262,12 @@ int main(int argc, char **argv) {
                       top->out_frame_start, top->out_bin, sign18(top->out_re), sign18(top->out_im), top->out_corrupt,
                       top->out_tap_change, x.frame_start, x.bin, x.re, x.im, x.mode, x.tap);
         ok = ok && top->out_frame_start == x.frame_start && (int)top->out_bin == x.bin;
-        ok = ok && sign18(top->out_re) == x.re && sign18(top->out_im) == x.im;
         ok = ok && (int)top->out_tap_change == x.tap;
+        bool values = sign18(top->out_re) == x.re && sign18(top->out_im) == x.im;
+        if (x.mode == 4)
+            frame_differs = frame_differs || !values;
+        else
+            ok = ok && values;
         if (x.mode == 0 || x.mode == 1)
             ok = ok && (int)top->out_corrupt == x.mode;
         check(ok, text, cycle, segment_words);
@@ -201,7 +275,7 @@ int main(int argc, char **argv) {
             saturated++;
         if (top->out_corrupt || top->out_tap_change)
             marked_words++;
-        if (x.mode == 2 || x.mode == 3) {
+        if (x.mode == 2 || x.mode == 3 || x.mode == 4) {
             check(!(frame_prev_corrupt && !top->out_corrupt), "parity or twiddle mark dropped inside its frame",
                   cycle, segment_words);
             frame_seen_corrupt = frame_seen_corrupt || top->out_corrupt;
@@ -225,12 +299,25 @@ int main(int argc, char **argv) {
         char text[160];
         std::snprintf(text, sizeof text, "segment received %ld words, needs %ld", segment_words, x.minimum);
         check(segment_words >= x.minimum, text, cycle, segment_words);
-        std::snprintf(text, sizeof text, "segment parity pulses %ld, expected %ld", segment_parity, x.parity);
-        check(segment_parity == x.parity, text, cycle, segment_words);
+        std::snprintf(text, sizeof text, "segment parity pulses %ld, expected %ld to %ld", segment_parity, x.parity,
+                      x.parity + x.slack);
+        check(segment_parity >= x.parity && segment_parity <= x.parity + x.slack, text, cycle, segment_words);
+        check(!slot_pending, "slot upset never applied: no repair waited in its segment", cycle, segment_words);
+        slot_pending = false;
+        if (!slot_event.slot.empty()) {
+            std::printf("slot upset of %s in unit %d (%s): %ld frames after it differ from the model, %ld marked, "
+                        "%ld checks failed in the segment\n", slot_event.slot.c_str(), slot_event.unit,
+                        slot_event.when == 0 ? "at once" : slot_event.when == 1 ? "rebuild waiting" : "write waiting",
+                        slot_differ - segment_slot_differ, slot_marked - segment_slot_marked, failed - segment_failed);
+            slot_event.slot.clear();
+        }
+        segment_slot_differ = slot_differ;
+        segment_slot_marked = slot_marked;
+        segment_failed = failed;
         std::snprintf(text, sizeof text, "segment frames with a twiddle mark %ld, for %ld double errors",
                       segment_twiddle_marked, x.doubles);
-        check(segment_twiddle_marked >= x.doubles && segment_twiddle_marked <= 3 * x.doubles, text, cycle,
-              segment_words);
+        check(segment_twiddle_marked >= x.doubles && (x.slack > 0 || segment_twiddle_marked <= 3 * x.doubles), text,
+              cycle, segment_words);
         check(!in_blob, "segment ends inside a spoiled frame", cycle, segment_words);
         segment_words = 0;
         segment_parity = 0;
@@ -259,6 +346,7 @@ int main(int argc, char **argv) {
                 tick();
                 sample();
                 fall();
+                slot_apply();
             }
             top->in_valid = 1;
             top->in_frame_start = e.frame_start;
@@ -278,6 +366,7 @@ int main(int argc, char **argv) {
             }
             sample();
             fall();
+            slot_apply();
             idle_inputs();
         } else if (e.kind == 'R') {
             end_segment();
@@ -286,6 +375,7 @@ int main(int argc, char **argv) {
                 idle_inputs();
                 tick();
                 fall();
+                slot_apply();
             }
             top->rst = 0;
             top->eval();
@@ -296,9 +386,34 @@ int main(int argc, char **argv) {
                 tick();
                 sample();
                 fall();
+                slot_apply();
             }
         } else if (e.kind == 'E') {
             end_segment();
+        } else if (e.kind == 'C') {
+#ifdef TWIDDLE_ACCESS
+            for (int i = 0; i < 512; i++)
+                top->rootp->fft2048__DOT__twiddle1__DOT__rom__DOT__g_code__DOT__words[i] = table1[i];
+            for (int i = 0; i < 128; i++)
+                top->rootp->fft2048__DOT__twiddle2__DOT__rom__DOT__g_code__DOT__words[i] = table2[i];
+#else
+            check(false, "table restore in the vectors, but the build has no table access", cycle, 0);
+#endif
+        } else if (e.kind == 'C') {
+#ifdef TWIDDLE_ACCESS
+            for (int i = 0; i < 512; i++)
+                top->rootp->fft2048__DOT__twiddle1__DOT__rom__DOT__g_code__DOT__words[i] = table1[i];
+            for (int i = 0; i < 128; i++)
+                top->rootp->fft2048__DOT__twiddle2__DOT__rom__DOT__g_code__DOT__words[i] = table2[i];
+#else
+            check(false, "table restore in the vectors, but the build has no table access", cycle, 0);
+#endif
+        } else if (e.kind == 'S') {
+            check(!slot_pending, "slot upset before the one before it was applied", cycle, segment_words);
+            slot_event = e;
+            slot_pending = true;
+            if (e.when == 0)
+                slot_apply();
         } else if (e.kind == 'T') {
             // Deposited between edges, so the next read of the word sees it
 #ifdef TWIDDLE_ACCESS
@@ -319,6 +434,9 @@ int main(int argc, char **argv) {
                 cycle, saturated, marked_words, parity_frames, spoiled_runs);
     std::printf("%ld twiddle errors, %ld of %ld frames in their windows marked\n", twiddle_errors, twiddle_marked,
                 twiddle_frames);
+    if (slot_upsets > 0)
+        std::printf("%ld slot upsets, %ld frames after them, %ld differing from the model, %ld marked\n", slot_upsets,
+                    slot_frames, slot_differ, slot_marked);
     std::printf("%ld passed, %ld failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
 }

@@ -53,5 +53,14 @@ for bench in tb_spw_codec tb_spw_links; do
     tally $bench "$out/$bench.log" $status
 done
 
+# POINTER UPSETS IN THE PACKET FIFO
+rm -f "$out/tb_packet_upset.vvp"
+iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_packet_upset.vvp" -s tb_packet_upset "$here/tb_packet_upset.v" \
+    $sources > "$out/tb_packet_upset.build.log" 2>&1
+vvp -n "$out/tb_packet_upset.vvp" +seed=${SEED:-7} > "$out/tb_packet_upset.log" 2>&1
+status=$?
+grep '^FAIL' "$out/tb_packet_upset.log"
+tally tb_packet_upset "$out/tb_packet_upset.log" $status
+
 echo "$total_passed passed, $total_failed failed"
 [ "$total_failed" -eq 0 ]
