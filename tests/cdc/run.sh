@@ -21,15 +21,15 @@ grep -v '\$finish' "$out/tb_sync_voted.log"
 
 # pointer upsets, with both forms of the full flag
 for full in 0 1; do
-    rm -f "$out/tb_fifo_upset_$full.vvp"
-    iverilog -g2005 -Wall -Wno-timescale -P tb_fifo_upset.REGISTERED_FULL=$full -o "$out/tb_fifo_upset_$full.vvp" \
-        -s tb_fifo_upset "$here/tb_fifo_upset.v" "$root"/rtl/cdc/*.v
-    vvp -n "$out/tb_fifo_upset_$full.vvp" +seed=${SEED:-7} > "$out/tb_fifo_upset_$full.log" 2>&1
-    grep -v '\$finish' "$out/tb_fifo_upset_$full.log"
+    rm -f "$out/tb_pointer_upset_$full.vvp"
+    iverilog -g2005 -Wall -Wno-timescale -P tb_pointer_upset.REGISTERED_FULL=$full -o "$out/tb_pointer_upset_$full.vvp" \
+        -s tb_pointer_upset "$here/tb_pointer_upset.v" "$root"/rtl/cdc/*.v
+    vvp -n "$out/tb_pointer_upset_$full.vvp" +seed=${SEED:-7} > "$out/tb_pointer_upset_$full.log" 2>&1
+    grep -v '\$finish' "$out/tb_pointer_upset_$full.log"
 done
 
 status=0
-for log in tb_cdc tb_cdc_full tb_sync_voted tb_fifo_upset_0 tb_fifo_upset_1; do
+for log in tb_cdc tb_cdc_full tb_sync_voted tb_pointer_upset_0 tb_pointer_upset_1; do
     grep -qE '^[0-9]+ passed, 0 failed$' "$out/$log.log" || status=1
 done
 exit $status

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 // Pointer upsets in cdc_async_fifo under random traffic between two clocks.
-module tb_fifo_upset;
+module tb_pointer_upset;
 
     parameter REGISTERED_FULL = 0;
     localparam ADDR  = 3;
