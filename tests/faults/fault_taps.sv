@@ -37,6 +37,7 @@ package fault_registry;
     int        repaired  = 0;          // serial of the last watched flip whose copies agree again
     int        repair_edges = 0;       // falling edges from the deposit to the agreement
     bit        repair_loaded = 1'b0;   // the copy was loaded while it was watched
+    bit        settled = 1'b0;         // a FIFO was empty with both pointers crossed at a pointer flip
 
     // A tap takes each serial once, so a request fired again after a lost
     // event is never applied twice.
@@ -367,6 +368,159 @@ module fault_fifo_tap #(parameter WIDTH = 8, parameter ADDR = 4) (input wire clk
         end
 endmodule
 
+// FIFO POINTERS
+// The pointer registers of an asynchronous FIFO and the flops of its two
+// pointer synchronizers, one target per FIFO. Bit b of the target is bit
+// b % (ADDR + 1) of register b / (ADDR + 1), in the order of the names
+// below. A flip is made on a falling edge of the register's own clock and
+// stays, since the FIFO has no copy to repair it from. Address 1 waits until
+// the FIFO is empty with both pointers crossed, address 0 flips at once.
+module fault_pointer_tap #(parameter ADDR = 4) (input wire wr_clk, input wire rd_clk);
+    localparam STEP = ADDR + 1;
+    int id;
+
+    initial id = fault_registry::add($sformatf("%m"), "fifo_pointer", 8 * STEP, 1);
+
+    function automatic bit settled_empty();
+        return cdc_async_fifo.wr_bin == cdc_async_fifo.rd_bin &&
+               cdc_async_fifo.wr_rd_gray == cdc_async_fifo.rd_gray &&
+               cdc_async_fifo.rd_wr_gray == cdc_async_fifo.wr_gray &&
+               cdc_async_fifo.rd_ptr_to_wr.meta == cdc_async_fifo.rd_gray &&
+               cdc_async_fifo.wr_ptr_to_rd.meta == cdc_async_fifo.wr_gray;
+    endfunction
+
+    task automatic flip(input int b);
+        automatic int i = b % STEP;
+        case (b / STEP)
+            0: cdc_async_fifo.wr_bin[i]                = ~cdc_async_fifo.wr_bin[i];
+            1: cdc_async_fifo.wr_gray[i]               = ~cdc_async_fifo.wr_gray[i];
+            2: cdc_async_fifo.rd_bin[i]                = ~cdc_async_fifo.rd_bin[i];
+            3: cdc_async_fifo.rd_gray[i]               = ~cdc_async_fifo.rd_gray[i];
+            4: cdc_async_fifo.rd_ptr_to_wr.meta[i]     = ~cdc_async_fifo.rd_ptr_to_wr.meta[i];
+            5: cdc_async_fifo.rd_ptr_to_wr.stable[i]   = ~cdc_async_fifo.rd_ptr_to_wr.stable[i];
+            6: cdc_async_fifo.wr_ptr_to_rd.meta[i]     = ~cdc_async_fifo.wr_ptr_to_rd.meta[i];
+            default: cdc_async_fifo.wr_ptr_to_rd.stable[i] = ~cdc_async_fifo.wr_ptr_to_rd.stable[i];
+        endcase
+    endtask
+
+    int last_serial = 0;
+
+    always @(fault_registry::fire)
+        if (fault_registry::wake(id, last_serial)) begin
+            automatic int  b          = fault_registry::bit_index;
+            automatic bit  write_side = (b / STEP) inside {0, 1, 4, 5};
+            automatic bit  wait_empty = fault_registry::address == 1;
+            automatic int  edges      = 0;
+            do begin
+                if (write_side) @(negedge wr_clk);
+                else @(negedge rd_clk);
+                edges++;
+            end while (wait_empty && !settled_empty() && edges < 100000);
+            fault_registry::settled = settled_empty();
+            flip(b);
+            fault_registry::chosen = b / STEP;
+            fault_registry::done   = fault_registry::serial;
+            #0;
+        end
+endmodule
+
+// PACKET FIFO POINTERS
+// Bit b of the target is bit b % (ADDR + 1) of register b / (ADDR + 1):
+// six on the write side, then seven on the read side.
+module fault_packet_pointer_tap #(parameter ADDR = 14) (input wire wr_clk, input wire rd_clk);
+    localparam STEP = ADDR + 1;
+    int id;
+
+    initial id = fault_registry::add($sformatf("%m"), "packet_pointer", 13 * STEP, 1);
+
+    function automatic bit settled_empty();
+        return packet_fifo.wr_ptr == packet_fifo.wr_commit && packet_fifo.rd_start == packet_fifo.rd_ptr &&
+               packet_fifo.fetch_ptr == packet_fifo.rd_ptr && packet_fifo.rd_commit == packet_fifo.rd_ptr &&
+               packet_fifo.wr_start_bin == packet_fifo.wr_commit;
+    endfunction
+
+    task automatic flip(input int b);
+        automatic int i = b % STEP;
+        case (b / STEP)
+            0:  packet_fifo.wr_ptr[i]              = ~packet_fifo.wr_ptr[i];
+            1:  packet_fifo.wr_commit[i]           = ~packet_fifo.wr_commit[i];
+            2:  packet_fifo.commit_gray[i]         = ~packet_fifo.commit_gray[i];
+            3:  packet_fifo.wr_start_bin[i]        = ~packet_fifo.wr_start_bin[i];
+            4:  packet_fifo.start_to_wr.meta[i]    = ~packet_fifo.start_to_wr.meta[i];
+            5:  packet_fifo.start_to_wr.stable[i]  = ~packet_fifo.start_to_wr.stable[i];
+            6:  packet_fifo.rd_ptr[i]              = ~packet_fifo.rd_ptr[i];
+            7:  packet_fifo.rd_start[i]            = ~packet_fifo.rd_start[i];
+            8:  packet_fifo.rd_commit[i]           = ~packet_fifo.rd_commit[i];
+            9:  packet_fifo.start_gray[i]          = ~packet_fifo.start_gray[i];
+            10: packet_fifo.fetch_ptr[i]           = ~packet_fifo.fetch_ptr[i];
+            11: packet_fifo.commit_to_rd.meta[i]   = ~packet_fifo.commit_to_rd.meta[i];
+            default: packet_fifo.commit_to_rd.stable[i] = ~packet_fifo.commit_to_rd.stable[i];
+        endcase
+    endtask
+
+    int last_serial = 0;
+
+    always @(fault_registry::fire)
+        if (fault_registry::wake(id, last_serial)) begin
+            automatic int b          = fault_registry::bit_index;
+            automatic bit write_side = b / STEP < 6;
+            automatic bit wait_empty = fault_registry::address == 1;
+            automatic int edges      = 0;
+            do begin
+                if (write_side) @(negedge wr_clk);
+                else @(negedge rd_clk);
+                edges++;
+            end while (wait_empty && !settled_empty() && edges < 100000);
+            fault_registry::settled = settled_empty();
+            flip(b);
+            fault_registry::chosen = b / STEP;
+            fault_registry::done   = fault_registry::serial;
+            #0;
+        end
+endmodule
+
+// TWIDDLE SCRUB SLOT
+// job, job_rebuild, job_addr, job_mirror and job_data of a coded table, in
+// that order from bit 0. Address 1 waits until a repair waits in the slot.
+module fault_slot_tap #(parameter K = 9) (input wire clk);
+    generate
+    if (K >= 7) begin : g_slot
+        int id;
+
+        initial id = fault_registry::add($sformatf("%m"), "twiddle_slot", 2 + 2 * K + 34, 1);
+
+        task automatic flip(input int b);
+            if (b == 0)
+                fft_twiddle.g_coded.job = ~fft_twiddle.g_coded.job;
+            else if (b == 1)
+                fft_twiddle.g_coded.job_rebuild = ~fft_twiddle.g_coded.job_rebuild;
+            else if (b < 2 + K)
+                fft_twiddle.g_coded.job_addr[b - 2] = ~fft_twiddle.g_coded.job_addr[b - 2];
+            else if (b < 2 + 2 * K)
+                fft_twiddle.g_coded.job_mirror[b - 2 - K] = ~fft_twiddle.g_coded.job_mirror[b - 2 - K];
+            else
+                fft_twiddle.g_coded.job_data[b - 2 - 2 * K] = ~fft_twiddle.g_coded.job_data[b - 2 - 2 * K];
+        endtask
+
+        int last_serial = 0;
+
+        always @(fault_registry::fire)
+            if (fault_registry::wake(id, last_serial)) begin
+                automatic int edges = 0;
+                do begin
+                    @(negedge clk);
+                    edges++;
+                end while (fault_registry::address == 1 && !fft_twiddle.g_coded.job && edges < 1000000);
+                fault_registry::settled = fft_twiddle.g_coded.job;
+                flip(fault_registry::bit_index);
+                fault_registry::chosen = 0;
+                fault_registry::done   = fault_registry::serial;
+                #0;
+            end
+    end
+    endgenerate
+endmodule
+
 bind tmr_group fault_tmr_tap #(.WIDTH(WIDTH), .COPY(0)) fault_tap_a (
     .clk(clk), .rst(rst), .load(take[0]), .copy_a(copy_a), .copy_b(copy_b), .copy_c(copy_c));
 bind tmr_group fault_tmr_tap #(.WIDTH(WIDTH), .COPY(1)) fault_tap_b (
@@ -386,4 +540,7 @@ bind pfb_delay_ram fault_delay_ram_tap #(.WIDTH(WIDTH)) fault_tap (.clk(clk));
 bind fft_delay fault_fft_line_tap #(.DEPTH(DEPTH), .PARTS(PARTS), .EBR(EBR)) fault_tap (.clk(clk));
 bind fft_twiddle_rom fault_twiddle_tap #(.K(K)) fault_tap (.clk(clk));
 bind cdc_async_fifo fault_fifo_tap #(.WIDTH(WIDTH), .ADDR(ADDR)) fault_tap (.clk(wr_clk));
+bind cdc_async_fifo fault_pointer_tap #(.ADDR(ADDR)) fault_tap_pointer (.wr_clk(wr_clk), .rd_clk(rd_clk));
+bind packet_fifo fault_packet_pointer_tap #(.ADDR(ADDR)) fault_tap_pointer (.wr_clk(wr_clk), .rd_clk(rd_clk));
+bind fft_twiddle fault_slot_tap #(.K(K)) fault_tap_slot (.clk(clk));
 bind dsp72_ram fault_bank_tap #(.WIDTH(WIDTH), .ADDR(ADDR)) fault_tap (.clk(clk));
