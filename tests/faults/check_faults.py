@@ -42,7 +42,8 @@ def parse(path):
            "last": [], "reads": [], "ready": [], "ready_time": {}, "store_reads": [], "long_ready": [],
            "intervals": [], "end": None, "flips_done": None,
            "held": [], "loads": [], "events": [], "events_done": None,
-           "data_intervals": set(), "masks": {}, "part": None, "refires": []}
+           "data_intervals": set(), "masks": {}, "part": None, "refires": [], "singles": [],
+           "singles_done": None}
     for line in open(path):
         words = line.split()
         if not words:
@@ -96,6 +97,12 @@ def parse(path):
             log["part"] = (words[1], set(words[2:]))
         elif kind == "inject_refire":
             log["refires"].append((int(words[1]), int(words[2]), float(words[3]), int(words[4])))
+        elif kind == "inject_single":
+            log["singles"].append({"target": int(words[1]), "bit": int(words[2]), "time": float(words[3]),
+                                   "settled": int(words[4]), "before": int(words[5]), "after": int(words[6]),
+                                   "back": float(words[7]), "links": int(words[8])})
+        elif kind == "inject_singles_done":
+            log["singles_done"] = float(words[1])
     return log
 
 
@@ -329,8 +336,74 @@ def expect(log, timeline, results):
         else:
             results.record("inject_kind", False, "unknown injection kind %s" % kind)
 
+    expect_singles(log, timeline, results, may)
     twiddle_marks(log, results)
     return bin_corrupt, poison, store_lost, must, may, events
+
+
+# SINGLE COPIES
+# The pointer registers of the FIFOs and the twiddle scrub slots hold their
+# state once. An upset there must be masked, or recovered from with the
+# damage marked: the interval running at dsp72 at the flip and the next one
+# may carry the corrupt mark, and then only their headers are compared, and
+# the links must be back in Run before the next flip. A slot upset may also
+# count table events in PARITY_FFT and mark frames within three frames.
+SINGLE_KINDS = ("fifo_pointer", "packet_pointer", "twiddle_slot")
+FIFO_REGISTERS = ("wr_bin", "wr_gray", "rd_bin", "rd_gray", "rd_ptr_to_wr.meta", "rd_ptr_to_wr.stable",
+                  "wr_ptr_to_rd.meta", "wr_ptr_to_rd.stable")
+PACKET_REGISTERS = ("wr_ptr", "wr_commit", "commit_gray", "wr_start_bin", "start_to_wr.meta", "start_to_wr.stable",
+                    "rd_ptr", "rd_start", "rd_commit", "start_gray", "fetch_ptr", "commit_to_rd.meta",
+                    "commit_to_rd.stable")
+SLOT_WINDOW_NS = 3 * FRAME_NS
+
+
+def single_register(kind, width, bit):
+    """Register name and bit of a flip from the tap's bit numbering."""
+    if kind == "fifo_pointer":
+        step = width // len(FIFO_REGISTERS)
+        return FIFO_REGISTERS[bit // step], bit % step
+    if kind == "packet_pointer":
+        step = width // len(PACKET_REGISTERS)
+        return PACKET_REGISTERS[bit // step], bit % step
+    k = (width - 36) // 2
+    if bit < 2:
+        return ("job", "job_rebuild")[bit], 0
+    if bit < 2 + k:
+        return "job_addr", bit - 2
+    if bit < 2 + 2 * k:
+        return "job_mirror", bit - 2 - k
+    return "job_data", bit - 2 - 2 * k
+
+
+def single_windows(log):
+    """Windows in which a slot upset may raise table events and frame marks."""
+    targets = log["targets"]
+    return [(s["time"], s["time"] + SLOT_WINDOW_NS) for s in log["singles"]
+            if s["target"] in targets and targets[s["target"]][0] == "twiddle_slot"]
+
+
+def expect_singles(log, timeline, results, may):
+    targets = log["targets"]
+    for flip in log["singles"]:
+        if flip["target"] not in targets:
+            results.record("single_flip", False, "flip of target %d, which the log does not list" % flip["target"])
+            continue
+        kind, width, depth, path = targets[flip["target"]]
+        register, bit = single_register(kind, width, flip["bit"])
+        index = timeline.at_time(flip["time"])
+        numbers = set()
+        if index is not None:
+            numbers = {timeline.intervals[i]["number"] for i in (index, index + 1) if i < len(timeline.intervals)}
+        may |= numbers
+        log["data_intervals"] |= numbers
+        results.record("single_flip", flip["links"] == 1, "%s %s bit %d at %.0f ns%s: both links in Run %.1f us "
+                       "later%s" % (group_name(path), register, bit, flip["time"],
+                                    " (FIFO empty)" if flip["settled"] and kind != "twiddle_slot" else "",
+                                    (flip["back"] - flip["time"]) / 1000.0, "" if flip["links"] else ", not by then"))
+    if log["singles"]:
+        results.record("single_flips_done", log["singles_done"] is not None,
+                       "%d single-copy flips, the list %s" % (len(log["singles"]), "ended" if log["singles_done"]
+                                                              else "did not reach its end"))
 
 
 def store_timing(log, injection, store, number, results):
@@ -352,7 +425,9 @@ def twiddle_marks(log, results):
     """Every frame mark from a twiddle table follows a double error of its channel."""
     doubles = [(int(i.detail[0]), i.time) for i in log["injections"] if i.kind == "twiddle_double"]
     marks = [(int(p[2][0]), p[1]) for p in log["pulses"] if p[0] == "twiddle_mark"]
-    stray = [m for m in marks if not any(c == m[0] and t < m[1] <= t + 3 * FRAME_NS for c, t in doubles)]
+    slots = single_windows(log)
+    stray = [m for m in marks if not any(c == m[0] and t < m[1] <= t + 3 * FRAME_NS for c, t in doubles)
+             and not any(start < m[1] <= end for start, end in slots)]
     results.record("inject_twiddle_marks", not stray, "%d twiddle frame marks for %d double errors, %d outside "
                    "their windows%s" % (len(marks), len(doubles), len(stray),
                                         ", first at %.0f ns" % stray[0][1] if stray else ""))
@@ -430,6 +505,12 @@ def match_pulses(log, results):
             results.record("inject_outcome", injection.match is not None, label + ": %s %s%s" % (
                 injection.pulse, "at %.0f ns" % injection.match if injection.match else "missing",
                 " (%s)" % injection.note if injection.note else ""))
+    log["optional"] = collections.Counter()
+    for start, end in single_windows(log):
+        for pulse in by_name.get("parity_fft", []):
+            if not pulse[2] and start < pulse[0] <= end:
+                pulse[2] = True
+                log["optional"]["parity_fft"] += 1
     for name, pulses in by_name.items():
         extra = [p[0] for p in pulses if not p[2]]
         results.record("inject_unexpected", not extra, "%d %s pulses without an injection%s" % (
@@ -468,6 +549,7 @@ def check_counters(log, results, by_name):
         else:
             seen = [p for name in names for p in by_name.get(name, []) if start < p[0] < end]
             expected = sum(1 for i in log["injections"] if i.pulse in names)
+            expected += sum(log.get("optional", {}).get(name, 0) for name in names)
         delta = after[address][0] - before[address][0]
         results.record("inject_counter", delta == expected == len(seen),
                        "%s rose by %d, %d pulses probed, %d expected" % (name, delta, len(seen), expected))
@@ -562,6 +644,7 @@ def check_kinds(log, results):
     used |= {targets[i.target][0] for i in log["injections"] if i.target in targets}
     used |= {targets[int(w[0])][0] for w in log["loads"] if int(w[0]) in targets}
     used |= {targets[h[0]][0] for h in log["held"] if h[0] in targets}
+    used |= {targets[s["target"]][0] for s in log["singles"] if s["target"] in targets}
     registered = {kind for kind, *_ in targets.values()}
     check_protected(log, results)
     if log["part"]:
@@ -584,7 +667,8 @@ def check_kinds(log, results):
 HERE = os.path.dirname(os.path.abspath(__file__))
 PROTECTED_LIST = os.path.join(HERE, "protected.txt")
 RTL_DIR = os.path.join(HERE, "..", "..", "rtl")
-ALWAYS_PROTECTED = ("tmr_group", "cdc_sync_voted", "pfb_tap_ram", "pfb_delay_ram", "dsp72_ram")
+ALWAYS_PROTECTED = ("tmr_group", "cdc_sync_voted", "pfb_tap_ram", "pfb_delay_ram", "dsp72_ram", "cdc_async_fifo",
+                    "packet_fifo")
 
 
 def read_protected(path=PROTECTED_LIST):
@@ -639,11 +723,12 @@ def check_protected(log, results, path=PROTECTED_LIST, root=RTL_DIR):
     targets = log["targets"]
     tapped = {(group_name(p), k) for k, w, d, p in targets.values()}
     groups = sorted(n for n, k in listed if k in ("tmr", "deskew"))
-    memories = sorted(n for n, k in listed if k not in ("tmr", "deskew", "load"))
+    memories = sorted(n for n, k in listed if k not in ("tmr", "deskew", "load") + SINGLE_KINDS)
+    singles = sorted(n for n, k in listed if k in SINGLE_KINDS)
 
     untapped = sorted("%s (%s)" % e for e in listed - tapped)
-    results.record("inject_kinds", not untapped, "%d groups and %d memories listed, %s" % (
-        len(groups), len(memories), "every one with a tap" if not untapped else
+    results.record("inject_kinds", not untapped, "%d groups, %d memories and %d single-copy pointer sets and slots "
+                   "listed, %s" % (len(groups), len(memories), len(singles), "every one with a tap" if not untapped else
         "%d without a tap: %s" % (len(untapped), ", ".join(untapped))))
 
     unlisted = sorted("%s (%s)" % e for e in tapped - listed if e[1] != "fifo")
@@ -660,6 +745,7 @@ def check_protected(log, results, path=PROTECTED_LIST, root=RTL_DIR):
         by_target = {t: (group_name(p), k) for t, (k, w, d, p) in targets.items()}
         reached = {by_target[t] for t, *_ in log["flips"] if t in by_target}
         reached |= {by_target[i.target] for i in log["injections"] if i.target in by_target}
+        reached |= {by_target[s["target"]] for s in log["singles"] if s["target"] in by_target}
         left = {k[1:] for k in log["part"][1] if k.startswith("-")}
         unreached = sorted("%s (%s)" % e for e in listed if e not in reached and e[1] not in left)
         results.record("inject_kinds", not unreached, "first part: %d of %d listed instances reached%s" % (
@@ -829,8 +915,16 @@ def summary(log):
                                "dsp72.u_record%s" % words[1]), [0, 0])
         row[0] += 1
         row[1] += int(words[6] == "1" and words[8] == "1" and int(words[11]) - int(words[10]) == 1)
-    print("fault campaign: %d register flips, %d memory injections, %d requests fired again" % (
-        len(log["flips"]), sum(1 for i in log["injections"] if i.kind != "tap_repair"), len(log["refires"])))
+    for flip in log["singles"]:
+        if flip["target"] not in log["targets"]:
+            continue
+        kind, width, depth, path = log["targets"][flip["target"]]
+        row = rows.setdefault(("single " + single_register(kind, width, flip["bit"])[0], group_name(path)), [0, 0])
+        row[0] += 1
+        row[1] += int(flip["links"] == 1)
+    print("fault campaign: %d register flips, %d memory injections, %d single-copy flips, %d requests fired again" % (
+        len(log["flips"]), sum(1 for i in log["injections"] if i.kind != "tap_repair"), len(log["singles"]),
+        len(log["refires"])))
     for (kind, name), (count, good) in rows.items():
         print("  %-22s %-40s %5d injected %5d as expected" % (kind, name, count, good))
 

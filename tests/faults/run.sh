@@ -2,8 +2,9 @@
 cd "$(dirname "$0")/../.."
 
 # The sample runs in CI beside the default scenario. --full flips every bit
-# and injects every listed word in two simulations, and flips registers
-# around the holds and resets in a third, outside CI, two at a time. The
+# and injects every listed word in two simulations, flips every pointer bit
+# of the FIFOs and every scrub slot bit in two more, and flips registers
+# around the holds and resets in a fifth, outside CI, three at a time. The
 # second call finds the build up to date.
 export BUILD=${BUILD:-build/faults/top} TIME_LIMIT=${TIME_LIMIT:-3000}
 if [ "$1" != "--full" ]; then
@@ -12,6 +13,6 @@ if [ "$1" != "--full" ]; then
 fi
 
 failed=0
-SCENARIOS="fault_full fault_full_2" bash tests/top/run.sh || failed=1
-SCENARIOS=fault_events bash tests/top/run.sh || failed=1
+SCENARIOS="fault_full fault_full_2 fault_full_3" bash tests/top/run.sh || failed=1
+SCENARIOS="fault_full_4 fault_events" bash tests/top/run.sh || failed=1
 exit $failed

@@ -1109,7 +1109,7 @@ def main():
     registers[0x0024] = 0x42
 
     segments, modes, tb_checks = parse_log(args.log)
-    if any(line.startswith("inject ") for line in open(args.log)):
+    if any(line.startswith(("inject ", "inject_single ")) for line in open(args.log)):
         sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "faults"))
         import check_faults
         check_faults.attach(checks, segments, args.log)

@@ -885,6 +885,82 @@
         $fwrite(log_fd, "inject_data_done %0.3f\n", $realtime);
     endtask
 
+    // SINGLE COPIES
+    // The pointers of every asynchronous and packet FIFO and the scrub slot
+    // of each coded twiddle table are held once. The design must mask an
+    // upset there or recover from it at its next restart. One bit at a time,
+    // and the next flip waits until both links are in Run again.
+    localparam real FAULT_SINGLE_GAP = 40000.0;
+
+    function automatic bit fault_single_kind(input string kind);
+        return kind == "fifo_pointer" || kind == "packet_pointer" || kind == "twiddle_slot";
+    endfunction
+
+    task automatic fault_single_flip(input int target, input int bit_index);
+        automatic int count_before = dut.control.corrections;
+        automatic int chosen;
+        automatic realtime start, settled;
+        fault_apply(target, 0, bit_index, 72'd0, chosen);
+        start = $realtime;
+        #(FAULT_SINGLE_GAP);
+        while (!(node_nom.is_running() && node_red.is_running()) && $realtime - start < 2000000.0)
+            #1000;
+        settled = $realtime;
+        $fwrite(log_fd, "inject_single %0d %0d %0.3f %0d %0d %0d %0.3f %0d\n", target, bit_index, start,
+                fault_registry::settled, count_before, dut.control.corrections, settled,
+                node_nom.is_running() && node_red.is_running());
+    endtask
+
+    // Part 0 takes one bit of each, part 1 every bit of the asynchronous
+    // FIFOs and the slots, part 2 every bit of the packet FIFOs.
+    task automatic fault_single_flips(input int part);
+        for (int i = 0; i < fault_registry::paths.size(); i++) begin
+            automatic string kind = fault_registry::kinds[i];
+            if (!fault_single_kind(kind) || (part == 1 && kind == "packet_pointer") ||
+                (part == 2 && kind != "packet_pointer"))
+                continue;
+            if (part == 0)
+                fault_single_flip(i, fault_draw(fault_registry::widths[i]));
+            else
+                for (int b = 0; b < fault_registry::widths[i]; b++)
+                    fault_single_flip(i, b);
+        end
+        $fwrite(log_fd, "inject_singles_done %0.3f\n", $realtime);
+        if ((intervals_started - 1) / 8 > fault_last_long)
+            fault_last_long = (intervals_started - 1) / 8;
+    endtask
+
+    // THIRD AND FOURTH PARTS OF THE FULL RUN
+    task automatic fault_campaign_3(input int part);
+        open_log();
+        $fwrite(log_fd, "segment 0 0.000 ext\n");
+        fault_random = 20265 + part;
+        fault_count_samples();
+        #1000;
+        fault_targets();
+        ext_reset_n = 1'b1;
+        node_nom.enabled = 1'b1;
+        node_red.enabled = 1'b1;
+        wait_links("links_run_0");
+        timecodes_on = 1'b1;
+        configure();
+        fault_probes();
+        fault_counters("before");
+        start_adc();
+        wait_trained(0);
+        wait_intervals(2, 3000000.0);
+        $fwrite(log_fd, "inject_part %s %s\n", part == 1 ? "third" : "fourth",
+                part == 1 ? "fifo_pointer twiddle_slot" : "packet_pointer");
+        fault_single_flips(part);
+        $fwrite(log_fd, "inject_flips_done %0.3f 0\n", $realtime);
+        wait_intervals(8 * fault_last_long + 18 - intervals_started, 40000000.0);
+        fault_counters("after");
+        $fwrite(log_fd, "inject_end %0.3f %0d %0d\n", $realtime, dut.control.corrections, dut.ms_count);
+        check("node_errors", node_nom.credit_errors == 0 && node_red.credit_errors == 0,
+              $sformatf("credit errors %0d %0d", node_nom.credit_errors, node_red.credit_errors));
+        finish_run();
+    endtask
+
     // SECOND PART OF THE FULL RUN
     // The flips left in held copies, the load flops and the data-bit doubles
     // of the full run have a simulation of their own, because together with
@@ -952,7 +1028,7 @@
 
         // The held copies and load flops of the full run are in its second part.
         if (full)
-            $fwrite(log_fd, "inject_part first -load\n");
+            $fwrite(log_fd, "inject_part first -load -fifo_pointer -packet_pointer -twiddle_slot\n");
 
         // register flips and memory errors side by side
         fork
@@ -965,8 +1041,10 @@
             end
             begin
                 fault_memory_errors(full);
-                if (!full)
+                if (!full) begin
                     fault_data_doubles(1'b0);
+                    fault_single_flips(0);
+                end
             end
         join
 
