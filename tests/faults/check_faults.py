@@ -351,9 +351,9 @@ def expect(log, timeline, results):
 SINGLE_KINDS = ("fifo_pointer", "packet_pointer", "twiddle_slot")
 FIFO_REGISTERS = ("wr_bin", "wr_gray", "rd_bin", "rd_gray", "rd_ptr_to_wr.meta", "rd_ptr_to_wr.stable",
                   "wr_ptr_to_rd.meta", "wr_ptr_to_rd.stable")
-PACKET_REGISTERS = ("wr_ptr", "wr_commit", "commit_gray", "wr_start_bin", "start_to_wr.meta", "start_to_wr.stable",
-                    "rd_ptr", "rd_start", "rd_commit", "start_gray", "fetch_ptr", "commit_to_rd.meta",
-                    "commit_to_rd.stable")
+PACKET_REGISTERS = ("wr_ptr", "wr_commit", "commit_bin", "commit_gray", "wr_start_bin", "start_to_wr.meta",
+                    "start_to_wr.stable", "rd_ptr", "rd_start", "rd_commit", "start_bin", "start_gray", "fetch_ptr",
+                    "commit_to_rd.meta", "commit_to_rd.stable", "rd_start_parity")
 SLOT_WINDOW_NS = 3 * FRAME_NS
 
 
@@ -363,7 +363,7 @@ def single_register(kind, width, bit):
         step = width // len(FIFO_REGISTERS)
         return FIFO_REGISTERS[bit // step], bit % step
     if kind == "packet_pointer":
-        step = width // len(PACKET_REGISTERS)
+        step = (width - 1) // (len(PACKET_REGISTERS) - 1)
         return PACKET_REGISTERS[bit // step], bit % step
     k = (width - 36) // 2
     if bit < 2:

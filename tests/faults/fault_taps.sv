@@ -425,13 +425,14 @@ module fault_pointer_tap #(parameter ADDR = 4) (input wire wr_clk, input wire rd
 endmodule
 
 // PACKET FIFO POINTERS
-// Bit b of the target is bit b % (ADDR + 1) of register b / (ADDR + 1):
-// six on the write side, then seven on the read side.
+// Bit b of the target is bit b % (ADDR + 1) of register b / (ADDR + 1),
+// seven on the write side and then eight on the read side in the order of
+// the names below. The last bit is the parity bit of the release pointer.
 module fault_packet_pointer_tap #(parameter ADDR = 14) (input wire wr_clk, input wire rd_clk);
     localparam STEP = ADDR + 1;
     int id;
 
-    initial id = fault_registry::add($sformatf("%m"), "packet_pointer", 13 * STEP, 1);
+    initial id = fault_registry::add($sformatf("%m"), "packet_pointer", 15 * STEP + 1, 1);
 
     function automatic bit settled_empty();
         return packet_fifo.wr_ptr == packet_fifo.wr_commit && packet_fifo.rd_start == packet_fifo.rd_ptr &&
@@ -444,17 +445,20 @@ module fault_packet_pointer_tap #(parameter ADDR = 14) (input wire wr_clk, input
         case (b / STEP)
             0:  packet_fifo.wr_ptr[i]              = ~packet_fifo.wr_ptr[i];
             1:  packet_fifo.wr_commit[i]           = ~packet_fifo.wr_commit[i];
-            2:  packet_fifo.commit_gray[i]         = ~packet_fifo.commit_gray[i];
-            3:  packet_fifo.wr_start_bin[i]        = ~packet_fifo.wr_start_bin[i];
-            4:  packet_fifo.start_to_wr.meta[i]    = ~packet_fifo.start_to_wr.meta[i];
-            5:  packet_fifo.start_to_wr.stable[i]  = ~packet_fifo.start_to_wr.stable[i];
-            6:  packet_fifo.rd_ptr[i]              = ~packet_fifo.rd_ptr[i];
-            7:  packet_fifo.rd_start[i]            = ~packet_fifo.rd_start[i];
-            8:  packet_fifo.rd_commit[i]           = ~packet_fifo.rd_commit[i];
-            9:  packet_fifo.start_gray[i]          = ~packet_fifo.start_gray[i];
-            10: packet_fifo.fetch_ptr[i]           = ~packet_fifo.fetch_ptr[i];
-            11: packet_fifo.commit_to_rd.meta[i]   = ~packet_fifo.commit_to_rd.meta[i];
-            default: packet_fifo.commit_to_rd.stable[i] = ~packet_fifo.commit_to_rd.stable[i];
+            2:  packet_fifo.commit_bin[i]          = ~packet_fifo.commit_bin[i];
+            3:  packet_fifo.commit_gray[i]         = ~packet_fifo.commit_gray[i];
+            4:  packet_fifo.wr_start_bin[i]        = ~packet_fifo.wr_start_bin[i];
+            5:  packet_fifo.start_to_wr.meta[i]    = ~packet_fifo.start_to_wr.meta[i];
+            6:  packet_fifo.start_to_wr.stable[i]  = ~packet_fifo.start_to_wr.stable[i];
+            7:  packet_fifo.rd_ptr[i]              = ~packet_fifo.rd_ptr[i];
+            8:  packet_fifo.rd_start[i]            = ~packet_fifo.rd_start[i];
+            9:  packet_fifo.rd_commit[i]           = ~packet_fifo.rd_commit[i];
+            10: packet_fifo.start_bin[i]           = ~packet_fifo.start_bin[i];
+            11: packet_fifo.start_gray[i]          = ~packet_fifo.start_gray[i];
+            12: packet_fifo.fetch_ptr[i]           = ~packet_fifo.fetch_ptr[i];
+            13: packet_fifo.commit_to_rd.meta[i]   = ~packet_fifo.commit_to_rd.meta[i];
+            14: packet_fifo.commit_to_rd.stable[i] = ~packet_fifo.commit_to_rd.stable[i];
+            default: packet_fifo.rd_start_parity   = ~packet_fifo.rd_start_parity;
         endcase
     endtask
 
@@ -463,7 +467,7 @@ module fault_packet_pointer_tap #(parameter ADDR = 14) (input wire wr_clk, input
     always @(fault_registry::fire)
         if (fault_registry::wake(id, last_serial)) begin
             automatic int b          = fault_registry::bit_index;
-            automatic bit write_side = b / STEP < 6;
+            automatic bit write_side = b / STEP < 7;
             automatic bit wait_empty = fault_registry::address == 1;
             automatic int edges      = 0;
             do begin

@@ -4,7 +4,7 @@ module tb_packet_upset;
 
     localparam ADDR  = 6;
     localparam STEP  = ADDR + 1;
-    localparam NAMES = 16;
+    localparam NAMES = 19;
 
     // CLOCKS
     real half_a = 6.95;
@@ -89,11 +89,17 @@ module tb_packet_upset;
     // READER
     // Bytes are taken as the link manager takes them, the packet released
     // after its last byte and the port rewound when flushed. A packet is
-    // checked whole: length, pattern and sum.
+    // checked whole: length, pattern and sum. From the end of an upset's
+    // recovery window on, a packet begun before it may arrive broken or not
+    // at all, since an upset spoils the packets in flight, but every packet
+    // begun after it must arrive whole, once and in order, the first of them
+    // before any broken one, and none may come back.
     reg     clean = 1'b0;
     integer clean_first = -1;                    // first packet begun in the clean phase
     integer clean_packets = 0;
     integer err_order = 0, err_repeat = 0, err_lost = 0, err_broken = 0;
+    integer spoiled = 0;                         // broken packets begun before the window ended
+    reg     seen_new = 1'b0;                     // a packet begun in the clean phase was read
     integer last_number = -1, highest = -1, packets = 0;
     integer got = 0;
     reg [7:0] bytes [0:63];
@@ -123,10 +129,15 @@ module tb_packet_upset;
                 if (broken && $test$plusargs("debug"))
                     $display("broken at %0t: got %0d number %0d len %0d sum %0d clean %0d last %0d", $time, got, number, bytes[2], check_sum, clean, last_number);
                 if (clean) begin
-                    if (broken) err_broken = err_broken + 1;
-                    else if (clean_packets == 0) begin
+                    if (broken) begin
+                        if (seen_new) err_broken = err_broken + 1;
+                        else spoiled = spoiled + 1;
+                    end else if (number < clean_first) begin
                         if (number <= highest) err_repeat = err_repeat + 1;
-                        if (number > clean_first) err_lost = err_lost + 1;
+                        if (seen_new) err_order = err_order + 1;
+                    end else if (!seen_new) begin
+                        if (number != clean_first) err_lost = err_lost + 1;
+                        seen_new = 1'b1;
                     end else if (number != last_number + 1) begin
                         err_order = err_order + 1;
                     end
@@ -149,52 +160,58 @@ module tb_packet_upset;
         case (name)
             0:  register_name = "wr_ptr";
             1:  register_name = "wr_commit";
-            2:  register_name = "commit_gray";
-            3:  register_name = "wr_start_bin";
-            4:  register_name = "start_to_wr.meta";
-            5:  register_name = "start_to_wr.stable";
-            6:  register_name = "rd_ptr";
-            7:  register_name = "rd_start";
-            8:  register_name = "rd_commit";
-            9:  register_name = "start_gray";
-            10: register_name = "fetch_ptr";
-            11: register_name = "commit_to_rd.meta";
-            12: register_name = "commit_to_rd.stable";
-            13: register_name = "queue_head";
-            14: register_name = "queue_tail";
+            2:  register_name = "commit_bin";
+            3:  register_name = "commit_gray";
+            4:  register_name = "wr_start_bin";
+            5:  register_name = "start_to_wr.meta";
+            6:  register_name = "start_to_wr.stable";
+            7:  register_name = "rd_ptr";
+            8:  register_name = "rd_start";
+            9:  register_name = "rd_start_parity";
+            10: register_name = "rd_commit";
+            11: register_name = "start_bin";
+            12: register_name = "start_gray";
+            13: register_name = "fetch_ptr";
+            14: register_name = "commit_to_rd.meta";
+            15: register_name = "commit_to_rd.stable";
+            16: register_name = "queue_head";
+            17: register_name = "queue_tail";
             default: register_name = "queue_count";
         endcase
     endfunction
 
     function integer register_width;
         input integer name;
-        register_width = name < 13 ? STEP : name == 15 ? 3 : 2;
+        register_width = name == 9 ? 1 : name < 16 ? STEP : name == 18 ? 3 : 2;
     endfunction
 
     task flip;
         input integer name;
         input integer b;
         begin
-            if (name < 6) @(negedge clk_a);
+            if (name < 7) @(negedge clk_a);
             else @(negedge clk_b);
             #(0.2 * (half_a < half_b ? half_a : half_b));
             if (!$test$plusargs("no_flip"))
             case (name)
                 0:  fifo.wr_ptr[b]              = ~fifo.wr_ptr[b];
                 1:  fifo.wr_commit[b]           = ~fifo.wr_commit[b];
-                2:  fifo.commit_gray[b]         = ~fifo.commit_gray[b];
-                3:  fifo.wr_start_bin[b]        = ~fifo.wr_start_bin[b];
-                4:  fifo.start_to_wr.meta[b]    = ~fifo.start_to_wr.meta[b];
-                5:  fifo.start_to_wr.stable[b]  = ~fifo.start_to_wr.stable[b];
-                6:  fifo.rd_ptr[b]              = ~fifo.rd_ptr[b];
-                7:  fifo.rd_start[b]            = ~fifo.rd_start[b];
-                8:  fifo.rd_commit[b]           = ~fifo.rd_commit[b];
-                9:  fifo.start_gray[b]          = ~fifo.start_gray[b];
-                10: fifo.fetch_ptr[b]           = ~fifo.fetch_ptr[b];
-                11: fifo.commit_to_rd.meta[b]   = ~fifo.commit_to_rd.meta[b];
-                12: fifo.commit_to_rd.stable[b] = ~fifo.commit_to_rd.stable[b];
-                13: fifo.queue_head[b]          = ~fifo.queue_head[b];
-                14: fifo.queue_tail[b]          = ~fifo.queue_tail[b];
+                2:  fifo.commit_bin[b]          = ~fifo.commit_bin[b];
+                3:  fifo.commit_gray[b]         = ~fifo.commit_gray[b];
+                4:  fifo.wr_start_bin[b]        = ~fifo.wr_start_bin[b];
+                5:  fifo.start_to_wr.meta[b]    = ~fifo.start_to_wr.meta[b];
+                6:  fifo.start_to_wr.stable[b]  = ~fifo.start_to_wr.stable[b];
+                7:  fifo.rd_ptr[b]              = ~fifo.rd_ptr[b];
+                8:  fifo.rd_start[b]            = ~fifo.rd_start[b];
+                9:  fifo.rd_start_parity        = ~fifo.rd_start_parity;
+                10: fifo.rd_commit[b]           = ~fifo.rd_commit[b];
+                11: fifo.start_bin[b]           = ~fifo.start_bin[b];
+                12: fifo.start_gray[b]          = ~fifo.start_gray[b];
+                13: fifo.fetch_ptr[b]           = ~fifo.fetch_ptr[b];
+                14: fifo.commit_to_rd.meta[b]   = ~fifo.commit_to_rd.meta[b];
+                15: fifo.commit_to_rd.stable[b] = ~fifo.commit_to_rd.stable[b];
+                16: fifo.queue_head[b]          = ~fifo.queue_head[b];
+                17: fifo.queue_tail[b]          = ~fifo.queue_tail[b];
                 default: fifo.queue_count[b]    = ~fifo.queue_count[b];
             endcase
         end
@@ -236,6 +253,8 @@ module tb_packet_upset;
             @(posedge clk_a);
             #0.01;
             err_order = 0; err_repeat = 0; err_lost = 0; err_broken = 0;
+            spoiled = 0;
+            seen_new = 1'b0;
             clean_first = started + (length != 0);
             clean_packets = 0;
             clean = 1'b1;
@@ -266,7 +285,7 @@ module tb_packet_upset;
     // PHASES
     // Each phase flips every bit of every register once, in a random order.
     integer phase, item, name, b, items, pick, tmp;
-    integer order [0:NAMES*STEP-1];
+    integer order [0:NAMES*STEP];
 
     initial begin
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -295,7 +314,7 @@ module tb_packet_upset;
             items = 0;
             for (name = 0; name < NAMES; name = name + 1)
                 for (b = 0; b < register_width(name); b = b + 1) begin
-                    order[items] = name * 16 + b;
+                    order[items] = name * 32 + b;
                     items = items + 1;
                 end
             for (item = items - 1; item > 0; item = item - 1) begin
@@ -303,7 +322,7 @@ module tb_packet_upset;
                 tmp = order[item]; order[item] = order[pick]; order[pick] = tmp;
             end
             for (item = 0; item < items; item = item + 1)
-                upset(order[item] / 16, order[item] % 16, (item + phase) % 3);
+                upset(order[item] / 32, order[item] % 32, (item + phase) % 3);
         end
 
         for (name = 0; name < NAMES; name = name + 1) begin
