@@ -11,7 +11,7 @@ import fft_reference as ref  # noqa: E402
 FULL = 1 << 17
 INJECT_READ = 1024 + 16             # accepted words from a stage 1 write to its read, with margin
 TABLE_WORDS = {1: 512, 2: 128}      # twiddle units with coded tables
-SLOT_WAITS = ("now", "rebuild", "write")     # scrub slot upset at once, or once a rebuild or a write waits
+SLOT_BITS = {1: 23, 2: 19}          # scrub slot copies {job, rebuild, address, mirror, quiet}
 
 
 def twiddle_mask(unit, address, double):
@@ -99,9 +99,10 @@ class Writer:
                     if at == p:
                         assert 0 <= address < TABLE_WORDS[unit]
                         words.append(("T", unit, address, twiddle_mask(unit, address, double)))
-                for at, unit, register, when, mask in frame.get("slot", ()):
+                for at, unit, target, bit, when in list(frame.get("upset", ())) + list(frame.get("slot", ())):
                     if at == p:
-                        words.append(("S", unit, register, when, mask))
+                        assert bit < (41 if target in ("code", "mirror") else SLOT_BITS[unit])
+                        words.append(("U", unit, target, bit, when))
                 words.append((gap(style, rng), int(p == 0), int(x[p]), corrupt, tap, inject, shift))
             frame["samples"] = x
             frame["start"] = len(words) - length
@@ -110,8 +111,8 @@ class Writer:
             if w[0] == "T":
                 self.stimulus.write(f"T {w[1]} {w[2]} 0x{w[3]:011X}\n")
                 continue
-            if w[0] == "S":
-                self.stimulus.write(f"S {w[1]} {w[2]} {SLOT_WAITS.index(w[3])} 0x{w[4]:X}\n")
+            if w[0] == "U":
+                self.stimulus.write(f"U {w[1]} {w[2]} {w[3]} {w[4]}\n")
                 continue
             g, fs, data, corrupt, tap, inject, shift = w
             if inject == 2 and g == 0:
@@ -141,9 +142,19 @@ class Writer:
                     doubles += 1
                     maybe |= {f - 1, f, f + 1}
 
-        # A slot upset must be masked, or leave frames that differ from the
-        # model only where they carry the mark, and only up to two frames after
-        # its own. It may count up to two table events.
+        # A slot copy upset is outvoted. An upset code word is written with its
+        # error, which the next read of the word finds and corrects. An error in
+        # the mirror of a waiting rebuild is corrected on the way into the
+        # rebuilt word and found again at the mirror's next read.
+        for frame in frames:
+            for _, _, target, _, when in frame.get("upset", ()):
+                if (target == "code" and when == "write") or target == "mirror":
+                    parity += 1
+
+        # A slot upset of the slot vector set is judged from the outside only:
+        # the frames from the one before it to the second after it must equal
+        # the model or carry the mark, every later frame must be clean, and it
+        # may count up to two table events.
         slot = set()
         slack = 0
         for f, frame in enumerate(frames):
@@ -187,40 +198,43 @@ class Writer:
 
 def slot_vectors(writer, rng):
     """Upsets of the scrub slot of the B = 2,048 unit (1) and the B = 512
-    unit (2), each in a segment of its own at full rate. The first of each
-    unit comes before any table word of the unit has been repaired, so the
-    slot holds its values from configuration. The tables are put back after
-    each segment (C), so that a word left wrong by one case does not spoil
-    the next."""
+    unit (2), one case per segment at full rate. The first case of each
+    unit comes before any of its table words has been repaired, so the slot
+    holds its state from configuration. The tables are put back between
+    cases (C), so that a word left wrong by one case does not spoil the next.
+    Each case names a register and the moment of the upset, and the bit is
+    placed in one copy of the slot's control (a, b, c) or in its code word.
+    Control bits from the low end are quiet 0..2, mirror, address, rebuild
+    and job."""
+    def control(unit, register, index=0):
+        k = 9 if unit == 1 else 7
+        return {"job": 2 * k + 4, "job_rebuild": 2 * k + 3, "job_addr": k + 3 + index,
+                "job_mirror": 3 + index}[register]
+
     cases = [
-        [(100, 1, "job", "now", 0x1)],
-        [(900, 2, "job", "now", 0x1)],
-        "double", [(1, 1, "job_addr", "rebuild", 0x8)],
-        "double", [(1, 1, "job_mirror", "rebuild", 0x10)],
-        "double", [(1, 1, "job_data", "rebuild", 1 << 20)],
-        "single", [(1, 1, "job_data", "write", 1 << 20)],
-        "single", [(1, 1, "job_addr", "write", 0x2)],
-        "single", [(1, 1, "job_rebuild", "write", 0x1)],
-        "single", [(1, 2, "job_data", "write", 1 << 3)],
+        (None, (1, "a", control(1, "job"), "now")),
+        (None, (2, "b", control(2, "job"), "now")),
+        ("double", (1, "c", control(1, "job_addr", 3), "rebuild")),
+        ("double", (1, "a", control(1, "job_mirror", 4), "rebuild")),
+        ("double", (1, "code", 20, "rebuild")),
+        ("single", (1, "code", 20, "write")),
+        ("single", (1, "b", control(1, "job_addr", 1), "write")),
+        ("single", (1, "a", control(1, "job_rebuild"), "write")),
+        ("single", (2, "code", 3, "write")),
     ]
-    table_error = None
-    for case in cases:
-        if isinstance(case, str):
-            table_error = case
-            continue
-        if writer.frames:
+    for number, (table_error, (unit, target, bit, when)) in enumerate(cases):
+        if number:
             writer.stimulus.write("R 2\nC\n")
         frames = [{"kind": str(rng.choice(["full", "tone", "tones"])), "shift": 0x7FF} for _ in range(9)]
-        at, unit, _, _, _ = case[0]
+        at = 100 if unit == 1 else 900
         if table_error == "double":
             frames[2]["twiddle"] = [(400, unit, 300 if unit == 1 else 17, True)]
+            at = 401
         elif table_error == "single":
             frames[2]["twiddle"] = [(400, unit, 5, False)]
-        if table_error:
-            case = [(400 + at, *rest) for _, *rest in case]
-        frames[2]["slot"] = case
+            at = 401
+        frames[2]["slot"] = [(at, unit, target, bit, when)]
         writer.segment(rng, frames, "none", idle=150)
-        table_error = None
     writer.stimulus.write("E\n")
 
 
@@ -305,6 +319,28 @@ def main():
             frames[11]["twiddle"] = [(2047, 2, 127, False)]
             frames[13]["twiddle"] = [(10, 2, 17, True)]
             frames[15]["twiddle"] = [(1200, 1, 256, True)]
+            writer.segment(rng, frames, "none", idle=150)
+            stimulus.write("R 2\n")
+
+            # Scrub slot upsets at full rate: the job bit of an idle slot, the
+            # address, mirror and rebuild bits while a repair waits, and the
+            # slot's code word while a corrected, rebuilt or fixed word waits for
+            # its write, and a data bit of the mirror that a rebuild waits for.
+            # Bits of the copies from the low end are quiet 0..2,
+            # mirror, address, rebuild and job.
+            frames = [{"kind": str(rng.choice(["full", "tone", "tones"])), "shift": 0x7FF} for _ in range(14)]
+            frames[1]["upset"] = [(200, 1, "a", 22, "now"), (1200, 2, "b", 18, "now"), (1300, 2, "c", 1, "now")]
+            frames[2]["upset"] = [(400, 2, "code", 5, "now")]
+            frames[3]["twiddle"] = [(300, 1, 0, False)]
+            frames[3]["upset"] = [(301, 1, "code", 20, "write")]
+            frames[5]["twiddle"] = [(300, 1, 0, False), (900, 2, 0, False)]
+            frames[5]["upset"] = [(301, 1, "c", 12, "write"), (901, 2, "a", 10, "write"), (902, 2, "code", 38, "write")]
+            frames[7]["twiddle"] = [(100, 1, 300, True)]
+            frames[7]["upset"] = [(101, 1, "a", 3, "rebuild"), (102, 1, "b", 21, "rebuild"), (103, 1, "c", 20, "rebuild")]
+            frames[9]["twiddle"] = [(100, 1, 300, True)]
+            frames[9]["upset"] = [(101, 1, "mirror", 23, "rebuild"), (102, 1, "code", 7, "write")]
+            frames[11]["twiddle"] = [(600, 2, 0, True)]
+            frames[11]["upset"] = [(601, 2, "code", 30, "write")]
             writer.segment(rng, frames, "none", idle=150)
             stimulus.write("R 2\n")
 

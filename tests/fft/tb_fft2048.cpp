@@ -22,12 +22,11 @@ struct Event {
     int gap, frame_start, data, corrupt, tap, inject, shift;
     int unit, address;
     uint64_t mask;
-    std::string slot;
-    int when;
+    char target, when;                   // slot copy a, b, c, code word k or mirror word m; now, write or rebuild
 };
 
 // Mode 0 clean, 1 corrupt, 2 parity mark from some word on, 3 twiddle mark possible,
-// 4 after a scrub slot upset: equal to the model, or marked.
+// 4 near a slot upset of the slot vector set: equal to the model, or marked.
 struct Expect {
     char kind;
     int frame_start, bin, re, im, mode, tap;
@@ -37,7 +36,8 @@ struct Expect {
 static long passed = 0, failed = 0;
 static long parity_frames = 0, spoiled_runs = 0, saturated = 0, marked_words = 0;
 static long twiddle_errors = 0, twiddle_frames = 0, twiddle_marked = 0;
-static long slot_upsets = 0, slot_frames = 0, slot_differ = 0, slot_marked = 0;
+static long slot_upsets = 0, slot_edges = 0, code_upsets = 0, slot_pulses = 0;
+static long slot_frames = 0, slot_differ = 0, slot_marked = 0;
 
 static void check(bool ok, const char *what, long cycle, long word) {
     if (ok) {
@@ -71,10 +71,11 @@ int main(int argc, char **argv) {
             std::string mask;
             in >> e.unit >> e.address >> mask;
             e.mask = std::stoull(mask, nullptr, 16);
-        } else if (e.kind == 'S') {
-            std::string mask;
-            in >> e.unit >> e.slot >> e.when >> mask;
-            e.mask = std::stoull(mask, nullptr, 16);
+        } else if (e.kind == 'U') {
+            std::string target, when;
+            in >> e.unit >> target >> e.address >> when;
+            e.target = target == "code" ? 'k' : target == "mirror" ? 'm' : target[0];
+            e.when = when[0];
         }
         events.push_back(e);
     }
@@ -105,9 +106,69 @@ int main(int argc, char **argv) {
         top->eval();
         cycle++;
     };
+#ifdef TWIDDLE_ACCESS
+    // SCRUB SLOT UPSETS
+    // A waiting upset is applied between edges as soon as its unit's slot
+    // holds the job it names.
+    std::vector<Event> waiting;
+    auto *root = top->rootp;
+    auto slot_copy = [&](int unit, char copy) -> uint32_t & {
+        if (unit == 1)
+            return copy == 'a' ? root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__u_slot__DOT__tmr_a__DOT__state
+                 : copy == 'b' ? root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__u_slot__DOT__tmr_b__DOT__state
+                               : root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__u_slot__DOT__tmr_c__DOT__state;
+        return copy == 'a' ? root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__u_slot__DOT__tmr_a__DOT__state
+             : copy == 'b' ? root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__u_slot__DOT__tmr_b__DOT__state
+                           : root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__u_slot__DOT__tmr_c__DOT__state;
+    };
+    auto slot_code = [&](int unit) -> uint64_t & {
+        return unit == 1 ? root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job_code
+                         : root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job_code;
+    };
+    auto apply_upsets = [&]() {
+        bool changed = false, copies = false;
+        for (size_t i = 0; i < waiting.size();) {
+            const Event &e = waiting[i];
+            int k = e.unit == 1 ? 9 : 7;
+            uint32_t a = slot_copy(e.unit, 'a'), b = slot_copy(e.unit, 'b'), c = slot_copy(e.unit, 'c');
+            uint32_t vote = (a & b) | (a & c) | (b & c);
+            bool job = vote >> (2 * k + 4) & 1, rebuild = vote >> (2 * k + 3) & 1;
+            bool due = e.when == 'n' || (e.when == 'w' && job && !rebuild) || (e.when == 'r' && job && rebuild);
+            if (!due) {
+                i++;
+                continue;
+            }
+            if (e.target == 'k') {
+                slot_code(e.unit) ^= 1ull << e.address;
+                code_upsets++;
+            } else if (e.target == 'm') {
+                int mirror = vote >> 3 & ((1 << k) - 1);
+                if (e.unit == 1)
+                    root->fft2048__DOT__twiddle1__DOT__rom__DOT__g_code__DOT__words[mirror] ^= 1ull << e.address;
+                else
+                    root->fft2048__DOT__twiddle2__DOT__rom__DOT__g_code__DOT__words[mirror] ^= 1ull << e.address;
+                twiddle_errors++;
+            } else {
+                slot_copy(e.unit, e.target) ^= 1u << e.address;
+                slot_upsets++;
+                copies = true;
+            }
+            changed = true;
+            waiting.erase(waiting.begin() + i);
+        }
+        if (copies)
+            slot_edges++;
+        if (changed)
+            top->eval();
+    };
+#else
+    auto apply_upsets = [&]() {};
+#endif
+
     auto fall = [&]() {
         top->clk = 0;
         top->eval();
+        apply_upsets();
     };
 
     top->clk = 0;
@@ -127,14 +188,15 @@ int main(int argc, char **argv) {
     // table contents after configuration, put back by a C line of the vectors
     std::vector<uint64_t> table1(512), table2(128);
     for (int i = 0; i < 512; i++)
-        table1[i] = top->rootp->fft2048__DOT__twiddle1__DOT__rom__DOT__g_code__DOT__words[i];
+        table1[i] = root->fft2048__DOT__twiddle1__DOT__rom__DOT__g_code__DOT__words[i];
     for (int i = 0; i < 128; i++)
-        table2[i] = top->rootp->fft2048__DOT__twiddle2__DOT__rom__DOT__g_code__DOT__words[i];
+        table2[i] = root->fft2048__DOT__twiddle2__DOT__rom__DOT__g_code__DOT__words[i];
 #endif
 
     // segment state
     size_t expect_at = 0;
     long segment_words = 0, segment_parity = 0, segment_twiddle_marked = 0;
+    long segment_slot_differ = 0, segment_slot_marked = 0, segment_failed = 0;
     // An accepted word at internal index p releases output index p + 1, so
     // every odd-index word after the first index 2047 releases one output word.
     bool synced = false, releasing = false;
@@ -165,7 +227,7 @@ int main(int argc, char **argv) {
             slot_differ += frame_differs;
             slot_marked += frame_last_corrupt;
             segment_twiddle_marked += frame_last_corrupt;
-            check(!frame_differs || frame_last_corrupt, "frame after a slot upset differs from the model without a mark",
+            check(!frame_differs || frame_last_corrupt, "frame near a slot upset differs from the model without a mark",
                   cycle, segment_words);
         }
         frame_mode = -1;
@@ -173,53 +235,11 @@ int main(int argc, char **argv) {
         frame_seen_corrupt = frame_prev_corrupt = frame_last_corrupt = frame_differs = false;
     };
 
-    // SCRUB SLOT UPSETS
-    // Deposited between edges, at once or at the first falling edge at which
-    // a rebuild (when 1) or a write (when 2) waits in the slot.
-    bool slot_pending = false;
-    Event slot_event{};
-    long segment_slot_differ = 0, segment_slot_marked = 0, segment_failed = 0;
-
-    auto slot_apply = [&]() {
-        if (!slot_pending)
-            return;
-#ifdef SLOT_ACCESS
-        auto *root = top->rootp;
-        bool one = slot_event.unit == 1;
-        bool job = one ? root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job
-                       : root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job;
-        bool rebuild = one ? root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job_rebuild
-                           : root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job_rebuild;
-        if ((slot_event.when == 1 && !(job && rebuild)) || (slot_event.when == 2 && !(job && !rebuild)))
-            return;
-        const std::string &name = slot_event.slot;
-        uint64_t mask = slot_event.mask;
-        if (one) {
-            if (name == "job")              root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job ^= mask;
-            else if (name == "job_rebuild") root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job_rebuild ^= mask;
-            else if (name == "job_addr")    root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job_addr ^= mask;
-            else if (name == "job_mirror")  root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job_mirror ^= mask;
-            else if (name == "job_data")    root->fft2048__DOT__twiddle1__DOT__g_coded__DOT__job_data ^= mask;
-            else check(false, "unknown slot register", cycle, 0);
-        } else {
-            if (name == "job")              root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job ^= mask;
-            else if (name == "job_rebuild") root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job_rebuild ^= mask;
-            else if (name == "job_addr")    root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job_addr ^= mask;
-            else if (name == "job_mirror")  root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job_mirror ^= mask;
-            else if (name == "job_data")    root->fft2048__DOT__twiddle2__DOT__g_coded__DOT__job_data ^= mask;
-            else check(false, "unknown slot register", cycle, 0);
-        }
-        top->eval();
-        slot_upsets++;
-#else
-        check(false, "slot upset in the vectors, but the build has no slot access", cycle, 0);
-#endif
-        slot_pending = false;
-    };
-
     auto sample = [&]() {
         if (top->parity_error)
             segment_parity++;
+        if (top->tmr_corrected)
+            slot_pulses++;
         if (!top->out_valid)
             return;
         char text[256];
@@ -302,22 +322,18 @@ int main(int argc, char **argv) {
         std::snprintf(text, sizeof text, "segment parity pulses %ld, expected %ld to %ld", segment_parity, x.parity,
                       x.parity + x.slack);
         check(segment_parity >= x.parity && segment_parity <= x.parity + x.slack, text, cycle, segment_words);
-        check(!slot_pending, "slot upset never applied: no repair waited in its segment", cycle, segment_words);
-        slot_pending = false;
-        if (!slot_event.slot.empty()) {
-            std::printf("slot upset of %s in unit %d (%s): %ld frames after it differ from the model, %ld marked, "
-                        "%ld checks failed in the segment\n", slot_event.slot.c_str(), slot_event.unit,
-                        slot_event.when == 0 ? "at once" : slot_event.when == 1 ? "rebuild waiting" : "write waiting",
-                        slot_differ - segment_slot_differ, slot_marked - segment_slot_marked, failed - segment_failed);
-            slot_event.slot.clear();
+        if (x.slack > 0) {
+            std::printf("slot segment: %ld frames near the upset differ from the model, %ld marked, %ld checks failed "
+                        "in the segment\n", slot_differ - segment_slot_differ, slot_marked - segment_slot_marked,
+                        failed - segment_failed);
         }
         segment_slot_differ = slot_differ;
         segment_slot_marked = slot_marked;
         segment_failed = failed;
         std::snprintf(text, sizeof text, "segment frames with a twiddle mark %ld, for %ld double errors",
                       segment_twiddle_marked, x.doubles);
-        check(segment_twiddle_marked >= x.doubles && (x.slack > 0 || segment_twiddle_marked <= 3 * x.doubles), text,
-              cycle, segment_words);
+        check(segment_twiddle_marked >= x.doubles && (x.slack > 0 || segment_twiddle_marked <= 3 * x.doubles), text, cycle,
+              segment_words);
         check(!in_blob, "segment ends inside a spoiled frame", cycle, segment_words);
         segment_words = 0;
         segment_parity = 0;
@@ -346,7 +362,6 @@ int main(int argc, char **argv) {
                 tick();
                 sample();
                 fall();
-                slot_apply();
             }
             top->in_valid = 1;
             top->in_frame_start = e.frame_start;
@@ -366,7 +381,6 @@ int main(int argc, char **argv) {
             }
             sample();
             fall();
-            slot_apply();
             idle_inputs();
         } else if (e.kind == 'R') {
             end_segment();
@@ -375,7 +389,6 @@ int main(int argc, char **argv) {
                 idle_inputs();
                 tick();
                 fall();
-                slot_apply();
             }
             top->rst = 0;
             top->eval();
@@ -386,34 +399,9 @@ int main(int argc, char **argv) {
                 tick();
                 sample();
                 fall();
-                slot_apply();
             }
         } else if (e.kind == 'E') {
             end_segment();
-        } else if (e.kind == 'C') {
-#ifdef TWIDDLE_ACCESS
-            for (int i = 0; i < 512; i++)
-                top->rootp->fft2048__DOT__twiddle1__DOT__rom__DOT__g_code__DOT__words[i] = table1[i];
-            for (int i = 0; i < 128; i++)
-                top->rootp->fft2048__DOT__twiddle2__DOT__rom__DOT__g_code__DOT__words[i] = table2[i];
-#else
-            check(false, "table restore in the vectors, but the build has no table access", cycle, 0);
-#endif
-        } else if (e.kind == 'C') {
-#ifdef TWIDDLE_ACCESS
-            for (int i = 0; i < 512; i++)
-                top->rootp->fft2048__DOT__twiddle1__DOT__rom__DOT__g_code__DOT__words[i] = table1[i];
-            for (int i = 0; i < 128; i++)
-                top->rootp->fft2048__DOT__twiddle2__DOT__rom__DOT__g_code__DOT__words[i] = table2[i];
-#else
-            check(false, "table restore in the vectors, but the build has no table access", cycle, 0);
-#endif
-        } else if (e.kind == 'S') {
-            check(!slot_pending, "slot upset before the one before it was applied", cycle, segment_words);
-            slot_event = e;
-            slot_pending = true;
-            if (e.when == 0)
-                slot_apply();
         } else if (e.kind == 'T') {
             // Deposited between edges, so the next read of the word sees it
 #ifdef TWIDDLE_ACCESS
@@ -425,17 +413,42 @@ int main(int argc, char **argv) {
 #else
             check(false, "twiddle table error in the vectors, but the build has no table access", cycle, 0);
 #endif
+        } else if (e.kind == 'C') {
+#ifdef TWIDDLE_ACCESS
+            for (int i = 0; i < 512; i++)
+                root->fft2048__DOT__twiddle1__DOT__rom__DOT__g_code__DOT__words[i] = table1[i];
+            for (int i = 0; i < 128; i++)
+                root->fft2048__DOT__twiddle2__DOT__rom__DOT__g_code__DOT__words[i] = table2[i];
+#else
+            check(false, "table restore in the vectors, but the build has no table access", cycle, 0);
+#endif
+        } else if (e.kind == 'U') {
+#ifdef TWIDDLE_ACCESS
+            waiting.push_back(e);
+            apply_upsets();
+#else
+            check(false, "scrub slot upset in the vectors, but the build has no table access", cycle, 0);
+#endif
         }
     }
     check(expect_at == expects.size(), "expected entries left over", cycle, segment_words);
+#ifdef TWIDDLE_ACCESS
+    check(waiting.empty(), "scrub slot upset never applied", cycle, 0);
+#endif
+    // The upsets of slot copies between two edges are flagged once
+    char tally[96];
+    std::snprintf(tally, sizeof tally, "%ld slot disagreements flagged, %ld expected", slot_pulses, slot_edges);
+    check(slot_pulses == slot_edges, tally, cycle, 0);
 
     delete top;
     std::printf("%ld cycles, %ld words at full scale, %ld marked words, %ld parity-marked frames, %ld spoiled runs\n",
                 cycle, saturated, marked_words, parity_frames, spoiled_runs);
     std::printf("%ld twiddle errors, %ld of %ld frames in their windows marked\n", twiddle_errors, twiddle_marked,
                 twiddle_frames);
-    if (slot_upsets > 0)
-        std::printf("%ld slot upsets, %ld frames after them, %ld differing from the model, %ld marked\n", slot_upsets,
+    std::printf("%ld scrub slot copy upsets, %ld slot code word upsets, %ld disagreements flagged\n", slot_upsets,
+                code_upsets, slot_pulses);
+    if (slot_frames > 0)
+        std::printf("%ld frames near slot upsets of the slot vector set, %ld differing from the model, %ld marked\n",
                     slot_frames, slot_differ, slot_marked);
     std::printf("%ld passed, %ld failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
