@@ -365,14 +365,7 @@ def single_register(kind, width, bit):
     if kind == "packet_pointer":
         step = (width - 1) // (len(PACKET_REGISTERS) - 1)
         return PACKET_REGISTERS[bit // step], bit % step
-    k = (width - 36) // 2
-    if bit < 2:
-        return ("job", "job_rebuild")[bit], 0
-    if bit < 2 + k:
-        return "job_addr", bit - 2
-    if bit < 2 + 2 * k:
-        return "job_mirror", bit - 2 - k
-    return "job_data", bit - 2 - 2 * k
+    return "job_code", bit
 
 
 def single_windows(log):

@@ -484,27 +484,15 @@ module fault_packet_pointer_tap #(parameter ADDR = 14) (input wire wr_clk, input
 endmodule
 
 // TWIDDLE SCRUB SLOT
-// job, job_rebuild, job_addr, job_mirror and job_data of a coded table, in
-// that order from bit 0. Address 1 waits until a repair waits in the slot.
+// The code word of the slot of a coded table (job_code), which is a single
+// copy. The slot's control is a voted group with taps of its own. Address 1
+// waits until a write waits in the slot.
 module fault_slot_tap #(parameter K = 9) (input wire clk);
     generate
     if (K >= 7) begin : g_slot
         int id;
 
-        initial id = fault_registry::add($sformatf("%m"), "twiddle_slot", 2 + 2 * K + 34, 1);
-
-        task automatic flip(input int b);
-            if (b == 0)
-                fft_twiddle.g_coded.job = ~fft_twiddle.g_coded.job;
-            else if (b == 1)
-                fft_twiddle.g_coded.job_rebuild = ~fft_twiddle.g_coded.job_rebuild;
-            else if (b < 2 + K)
-                fft_twiddle.g_coded.job_addr[b - 2] = ~fft_twiddle.g_coded.job_addr[b - 2];
-            else if (b < 2 + 2 * K)
-                fft_twiddle.g_coded.job_mirror[b - 2 - K] = ~fft_twiddle.g_coded.job_mirror[b - 2 - K];
-            else
-                fft_twiddle.g_coded.job_data[b - 2 - 2 * K] = ~fft_twiddle.g_coded.job_data[b - 2 - 2 * K];
-        endtask
+        initial id = fault_registry::add($sformatf("%m"), "twiddle_slot", 41, 1);
 
         int last_serial = 0;
 
@@ -514,9 +502,11 @@ module fault_slot_tap #(parameter K = 9) (input wire clk);
                 do begin
                     @(negedge clk);
                     edges++;
-                end while (fault_registry::address == 1 && !fft_twiddle.g_coded.job && edges < 1000000);
+                end while (fault_registry::address == 1 && !(fft_twiddle.g_coded.job && !fft_twiddle.g_coded.job_rebuild)
+                           && edges < 1000000);
                 fault_registry::settled = fft_twiddle.g_coded.job;
-                flip(fault_registry::bit_index);
+                fft_twiddle.g_coded.job_code[fault_registry::bit_index] =
+                    ~fft_twiddle.g_coded.job_code[fault_registry::bit_index];
                 fault_registry::chosen = 0;
                 fault_registry::done   = fault_registry::serial;
                 #0;

@@ -896,10 +896,56 @@
         return kind == "fifo_pointer" || kind == "packet_pointer" || kind == "twiddle_slot";
     endfunction
 
+    // A restart of the capture FIFO loses the samples from the first one not
+    // read to the last one offered while the write side was closed. The
+    // front end takes that as a slip, which the checker models from the
+    // capture_slip lines, one per frame of the ADC's grid that the loss
+    // touches (white-box).
+    integer fault_slipped_frames = 0;
+    integer fault_capture_refused = 0;        // words offered to a closed capture FIFO
+
+    task automatic fault_capture_restart(input realtime length);
+        automatic realtime start = $realtime;
+        automatic longint offered = capture_words + fault_capture_refused;
+        automatic longint first = -1, last = -1;
+        automatic bit     closed = 1'b0;
+        while ($realtime - start < length) begin
+            @(posedge dut.adc_clk_buf);
+            if (dut.capture_fifo.rd_reset && first < 0)
+                first = words_read + words_lost;
+            if (dut.capture_valid) begin
+                if (dut.capture_ready && closed && last < 0)
+                    last = offered - 1;
+                closed = closed || dut.capture_fifo.wr_reset;
+                offered = offered + 1;
+                if (!dut.capture_ready)
+                    fault_capture_refused = fault_capture_refused + 1;
+            end
+        end
+        if (first >= 0 && last >= first) begin
+            words_lost = words_lost + int'(last - first + 1);
+            for (longint frame = first / 2048; frame <= last / 2048; frame++) begin
+                $fwrite(log_fd, "capture_slip lost %0d %0.3f\n", frame == first / 2048 ? first : frame * 2048,
+                        $realtime);
+                $fwrite(log_fd, "window_frames corrupt %0d %0d\n", frame - fault_slipped_frames,
+                        frame - fault_slipped_frames);
+                $fwrite(log_fd, "window_frames_may corrupt %0d %0d\n", frame - fault_slipped_frames - 2,
+                        frame - fault_slipped_frames + 7);
+                fault_slipped_frames = fault_slipped_frames + 1;
+            end
+        end
+        $fwrite(log_fd, "inject_capture_restart %0.3f %0d %0d\n", start, first, last);
+    endtask
+
     task automatic fault_single_flip(input int target, input int bit_index);
         automatic int count_before = dut.control.corrections;
         automatic int chosen;
         automatic realtime start, settled;
+        automatic bit capture = fault_has(fault_registry::paths[target], "capture_fifo");
+        if (capture)
+            fork
+                fault_capture_restart(FAULT_SINGLE_GAP);
+            join_none
         fault_apply(target, 0, bit_index, 72'd0, chosen);
         start = $realtime;
         #(FAULT_SINGLE_GAP);
