@@ -22,7 +22,7 @@ module tb_pointer_upset;
     integer seed = 1;
     integer passed = 0;
     integer failed = 0;
-    integer recovery = 32;                       // slower-clock cycles from an upset to correct operation
+    integer recovery = 40;                       // slower-clock periods from an upset to correct operation (FIFO note)
 
 
     // FIFO
@@ -209,7 +209,7 @@ module tb_pointer_upset;
 
     initial begin
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
-        if (!$value$plusargs("recovery=%d", recovery)) recovery = 32;
+        if (!$value$plusargs("recovery=%d", recovery)) recovery = 40;
         for (name = 0; name < NAMES; name = name + 1) per_name_failed[name] = 0;
         repeat (4) @(posedge clk_b);
         rst_a <= 1'b0;

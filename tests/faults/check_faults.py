@@ -524,8 +524,17 @@ def check_plan(log, results):
                     and (earlier.match is None or earlier.match > later.time):
                 overlaps.append("%s %s word %d at %.0f ns on the %s of %.0f ns" % (
                     later.kind, later.group, later.address, later.time, earlier.kind, earlier.time))
+    # The front end reports a bad tap word once until it is written, and the
+    # campaign never writes one, so a tap word takes one double error a run.
+    doubles = sorted((i for i in log["injections"] if i.kind == "tap_double"), key=lambda i: i.time)
+    for k, later in enumerate(doubles):
+        for earlier in doubles[:k]:
+            if (earlier.target, earlier.address) == (later.target, later.address):
+                overlaps.append("tap_double %s word %d at %.0f ns after the one of %.0f ns" % (
+                    later.group, later.address, later.time, earlier.time))
     results.record("inject_plan", not overlaps, "%d SECDED injections, %d onto a word with an error not yet "
-                   "found%s" % (len(injections), len(overlaps), ": " + "; ".join(overlaps) if overlaps else ""))
+                   "found or a tap word already reported%s" % (len(injections) + len(doubles), len(overlaps),
+                                                              ": " + "; ".join(overlaps) if overlaps else ""))
 
 
 def check_counters(log, results, by_name):

@@ -826,7 +826,9 @@
     // Each tap word gets an interval of its own, like the code-bit doubles.
     // The store words go into the full run only.
     task automatic fault_data_doubles(input bit full);
-        automatic int tap_words [4] = '{1, 1023, 2046, -1};
+        // Other words than the code-bit doubles', because the front end reports
+        // a bad word once until it is written, and the campaign never writes it.
+        automatic int tap_words [4] = '{3, 1020, 2044, -1};
         automatic int pick = fault_draw(8);
         automatic int pick_2;
 
