@@ -41,6 +41,20 @@ upset tb_fifo_upset_full -DREGISTERED_UNIT -P tb_fifo_upset.REGISTERED_FULL=1
 upset tb_fifo_upset_voted -DVOTED_UNIT -P tb_fifo_upset.VOTED=1 -P tb_fifo_upset.ADDR=1
 upset tb_fifo_upset_voted8 -DVOTED_UNIT -P tb_fifo_upset.VOTED=1 -P tb_fifo_upset.ADDR=3
 
-for log in tb_cdc tb_cdc_full tb_cdc_voted tb_sync_voted tb_fifo_upset tb_fifo_upset_full tb_fifo_upset_voted tb_fifo_upset_voted8; do
-    grep -qE '^[0-9]+ passed, 0 failed$' "$out/$log.log" || exit 1
+# pointer upsets against the recovery bound, with both forms of the full flag
+for full in 0 1; do
+    rm -f "$out/tb_pointer_upset_$full.vvp"
+    iverilog -g2005 -Wall -Wno-timescale -P tb_pointer_upset.REGISTERED_FULL=$full -o "$out/tb_pointer_upset_$full.vvp" \
+        -s tb_pointer_upset "$here/tb_pointer_upset.v" "$root"/rtl/cdc/*.v "$root/rtl/ctrl/tmr_copy.v" \
+        "$root/rtl/ctrl/tmr_group.v"
+    vvp -n "$out/tb_pointer_upset_$full.vvp" +seed=${SEED:-7} > "$out/tb_pointer_upset_$full.log" 2>&1
+    echo "tb_pointer_upset_$full:"
+    grep -v '\$finish' "$out/tb_pointer_upset_$full.log"
 done
+
+status=0
+for log in tb_cdc tb_cdc_full tb_cdc_voted tb_sync_voted tb_fifo_upset tb_fifo_upset_full tb_fifo_upset_voted \
+        tb_fifo_upset_voted8 tb_pointer_upset_0 tb_pointer_upset_1; do
+    grep -qE '^[0-9]+ passed, 0 failed$' "$out/$log.log" || status=1
+done
+exit $status

@@ -99,7 +99,7 @@ class Writer:
                     if at == p:
                         assert 0 <= address < TABLE_WORDS[unit]
                         words.append(("T", unit, address, twiddle_mask(unit, address, double)))
-                for at, unit, target, bit, when in frame.get("upset", ()):
+                for at, unit, target, bit, when in list(frame.get("upset", ())) + list(frame.get("slot", ())):
                     if at == p:
                         assert bit < (41 if target in ("code", "mirror") else SLOT_BITS[unit])
                         words.append(("U", unit, target, bit, when))
@@ -151,6 +151,18 @@ class Writer:
                 if (target == "code" and when == "write") or target == "mirror":
                     parity += 1
 
+        # A slot upset of the slot vector set is judged from the outside only:
+        # the frames from the one before it to the second after it must equal
+        # the model or carry the mark, every later frame must be clean, and it
+        # may count up to two table events.
+        slot = set()
+        slack = 0
+        for f, frame in enumerate(frames):
+            if frame.get("slot"):
+                assert style == "none" and 0 < f < complete - 3
+                slot |= {f - 1, f, f + 1, f + 2}
+                slack += 2 * len(frame["slot"])
+
         # A frame cut short spoils the output of the frame before it, which comes
         # out as one run of words up to the next frame start, and marks the next one.
         for f, frame in enumerate(frames[:whole]):
@@ -168,6 +180,9 @@ class Writer:
             if f in maybe:
                 assert mode == 0
                 mode = 3
+            if f in slot:
+                assert mode in (0, 3)
+                mode = 4
             if frame.get("corrupt") or (f > 0 and frames[f - 1].get("length", ref.POINTS) < ref.POINTS):
                 mode = 1
             tap = int(bool(frame.get("tap")))
@@ -176,9 +191,51 @@ class Writer:
             self.outputs += 1024
             if f < complete:
                 required += 1024
-        self.expected.write(f"X {required} {parity} {doubles}\n")
+        self.expected.write(f"X {required} {parity} {doubles} {slack}\n")
         self.frames += len(frames)
         self.injections += parity
+
+
+def slot_vectors(writer, rng):
+    """Upsets of the scrub slot of the B = 2,048 unit (1) and the B = 512
+    unit (2), one case per segment at full rate. The first case of each
+    unit comes before any of its table words has been repaired, so the slot
+    holds its state from configuration. The tables are put back between
+    cases (C), so that a word left wrong by one case does not spoil the next.
+    Each case names a register and the moment of the upset, and the bit is
+    placed in one copy of the slot's control (a, b, c) or in its code word.
+    Control bits from the low end are quiet 0..2, mirror, address, rebuild
+    and job."""
+    def control(unit, register, index=0):
+        k = 9 if unit == 1 else 7
+        return {"job": 2 * k + 4, "job_rebuild": 2 * k + 3, "job_addr": k + 3 + index,
+                "job_mirror": 3 + index}[register]
+
+    cases = [
+        (None, (1, "a", control(1, "job"), "now")),
+        (None, (2, "b", control(2, "job"), "now")),
+        ("double", (1, "c", control(1, "job_addr", 3), "rebuild")),
+        ("double", (1, "a", control(1, "job_mirror", 4), "rebuild")),
+        ("double", (1, "code", 20, "rebuild")),
+        ("single", (1, "code", 20, "write")),
+        ("single", (1, "b", control(1, "job_addr", 1), "write")),
+        ("single", (1, "a", control(1, "job_rebuild"), "write")),
+        ("single", (2, "code", 3, "write")),
+    ]
+    for number, (table_error, (unit, target, bit, when)) in enumerate(cases):
+        if number:
+            writer.stimulus.write("R 2\nC\n")
+        frames = [{"kind": str(rng.choice(["full", "tone", "tones"])), "shift": 0x7FF} for _ in range(9)]
+        at = 100 if unit == 1 else 900
+        if table_error == "double":
+            frames[2]["twiddle"] = [(400, unit, 300 if unit == 1 else 17, True)]
+            at = 401
+        elif table_error == "single":
+            frames[2]["twiddle"] = [(400, unit, 5, False)]
+            at = 401
+        frames[2]["slot"] = [(at, unit, target, bit, when)]
+        writer.segment(rng, frames, "none", idle=150)
+    writer.stimulus.write("E\n")
 
 
 def main():
@@ -187,12 +244,18 @@ def main():
     parser.add_argument("--out", default="build/fft")
     parser.add_argument("--no-twiddle", action="store_true",
                         help="leave out the twiddle table errors, for a netlist without the table memories")
+    parser.add_argument("--slot", action="store_true",
+                        help="upsets of the twiddle scrub slot instead, from the slot's state after configuration")
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "stimulus.txt"), "w") as stimulus, \
             open(os.path.join(args.out, "expected.txt"), "w") as expected:
         writer = Writer(stimulus, expected)
+        if args.slot:
+            slot_vectors(writer, rng)
+            print(f"{writer.frames} frames, {writer.outputs} expected words, {writer.injections} table errors")
+            return
 
         # Default shift, every kind of input, marks and parity injections, random gaps
         frames = [

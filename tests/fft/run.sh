@@ -13,9 +13,14 @@ verilator --lint-only -Wall -I"$rtl" --top-module fft2048 "$rtl"/*.v $tmr
 
 python3 tests/fft/compare_model.py
 python3 tests/fft/make_vectors.py --out "$out" ${FFT_SEED:+--seed "$FFT_SEED"}
+python3 tests/fft/make_vectors.py --slot --out "$out/slot" ${FFT_SEED:+--seed "$FFT_SEED"}
 
 # The testbench writes twiddle errors straight into the table memories.
 verilator --cc --exe --build -O2 -j 4 --top-module fft2048 -I"$rtl" -CFLAGS -DTWIDDLE_ACCESS \
     -Mdir "$out/obj" -o tb_fft2048 tests/fft/tb_fft2048.vlt "$rtl"/*.v $tmr "$PWD/tests/fft/tb_fft2048.cpp" > "$out/build.log"
 
-"$out/obj/tb_fft2048" "$out"
+status=0
+"$out/obj/tb_fft2048" "$out" || status=1
+echo "slot upsets from configuration:"
+"$out/obj/tb_fft2048" "$out/slot" || status=1
+exit $status

@@ -25,17 +25,19 @@ struct Event {
     char target, when;                   // slot copy a, b, c, code word k or mirror word m; now, write or rebuild
 };
 
-// Mode 0 clean, 1 corrupt, 2 parity mark from some word on, 3 twiddle mark possible.
+// Mode 0 clean, 1 corrupt, 2 parity mark from some word on, 3 twiddle mark possible,
+// 4 near a slot upset of the slot vector set: equal to the model, or marked.
 struct Expect {
     char kind;
     int frame_start, bin, re, im, mode, tap;
-    long minimum, parity, doubles;
+    long minimum, parity, doubles, slack;
 };
 
 static long passed = 0, failed = 0;
 static long parity_frames = 0, spoiled_runs = 0, saturated = 0, marked_words = 0;
 static long twiddle_errors = 0, twiddle_frames = 0, twiddle_marked = 0;
 static long slot_upsets = 0, slot_edges = 0, code_upsets = 0, slot_pulses = 0;
+static long slot_frames = 0, slot_differ = 0, slot_marked = 0;
 
 static void check(bool ok, const char *what, long cycle, long word) {
     if (ok) {
@@ -86,7 +88,7 @@ int main(int argc, char **argv) {
         if (x.kind == 'O')
             in >> x.frame_start >> x.bin >> x.re >> x.im >> x.mode >> x.tap;
         else if (x.kind == 'X')
-            in >> x.minimum >> x.parity >> x.doubles;
+            in >> x.minimum >> x.parity >> x.doubles >> x.slack;
         expects.push_back(x);
     }
     if (events.empty() || expects.empty()) {
@@ -182,9 +184,19 @@ int main(int argc, char **argv) {
     top->rst = 0;
     top->eval();
 
+#ifdef TWIDDLE_ACCESS
+    // table contents after configuration, put back by a C line of the vectors
+    std::vector<uint64_t> table1(512), table2(128);
+    for (int i = 0; i < 512; i++)
+        table1[i] = root->fft2048__DOT__twiddle1__DOT__rom__DOT__g_code__DOT__words[i];
+    for (int i = 0; i < 128; i++)
+        table2[i] = root->fft2048__DOT__twiddle2__DOT__rom__DOT__g_code__DOT__words[i];
+#endif
+
     // segment state
     size_t expect_at = 0;
     long segment_words = 0, segment_parity = 0, segment_twiddle_marked = 0;
+    long segment_slot_differ = 0, segment_slot_marked = 0, segment_failed = 0;
     // An accepted word at internal index p releases output index p + 1, so
     // every odd-index word after the first index 2047 releases one output word.
     bool synced = false, releasing = false;
@@ -193,6 +205,7 @@ int main(int argc, char **argv) {
     bool in_blob = false, blob_corrupt = false;
     long blob_words = 0;
     bool frame_seen_corrupt = false, frame_prev_corrupt = false, frame_last_corrupt = false;
+    bool frame_differs = false;
     int frame_mode = -1;
     long frame_words = 0;
 
@@ -209,9 +222,17 @@ int main(int argc, char **argv) {
                 segment_twiddle_marked++;
             }
         }
+        if (frame_mode == 4 && frame_words == 1024) {
+            slot_frames++;
+            slot_differ += frame_differs;
+            slot_marked += frame_last_corrupt;
+            segment_twiddle_marked += frame_last_corrupt;
+            check(!frame_differs || frame_last_corrupt, "frame near a slot upset differs from the model without a mark",
+                  cycle, segment_words);
+        }
         frame_mode = -1;
         frame_words = 0;
-        frame_seen_corrupt = frame_prev_corrupt = frame_last_corrupt = false;
+        frame_seen_corrupt = frame_prev_corrupt = frame_last_corrupt = frame_differs = false;
     };
 
     auto sample = [&]() {
@@ -261,8 +282,12 @@ int main(int argc, char **argv) {
                       top->out_frame_start, top->out_bin, sign18(top->out_re), sign18(top->out_im), top->out_corrupt,
                       top->out_tap_change, x.frame_start, x.bin, x.re, x.im, x.mode, x.tap);
         ok = ok && top->out_frame_start == x.frame_start && (int)top->out_bin == x.bin;
-        ok = ok && sign18(top->out_re) == x.re && sign18(top->out_im) == x.im;
         ok = ok && (int)top->out_tap_change == x.tap;
+        bool values = sign18(top->out_re) == x.re && sign18(top->out_im) == x.im;
+        if (x.mode == 4)
+            frame_differs = frame_differs || !values;
+        else
+            ok = ok && values;
         if (x.mode == 0 || x.mode == 1)
             ok = ok && (int)top->out_corrupt == x.mode;
         check(ok, text, cycle, segment_words);
@@ -270,7 +295,7 @@ int main(int argc, char **argv) {
             saturated++;
         if (top->out_corrupt || top->out_tap_change)
             marked_words++;
-        if (x.mode == 2 || x.mode == 3) {
+        if (x.mode == 2 || x.mode == 3 || x.mode == 4) {
             check(!(frame_prev_corrupt && !top->out_corrupt), "parity or twiddle mark dropped inside its frame",
                   cycle, segment_words);
             frame_seen_corrupt = frame_seen_corrupt || top->out_corrupt;
@@ -294,11 +319,20 @@ int main(int argc, char **argv) {
         char text[160];
         std::snprintf(text, sizeof text, "segment received %ld words, needs %ld", segment_words, x.minimum);
         check(segment_words >= x.minimum, text, cycle, segment_words);
-        std::snprintf(text, sizeof text, "segment parity pulses %ld, expected %ld", segment_parity, x.parity);
-        check(segment_parity == x.parity, text, cycle, segment_words);
+        std::snprintf(text, sizeof text, "segment parity pulses %ld, expected %ld to %ld", segment_parity, x.parity,
+                      x.parity + x.slack);
+        check(segment_parity >= x.parity && segment_parity <= x.parity + x.slack, text, cycle, segment_words);
+        if (x.slack > 0) {
+            std::printf("slot segment: %ld frames near the upset differ from the model, %ld marked, %ld checks failed "
+                        "in the segment\n", slot_differ - segment_slot_differ, slot_marked - segment_slot_marked,
+                        failed - segment_failed);
+        }
+        segment_slot_differ = slot_differ;
+        segment_slot_marked = slot_marked;
+        segment_failed = failed;
         std::snprintf(text, sizeof text, "segment frames with a twiddle mark %ld, for %ld double errors",
                       segment_twiddle_marked, x.doubles);
-        check(segment_twiddle_marked >= x.doubles && segment_twiddle_marked <= 3 * x.doubles, text, cycle,
+        check(segment_twiddle_marked >= x.doubles && (x.slack > 0 || segment_twiddle_marked <= 3 * x.doubles), text, cycle,
               segment_words);
         check(!in_blob, "segment ends inside a spoiled frame", cycle, segment_words);
         segment_words = 0;
@@ -379,6 +413,15 @@ int main(int argc, char **argv) {
 #else
             check(false, "twiddle table error in the vectors, but the build has no table access", cycle, 0);
 #endif
+        } else if (e.kind == 'C') {
+#ifdef TWIDDLE_ACCESS
+            for (int i = 0; i < 512; i++)
+                root->fft2048__DOT__twiddle1__DOT__rom__DOT__g_code__DOT__words[i] = table1[i];
+            for (int i = 0; i < 128; i++)
+                root->fft2048__DOT__twiddle2__DOT__rom__DOT__g_code__DOT__words[i] = table2[i];
+#else
+            check(false, "table restore in the vectors, but the build has no table access", cycle, 0);
+#endif
         } else if (e.kind == 'U') {
 #ifdef TWIDDLE_ACCESS
             waiting.push_back(e);
@@ -404,6 +447,9 @@ int main(int argc, char **argv) {
                 twiddle_frames);
     std::printf("%ld scrub slot copy upsets, %ld slot code word upsets, %ld disagreements flagged\n", slot_upsets,
                 code_upsets, slot_pulses);
+    if (slot_frames > 0)
+        std::printf("%ld frames near slot upsets of the slot vector set, %ld differing from the model, %ld marked\n",
+                    slot_frames, slot_differ, slot_marked);
     std::printf("%ld passed, %ld failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
 }

@@ -826,7 +826,9 @@
     // Each tap word gets an interval of its own, like the code-bit doubles.
     // The store words go into the full run only.
     task automatic fault_data_doubles(input bit full);
-        automatic int tap_words [4] = '{1, 1023, 2046, -1};
+        // Other words than the code-bit doubles', because the front end reports
+        // a bad word once until it is written, and the campaign never writes it.
+        automatic int tap_words [4] = '{3, 1020, 2044, -1};
         automatic int pick = fault_draw(8);
         automatic int pick_2;
 
@@ -883,6 +885,128 @@
             end
         fault_last_long = (intervals_started - 1) / 8;
         $fwrite(log_fd, "inject_data_done %0.3f\n", $realtime);
+    endtask
+
+    // SINGLE COPIES
+    // The pointers of every asynchronous and packet FIFO and the scrub slot
+    // of each coded twiddle table are held once. The design must mask an
+    // upset there or recover from it at its next restart. One bit at a time,
+    // and the next flip waits until both links are in Run again.
+    localparam real FAULT_SINGLE_GAP = 40000.0;
+
+    function automatic bit fault_single_kind(input string kind);
+        return kind == "fifo_pointer" || kind == "packet_pointer" || kind == "twiddle_slot";
+    endfunction
+
+    // A restart of the capture FIFO loses the samples from the first one not
+    // read to the last one offered while the write side was closed. The
+    // front end takes that as a slip, which the checker models from the
+    // capture_slip lines, one per frame of the ADC's grid that the loss
+    // touches (white-box).
+    integer fault_slipped_frames = 0;
+    integer fault_capture_refused = 0;        // words offered to a closed capture FIFO
+
+    task automatic fault_capture_restart(input realtime length);
+        automatic realtime start = $realtime;
+        automatic longint offered = capture_words + fault_capture_refused;
+        automatic longint first = -1, last = -1;
+        automatic bit     closed = 1'b0;
+        while ($realtime - start < length) begin
+            @(posedge dut.adc_clk_buf);
+            if (dut.capture_fifo.rd_reset && first < 0)
+                first = words_read + words_lost;
+            if (dut.capture_valid) begin
+                if (dut.capture_ready && closed && last < 0)
+                    last = offered - 1;
+                closed = closed || dut.capture_fifo.wr_reset;
+                offered = offered + 1;
+                if (!dut.capture_ready)
+                    fault_capture_refused = fault_capture_refused + 1;
+            end
+        end
+        if (first >= 0 && last >= first) begin
+            words_lost = words_lost + int'(last - first + 1);
+            for (longint frame = first / 2048; frame <= last / 2048; frame++) begin
+                $fwrite(log_fd, "capture_slip lost %0d %0.3f\n", frame == first / 2048 ? first : frame * 2048,
+                        $realtime);
+                $fwrite(log_fd, "window_frames corrupt %0d %0d\n", frame - fault_slipped_frames,
+                        frame - fault_slipped_frames);
+                $fwrite(log_fd, "window_frames_may corrupt %0d %0d\n", frame - fault_slipped_frames - 2,
+                        frame - fault_slipped_frames + 7);
+                fault_slipped_frames = fault_slipped_frames + 1;
+            end
+        end
+        $fwrite(log_fd, "inject_capture_restart %0.3f %0d %0d\n", start, first, last);
+    endtask
+
+    task automatic fault_single_flip(input int target, input int bit_index);
+        automatic int count_before = dut.control.corrections;
+        automatic int chosen;
+        automatic realtime start, settled;
+        automatic bit capture = fault_has(fault_registry::paths[target], "capture_fifo");
+        if (capture)
+            fork
+                fault_capture_restart(FAULT_SINGLE_GAP);
+            join_none
+        fault_apply(target, 0, bit_index, 72'd0, chosen);
+        start = $realtime;
+        #(FAULT_SINGLE_GAP);
+        while (!(node_nom.is_running() && node_red.is_running()) && $realtime - start < 2000000.0)
+            #1000;
+        settled = $realtime;
+        $fwrite(log_fd, "inject_single %0d %0d %0.3f %0d %0d %0d %0.3f %0d\n", target, bit_index, start,
+                fault_registry::settled, count_before, dut.control.corrections, settled,
+                node_nom.is_running() && node_red.is_running());
+    endtask
+
+    // Part 0 takes one bit of each, part 1 every bit of the asynchronous
+    // FIFOs and the slots, part 2 every bit of the packet FIFOs.
+    task automatic fault_single_flips(input int part);
+        for (int i = 0; i < fault_registry::paths.size(); i++) begin
+            automatic string kind = fault_registry::kinds[i];
+            if (!fault_single_kind(kind) || (part == 1 && kind == "packet_pointer") ||
+                (part == 2 && kind != "packet_pointer"))
+                continue;
+            if (part == 0)
+                fault_single_flip(i, fault_draw(fault_registry::widths[i]));
+            else
+                for (int b = 0; b < fault_registry::widths[i]; b++)
+                    fault_single_flip(i, b);
+        end
+        $fwrite(log_fd, "inject_singles_done %0.3f\n", $realtime);
+        if ((intervals_started - 1) / 8 > fault_last_long)
+            fault_last_long = (intervals_started - 1) / 8;
+    endtask
+
+    // THIRD AND FOURTH PARTS OF THE FULL RUN
+    task automatic fault_campaign_3(input int part);
+        open_log();
+        $fwrite(log_fd, "segment 0 0.000 ext\n");
+        fault_random = 20265 + part;
+        fault_count_samples();
+        #1000;
+        fault_targets();
+        ext_reset_n = 1'b1;
+        node_nom.enabled = 1'b1;
+        node_red.enabled = 1'b1;
+        wait_links("links_run_0");
+        timecodes_on = 1'b1;
+        configure();
+        fault_probes();
+        fault_counters("before");
+        start_adc();
+        wait_trained(0);
+        wait_intervals(2, 3000000.0);
+        $fwrite(log_fd, "inject_part %s %s\n", part == 1 ? "third" : "fourth",
+                part == 1 ? "fifo_pointer twiddle_slot" : "packet_pointer");
+        fault_single_flips(part);
+        $fwrite(log_fd, "inject_flips_done %0.3f 0\n", $realtime);
+        wait_intervals(8 * fault_last_long + 18 - intervals_started, 40000000.0);
+        fault_counters("after");
+        $fwrite(log_fd, "inject_end %0.3f %0d %0d\n", $realtime, dut.control.corrections, dut.ms_count);
+        check("node_errors", node_nom.credit_errors == 0 && node_red.credit_errors == 0,
+              $sformatf("credit errors %0d %0d", node_nom.credit_errors, node_red.credit_errors));
+        finish_run();
     endtask
 
     // SECOND PART OF THE FULL RUN
@@ -952,7 +1076,7 @@
 
         // The held copies and load flops of the full run are in its second part.
         if (full)
-            $fwrite(log_fd, "inject_part first -load\n");
+            $fwrite(log_fd, "inject_part first -load -fifo_pointer -packet_pointer -twiddle_slot\n");
 
         // register flips and memory errors side by side
         fork
@@ -965,8 +1089,10 @@
             end
             begin
                 fault_memory_errors(full);
-                if (!full)
+                if (!full) begin
                     fault_data_doubles(1'b0);
+                    fault_single_flips(0);
+                end
             end
         join
 
