@@ -40,7 +40,7 @@ The FIFO is first-word-fall-through. ``rd_data`` is valid whenever ``rd_valid`` 
 
 ``wr_open`` and ``rd_open`` are high while their side is out of reset and has seen the other side out of reset, so a user can tell that the crossing has emptied under it. ``cdc_async_fifo_voted`` behaves like ``cdc_async_fifo`` without a registered full flag, and its Gray pointers leave one write or read period later (section Upsets).
 
-With ``REGISTERED_FULL`` set, the full flag is a register, computed from the write pointer after the current cycle's write and the read pointer seen in that cycle, so the Gray decode and the compare leave the path from ``wr_valid`` to the memory's write enable. The flag is set exactly when the FIFO becomes full and clears one write cycle later than the exact flag would. The spectrum FIFO and the receive packet crossings use it, because their write enables were the slowest dsp96 and second slowest tx100 endpoints of the routed image (place and route run record).
+With ``REGISTERED_FULL`` set, the full flag is a register, computed from the write pointer after the current cycle's write and a registered copy of the decoded read pointer (``rd_bin_copy``), so the Gray decode and the compare leave the path from ``wr_valid`` to the memory's write enable. Both outcomes, with and without a write, are compared first, and the write selects between them in the last LUT. The flag is set exactly when the FIFO becomes full and clears up to two write cycles later than the exact flag would, because the copy is one cycle older than the synchronizer output; the read pointer only moves on, so the late copy can hold the flag up but never clear it early. The spectrum FIFO and the receive packet crossings use it, because their write enables were the slowest dsp96 and second slowest tx100 endpoints of the routed image (place and route run record).
 
 The handshake is four-phase. The source latches ``src_data`` and raises the request, the destination sees the request on its second flop, copies the held word into ``dst_data``, pulses ``dst_valid`` for one cycle and raises the acknowledge, and the source drops the request when it sees the acknowledge. ``src_ready`` is low from acceptance until the acknowledge has fallen again, so one word takes about two round trips.
 
@@ -81,6 +81,8 @@ A failed check sets ``wr_fault`` or ``rd_fault``, a flop that only its side's re
      - the far pointer is seen wrong for one or two edges. Seen behind, the side waits. Seen ahead, the reader can take up to two words that were not written, or the writer can write over up to two unread words, and the distance check fails, at the latest when the view returns to the true pointer.
    * - ``full_registered.full_q``
      - set, the writer waits a cycle. Cleared while the FIFO is full, one word goes over the oldest unread word and the distance check fails.
+   * - ``full_registered.rd_bin_copy``
+     - the full flag is taken against a wrong read pointer for one edge. Seen behind, the writer waits. Seen ahead, the writer can write over one unread word, and the distance check fails if the write pointer then leads the true read pointer by more than DEPTH.
    * - ``wr_bin_seen``, ``wr_rd_seen``, ``rd_bin_seen``, ``rd_wr_seen``
      - a restart, or one edge without the distance check.
    * - ``wr_fault``, ``rd_fault``

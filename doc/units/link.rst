@@ -70,7 +70,7 @@ The commit pointer (``wr_commit``) and the release pointer (``rd_start``) move a
 
 A reset of either side empties the FIFO through its reset bridge. The read side then raises ``rd_flushed`` and keeps ``rd_valid`` low until the reader answers with ``rd_rewind``, so the bytes of a packet written after the reset are never joined to a packet that the reset cut. ``rd_flushed`` is registered in tx100 from the synchronized peer-up bit, and it rises at most three cycles after the read side enters reset, well before a new packet can be committed. The writer's ``spoiled`` and ``writing`` flags are reset with the writer alone, so a packet that the writer is in the middle of when the FIFO empties under it (a reset of the reader side or a restart) is dropped at its end.
 
-Each side checks its pointers on every cycle, and a failed check restarts the FIFO through the bridge as a reset does (``wr_fault``, ``rd_fault``).
+Each side checks its pointers on every cycle, and a failed check restarts the FIFO through the bridge as a reset does (``wr_fault``, ``rd_fault``). The reader's differences and code tests are registered from one cycle's pointers (``rd_gap_fetched``, ``rd_in_flight_seen``, ``rd_gap_commit``, ``rd_code_bad``, ``rd_queue_bad``) and compared in the next, which keeps the subtractions and the compare off one tx100 path, so ``rd_fault`` rises two cycles after the state that shows it and stays high for two cycles, until the zeroed pointers have passed both stages. The writer's check is made in one cycle. A flip in one of these registers restarts the FIFO or skips one cycle of the check.
 
 .. list-table:: Pointer checks of ``packet_fifo``
    :header-rows: 1

@@ -83,19 +83,29 @@ module cdc_async_fifo #(
 
     // A registered full flag keeps the pointer decode off the path to the
     // write enable. It is taken from the pointer after this cycle's write
-    // and the read pointer seen now, so it clears one cycle late at worst
-    // and is never clear while the FIFO is full.
+    // and a decoded copy of the read pointer one cycle older than the
+    // synchronizer output, so it clears up to two cycles late and is never
+    // clear while the FIFO is full: the read pointer only moves on, and the
+    // write pointer never leads the copy by more than DEPTH. Both outcomes
+    // are compared first and the write selects between them last, so the
+    // write enable drives one LUT before the flag.
     generate
         if (REGISTERED_FULL) begin : full_registered
             reg           full_q;
-            wire [ADDR:0] wr_bin_after = wr_take ? wr_bin_next : wr_bin;
+            reg  [ADDR:0] rd_bin_copy;
+            wire          full_if_take = (wr_bin_next[ADDR] != rd_bin_copy[ADDR]) &&
+                                         (wr_bin_next[ADDR-1:0] == rd_bin_copy[ADDR-1:0]);
+            wire          full_if_hold = (wr_bin[ADDR] != rd_bin_copy[ADDR]) &&
+                                         (wr_bin[ADDR-1:0] == rd_bin_copy[ADDR-1:0]);
 
             always @(posedge wr_clk or posedge wr_reset)
-                if (wr_reset)
-                    full_q <= 1'b0;
-                else
-                    full_q <= (wr_bin_after[ADDR] != wr_rd_bin[ADDR]) &&
-                              (wr_bin_after[ADDR-1:0] == wr_rd_bin[ADDR-1:0]);
+                if (wr_reset) begin
+                    rd_bin_copy <= {(ADDR + 1){1'b0}};
+                    full_q      <= 1'b0;
+                end else begin
+                    rd_bin_copy <= wr_rd_bin;
+                    full_q      <= wr_take ? full_if_take : full_if_hold;
+                end
 
             assign wr_full = full_q;
         end else begin : full_decoded

@@ -324,15 +324,34 @@ module packet_fifo #(
     // The release counter and its Gray code agree, the release pointer
     // keeps its parity, every word between the read and the fetch pointer
     // is in the queue or on its way, the queue count matches its head and
-    // tail, and the fetch pointer is never past the commit seen.
-    wire [ADDR:0] fetched = fetch_ptr - rd_ptr;
+    // tail, and the fetch pointer is never past the commit seen. The
+    // differences and code tests are registered from one cycle's pointers
+    // and compared in the next, which keeps the subtractions and the
+    // compare off one tx100 path. The writer's check stays on one cycle
+    // (its clock is at most 72 MHz): checked over two cycles, a wr_ptr
+    // upset in the upset bench gave a packet twice after the restart.
+    reg [ADDR:0] rd_gap_fetched;             // fetch_ptr - rd_ptr
+    reg [2:0]    rd_in_flight_seen;
+    reg [ADDR:0] rd_gap_commit;              // rd_commit - fetch_ptr
+    reg          rd_code_bad;
+    reg          rd_queue_bad;
 
     always @(posedge rd_clk or posedge rd_rst_local)
-        if (rd_rst_local)
-            rd_fault <= 1'b0;
-        else
-            rd_fault <= (start_gray != (start_bin ^ (start_bin >> 1))) || (^{rd_start, rd_start_parity}) ||
-                        fetched != {{(ADDR - 2){1'b0}}, in_flight} || over_depth(rd_commit - fetch_ptr) ||
-                        queue_count > 3'd4 || queue_tail - queue_head != queue_count[1:0];
+        if (rd_rst_local) begin
+            rd_gap_fetched    <= {(ADDR + 1){1'b0}};
+            rd_in_flight_seen <= 3'd0;
+            rd_gap_commit     <= {(ADDR + 1){1'b0}};
+            rd_code_bad       <= 1'b0;
+            rd_queue_bad      <= 1'b0;
+            rd_fault          <= 1'b0;
+        end else begin
+            rd_gap_fetched    <= fetch_ptr - rd_ptr;
+            rd_in_flight_seen <= in_flight;
+            rd_gap_commit     <= rd_commit - fetch_ptr;
+            rd_code_bad       <= (start_gray != (start_bin ^ (start_bin >> 1))) || (^{rd_start, rd_start_parity});
+            rd_queue_bad      <= queue_count > 3'd4 || queue_tail - queue_head != queue_count[1:0];
+            rd_fault          <= rd_code_bad || rd_queue_bad || over_depth(rd_gap_commit) ||
+                                 rd_gap_fetched != {{(ADDR - 2){1'b0}}, rd_in_flight_seen};
+        end
 
 endmodule
