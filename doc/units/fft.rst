@@ -143,7 +143,7 @@ The scrub of a unit is the state machine below, with one slot. It is not reset w
 * for three cycles after a write nothing is taken, because reads issued before the write carry the old code,
 * a valid word whose table word is uncorrectable pulses a mark with the tag of its frame, which sets the frame's entry in the table of marks, as a parity error does.
 
-``parity_error`` pulses once for each word that takes the slot. The write waits while the same address is being read, because the EBR returns undefined data then. The specification derives the repair time (section Memories).
+``parity_error`` pulses once for each word that takes the slot, also while ``rst`` is held, because the scrub runs through the FFT reset. Failed delay-line reads pulse it only out of reset. The write waits while the same address is being read, because the EBR returns undefined data then. The specification derives the repair time (section Memories).
 
 The slot's control is a voted triplicated group (``u_slot``), and its code word (``job_code``, 41 bits) is a single copy that is written to the table as it stands:
 

@@ -253,7 +253,6 @@ module fft2048 (
             out_frame_start <= 1'b0;
             out_corrupt     <= 1'b0;
             out_tap_change  <= 1'b0;
-            parity_error    <= 1'b0;
         end else begin
             if (last_head)
                 started <= 1'b1;
@@ -261,8 +260,15 @@ module fft2048 (
             out_frame_start <= last_head;
             out_corrupt     <= mark_corrupt[last_tag] || sticky[last_tag];
             out_tap_change  <= mark_tap[last_tag];
-            parity_error    <= (|parity_event) || (|twiddle_event);
         end
+
+    // The twiddle scrub repairs table words through the FFT reset, and a
+    // word that it takes must still be counted, so the table events bypass
+    // the reset as the slot flags do. The delay-line flags are cleared by it.
+    initial parity_error = 1'b0;
+
+    always @(posedge clk)
+        parity_error <= (|parity_event) || (|twiddle_event);
 
     // The scrub slots run through the FFT reset, so their flags bypass it.
     assign tmr_corrected = |slot_corrected;

@@ -662,7 +662,9 @@ module rfi_top #(
 
     wire parity_fft_ctrl, parity_spectrum_ctrl;
 
-    event_crossing parity_fft_cross (.src_clk(dsp96_clk), .src_rst(dsp96_hold),
+    // Held only by the dsp96 reset, so that twiddle words repaired while
+    // the data path is held are counted.
+    event_crossing parity_fft_cross (.src_clk(dsp96_clk), .src_rst(dsp96_rst),
                                      .src_pulse(fft_h_parity | fft_v_parity),
                                      .dst_clk(ctrl25_clk), .dst_rst(ctrl25_rst), .dst_pulse(parity_fft_ctrl));
     event_crossing parity_spectrum_cross (.src_clk(dsp72_clk), .src_rst(dsp72_rst), .src_pulse(spectrum_parity_error),

@@ -1,13 +1,13 @@
 // Link faults on the active link in mid-packet: disconnect, parity error and credit starvation.
 
     initial if (scenario_is("link_faults")) begin
+        automatic realtime first_fault;
         open_log();
         power_up();
 
         // Timeouts short enough that each fault fails over in tens of microseconds
         write_register(0, 32'h002C, 10);
         write_register(0, 32'h0030, 40);
-        expect_events(3, 1);
         start_adc();
         wait_trained(0);
         wait_intervals(2, 2000000.0);
@@ -19,6 +19,7 @@
         command_dropped(0, 2, 32'h0008);
         #10000;
         $fwrite(log_fd, "fault disconnect 0 %0.3f\n", $realtime);
+        first_fault = $realtime;
         node_nom.enabled = 1'b0;
         wait_active(1, 200000.0);
         #100000;
@@ -50,6 +51,13 @@
             check("product_open", science_bytes(0) >= 1000, "product slice open on the nominal link");
         end
         $fwrite(log_fd, "fault credit 0 %0.3f\n", $realtime);
+
+        // The parity and credit failovers come within the spacing that
+        // follows the first failover event, so they leave as one event 0x03
+        // when it ends (interface specification, Event).
+        check("failovers_in_one_spacing", $realtime - first_fault < EVENT_SPACING_NS - 100000.0,
+              $sformatf("credit fault %0.1f us after the first", ($realtime - first_fault) / 1000.0));
+        expect_events(2, 1);
         node_nom.withhold = 1'b1;
         wait_active(1, 300000.0);
         node_nom.withhold = 1'b0;
@@ -74,6 +82,7 @@
 
         // Slices owed at the end still leave, one interval late on this link
         #1500000;
+        wait_events("failover_events", 3, 2);
         check("node_errors", node_nom.credit_errors == 0 && node_red.credit_errors == 0,
               $sformatf("credit errors %0d %0d", node_nom.credit_errors, node_red.credit_errors));
         finish_run();

@@ -76,6 +76,7 @@
         node_red.withhold = 1'b0;
         wait_links("links_back_f3");
         read_register(1, 32'h0000, 32'h52464931);
+        wait_events("discard_events", 5, 2);
         #100000;
 
         check("node_errors", node_nom.credit_errors == 0 && node_red.credit_errors == 0,

@@ -43,6 +43,7 @@
         end
         read_register(1, 32'h0008, 32'h00F, 32'h00F);
         wait_intervals(4, 4000000.0);
+        wait_events("trained_event_again", 2, 2);
         check("node_errors", node_nom.credit_errors == 0 && node_red.credit_errors == 0,
               $sformatf("credit errors %0d %0d", node_nom.credit_errors, node_red.credit_errors));
         finish_run();

@@ -77,7 +77,7 @@
         automatic bit [71:0] clean_first  = dut.front_end.bank_h.ram.memory[368];
         automatic bit [71:0] clean_second = dut.front_end.bank_h.ram.memory[1151];
         automatic integer    trained_before;
-        automatic realtime   made, stopped;
+        automatic realtime   made, stopped, marked;
 
         open_log();
         power_up();
@@ -145,7 +145,12 @@
         // hold back.
         pair_wait_events(3, $realtime - 200000.0);
         #300000;
-        expect_marks("corrupt", made, made + 2 * 21333.3, $realtime, $realtime);
+
+        // Every frame up to here is marked. The run goes on for two more
+        // intervals, so that the flags packet of the interval in progress arrives.
+        marked = $realtime;
+        wait_intervals(2, 3000000.0);
+        expect_marks("corrupt", made, made + 2 * 21333.3, marked, $realtime);
         read_register(0, 32'h0084, 3);
 
         check("node_errors", node_nom.credit_errors == 0 && node_red.credit_errors == 0,

@@ -591,9 +591,27 @@ module tb_top;
               $sformatf("%0d of %0d intervals started", intervals_started, target));
     endtask
 
+    // EVENT SPACING
+    // An event follows the one before of its code by at least 8.192 ms
+    // (interface specification, Event), so a wait for an event allows that
+    // much beyond the time of its cause.
+    localparam real EVENT_SPACING_NS = 8192000.0;
+
+    task automatic wait_events(input string name, input integer code, input integer count);
+        automatic realtime start = $realtime;
+        while (node_nom.event_seen[code] + node_red.event_seen[code] < count &&
+               $realtime - start < EVENT_SPACING_NS + 1000000.0)
+            #1000;
+        check(name, node_nom.event_seen[code] + node_red.event_seen[code] >= count,
+              $sformatf("%0d events 0x%02x, %0d expected, %0.1f us after the wait began",
+                        node_nom.event_seen[code] + node_red.event_seen[code], code, count,
+                        ($realtime - start) / 1000.0));
+    endtask
+
     task automatic wait_trained(input integer events_before);
         automatic realtime start = $realtime;
-        while (node_nom.event_seen[2] + node_red.event_seen[2] <= events_before && $realtime - start < 1000000.0)
+        while (node_nom.event_seen[2] + node_red.event_seen[2] <= events_before &&
+               $realtime - start < EVENT_SPACING_NS + 1000000.0)
             #1000;
         check($sformatf("trained_event_%0d", segment), node_nom.event_seen[2] + node_red.event_seen[2] > events_before,
               "event ADC clock returned, lanes trained");
