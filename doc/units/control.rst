@@ -450,7 +450,7 @@ The script reads the defaults straight from ``model/rfimodel/defaults.py`` and h
    * - Run
      - Result
    * - ``tests/ctrl/run.sh``
-     - defaults 11, lint clean, 359, 560, 474, 122, 100 and 1,101 passed, and 56 in the failover cases, 0 failed (2,784 in all), with the voted tap queue and the resend
+     - defaults 11, lint clean, 359, 560, 507, 122, 100 and 1,101 passed, and 56 in the failover cases, 0 failed (2,817 in all, the lint counted as one), with the voted tap queue, the resend, the event spacing and the room for a reply
    * - ``event_queue`` without the spacing counts and ``control_writer`` without the room for a reply (the RTL before them), with the present testbench
      - ``tb_command_decoder`` 497 passed, 7 failed (the second tap event follows the first at once, the clock-lost event comes after it, and the event held for want of room is written)
    * - ``config_channel`` without the resend
