@@ -334,17 +334,24 @@ module fft_twiddle #(
         reg       event_corrected, event_uncorrectable, event_mark;
         reg [1:0] event_tag;
 
+        // The scrub takes words through the FFT reset, so its counts do too.
+        initial begin
+            event_corrected     = 1'b0;
+            event_uncorrectable = 1'b0;
+        end
+
+        always @(posedge clk) begin
+            event_corrected     <= take_corrected;
+            event_uncorrectable <= take_uncorrectable;
+        end
+
         always @(posedge clk or posedge rst)
             if (rst) begin
-                event_corrected     <= 1'b0;
-                event_uncorrectable <= 1'b0;
-                event_mark          <= 1'b0;
-                event_tag           <= 2'd0;
+                event_mark <= 1'b0;
+                event_tag  <= 2'd0;
             end else begin
-                event_corrected     <= take_corrected;
-                event_uncorrectable <= take_uncorrectable;
-                event_mark          <= read_valid[5] && word_uncorrectable;
-                event_tag           <= read_tag[5];
+                event_mark <= read_valid[5] && word_uncorrectable;
+                event_tag  <= read_tag[5];
             end
 
         assign table_corrected     = event_corrected;
