@@ -370,6 +370,11 @@ Seven scenarios take the data path through setting changes, a tap upload, ADC cl
      - TAP_UNCORRECTABLE, TAP_LAST_UNCORRECTABLE, event 0x04 and its detail, corrupt marks against the window
      - 12.8 ms
      - 218 s
+   * - ``tapdouble_pair``
+     - double errors in H words 368 and 1,151 at once, first with the ADC clock stopped and then with samples arriving, word 368 uploaded and then made bad again
+     - runs of 100 reads answered within the quiet-link time plus each interval's flags, events and housekeeping, TAP_UNCORRECTABLE 2 and then 3, TAP_LAST_UNCORRECTABLE, one event 0x04 per word and per bad write, events of code 0x04 at least 8.192 ms apart, corrupt marks against the window
+     - 18.7 ms
+     - 218 s
    * - ``laneskew``
      - every lane shifted by its own fraction of a bit (0.1 to 0.7) with 2.6 ns of random toggling after each change
      - LANE_DELAY taps against the delay-search rule and inside each lane's eye, packets of five intervals with the blur on
@@ -407,7 +412,7 @@ Eleven scenarios put faults on the links, reset each domain alone in mid-traffic
      - Wall time
    * - ``link_faults``
      - LINK_TIMEOUT 10 us and CREDIT_TIMEOUT 40 us. The nominal peer disables its link in a diagnostic slice, with a reply to a read on that link queued, the redundant peer sends a character with a wrong parity bit in a diagnostic slice, and the nominal peer withholds credit in product slice 0
-     - three failover events, each to the link in Run, the cut packet whole on the new link with the header bytes it was cut with, the time-code and link of the interval or long-integration start in every science header, one event 0x05 for the reply and no reply, FAILOVERS 3, REPLIES_DROPPED 1, FLAGS_DROPPED and PRODUCTS_DROPPED 0, LINK_CTRL
+     - two failover events, because the parity and credit failovers fall within the 8.192 ms spacing after the first and leave as one event when it ends (asserted from the fault times), each to the link in Run, the cut packet whole on the new link with the header bytes it was cut with, the time-code and link of the interval or long-integration start in every science header, one event 0x05 for the reply and no reply, FAILOVERS 3, REPLIES_DROPPED 1, FLAGS_DROPPED and PRODUCTS_DROPPED 0, LINK_CTRL
      - 17.4 ms
      - 203 s
    * - ``credit_failover``
@@ -417,12 +422,12 @@ Eleven scenarios put faults on the links, reset each domain alone in mid-traffic
      - 62 s
    * - ``reply_credit``
      - directed tests F4 and F3 (CREDIT_TIMEOUT 100 us, peers granting one FCT at a time), diagnostics off
-     - each reply cut at the peer and discarded after the timeout, its event 0x05 with link and sequence number, the next packet on the link whole, the starved link kept out of Run, no failover, REPLIES_DROPPED 2
+     - each reply cut at the peer and discarded after the timeout, its event 0x05 with link and sequence number (the second after the spacing of its code, which the run waits for), the next packet on the link whole, the starved link kept out of Run, no failover, REPLIES_DROPPED 2
      - 5.7 ms
      - 57 s
    * - ``reset_adc``
      - adc reset forced for 0.5 us (white-box) in mid-interval
-     - capture FIFO closed during the reset and in the first cycle after it (a word offered there is not taken), STATUS bit 3 cleared and set again, the lanes trained again, every packet equal to the model on the sample stream spliced where the capture stopped
+     - capture FIFO closed during the reset and in the first cycle after it (a word offered there is not taken), STATUS bit 3 cleared and set again, the lanes trained again and its event after the spacing of its code, every packet equal to the model on the sample stream spliced where the capture stopped
      - 5.6 ms
      - 80 s
    * - ``reset_adc_midframe``

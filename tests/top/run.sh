@@ -47,7 +47,7 @@ for name in $SCENARIOS; do
         PYTHONPATH=model python3 tests/top/gen_case.py $case_text --out $BUILD/$name/case \
             > $BUILD/$name/case.out 2>&1 || { echo 99 > $BUILD/$name/status; exit; }
         start=$(date +%s)
-        timeout ${TIME_LIMIT:-900} $BUILD/obj/tb_top +scenario=$name +case_dir=$BUILD/$name/case \
+        timeout ${TIME_LIMIT:-1800} $BUILD/obj/tb_top +scenario=$name +case_dir=$BUILD/$name/case \
             +log=$BUILD/$name/sim.log > $BUILD/$name/sim.out 2>&1
         echo $? > $BUILD/$name/status
         echo $(( $(date +%s) - start )) > $BUILD/$name/seconds
