@@ -171,7 +171,10 @@ def expect(log, timeline, results):
     store_lost = collections.defaultdict(set)         # interval number -> (store, word)
     must = set()                                      # interval numbers that must be corrupt
     may = set()
-    events = []
+    raises = []                                       # uncorrectable tap words: earliest, latest, detail
+    # A bad tap word is reported once until a write to it (front-end note,
+    # Error reports). The campaign repairs words by deposit, which is no write.
+    reported = set()
     targets = log["targets"]
 
     for injection in log["injections"]:
@@ -193,7 +196,13 @@ def expect(log, timeline, results):
             injection.pulse = "tap_uncorrectable"
             injection.window = (time, time + 1.2 * FRAME_NS)
             channel = int(injection.detail[0])
-            events.append((4, (channel << 11) | injection.address))
+            word = (channel << 11) | injection.address
+            if word in reported:
+                injection.pulse = None
+                injection.note = "word reported before and not written since"
+            else:
+                reported.add(word)
+                raises.append((time, time + 1.2 * FRAME_NS, word))
             repair = [r for r in log["injections"] if r.kind == "tap_repair" and r.target == injection.target
                       and r.address == injection.address and r.time > time]
             last_frame = repair[0].frame if repair else injection.frame + 1000
@@ -338,7 +347,7 @@ def expect(log, timeline, results):
 
     expect_singles(log, timeline, results, may)
     twiddle_marks(log, results)
-    return bin_corrupt, poison, store_lost, must, may, events
+    return bin_corrupt, poison, store_lost, must, may, raises
 
 
 # SINGLE COPIES
@@ -756,27 +765,162 @@ def check_protected(log, results, path=PROTECTED_LIST, root=RTL_DIR):
 
 
 def check_last(log, results):
-    """TAP_LAST_UNCORRECTABLE read after each double tap error."""
+    """TAP_LAST_UNCORRECTABLE read after each double tap error. A word that
+    was reported before raises no report, so the register keeps the word
+    reported last."""
     doubles = [i for i in log["injections"] if i.kind == "tap_double"]
+    detail = None
     for injection, (time, value) in zip(doubles, log["last"]):
-        detail = (int(injection.detail[0]) << 11) | injection.address
+        if injection.pulse is not None:
+            detail = (int(injection.detail[0]) << 11) | injection.address
         results.record("inject_tap_last", value == detail, "TAP_LAST_UNCORRECTABLE 0x%03x after word %d of "
                        "channel %s, expected 0x%03x" % (value, injection.address, injection.detail[0], detail))
     if len(log["last"]) != len(doubles):
         results.record("inject_tap_last", False, "%d reads for %d double tap errors" % (len(log["last"]), len(doubles)))
 
 
-def check_events(results, segments, expected):
-    """Events 0x04 (uncorrectable tap word) against the double tap errors, in
-    order, one each."""
+# EVENT SPACING
+# An event is written into the control packet FIFO when the first occurrence
+# of its code after the last write is raised, or when the wait of 204,800
+# ctrl25 cycles after that write ends, whichever is later. Occurrences until
+# the write merge into it, the last detail winning (interface specification,
+# Event). A raise is known only to within a window, so where a window meets
+# a write window both outcomes are followed.
+EVENT_SPACING_NS = 204800 * 40.0
+EVENT_WRITE_NS = 20000.0        # raise to written: crossing, a housekeeping packet and a reply ahead
+EVENT_ARRIVAL_NS = 1000000.0    # written to received: behind a diagnostic slice (616 us) and control packets
+EVENT_BRANCHES = 4096           # walk steps before the check gives up undecided
+
+
+def event_outages(segments):
+    """A tx100 reset empties the control packet FIFO, and the links are
+    back in Run some time later: the reset time and the first time after
+    it at which both nodes report Run again."""
+    outages = []
+    for segment in segments:
+        for reset in segment.link_resets:
+            back = []
+            for link in (0, 1):
+                times = [t for l, t, state in segment.node_states if l == link and t > reset and state == 5]
+                back.append(min(times) if times else float("inf"))
+            outages.append((reset, max(back)))
+    return outages
+
+
+def spaced_events(raises, seen, end, outages=()):
+    """Walks the raises of one code (earliest, latest, detail, in time order)
+    through the spacing rule. With seen (arrival time, detail at the nodes),
+    returns whether one outcome matches it in order, each event arriving
+    after its write window opens and at most EVENT_ARRIVAL_NS after it
+    closes, or after the links return from an outage. A matched arrival
+    bounds the write, which narrows the next wait. Without seen, returns
+    the detail sequences that the rule allows. Returns None where two raises
+    of different details may have come in either order, or where the
+    outcomes are too many to follow. A pending event that cannot
+    be written before the run ends is not expected, and one that may or may
+    not be is optional."""
+    raises = sorted(raises)
+    for first, second in zip(raises, raises[1:]):
+        if second[0] < first[1] and second[2] != first[2]:
+            return None
+    found = set()
+    budget = [EVENT_BRANCHES]
+
+    def arrivals(low, high):
+        # latest arrival, and whether an outage can lose the event
+        latest, lost = high + EVENT_ARRIVAL_NS, False
+        for reset, back in outages:
+            if low <= reset and high >= reset - EVENT_ARRIVAL_NS:
+                lost = True
+            if low <= back and high >= reset - EVENT_ARRIVAL_NS:
+                latest = max(latest, back + EVENT_ARRIVAL_NS)
+        return latest, lost
+
+    def written(event, count):
+        # (events of seen consumed, write window) for each way it can go
+        detail, low, high = event
+        if seen is None:
+            return [(count, (low, high))]
+        latest, lost = arrivals(low, high)
+        ways = []
+        if count < len(seen) and seen[count][1] == detail and low <= seen[count][0] <= latest:
+            ways.append((count + 1, (low, min(high, seen[count][0]))))
+        if lost:
+            ways.append((count, (low, high)))
+        return ways
+
+    def walk(index, last, pending, count, sent):
+        budget[0] -= 1
+        if budget[0] < 0:
+            return False
+        if index == len(raises):
+            ends = [(count, sent)]
+            if pending is not None:
+                ends = []
+                if pending[1] <= end:
+                    ends += [(c, sent + (pending[0],)) for c, window in written(pending, count)]
+                if pending[2] + EVENT_ARRIVAL_NS >= end:
+                    ends.append((count, sent))
+            matched = False
+            for c, details in ends:
+                if seen is None:
+                    found.add(details)
+                elif c == len(seen):
+                    matched = True
+            return matched
+        low, high, detail = raises[index]
+        if pending is None:
+            write_low = low if last is None else max(low, last[0] + EVENT_SPACING_NS)
+            write_high = (high if last is None else max(high, last[1] + EVENT_SPACING_NS)) + EVENT_WRITE_NS
+            return walk(index + 1, last, (detail, write_low, write_high), count, sent)
+        # merged if raised before the write, else written before it
+        matched = False
+        if low < pending[2]:
+            matched |= walk(index + 1, last, (detail, max(pending[1], low), pending[2]), count, sent)
+        if high > pending[1]:
+            for c, window in written((pending[0], pending[1], min(pending[2], high)), count):
+                matched |= walk(index, window, None, c, sent + (pending[0],))
+        return matched
+
+    matched = walk(0, None, None, 0, ())
+    if budget[0] < 0:
+        return None
+    return matched if seen is not None else sorted(found)
+
+
+def seen_events(segments, code):
+    """Events of a code at the nodes: arrival time and detail."""
     seen = []
     for segment in segments:
         for packet in segment.packets:
             data = packet["data"]
-            if packet["end"] == "eop" and len(data) == 22 and data[2] == EVENT and data[16] == 4:
-                seen.append((4, int.from_bytes(data[17:20], "big")))
-    results.record("inject_tap_events", seen == expected, "events 0x04 %s, expected %s" % (
-        ["0x%03x" % e[1] for e in seen], ["0x%03x" % e[1] for e in expected]))
+            if packet["end"] == "eop" and len(data) == 22 and data[2] == EVENT and data[16] == code:
+                seen.append((packet["time"], int.from_bytes(data[17:20], "big")))
+    return sorted(seen)
+
+
+def check_spaced(results, name, code, raises, segments):
+    """Records whether the events of a code follow the spacing rule from
+    their raises, and returns the verdict and its text. The outcomes named
+    in the text come from the raises alone, and the verdict also takes the
+    arrivals, which narrow the waits."""
+    seen = seen_events(segments, code)
+    end = max((s.end for s in segments if s.end is not None), default=None)
+    if end is None:
+        results.record(name, False, "events 0x%02x: the log has no end" % code)
+        return False, "no end"
+    outages = event_outages(segments)
+    ok = spaced_events(raises, seen, end, outages)
+    allowed = spaced_events(raises, None, end, outages)
+    if ok is None or allowed is None:
+        results.record(name, False, "events 0x%02x: raises of two details in one window, or more than %d outcomes "
+                       "of the spacing rule" % (code, EVENT_BRANCHES))
+        return False, "undecided"
+    text = "events 0x%02x %s at %s us, by the spacing rule one of %s from %d raises" % (
+        code, ["0x%03x" % d for t, d in seen], ["%.1f" % (t / 1000.0) for t, d in seen],
+        " or ".join(str(["0x%03x" % d for d in details]) for details in allowed), len(raises))
+    results.record(name, ok, text)
+    return ok, text
 
 
 def received_status(segments):
@@ -813,7 +957,7 @@ def attach(checks, segments, log_path):
     log = parse(log_path)
     segment = segments[0]
     timeline = Timeline(log["intervals"])
-    bin_corrupt, poison, store_lost, must, may, events = expect(log, timeline, checks)
+    bin_corrupt, poison, store_lost, must, may, raises = expect(log, timeline, checks)
     by_name = match_pulses(log, checks)
     check_plan(log, checks)
     standby_poison(log, poison)
@@ -824,9 +968,7 @@ def attach(checks, segments, log_path):
     check_counters(log, checks, by_name)
     check_flips(log, segments, checks)
     check_last(log, checks)
-    check_events(checks, segments, events)
-    if hasattr(segment, "expected_events"):
-        segment.expected_events.extend(events)
+    segment.ruled_events = {4: check_spaced(checks, "inject_tap_events", 4, raises, segments)}
 
     # An interval that may carry the mark takes it as received.
     received = received_status(segments)

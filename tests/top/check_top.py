@@ -620,19 +620,25 @@ def check_resume_positions(checks, segment):
 
 def check_expected_events(checks, segments):
     """Events 0x01 and 0x04 over the whole run, against the testbench's
-    expectations (code and detail). Scenarios that name none are not
-    checked here."""
-    expected = sorted(e for segment in segments for e in segment.expected_events)
-    if not expected:
+    expectations (code and detail). A code that the fault campaign checks
+    by the spacing rule takes that verdict instead. Scenarios that name
+    none are not checked here."""
+    ruled = {}
+    for segment in segments:
+        ruled.update(getattr(segment, "ruled_events", {}))
+    expected = sorted(e for segment in segments for e in segment.expected_events if e[0] not in ruled)
+    if not expected and not ruled:
         return
     seen = []
     for segment in segments:
         for packet in segment.packets:
             data = packet["data"]
-            if packet["end"] == "eop" and len(data) == 22 and data[2] == EVENT and data[16] in (1, 4):
+            if packet["end"] == "eop" and len(data) == 22 and data[2] == EVENT and data[16] in (1, 4) and \
+                    data[16] not in ruled:
                 seen.append((data[16], int.from_bytes(data[17:20], "big")))
-    checks.record("events_expected", sorted(seen) == expected, "events 0x01 and 0x04 (code, detail): %s, "
-                  "expected %s" % (sorted(seen), expected))
+    checks.record("events_expected", sorted(seen) == expected and all(ok for ok, text in ruled.values()),
+                  "events 0x01 and 0x04 (code, detail): %s, expected %s%s" % (
+                      sorted(seen), expected, "".join("; %s" % text for ok, text in ruled.values())))
 
 
 def check_event_budget(checks, segments, path):

@@ -6,6 +6,12 @@
     // expected counts and marks from the lines written here.
     localparam real FAULT_FRAME_NS = 21333.333;
 
+    // Events of one code leave at least 8.192 ms apart. The checker allows
+    // each to wait on the link behind a diagnostic slice (616 us) and
+    // control packets.
+    localparam real FAULT_EVENT_SPACING_NS = 8192000.0;
+    localparam real FAULT_EVENT_SLACK_NS = 700000.0;
+
     int unsigned fault_random = 0;
     int          fault_flips  = 0;
     int          fault_last_long = 0;
@@ -1056,6 +1062,7 @@
     task automatic fault_campaign(input bit full);
         open_log();
         $fwrite(log_fd, "segment 0 0.000 ext\n");
+        $fwrite(log_fd, "event_budget %0.3f %0.3f\n", FAULT_EVENT_SPACING_NS, FAULT_EVENT_SLACK_NS);
         fault_random = 20261;
         fault_count_samples();
 
