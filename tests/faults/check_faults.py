@@ -43,7 +43,7 @@ def parse(path):
            "intervals": [], "end": None, "flips_done": None,
            "held": [], "loads": [], "events": [], "events_done": None,
            "data_intervals": set(), "masks": {}, "part": None, "refires": [], "singles": [],
-           "singles_done": None}
+           "singles_done": None, "releases": collections.defaultdict(list)}
     for line in open(path):
         words = line.split()
         if not words:
@@ -103,6 +103,8 @@ def parse(path):
                                    "back": float(words[7]), "links": int(words[8])})
         elif kind == "inject_singles_done":
             log["singles_done"] = float(words[1])
+        elif kind == "reset_release":
+            log["releases"][words[2]].append(float(words[1]))
     return log
 
 
@@ -1000,26 +1002,46 @@ def attach(checks, segments, log_path):
     return lines
 
 
-def attach_events(checks, log_path):
+# A reset of either side of a FIFO or handshake resets both sides through
+# its bridge (specification, Resets). The tap queue is the only such
+# crossing with triplicated pointers, so its groups on either side are held
+# by a ctrl25 or a dsp96 reset.
+BRIDGED = {"configuration.u_tap_queue.": ("ctrl25", "dsp96")}
+
+# Lane training after a clock start or an adc reset release, the capture
+# note's estimate of 202 us with margin
+TRAINING_NS = 400000.0
+
+
+def held_by(path, domain, reset_domain):
+    """Whether the reset of reset_domain holds a copy of the given domain."""
+    if domain == reset_domain:
+        return True
+    return any(part in path and domain in sides and reset_domain in sides for part, sides in BRIDGED.items())
+
+
+def attach_events(checks, log_path, segments=None):
     """Flips during a hold, during a domain reset and in the first cycle
     after it: every flip applied and masked (the other two copies agreed),
-    none counted while its copy was in reset, every other one counted once."""
+    none counted while its copy was in reset, every other one counted once.
+    A flip during a reset must find its copy in reset exactly where that
+    reset holds it, and a flip in a hold or after a release must find it
+    out of reset. With the segments, the events 0x02 of the run are checked
+    by the spacing rule, from the clock starts and adc reset releases."""
     log = parse(log_path)
     rows = collections.OrderedDict()
     for flip in log["events"]:
-        name = group_name(log["targets"][flip["target"]][3]) if flip["target"] in log["targets"] else "?"
+        path = log["targets"][flip["target"]][3] if flip["target"] in log["targets"] else "?"
+        name = group_name(path)
         expected = 0 if flip["in_reset"] else 1
         counted = flip["after"] - flip["before"]
         reset_domain = flip["event"].split("_")[0]
-        state_ok = True
-        if flip["event"].endswith("_reset") and flip["domain"] == reset_domain:
-            state_ok = flip["in_reset"] == 1
-        elif flip["event"].endswith("_first_cycle") or flip["event"] == "hold" or flip["event"].endswith("_reset"):
-            state_ok = flip["in_reset"] == 0
-        ok = flip["applied"] == 1 and flip["masked"] == 1 and counted == expected and state_ok
-        checks.record("event_flip", ok, "%s: %s (%s) bit %d at %.0f ns, %s reset, %s, counted %d, expected %d" % (
-            flip["event"], name, flip["domain"], flip["bit"], flip["time"], "in" if flip["in_reset"] else "out of",
-            "masked" if flip["masked"] else "not masked", counted, expected))
+        held = flip["event"].endswith("_reset") and held_by(path, flip["domain"], reset_domain)
+        ok = flip["applied"] == 1 and flip["masked"] == 1 and counted == expected and flip["in_reset"] == held
+        checks.record("event_flip", ok, "%s: %s (%s) bit %d at %.0f ns, %s reset (%s expected), %s, counted %d, "
+                      "expected %d" % (flip["event"], name, flip["domain"], flip["bit"], flip["time"],
+                                       "in" if flip["in_reset"] else "out of", "in" if held else "out of",
+                                       "masked" if flip["masked"] else "not masked", counted, expected))
         row = rows.setdefault((flip["event"], flip["domain"]), [0, 0, 0])
         row[0] += 1
         row[1] += int(ok)
@@ -1030,6 +1052,17 @@ def attach_events(checks, log_path):
     print("event flips: %d" % len(log["events"]))
     for (event, domain), (count, good, counted) in rows.items():
         print("  %-20s %-8s %4d flipped %4d as expected %4d counted" % (event, domain, count, good, counted))
+
+    if segments is not None:
+        resets = sum(1 for line in open(log_path) if line.split()[:1] == ["reset"] and line.split()[2] == "adc")
+        if len(log["releases"].get("adc", [])) != resets:
+            checks.record("event_lanes_trained", False, "%d adc resets, %d releases logged" % (
+                resets, len(log["releases"].get("adc", []))))
+        starts = [time for segment in segments for time, level in segment.clock if level == 1]
+        raises = [(time, time + TRAINING_NS, 0) for time in starts + log["releases"].get("adc", [])]
+        check_spaced(checks, "event_lanes_trained", 2, raises, segments)
+        for segment in segments:
+            segment.trained_by_rule = True
 
 
 def summary(log):

@@ -1044,8 +1044,10 @@ def check_control(checks, segment, trained_events, sequence):
             events[data[16]] = events.get(data[16], 0) + 1
         checks.record(name, not problems, "segment %d seq %d%s" % (segment.index, number,
                                                                    ": " + ", ".join(problems) if problems else ""))
-    checks.record("event_lanes_trained", events.get(2, 0) == trained_events,
-                  "segment %d: %d events 0x02, expected %d" % (segment.index, events.get(2, 0), trained_events))
+    # None where the events 0x02 of the whole run are checked by the spacing rule
+    if trained_events is not None:
+        checks.record("event_lanes_trained", events.get(2, 0) == trained_events,
+                      "segment %d: %d events 0x02, expected %d" % (segment.index, events.get(2, 0), trained_events))
     failovers = segment.expect.get("failovers", 0)
     checks.record("event_no_failover" if failovers == 0 else "event_failovers", events.get(3, 0) == failovers,
                   "segment %d: %d failover events, expected %d" % (segment.index, events.get(3, 0), failovers))
@@ -1150,7 +1152,7 @@ def main():
     if any(line.startswith("inject_event ") for line in open(args.log)):
         sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "faults"))
         import check_faults
-        check_faults.attach_events(checks, args.log)
+        check_faults.attach_events(checks, args.log, segments)
     for name, ok, detail in tb_checks:
         checks.record(name, ok, detail)
     checks.record("log_complete", any(s.end is not None for s in segments), "simulation reached its end")
@@ -1180,6 +1182,8 @@ def main():
             control_sequence = 0
         starts = sum(1 for change in segment.clock if change[1] == 1)
         starts = segment.expect.get("trained", starts)
+        if getattr(segment, "trained_by_rule", False):
+            starts = None
         control_sequence = check_control(checks, segment, starts, control_sequence)
         check_link_faults(checks, segment)
         check_resume_positions(checks, segment)

@@ -3,14 +3,24 @@
     // Domain of a register copy, from its place in the design
     function automatic string fault_domain(input string path);
         if (fault_has(path, "dut.capture.")) return "adc";
-        if (fault_has(path, "dut.links.")) return "tx100";
-        if (fault_has(path, "dut.front_end.") || fault_has(path, "u_dsp96.u_state") ||
-            fault_has(path, "u_dsp96.u_shadow"))
+        if (fault_has(path, "dut.links.") || fault_has(path, "dut.link_level_cross.")) return "tx100";
+        if (fault_has(path, "dut.front_end.") || fault_has(path, "dut.fft_") || fault_has(path, "u_dsp96.u_state") ||
+            fault_has(path, "u_dsp96.u_shadow") || fault_has(path, "u_tap_queue.u_read") ||
+            fault_has(path, "u_tap_queue.rd_ptr_to_wr") || fault_has(path, "configuration.u_second"))
             return "dsp96";
         if (fault_has(path, "dut.dsp72.") || fault_has(path, "dut.science.") || fault_has(path, "u_dsp72.u_state") ||
             fault_has(path, "u_dsp72.u_shadow"))
             return "dsp72";
         return "ctrl25";
+    endfunction
+
+    // Whether the reset of a domain holds a register copy. The bridge of
+    // the tap queue resets both of its sides on a reset of either, and the
+    // coded twiddle slots have no reset at all.
+    function automatic bit fault_held(input string path, input string domain);
+        if (fault_has(path, ".g_coded.u_slot.")) return 1'b0;
+        if (fault_has(path, "configuration.u_tap_queue.") && (domain == "ctrl25" || domain == "dsp96")) return 1'b1;
+        return fault_domain(path) == domain;
     endfunction
 
     function automatic int fault_copy_of(input string path);
@@ -39,14 +49,17 @@
         return -1;
     endfunction
 
-    // Copy A of every group of a domain
+    // Copy A of every group of a domain, or of every group that the reset
+    // of a domain holds (held 1) or leaves running (held 0)
     int fault_group_list [$];
 
-    task automatic fault_collect(input string domain);
+    task automatic fault_collect(input string domain, input string reset = "", input bit held = 1'b0);
         fault_group_list.delete();
         for (int i = 0; i < fault_registry::paths.size(); i++)
             if ((fault_registry::kinds[i] == "tmr" || fault_registry::kinds[i] == "deskew") &&
-                fault_copy_of(fault_registry::paths[i]) == 0 && fault_domain(fault_registry::paths[i]) == domain)
+                fault_copy_of(fault_registry::paths[i]) == 0 &&
+                (domain == "" || fault_domain(fault_registry::paths[i]) == domain) &&
+                (reset == "" || fault_held(fault_registry::paths[i], reset) == held))
                 fault_group_list.push_back(i);
     endtask
 
@@ -92,11 +105,12 @@
                 fault_domain(fault_registry::paths[target]));
     endtask
 
-    // One drawn bit of a drawn copy of every group of the domain, or of one
+    // One drawn bit of a drawn copy of every group collected, or of one
     // drawn group
-    task automatic fault_event_domain(input string event_name, input string domain, input bit every);
+    task automatic fault_event_domain(input string event_name, input string domain, input bit every,
+                                      input string reset = "", input bit held = 1'b0);
         automatic int pick;
-        fault_collect(domain);
+        fault_collect(domain, reset, held);
         pick = fault_draw(fault_group_list.size() > 0 ? fault_group_list.size() : 1);
         foreach (fault_group_list[g])
             if (every || g == pick) begin
@@ -104,6 +118,36 @@
                 if (target >= 0)
                     fault_event_flip(event_name, target, fault_draw(fault_registry::widths[target]), 1'b0);
             end
+    endtask
+
+    // TRAINED EVENT
+    // Events 0x02 leave at least 8.192 ms apart, and a training in the
+    // wait is sent when it ends. The wait for the event therefore runs to
+    // that long after the last event 0x02 arrived, and one more millisecond
+    // for a diagnostic slice ahead of it on the link.
+    realtime fault_trained_seen = 0.0;         // arrival of the last event 0x02
+
+    task automatic fault_watch_trained();
+        fork
+            forever begin
+                automatic integer count = node_nom.event_seen[2] + node_red.event_seen[2];
+                while (node_nom.event_seen[2] + node_red.event_seen[2] == count)
+                    #1000;
+                fault_trained_seen = $realtime;
+            end
+        join_none
+    endtask
+
+    task automatic fault_wait_trained(input integer events_before);
+        automatic realtime start = $realtime;
+        automatic realtime limit = fault_trained_seen + FAULT_EVENT_SPACING_NS + 1000000.0;
+        if (limit < start + 1000000.0)
+            limit = start + 1000000.0;
+        while (node_nom.event_seen[2] + node_red.event_seen[2] <= events_before && $realtime < limit)
+            #1000;
+        check($sformatf("trained_event_%0d", segment), node_nom.event_seen[2] + node_red.event_seen[2] > events_before,
+              $sformatf("event ADC clock returned, lanes trained, %0.1f us after the wait began",
+                        ($realtime - start) / 1000.0));
     endtask
 
     // HOLD
@@ -136,14 +180,14 @@
         while (intervals_started == started_before && $realtime - returned < 3000000.0)
             #1000;
         check("fault_hold_resumed", intervals_started > started_before, "an interval started after the clock returned");
-        wait_trained(trained_before);
+        fault_wait_trained(trained_before);
     endtask
 
     // RESETS
     // The reset is forced on the domain's net (white-box), as in the reset
-    // scenarios. Every group of the domain is flipped in reset, and one group
-    // of each other domain, then one group of the domain in the first cycle
-    // after the release.
+    // scenarios. Every group that the reset holds is flipped in reset, and
+    // one group of each other domain that it leaves running, then one group
+    // that it holds in the first cycle after the release.
     int fault_first_cycle_done = 0;
 
     task automatic fault_reset_event(input string domain);
@@ -166,13 +210,13 @@
         #500;
 
         // in reset
-        fault_event_domain({domain, "_reset"}, domain, 1'b1);
+        fault_event_domain({domain, "_reset"}, "", 1'b1, domain, 1'b1);
         foreach (domains[d])
             if (domains[d] != domain)
-                fault_event_domain({domain, "_reset"}, domains[d], 1'b0);
+                fault_event_domain({domain, "_reset"}, domains[d], 1'b0, domain, 1'b0);
 
         // first cycle after the release
-        fault_collect(domain);
+        fault_collect("", domain, 1'b1);
         first_target = fault_copy_target(fault_group_list[fault_draw(fault_group_list.size())], fault_draw(3));
         first_bit = fault_draw(fault_registry::widths[first_target]);
         done_before = fault_first_cycle_done;
@@ -189,6 +233,7 @@
             "dsp72": release dut.dsp72_rst;
             default: release dut.tx100_rst;
         endcase
+        $fwrite(log_fd, "reset_release %0.3f %s\n", $realtime, domain);
         if (domain == "adc") begin
             $fwrite(log_fd, "adc_splice %0d\n", words_read);
             recapture_words = 0;
@@ -225,15 +270,17 @@
     task automatic fault_events_run();
         open_log();
         power_up();
+        $fwrite(log_fd, "event_budget %0.3f %0.3f\n", FAULT_EVENT_SPACING_NS, FAULT_EVENT_SLACK_NS);
         fault_random = 20262;
         fault_targets();
+        fault_watch_trained();
         start_adc();
         wait_trained(0);
 
-        // the segment of the first training then has two (see reset_adc)
+        // The checker takes the events 0x02 from the clock starts and the
+        // adc reset by the spacing rule.
         fault_wait_started(2);
         #200000;
-        $fwrite(log_fd, "expect %0d trained 2\n", segment);
         fault_reset_event("adc");
         fault_wait_started(3);
         #200000;
