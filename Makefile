@@ -11,9 +11,9 @@ SEEDS   ?= 4 5 6 7
 UNITS   := cdc fft pfb dsp72 spw ctrl top_smoke fallback floorplan sim_models
 # top-level scenarios run in CI, side by side from one build
 SCENARIOS_CI := default settings upload tapdouble laneskew credit_failover reset_dsp96 reset_dsp72 reset_tx100 tap_edge swap_m8 reset_ext overflow reset_adc_midframe capture_slip \
-                reply_credit reset_adc link_faults science_switch tapdouble_pair clockloss
+                reply_credit reset_adc link_faults science_switch tapdouble_pair clockloss fault fault_events
 # scenarios that fail on listed design defects (README, known issues)
-SCENARIOS_MISSES := clockloss_slow fault fault_events
+SCENARIOS_MISSES := clockloss_slow
 export TMPDIR ?= /tmp
 
 .PHONY: test lint model-test pins unit-tests top-test top-misses unit-misses faults-full utilization \
