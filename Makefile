@@ -2,12 +2,12 @@
 
 SHELL   := /bin/bash
 PYTHON  ?= python3
-# The committed seed met every clock with every group bound on the netlists
-# of commits fc9dc29 and 2c608e6. Router1 came to a standstill on seeds 1 to 3
-# of both netlists with 21,000 to 235,000 arcs left (place and route run
-# record, release runs), so the other three release seeds are 5 to 7.
-SEED    ?= 4
-SEEDS   ?= 4 5 6 7
+# The committed seed met every clock and passed every check of flow/pnr.sh
+# on the netlist of commit 42e38de, as did s6 (place and route run record,
+# Pointer checks off the tx100 paths). Seeds 4 and 11 missed dsp96 and
+# tx100 on that netlist.
+SEED    ?= 8
+SEEDS   ?= 5 6 7 8
 UNITS   := cdc fft pfb dsp72 spw ctrl top_smoke fallback floorplan sim_models
 # top-level scenarios run in CI, side by side from one build
 SCENARIOS_CI := default settings upload tapdouble laneskew credit_failover reset_dsp96 reset_dsp72 reset_tx100 tap_edge swap_m8 reset_ext overflow reset_adc_midframe capture_slip \

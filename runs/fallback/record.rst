@@ -400,3 +400,39 @@ Seen to fail. The budget on seed 2 of the runs before this change (``build/fallb
     spw_rx_budget: FAIL, 0 negative slacks, 2 phase failures
 
 How nextpnr times the half-period paths was checked on the receiver pair of ``tests/cases/spw_rx_pair.v`` (seed 1). At 59.6 MHz it reports 127.52 MHz for the nominal clock, whose worst path within the clock runs from the falling to the rising edge in 3.921 ns, that is 500 / 3.921. At 200 MHz the same path is below the 5 ns period, and nextpnr fails both clocks (``Max frequency for clock '$glbnet$links.nominal.rx_clk': 127.52 MHz (FAIL at 200.00 MHz)``) and exits 1, so the path is held to half the period. The floorplan tests repeat this run. Paths from the data pin are not related to the clock by nextpnr and stay with the budget.
+
+Pointer checks off the tx100 paths
+----------------------------------
+
+``make fallback`` on commit 42e38de (the registered read-side check of ``packet_fifo`` and the registered full flag of ``cdc_async_fifo``), beside four place and route runs of the primary image and three coverage simulations. Every seed passes every check: clocks, hold 9 passed, crossings 121 passed, and the SpaceWire receive budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - ctrl25
+     - tx100
+     - rx nom
+     - rx red
+   * - 1
+     - 50.14
+     - 118.92
+     - 77.75
+     - 70.49
+   * - 2
+     - 50.68
+     - 107.42
+     - 91.68
+     - 73.05
+   * - 3
+     - 50.64
+     - 107.22
+     - 87.37
+     - 77.92
+   * - 4
+     - 50.02
+     - 115.21
+     - 88.62
+     - 72.54
+
+The bitstream of seed 4 is 1,932,361 bytes. The flash image was not built again.
