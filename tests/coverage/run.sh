@@ -35,11 +35,18 @@ verilator --binary --timing -j ${JOBS:-3} --coverage-line --top-module tb_top \
 
 # SIMULATIONS
 # Each scenario is checked as in the top-level run, so the figure comes only
-# from runs that pass or whose failures are listed.
+# from runs that pass or whose failures are listed. SIM_JOBS scenarios run at
+# once. With KEEP set, a scenario whose simulation ended with status 0 and
+# left its coverage data in an earlier run is not run again, which is only
+# sound when the RTL has not changed since that run.
 for name in $SCENARIOS; do
     [ -f tests/top/scenario_$name.svh ] || fail "no scenario file tests/top/scenario_$name.svh"
     case_text=tests/cases/top_$name.txt
     [ -f $case_text ] || case_text=tests/cases/top_default.txt
+    if [ -n "${KEEP:-}" ] && [ "$(cat $BUILD/$name/status 2>/dev/null)" = 0 ] && [ -f $BUILD/$name/coverage.dat ]; then
+        echo "coverage: scenario $name kept from the earlier run"
+        continue
+    fi
     mkdir -p $BUILD/$name
     rm -f $BUILD/$name/sim.log $BUILD/$name/coverage.dat
     (
@@ -49,7 +56,7 @@ for name in $SCENARIOS; do
             +log=$BUILD/$name/sim.log +verilator+coverage+file+$BUILD/$name/coverage.dat > $BUILD/$name/sim.out 2>&1
         echo $? > $BUILD/$name/status
     ) &
-    while [ $(jobs -r | wc -l) -ge ${JOBS:-3} ]; do sleep 5; done
+    while [ $(jobs -r | wc -l) -ge ${SIM_JOBS:-${JOBS:-3}} ]; do sleep 5; done
 done
 wait
 
