@@ -11,7 +11,7 @@ SEEDS   ?= 5 6 7 8
 UNITS   := cdc fft pfb dsp72 spw ctrl top_smoke fallback floorplan sim_models
 # top-level scenarios run in CI, side by side from one build
 SCENARIOS_CI := default settings upload tapdouble laneskew credit_failover reset_dsp96 reset_dsp72 reset_tx100 tap_edge swap_m8 reset_ext overflow reset_adc_midframe capture_slip \
-                reply_credit reset_adc link_faults science_switch tapdouble_pair clockloss fault fault_events
+                reply_credit reset_adc link_faults science_switch tapdouble_pair clockloss fault fault_events token_upset
 # scenarios that fail on listed design defects (README, known issues)
 SCENARIOS_MISSES := clockloss_slow
 export TMPDIR ?= /tmp

@@ -400,7 +400,7 @@ The PLL model counts its outputs in half VCO periods and re-times that count on 
 Link faults, resets and protocol counterexamples
 ------------------------------------------------
 
-Eleven scenarios put faults on the links, reset each domain alone in mid-traffic and place the counterexamples of the protocol models (protocol models note, Directed tests) that can be reached from the top level. Each has its own case in ``tests/cases`` (the default stimulus with another seed, no upload) and brings the links up through ``power_up``, which also sets two node knobs that make the peers behave as the standard asks: a link error drops the rest of the packet being sent, and a node sends a NULL in Started before it goes to Connecting. The wall times are from the run record "Link fault and reset scenarios", three scenarios at a time on three cores.
+Twelve scenarios put faults on the links, reset each domain alone in mid-traffic and place the counterexamples of the protocol models (protocol models note, Directed tests) that can be reached from the top level. Each has its own case in ``tests/cases`` (the default stimulus with another seed, no upload) and brings the links up through ``power_up``, which also sets two node knobs that make the peers behave as the standard asks: a link error drops the rest of the packet being sent, and a node sends a NULL in Started before it goes to Connecting. The wall times are from the run record "Link fault and reset scenarios", three scenarios at a time on three cores.
 
 .. list-table::
    :header-rows: 1
@@ -415,6 +415,11 @@ Eleven scenarios put faults on the links, reset each domain alone in mid-traffic
      - two failover events, because the parity and credit failovers fall within the 8.192 ms spacing after the first and leave as one event when it ends (asserted from the fault times), each to the link in Run, the cut packet whole on the new link with the header bytes it was cut with, the time-code and link of the interval or long-integration start in every science header, one event 0x05 for the reply and no reply, FAILOVERS 3, REPLIES_DROPPED 1, FLAGS_DROPPED and PRODUCTS_DROPPED 0, LINK_CTRL
      - 17.4 ms
      - 203 s
+   * - ``token_upset``
+     - ADC clock stopped, housekeeping only, then bit 3 of ``wr_bin`` of the nominal codec's token FIFO flipped (white-box, through the fault campaign's pointer tap) while the FIFO is empty
+     - the FIFO restarted by its pointer check, the nominal link back in Run with one restart, FAILOVERS 0, every command on the nominal link answered afterwards, no credit error at either peer
+     - 10.1 ms
+     - 65 s
    * - ``credit_failover``
      - directed test F2, both cases (CREDIT_TIMEOUT 40 us, no credit granted from byte 8 of a flags packet), the second after a host select back to the nominal link with the redundant peer disabled
      - the failover, the packet whole on the other link, the read on the nominal link answered in a packet of its own, then the nominal link reset and the packet whole on it with no failover, FAILOVERS 1
