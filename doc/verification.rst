@@ -417,7 +417,7 @@ Twelve scenarios put faults on the links, reset each domain alone in mid-traffic
      - 203 s
    * - ``token_upset``
      - ADC clock stopped, housekeeping only, then bit 3 of ``wr_bin`` of the nominal codec's token FIFO flipped (white-box, through the fault campaign's pointer tap) while the FIFO is empty
-     - the FIFO restarted by its pointer check, the nominal link back in Run with one restart, FAILOVERS 0, every command on the nominal link answered afterwards, no credit error at either peer
+     - the FIFO empty with both pointers crossed at the upset, the nominal link back in Run with one restart, FAILOVERS 0 read on it, both links in Run afterwards, no credit error at either peer
      - 10.1 ms
      - 65 s
    * - ``credit_failover``
