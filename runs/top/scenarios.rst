@@ -268,3 +268,76 @@ Each changed check was seen to fail on a changed copy of the final logs:
      - 537 passed, 2 failed (``science_arrived`` and the sequence number of the next packet)
 
 Moving a slip by a single frame is not seen, because every frame that it changes lies in the marked interval of the slip, whose flags and diagnostics are compared by header only. The other 17 CI scenarios were not run with the changed checker. In them the rule can only add passes for packets that arrived, and it excuses a missing product slice near the end of a run or a tx100 reset that it failed before. Slips at the first or last word of a frame are described in the checker but not exercised.
+
+Event spacing and twiddle repairs during a hold
+-----------------------------------------------
+
+After one report per bad tap word, the spacing of events of one code and the pointer checks, eight scenarios failed in the CI run of commit fcc4c77. We ran them again on the RTL of commit 42e38de, in one build beside eight place and route runs (``TIME_LIMIT=1800``). The after column is from the same build with the changes below, and for ``fault`` and ``fault_events`` from a build of their own branch with the same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - fcc4c77 (CI)
+     - Before the changes
+     - After
+   * - ``fault``
+     - 758 passed, 2 failed
+     - 758 passed, 2 failed
+     - 762 passed, 0 failed
+   * - ``reply_credit``
+     - 124, 2
+     - 124, 2
+     - 192, 0
+   * - ``reset_adc``
+     - 126, 1
+     - 126, 1
+     - 173, 0
+   * - ``clockloss``
+     - 342, 1
+     - 342, 1
+     - 343, 0
+   * - ``link_faults``
+     - 324, 1
+     - 324, 1
+     - 327, 0
+   * - ``fault_events``
+     - 565, 3
+     - 565, 3
+     - 580, 0
+   * - ``science_switch``
+     - 348, 3
+     - 409, 0
+     - 409, 0
+   * - ``tapdouble_pair``
+     - 406, 1
+     - 406, 1
+     - 416, 0
+
+Six of the failures were the testbench's. A second event of one code within 8.192 ms leaves when the wait ends, and the scenarios ended first or expected it at once. ``reset_adc``, ``reply_credit`` and ``link_faults`` now wait for the spaced event (``wait_events``), and ``wait_trained`` allows the spacing as well. ``link_faults`` has three failovers within 5.1 ms, so the second and third leave as one event. It expects two events and asserts that the credit fault comes less than 8.092 ms after the first fault. ``fault`` and ``fault_events`` predict each event from its logged raise window and the rule, and they log the event budget, so the spacing and the header millisecond counts are checked too. ``tapdouble_pair`` required the corrupt mark on the interval still in progress at its end, whose flags packet never came. It now runs two more intervals. ``fault_events`` flipped the tap queue's ctrl25 copies during a dsp96 reset, which holds them through the queue's bridge, and the check wanted them out of reset. Its targets are now chosen by the reset that holds them. ``science_switch`` passes as it is, and the three failures of the CI run were not seen again. They were not traced.
+
+``clockloss`` found a defect in the RTL. Its PARITY_FFT read returned 0 after one single and one double twiddle error that the scrub repaired on the backup clock. Both repairs were made, in 18.4 and 6.2 us, but the count pulses were lost twice over. The event flops of ``fft_twiddle`` and ``parity_error`` of ``fft2048`` were cleared by the FFT reset, which is held with the data path. The crossing ``parity_fft_cross`` was also held by ``dsp96_hold``. The table events now bypass the FFT reset, as the slot's correction flags already did, and the crossing is held by the dsp96 reset only. With the crossing and ``fft2048`` changed but the twiddle event flops still reset, the read was still 0 (342 passed, 1 failed). With all three changes it reads 2.
+
+The checks that changed were each seen to fail on hand-edited copies of the final logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the log
+     - Failing checks
+   * - second event 0x04 of ``fault`` given the merged-away detail 0x801
+     - ``inject_tap_events``, ``events_expected``
+   * - second event 0x04 moved to 7 ms after the first
+     - ``inject_tap_events``, ``events_expected``, ``event_budget``
+   * - second event 0x04 deleted
+     - ``inject_tap_events``, ``events_expected``
+   * - header millisecond count of the second event set to the first's plus 7
+     - ``event_budget``
+   * - a tap queue ``u_write`` flip marked out of reset, or a dsp72 flip marked in reset, during the dsp96 reset
+     - ``event_flip``
+   * - second event 0x02 of ``fault_events`` deleted, a third added, or the adc release moved to 8.95 ms
+     - ``event_lanes_trained``
+   * - one more event 0x02 required (a build of its own)
+     - ``trained_event_3``, at 9,869,850 ns, when the longer wait ran out
+
+The tolerances of the event checks (20 us from raise to write, 1 ms from write to arrival, 400 us for the lane training) are the testbench's and not given by the specification. The handling of an event lost at a tx100 reset was not exercised. The new waits of ``reset_adc``, ``reply_credit`` and ``link_faults`` were not run against a design without the spacing.
