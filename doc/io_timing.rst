@@ -371,7 +371,7 @@ The release 1.0 runs (commit 7d0ec18, place and route run record, section Releas
      - 1.08
      - 2.035
 
-The budget of s4rx passes with at least 1.08 ns of setup D and 2.04 ns of hold S on both links, against the same assumed 3.0 ns network bound. Moving the DCC alone (run s4dcc) made the clock path shorter than the redundant link's data path to its distant flip-flops and failed setup D by 1.26 ns, which is why the flip-flops are bound as well. In s4rx the rest of the redundant receiver stayed where s4 had placed it, so its recovered clock fell from 121.0 to 66.5 MHz against 50 MHz. Two full runs with the new floorplan on the same netlist, where the placer sees the bound cells (b4 and b6, place and route run record, section Receive clock buffers and sampling flip-flops), pass the budget with at least 1.08 ns of setup D and 1.53 ns of hold S, the LUT 1.16 to 2.53 ns from its DCC.
+The budget of s4rx passes with at least 1.08 ns of setup D and 2.04 ns of hold S on both links, against the same assumed 3.0 ns network bound. On the netlist of commit 42e38de, with the receive clocks at 59.6 MHz, it passes on s6, s7 and s8 with at least 0.56 ns of setup D and 1.30 ns of hold S (place and route run record, Pointer checks off the tx100 paths). Moving the DCC alone (run s4dcc) made the clock path shorter than the redundant link's data path to its distant flip-flops and failed setup D by 1.26 ns, which is why the flip-flops are bound as well. In s4rx the rest of the redundant receiver stayed where s4 had placed it, so its recovered clock fell from 121.0 to 66.5 MHz against 50 MHz. Two full runs with the new floorplan on the same netlist, where the placer sees the bound cells (b4 and b6, place and route run record, section Receive clock buffers and sampling flip-flops), pass the budget with at least 1.08 ns of setup D and 1.53 ns of hold S, the LUT 1.16 to 2.53 ns from its DCC.
 
 SPI ports and discretes
 -----------------------
