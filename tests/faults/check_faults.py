@@ -998,8 +998,209 @@ def attach(checks, segments, log_path):
     # The first interval starts after the seven frames that fill the delay
     # line, so it carries no mark of its own.
     check_marks(log, checks, received, must, corrupt)
+    if log["part"] and log["part"][0] in ("third", "fourth"):
+        fifo_losses(log, segment, log_path, checks)
     summary(log)
     return lines
+
+
+# PACKET FIFO RESTARTS
+# A restart of a packet FIFO empties it (specification, Triplicated state).
+# A packet is excused only where a logged restart could have cost it: it
+# was started before the write side opened again and it had not left
+# before the restart, which the FIFO's order shows when no packet written
+# after it arrived before the restart. A low bit of wr_ptr or wr_commit
+# flipped inside a packet, with no restart after it, spoils that one packet.
+# At L = 8 a product slice that found no room at its interval start takes
+# the next turn, and the last slices of the set are dropped and counted.
+PACKET_ADDR = {"science": 14, "control": 11}
+PRODUCT_ROOM = 4772
+RESTART_SETTLE_NS = 2000.0          # a failed pointer check restarts within a few cycles of the flip
+REPLY = 0x10
+
+
+class FifoPacket:
+    def __init__(self, fifo, words):
+        self.fifo = fifo
+        self.start, self.end = float(words[2]), float(words[3])
+        self.length, self.kind, self.sequence = int(words[4]), int(words[5]), int(words[6])
+        self.slice, self.number = int(words[7]), int(words[8])
+        self.arrived = None                  # time of the first whole copy on a link
+        self.malformed = None                # time of a malformed copy with its type and number
+        self.lost_by = None                  # restart time that excuses it
+
+
+def parse_fifos(path):
+    fifo = {"restarts": {"science": [], "control": []}, "writes": {"science": [], "control": []},
+            "aborts": [], "drops": [], "rooms": [], "long_ready": [], "probed": False}
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "fifo_restart":
+            fifo["restarts"][words[1]].append([float(words[2]), None, words[3:6]])
+            fifo["probed"] = True
+        elif words[0] == "fifo_open":
+            pending = [r for r in fifo["restarts"][words[1]] if r[1] is None]
+            if pending:
+                pending[-1][1] = float(words[2])
+        elif words[0] == "fifo_write":
+            fifo["writes"][words[1]].append(FifoPacket(words[1], words))
+            fifo["probed"] = True
+        elif words[0] == "fifo_abort":
+            fifo["aborts"].append((words[1], float(words[2]), float(words[3]), int(words[5])))
+        elif words[0] == "product_dropped":
+            fifo["drops"].append(float(words[1]))
+        elif words[0] == "science_room":
+            fifo["rooms"].append((float(words[1]), int(words[2]), int(words[3])))
+        elif words[0] == "inject_long_ready":
+            fifo["long_ready"].append((float(words[1]), int(words[2])))
+    return fifo
+
+
+def match_arrivals(fifo, segment):
+    """First whole copy of each written packet on a link, and a malformed
+    one, matched by type and sequence number in write order."""
+    received = {"science": [], "control": []}
+    for packet in segment.packets:
+        data = packet["data"]
+        if packet["end"] != "eop" or len(data) < 6:
+            continue
+        name = "science" if data[2] in (FLAGS, PRODUCT, DIAGNOSTIC) else "control"
+        whole = len(data) == LENGTH.get(data[2], len(data)) and len(data) >= 18 and crc16_ok(data)
+        received[name].append((packet["time"], data[2], int.from_bytes(data[4:6], "big"), whole))
+    for name, writes in fifo["writes"].items():
+        taken = set()
+        for packet in writes:
+            for index, (time, kind, sequence, whole) in enumerate(received[name]):
+                if index not in taken and kind == packet.kind and sequence == packet.sequence and \
+                        time > packet.start:
+                    if whole:
+                        packet.arrived = time
+                    else:
+                        packet.malformed = time
+                    taken.add(index)
+                    break
+
+
+def crc16_ok(data):
+    value = 0xFFFF
+    for byte in data[:-2]:
+        value ^= byte << 8
+        for _ in range(8):
+            value = ((value << 1) ^ 0x1021) if value & 0x8000 else value << 1
+            value &= 0xFFFF
+    return value == int.from_bytes(data[-2:], "big")
+
+
+def restart_losses(fifo, results):
+    """Marks every written packet that never arrived whole and that a
+    logged restart could have lost."""
+    for name, writes in fifo["writes"].items():
+        for restart, opened, causes in fifo["restarts"][name]:
+            if opened is None:
+                results.record("fifo_restart_open", False, "%s FIFO restarted at %.0f ns and its write side never "
+                               "opened again" % (name, restart))
+                opened = float("inf")
+            for index, packet in enumerate(writes):
+                if packet.arrived is not None or packet.malformed is not None or packet.lost_by is not None or \
+                        packet.start >= opened:
+                    continue
+                later = [p for p in writes[index + 1:] if p.arrived is not None and p.arrived <= restart]
+                if not later:
+                    packet.lost_by = restart
+
+
+def pointer_spoils(log, fifo, results):
+    """Packets that a low-bit flip of wr_ptr or wr_commit inside them may
+    spoil: the flip passed the check (no restart follows it) and came while
+    the packet was being written."""
+    spoils = []
+    for flip in log["singles"]:
+        kind, width, depth, path = log["targets"].get(flip["target"], ("", 0, 0, ""))
+        if kind != "packet_pointer":
+            continue
+        name = "science" if "science_fifo" in path else "control"
+        register, bit = single_register(kind, width, flip["bit"])
+        if register not in ("wr_ptr", "wr_commit") or bit >= PACKET_ADDR[name]:
+            continue
+        if any(flip["time"] <= r[0] <= flip["time"] + RESTART_SETTLE_NS for r in fifo["restarts"][name]):
+            continue
+        inside = [p for p in fifo["writes"][name] if p.start <= flip["time"] <= p.end]
+        if inside:
+            spoils.append((name, flip["time"], inside[0], "%s bit %d at %.0f ns" % (register, bit, flip["time"])))
+    return spoils
+
+
+def product_turns(fifo, results):
+    """Product slices dropped at a long-integration swap after turns lost to a
+    full science FIFO (specification, section Link budget). Returns the
+    excused keys, and checks one PRODUCTS_DROPPED pulse per dropped slice."""
+    excused = {}
+    readies = sorted(fifo["rooms"])
+    longs = sorted(fifo["long_ready"])
+    products = [p for p in fifo["writes"]["science"] if p.kind == PRODUCT]
+    aborts = [a for a in fifo["aborts"] if a[0] == "science" and a[3] == PRODUCT]
+    for index in range(len(longs) - 1):
+        start, number = longs[index]
+        swap = longs[index + 1][0]
+        written = {p.slice for p in products if p.number == number and start <= p.start < swap}
+        dropped = [s for s in range(8) if s not in written]
+        pulses = sum(1 for t in fifo["drops"] if swap <= t <= swap + 1000.0)
+        results.record("fifo_product_drops_counted", pulses == len(dropped),
+                       "long integration %d: %d slices not written by the swap at %.0f ns, %d PRODUCTS_DROPPED "
+                       "pulses" % (number, len(dropped), swap, pulses))
+        # The slice may follow in the interval of its own long_ready, whose
+        # turn the interval_ready just before it gave.
+        before = [r[0] for r in readies if r[0] < start]
+        first = before[-1] if before else start
+        turns = [r for r in readies if first <= r[0] < swap]
+        lost = 0
+        for position, (time, interval, free) in enumerate(turns):
+            following = turns[position + 1][0] if position + 1 < len(turns) else swap
+            started = [p for p in products if time <= p.start < following] + \
+                      [a for a in aborts if time <= a[1] < following]
+            pending = sum(1 for p in products if p.number == number and start <= p.start < time) < 8
+            if not started and free < PRODUCT_ROOM and pending:
+                lost += 1
+        for slice_index in dropped[len(dropped) - min(lost, len(dropped)):]:
+            excused[(PRODUCT, slice_index, number)] = "dropped at the swap after %d product turns without room" % lost
+    return excused
+
+
+def fifo_losses(log, segment, log_path, results):
+    """Gives the top-level checker the science packets, sequence numbers and
+    malformed packets that the logged FIFO restarts and pointer flips allow."""
+    fifo = parse_fifos(log_path)
+    results.record("fifo_probe", fifo["probed"] and bool(fifo["rooms"]),
+                   "packet FIFO probe lines %s" % ("present" if fifo["probed"] else "missing"))
+    match_arrivals(fifo, segment)
+    spoils = pointer_spoils(log, fifo, results)
+    spoiled = {id(p) for _, _, p, _ in spoils}
+    restart_losses(fifo, results)
+
+    excused = product_turns(fifo, results)
+    for packet in fifo["writes"]["science"]:
+        if packet.arrived is not None:
+            continue
+        if packet.lost_by is not None:
+            excused[(packet.kind, packet.slice, packet.number)] = "lost in the science FIFO restart at %.0f ns" % (
+                packet.lost_by)
+        elif id(packet) in spoiled and packet.malformed is not None:
+            excused[(packet.kind, packet.slice, packet.number)] = "arrived malformed as seq %d after a pointer " \
+                "flip inside it" % packet.sequence
+    segment.fifo_excused = excused
+    segment.fifo_lost_sequences = {
+        name: {p.sequence for p in writes if p.lost_by is not None and p.kind != REPLY}
+        for name, writes in fifo["writes"].items()}
+    segment.fifo_spoils = spoils
+    for name, writes in fifo["writes"].items():
+        lost = [p for p in writes if p.lost_by is not None]
+        restarts = fifo["restarts"][name]
+        print("%s FIFO: %d restarts, %d packets written, %d lost in a restart, %d written during a low-bit pointer "
+              "flip that passed the check, %d of them malformed on the link" % (
+                  name, len(restarts), len(writes), len(lost), sum(1 for s in spoils if s[0] == name),
+                  sum(1 for s in spoils if s[0] == name and s[2].malformed is not None)))
 
 
 # A reset of either side of a FIFO or handshake resets both sides through

@@ -724,6 +724,25 @@ FLAGS_DRAIN_NS = 1500000.0
 PRODUCT_DRAIN_NS = 2000000.0
 
 
+# The fault campaign's packet FIFO parts give the sequence numbers that a
+# logged FIFO restart lost and the packets that a pointer flip spoiled.
+def fifo_gap(segment, fifo, expected, received):
+    lost = getattr(segment, "fifo_lost_sequences", {}).get(fifo, set())
+    gap = (received - expected) & 0xFFFF
+    return 0 < gap < 0x8000 and all((expected + i) & 0xFFFF in lost for i in range(gap))
+
+
+def take_spoil(segment, fifo, packet):
+    """The packet spoiled by a pointer flip that this malformed packet is,
+    known by its type and sequence number. Each is taken once."""
+    data = packet["data"]
+    for index, spoil in enumerate(getattr(segment, "fifo_spoils", [])):
+        if spoil[0] == fifo and spoil[1] < packet["time"] and len(data) >= 6 and spoil[2].kind == data[2] and \
+                spoil[2].sequence == int.from_bytes(data[4:6], "big"):
+            return segment.fifo_spoils.pop(index)
+    return None
+
+
 def check_science(checks, segment, model, registers, gaps, skip=(), previous=None, sequence=0):
     """skip names intervals whose flags and diagnostic payloads are not
     compared (headers are). previous is the model, interval start times and
@@ -762,6 +781,14 @@ def check_science(checks, segment, model, registers, gaps, skip=(), previous=Non
             continue
         kind = data[2]
         name = {FLAGS: "flags", PRODUCT: "product", DIAGNOSTIC: "diagnostic"}[kind]
+        if len(data) != 16 + PAYLOAD[kind] + 2 or crc16(data[:-2]) != int.from_bytes(data[-2:], "big"):
+            spoil = take_spoil(segment, "science", packet)
+            if spoil is not None:
+                checks.record("science_spoiled", True, "segment %d: %d-byte %s packet at %.0f ns, written as seq %d "
+                              "during the %s flip" % (segment.index, len(data), name, packet["time"],
+                                                     spoil[2].sequence, spoil[3]))
+                sequence = (spoil[2].sequence + 1) & 0xFFFF
+                continue
         if len(data) != 16 + PAYLOAD[kind] + 2:
             checks.record(name + "_packet", False, "segment %d: %d bytes" % (segment.index, len(data)))
             continue
@@ -827,7 +854,11 @@ def check_science(checks, segment, model, registers, gaps, skip=(), previous=Non
             options.append(bytes(want))
         resets = [r for r in segment.link_resets if previous_time < r <= packet["time"]]
         received = int.from_bytes(data[4:6], "big")
-        if resets and received > sequence:
+        restarted_fifo = fifo_gap(segment, "science", sequence, received)
+        if restarted_fifo:
+            checks.record("science_sequence_gap", True, "segment %d %s %s: seq %d after %d, the numbers between "
+                          "lost in science FIFO restarts" % (segment.index, name, key[1:], received, sequence))
+        if (resets and received > sequence) or restarted_fifo:
             for index, option in enumerate(options):
                 patched = bytearray(option)
                 patched[4:6] = data[4:6]
@@ -873,7 +904,11 @@ def check_science(checks, segment, model, registers, gaps, skip=(), previous=Non
             continue
         ends = [i["time"] for i in segment.intervals if i["number"] == written]
         lost = ends and any(0 <= r - ends[0] <= drain for r in segment.link_resets + [segment.end or 0.0])
-        if due and (key in seen or not lost):
+        excuse = getattr(segment, "fifo_excused", {}).get(key)
+        if due and key not in seen and excuse:
+            checks.record("science_arrived_excused", True, "segment %d %s slice %d number %d: %s" % (
+                segment.index, "flags" if kind == FLAGS else "product", slice_index, number, excuse))
+        elif due and (key in seen or not lost):
             checks.record("science_arrived", key in seen, "segment %d %s slice %d number %d" % (
                 segment.index, "flags" if kind == FLAGS else "product", slice_index, number))
     diagnostics = sum(1 for k in packets if k[0] == DIAGNOSTIC)
@@ -1025,6 +1060,14 @@ def check_control(checks, segment, trained_events, sequence):
         kind = data[2]
         name = "housekeeping" if kind == HOUSEKEEPING else "event"
         problems = []
+        if len(data) != 16 + PAYLOAD[kind] + 2 or crc16(data[:-2]) != int.from_bytes(data[-2:], "big"):
+            spoil = take_spoil(segment, "control", packet)
+            if spoil is not None:
+                checks.record(name + "_spoiled", True, "segment %d: %d-byte packet at %.0f ns, written as seq %d "
+                              "during the %s flip" % (segment.index, len(data), packet["time"], spoil[2].sequence,
+                                                     spoil[3]))
+                sequence = (spoil[2].sequence + 1) & 0xFFFF
+                continue
         if len(data) != 16 + PAYLOAD[kind] + 2:
             checks.record(name, False, "segment %d: %d bytes" % (segment.index, len(data)))
             continue
@@ -1032,7 +1075,11 @@ def check_control(checks, segment, trained_events, sequence):
             problems.append("CRC")
         number = int.from_bytes(data[4:6], "big")
         after_reset = any(r <= packet["time"] for r in segment.link_resets)
-        if number != sequence and not (after_reset and number > sequence):
+        restarted_fifo = fifo_gap(segment, "control", sequence, number)
+        if restarted_fifo:
+            checks.record(name + "_sequence_gap", True, "segment %d seq %d after %d, the numbers between lost in "
+                          "control FIFO restarts" % (segment.index, number, sequence))
+        if number != sequence and not (after_reset and number > sequence) and not restarted_fifo:
             problems.append("sequence %d, expected %d" % (number, sequence))
         sequence = (number + 1) & 0xFFFF
         link = active_link(segment, packet["time"])
