@@ -1,11 +1,9 @@
 // Third part of the full fault campaign: every pointer bit of the asynchronous FIFOs and every scrub slot bit.
 
     // PACKET FIFO PROBES
-    // White-box records that let the checker tell which packets a FIFO
-    // restart or a pointer flip could have cost: each restart of a packet
-    // FIFO and the reopening of its write side, every packet written with
-    // its header fields and write times, and the formatter's product drops
-    // and free room at each interval_ready.
+    // White-box. The checker takes from these which packets a FIFO restart
+    // or a pointer flip could have cost. The formatter raises wr_abort
+    // without wr_valid, so an abort is taken on its own.
     `define FIFO_PROBE(NAME, FIFO) \
         fork \
             forever begin \
