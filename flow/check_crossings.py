@@ -104,6 +104,9 @@ FIFO_POINTERS = (("wr_ptr_to_rd", 1), ("commit_to_rd", 3))
 GRAY = ("wr_ptr_to_rd", "rd_ptr_to_wr", "start_to_wr", "commit_to_rd")
 META = re.compile(r"^(?P<inst>.+)\.meta(?:\[(?P<bit>\d+)\])?$")
 HOLD = re.compile(r"^(?P<inst>.+)\.hold_data(?:\[(?P<bit>\d+)\])?$")
+# The entries of cdc_async_fifo_voted are triplicated flops, read as the
+# storage of a FIFO.
+ENTRY = re.compile(r"\.g_entry\[\d+\]\.u_entry\.tmr_[abc]\.")
 CHAIN = re.compile(r"^(?P<inst>.+)\.chain(?:\[(?P<bit>\d+)\])?$")
 
 ASYNC = "<async>"                            # a source without a clock (PLL lock)
@@ -361,7 +364,7 @@ class Netlist:
             cell, port = self.driver[bit]
             role = self.outputs(cell)[port]
             if role[0] in ("flop", "source", "ebr"):
-                found = {role[1]: {cell}}
+                found = {role[1]: {"storage:" + cell if role[0] == "flop" and ENTRY.search(cell) else cell}}
                 if role[0] == "ebr":
                     found[role[2]] = {"storage:" + cell}
                 self.memo[bit] = found
@@ -381,7 +384,7 @@ class Netlist:
                     merged = found.setdefault(domain, set())
                     if MANY not in merged:
                         merged |= ids
-                        if len(merged) > 3:
+                        if sum(1 for source in merged if not source.startswith("storage:")) > 3:
                             found[domain] = {MANY}
             active.discard(bit)
             self.memo[bit] = found
@@ -592,6 +595,13 @@ def main():
             cell = cells[ram]
             if cell["type"] == "DP16KD":
                 worst = max(worst, timing.arc(ebr_key(cell), "CLKA", r"DOA\d+"))
+                continue
+            if cell["type"] == "TRELLIS_FF":
+                for (name, port), (late, early) in record["bits"].items():
+                    if late is None:
+                        return "read %s.%s not timed" % (name, port)
+                    if ram in netlist.reach(name, port):
+                        worst = max(worst, late)
                 continue
             # A read flop fed straight from the RAM output is reached from
             # the read address only, so its earliest arrival less the

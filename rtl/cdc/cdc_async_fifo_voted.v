@@ -52,8 +52,12 @@ module cdc_async_fifo_voted #(
     cdc_sync wr_up_to_rd (.clk(rd_clk), .rst(rd_reset), .d(~wr_reset), .q(rd_peer_up));
 
     // STORAGE
-    reg  [WIDTH-1:0] mem [0:DEPTH-1];
-    reg  [WIDTH-1:0] rd_word;
+    // The queued words are held groups and the read word a voted group, so
+    // a single upset in a word waiting to cross or being read is outvoted.
+    // The entries are written in the write domain and only read once the
+    // write pointer has crossed, as the memory of a plain FIFO is.
+    wire [WIDTH-1:0] entry [0:DEPTH-1];
+    wire [DEPTH-1:0] entry_flags;
     wire [ADDR:0]    wr_rd_gray;             // read pointer seen by the writer
     wire [ADDR:0]    rd_wr_gray;             // write pointer seen by the reader
 
@@ -71,7 +75,7 @@ module cdc_async_fifo_voted #(
     wire [1:0]    wr_flags;
 
     assign wr_ready     = !wr_reset && wr_peer_up && !wr_full;
-    assign wr_corrected = |wr_flags;
+    assign wr_corrected = |wr_flags | |entry_flags;
 
     tmr_group #(.WIDTH(ADDR + 1)) u_write (
         .clk(wr_clk), .rst(wr_reset), .load(1'b1), .d(wr_take ? wr_bin + 1'b1 : wr_bin),
@@ -81,9 +85,14 @@ module cdc_async_fifo_voted #(
         .src_clk(wr_clk), .src_rst(wr_reset), .d(wr_gray), .corrected(wr_flags[1]),
         .clk(rd_clk), .rst(rd_reset), .q(rd_wr_gray));
 
-    always @(posedge wr_clk)
-        if (wr_take)
-            mem[wr_bin[ADDR-1:0]] <= wr_data;
+    genvar e;
+    generate
+        for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+            tmr_group #(.WIDTH(WIDTH), .HOLD(1)) u_entry (
+                .clk(wr_clk), .rst(wr_reset), .load(wr_take && wr_bin[ADDR-1:0] == e), .d(wr_data),
+                .q(entry[e]), .corrected(entry_flags[e]));
+        end
+    endgenerate
 
     // READ SIDE
     wire [ADDR:0]   rd_bin;
@@ -92,10 +101,9 @@ module cdc_async_fifo_voted #(
     wire            rd_take   = rd_valid && rd_ready;
     wire [ADDR:0]   rd_bin_next = rd_bin + 1'b1;
     wire [ADDR-1:0] rd_addr   = rd_take ? rd_bin_next[ADDR-1:0] : rd_bin[ADDR-1:0];
-    wire [1:0]      rd_flags;
+    wire [2:0]      rd_flags;
 
     assign rd_valid     = !rd_reset && rd_peer_up && (rd_bin != rd_wr_bin);
-    assign rd_data      = rd_word;
     assign rd_corrected = |rd_flags;
 
     tmr_group #(.WIDTH(ADDR + 1)) u_read (
@@ -106,7 +114,8 @@ module cdc_async_fifo_voted #(
         .src_clk(rd_clk), .src_rst(rd_reset), .d(rd_gray), .corrected(rd_flags[1]),
         .clk(wr_clk), .rst(wr_reset), .q(wr_rd_gray));
 
-    always @(posedge rd_clk)
-        rd_word <= mem[rd_addr];
+    tmr_group #(.WIDTH(WIDTH)) u_word (
+        .clk(rd_clk), .rst(rd_reset), .load(1'b1), .d(entry[rd_addr]),
+        .q(rd_data), .corrected(rd_flags[2]));
 
 endmodule

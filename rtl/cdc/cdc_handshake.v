@@ -1,6 +1,7 @@
 // Four-phase request and acknowledge crossing for a word.
 module cdc_handshake #(
-    parameter WIDTH = 8
+    parameter WIDTH = 8,
+    parameter CHECK = 0                       // carry a parity bit and drop a word that fails it
 ) (
     input  wire             src_clk,
     input  wire             src_rst,
@@ -10,7 +11,7 @@ module cdc_handshake #(
 
     input  wire             dst_clk,
     input  wire             dst_rst,
-    output reg              dst_valid,
+    output wire             dst_valid,
     output reg  [WIDTH-1:0] dst_data
 );
 
@@ -46,9 +47,13 @@ module cdc_handshake #(
 
     cdc_sync ack_to_src (.clk(src_clk), .rst(src_reset), .d(acknowledge), .q(src_ack));
 
+    reg hold_parity;
+
     always @(posedge src_clk)
-        if (src_take)
-            hold_data <= src_data;
+        if (src_take) begin
+            hold_data   <= src_data;
+            hold_parity <= ^src_data;
+        end
 
     always @(posedge src_clk or posedge src_reset)
         if (src_reset)
@@ -63,17 +68,33 @@ module cdc_handshake #(
 
     cdc_sync request_to_dst (.clk(dst_clk), .rst(dst_reset), .d(request), .q(dst_request));
 
+    reg dst_strobe;
+    reg dst_parity;
+
     always @(posedge dst_clk or posedge dst_reset)
         if (dst_reset) begin
             acknowledge <= 1'b0;
-            dst_valid   <= 1'b0;
+            dst_strobe  <= 1'b0;
         end else begin
-            dst_valid <= dst_request && !acknowledge;
+            dst_strobe  <= dst_request && !acknowledge;
             acknowledge <= dst_request;
         end
 
     always @(posedge dst_clk)
-        if (dst_request && !acknowledge)
-            dst_data <= hold_data;
+        if (dst_request && !acknowledge) begin
+            dst_data   <= hold_data;
+            dst_parity <= hold_parity;
+        end
+
+    // The check reads the output register itself, so an upset in the held
+    // word or in the output register before its use drops the word.
+    generate
+    if (CHECK) begin : g_check
+        assign dst_valid = dst_strobe && !(^{dst_parity, dst_data});
+    end else begin : g_plain
+        wire unused = &{1'b0, dst_parity};
+        assign dst_valid = dst_strobe;
+    end
+    endgenerate
 
 endmodule

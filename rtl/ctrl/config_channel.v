@@ -30,9 +30,10 @@ module config_channel #(
 
     cdc_sync request_to_src (.clk(src_clk), .rst(src_rst), .d(dst_request), .q(request_seen));
 
-    // The set is sent again while the destination has not returned the
-    // current number, because a single upset in either handshake can drop
-    // a set or its acknowledge, which would otherwise leave COMMIT pending.
+    // Both handshakes carry a parity bit, so a single upset in either drops
+    // a set or its acknowledge rather than changing it. The set is sent
+    // again while the destination has not returned the current number, so
+    // a dropped word does not leave COMMIT pending.
     wire [3:0] acked_next = ack_valid ? ack_number : acked_number;
     wire take       = dirty && send_ready;
     wire dirty_next = src_change | request_seen | (dirty & ~send_ready) | (acked_next != src_number);
@@ -52,13 +53,13 @@ module config_channel #(
     wire             ack_send;
     wire [3:0]       loaded_number;
 
-    cdc_handshake #(.WIDTH(WIDTH + 4)) u_copy (
+    cdc_handshake #(.WIDTH(WIDTH + 4), .CHECK(1)) u_copy (
         .src_clk(src_clk), .src_rst(src_rst),
         .src_valid(dirty), .src_data({src_number, src_set}), .src_ready(send_ready),
         .dst_clk(dst_clk), .dst_rst(dst_rst),
         .dst_valid(copy_valid), .dst_data(copy_data));
 
-    cdc_handshake #(.WIDTH(4)) u_ack (
+    cdc_handshake #(.WIDTH(4), .CHECK(1)) u_ack (
         .src_clk(dst_clk), .src_rst(dst_rst),
         .src_valid(ack_send), .src_data(loaded_number), .src_ready(ack_ready),
         .dst_clk(src_clk), .dst_rst(src_rst),

@@ -88,6 +88,7 @@ module fft2048 (
     reg  [3:0] sticky;
     reg  [3:0] sticky_next;
     wire [4:0] parity_event;
+    wire [4:0] spoil_event;
     wire [1:0] parity_at [0:4];
     wire [1:0] twiddle_mark;
     wire [1:0] twiddle_at [0:1];
@@ -105,7 +106,7 @@ module fft2048 (
             sticky_next[word_tag - 2'd2] = 1'b1;
         end
         for (k = 0; k < 5; k = k + 1)
-            if (parity_event[k])
+            if (parity_event[k] || spoil_event[k])
                 sticky_next[parity_at[k]] = 1'b1;
         for (k = 0; k < 2; k = k + 1)
             if (twiddle_mark[k])
@@ -132,20 +133,23 @@ module fft2048 (
     wire [17:0] m1, m1r, m2, m2t, m3, m3r, m4, m4t, m5, m5r, m6, m6t, m7, m7r, m8, m8t, m9, m9r, m10, m10t, m11;
     wire [12:0] c1, c1r, c2, c2t, c3, c3r, c4, c4t, c5, c5r, c6, c6t, c7, c7r, c8, c8t, c9, c9r, c10, c10t, c11;
     wire [5:0]  no_parity;
+    wire [5:0]  no_spoil;
     wire [11:0] no_tag;
     wire [17:0] no_table;                      // twiddle tables in LUTs
 
     fft_stage #(.STAGE(1), .COMPLEX(0), .EBR(1)) stage1 (
         .clk(clk), .rst(rst), .in_valid(s0_valid), .in_advance(s0_valid), .in_index(s0_index), .in_re(s0_data), .in_im(18'd0),
         .in_record(s0_record), .in_inject(s0_inject), .out_valid(v1), .out_index(i1), .out_re(r1), .out_im(m1),
-        .out_record(c1), .parity_error(parity_event[0]), .parity_tag(parity_at[0]));
+        .out_record(c1), .parity_error(parity_event[0]), .line_spoiled(spoil_event[0]),
+        .parity_tag(parity_at[0]));
     fft_rotate #(.LOG(10)) rotate1 (
         .clk(clk), .rst(rst), .in_valid(v1), .in_index(i1), .in_re(r1), .in_im(m1), .in_record(c1),
         .out_valid(v1r), .out_index(i1r), .out_re(r1r), .out_im(m1r), .out_record(c1r));
     fft_stage #(.STAGE(2), .EBR(1)) stage2 (
         .clk(clk), .rst(rst), .in_valid(v1r), .in_advance(v1r), .in_index(i1r), .in_re(r1r), .in_im(m1r),
         .in_record(c1r), .in_inject(1'b0), .out_valid(v2), .out_index(i2), .out_re(r2), .out_im(m2),
-        .out_record(c2), .parity_error(parity_event[1]), .parity_tag(parity_at[1]));
+        .out_record(c2), .parity_error(parity_event[1]), .line_spoiled(spoil_event[1]),
+        .parity_tag(parity_at[1]));
     fft_twiddle #(.K(9)) twiddle1 (
         .clk(clk), .rst(rst), .in_valid(v2), .in_index(i2), .in_re(r2), .in_im(m2), .in_record(c2),
         .out_valid(v2t), .out_index(i2t), .out_re(r2t), .out_im(m2t), .out_record(c2t),
@@ -155,14 +159,16 @@ module fft2048 (
     fft_stage #(.STAGE(3), .EBR(1)) stage3 (
         .clk(clk), .rst(rst), .in_valid(v2t), .in_advance(v2t), .in_index(i2t), .in_re(r2t), .in_im(m2t),
         .in_record(c2t), .in_inject(1'b0), .out_valid(v3), .out_index(i3), .out_re(r3), .out_im(m3),
-        .out_record(c3), .parity_error(parity_event[2]), .parity_tag(parity_at[2]));
+        .out_record(c3), .parity_error(parity_event[2]), .line_spoiled(spoil_event[2]),
+        .parity_tag(parity_at[2]));
     fft_rotate #(.LOG(8)) rotate2 (
         .clk(clk), .rst(rst), .in_valid(v3), .in_index(i3), .in_re(r3), .in_im(m3), .in_record(c3),
         .out_valid(v3r), .out_index(i3r), .out_re(r3r), .out_im(m3r), .out_record(c3r));
     fft_stage #(.STAGE(4), .EBR(1)) stage4 (
         .clk(clk), .rst(rst), .in_valid(v3r), .in_advance(v3r), .in_index(i3r), .in_re(r3r), .in_im(m3r),
         .in_record(c3r), .in_inject(1'b0), .out_valid(v4), .out_index(i4), .out_re(r4), .out_im(m4),
-        .out_record(c4), .parity_error(parity_event[3]), .parity_tag(parity_at[3]));
+        .out_record(c4), .parity_error(parity_event[3]), .line_spoiled(spoil_event[3]),
+        .parity_tag(parity_at[3]));
     fft_twiddle #(.K(7)) twiddle2 (
         .clk(clk), .rst(rst), .in_valid(v4), .in_index(i4), .in_re(r4), .in_im(m4), .in_record(c4),
         .out_valid(v4t), .out_index(i4t), .out_re(r4t), .out_im(m4t), .out_record(c4t),
@@ -172,7 +178,8 @@ module fft2048 (
     fft_stage #(.STAGE(5), .EBR(1)) stage5 (
         .clk(clk), .rst(rst), .in_valid(v4t), .in_advance(v4t), .in_index(i4t), .in_re(r4t), .in_im(m4t),
         .in_record(c4t), .in_inject(1'b0), .out_valid(v5), .out_index(i5), .out_re(r5), .out_im(m5),
-        .out_record(c5), .parity_error(parity_event[4]), .parity_tag(parity_at[4]));
+        .out_record(c5), .parity_error(parity_event[4]), .line_spoiled(spoil_event[4]),
+        .parity_tag(parity_at[4]));
     fft_rotate #(.LOG(6)) rotate3 (
         .clk(clk), .rst(rst), .in_valid(v5), .in_index(i5), .in_re(r5), .in_im(m5), .in_record(c5),
         .out_valid(v5r), .out_index(i5r), .out_re(r5r), .out_im(m5r), .out_record(c5r));
@@ -191,7 +198,8 @@ module fft2048 (
     fft_stage #(.STAGE(6), .ADVANCE_COPIES(STAGE6_COPIES)) stage6 (
         .clk(clk), .rst(rst), .in_valid(v5r), .in_advance(v5r_copies), .in_index(i5r), .in_re(r5r), .in_im(m5r),
         .in_record(c5r), .in_inject(1'b0), .out_valid(v6), .out_index(i6), .out_re(r6), .out_im(m6),
-        .out_record(c6), .parity_error(no_parity[0]), .parity_tag(no_tag[1:0]));
+        .out_record(c6), .parity_error(no_parity[0]), .line_spoiled(no_spoil[0]),
+        .parity_tag(no_tag[1:0]));
     fft_twiddle #(.K(5)) twiddle3 (
         .clk(clk), .rst(rst), .in_valid(v6), .in_index(i6), .in_re(r6), .in_im(m6), .in_record(c6),
         .out_valid(v6t), .out_index(i6t), .out_re(r6t), .out_im(m6t), .out_record(c6t),
@@ -201,14 +209,16 @@ module fft2048 (
     fft_stage #(.STAGE(7)) stage7 (
         .clk(clk), .rst(rst), .in_valid(v6t), .in_advance(v6t), .in_index(i6t), .in_re(r6t), .in_im(m6t),
         .in_record(c6t), .in_inject(1'b0), .out_valid(v7), .out_index(i7), .out_re(r7), .out_im(m7),
-        .out_record(c7), .parity_error(no_parity[1]), .parity_tag(no_tag[3:2]));
+        .out_record(c7), .parity_error(no_parity[1]), .line_spoiled(no_spoil[1]),
+        .parity_tag(no_tag[3:2]));
     fft_rotate #(.LOG(4)) rotate4 (
         .clk(clk), .rst(rst), .in_valid(v7), .in_index(i7), .in_re(r7), .in_im(m7), .in_record(c7),
         .out_valid(v7r), .out_index(i7r), .out_re(r7r), .out_im(m7r), .out_record(c7r));
     fft_stage #(.STAGE(8)) stage8 (
         .clk(clk), .rst(rst), .in_valid(v7r), .in_advance(v7r), .in_index(i7r), .in_re(r7r), .in_im(m7r),
         .in_record(c7r), .in_inject(1'b0), .out_valid(v8), .out_index(i8), .out_re(r8), .out_im(m8),
-        .out_record(c8), .parity_error(no_parity[2]), .parity_tag(no_tag[5:4]));
+        .out_record(c8), .parity_error(no_parity[2]), .line_spoiled(no_spoil[2]),
+        .parity_tag(no_tag[5:4]));
     fft_twiddle #(.K(3)) twiddle4 (
         .clk(clk), .rst(rst), .in_valid(v8), .in_index(i8), .in_re(r8), .in_im(m8), .in_record(c8),
         .out_valid(v8t), .out_index(i8t), .out_re(r8t), .out_im(m8t), .out_record(c8t),
@@ -218,14 +228,16 @@ module fft2048 (
     fft_stage #(.STAGE(9)) stage9 (
         .clk(clk), .rst(rst), .in_valid(v8t), .in_advance(v8t), .in_index(i8t), .in_re(r8t), .in_im(m8t),
         .in_record(c8t), .in_inject(1'b0), .out_valid(v9), .out_index(i9), .out_re(r9), .out_im(m9),
-        .out_record(c9), .parity_error(no_parity[3]), .parity_tag(no_tag[7:6]));
+        .out_record(c9), .parity_error(no_parity[3]), .line_spoiled(no_spoil[3]),
+        .parity_tag(no_tag[7:6]));
     fft_rotate #(.LOG(2)) rotate5 (
         .clk(clk), .rst(rst), .in_valid(v9), .in_index(i9), .in_re(r9), .in_im(m9), .in_record(c9),
         .out_valid(v9r), .out_index(i9r), .out_re(r9r), .out_im(m9r), .out_record(c9r));
     fft_stage #(.STAGE(10)) stage10 (
         .clk(clk), .rst(rst), .in_valid(v9r), .in_advance(v9r), .in_index(i9r), .in_re(r9r), .in_im(m9r),
         .in_record(c9r), .in_inject(1'b0), .out_valid(v10), .out_index(i10), .out_re(r10), .out_im(m10),
-        .out_record(c10), .parity_error(no_parity[4]), .parity_tag(no_tag[9:8]));
+        .out_record(c10), .parity_error(no_parity[4]), .line_spoiled(no_spoil[4]),
+        .parity_tag(no_tag[9:8]));
     fft_twiddle #(.K(1)) twiddle5 (
         .clk(clk), .rst(rst), .in_valid(v10), .in_index(i10), .in_re(r10), .in_im(m10), .in_record(c10),
         .out_valid(v10t), .out_index(i10t), .out_re(r10t), .out_im(m10t), .out_record(c10t),
@@ -235,7 +247,8 @@ module fft2048 (
     fft_stage #(.STAGE(11)) stage11 (
         .clk(clk), .rst(rst), .in_valid(v10t), .in_advance(v10t), .in_index(i10t), .in_re(r10t), .in_im(m10t),
         .in_record(c10t), .in_inject(1'b0), .out_valid(v11), .out_index(i11), .out_re(r11), .out_im(m11),
-        .out_record(c11), .parity_error(no_parity[5]), .parity_tag(no_tag[11:10]));
+        .out_record(c11), .parity_error(no_parity[5]), .line_spoiled(no_spoil[5]),
+        .parity_tag(no_tag[11:10]));
 
     // OUTPUT
     // Index n leaves as bin bitrev11(n). Only even indices (bins below 1,024) are
@@ -244,7 +257,7 @@ module fft2048 (
     reg        started;
     wire       last_head = v11 && i11 == 11'd0;
     wire [1:0] last_tag  = c11[12:11];
-    wire       unused    = &{1'b0, c11[10:0], no_parity, no_tag, no_table};
+    wire       unused    = &{1'b0, c11[10:0], no_parity, no_spoil, no_tag, no_table};
 
     always @(posedge clk or posedge rst)
         if (rst) begin

@@ -11,7 +11,8 @@ module fft_delay #(
     input  wire [19*PARTS-1:0]   wr_data,
     input  wire                  inject,      // flip the parity of this write
     output wire [19*PARTS-1:0]   rd_data,     // word written DEPTH advances ago
-    output wire                  parity_error
+    output wire                  parity_error,
+    output wire                  spoiled      // rd_data may be wrong after a count repair
 );
 
     localparam WIDTH = 19 * PARTS;
@@ -33,6 +34,14 @@ module fft_delay #(
         reg  [1:0]             primed;        // advances since reset, up to 2
         wire [PARTS-1:0]       wr_parity;
         wire [PARTS-1:0]       rd_check;
+        reg                    count_error;
+        reg  [LOG+1:0]         spoil_left;   // advances until the line holds good words again
+        reg                    spoil_mark;
+
+        localparam [LOG-1:0] LEAD  = 2;
+        localparam integer   SPOIL = 2 * DEPTH + 8;
+
+        wire count_bad = rd_count != wr_count + LEAD;
 
         genvar p;
         for (p = 0; p < PARTS; p = p + 1) begin : g_part
@@ -63,10 +72,13 @@ module fft_delay #(
                 wr_enable <= advance[0];
                 if (advance[0]) begin
                     wr_count <= wr_count + 1'b1;
-                    rd_count <= rd_count + 1'b1;
                     if (!primed[1])
                         primed <= primed + 2'd1;
                 end
+                if (count_error)
+                    rd_count <= wr_count + LEAD + advance[0];
+                else if (advance[0])
+                    rd_count <= rd_count + 1'b1;
             end
 
         always @(posedge clk) begin
@@ -81,21 +93,43 @@ module fft_delay #(
                 line[wr_addr] <= {wr_parity, wr_word};
         end
 
+        // COUNT CHECK
+        // The delay is the distance between the two counts, which are single
+        // copies. A failed check sets the read count back two ahead of the
+        // write count and is reported as a parity error. The words read or
+        // written in the next two passes of the line may then be wrong, so
+        // the stage marks every frame that leaves in that time.
+        always @(posedge clk or posedge rst)
+            if (rst) begin
+                count_error <= 1'b0;
+                spoil_left  <= {(LOG+2){1'b0}};
+                spoil_mark  <= 1'b0;
+            end else begin
+                count_error <= count_bad && !count_error;
+                if (count_error)
+                    spoil_left <= SPOIL[LOG+1:0];
+                else if (advance[0] && spoil_left != {(LOG+2){1'b0}})
+                    spoil_left <= spoil_left - 1'b1;
+                spoil_mark <= count_error || spoil_left != {(LOG+2){1'b0}};
+            end
+
         reg error;
         always @(posedge clk or posedge rst)
             if (rst)
                 error <= 1'b0;
             else
-                error <= advance[0] && primed[1] && (|rd_check);
+                error <= (advance[0] && primed[1] && (|rd_check)) || count_error;
 
         assign parity_error = error;
+        assign spoiled      = spoil_mark;
         assign rd_data      = held[WIDTH-1:0];
 
         // A read and a write of one address in the same cycle would need
         // read-before-write across the two EBR ports, which is not guaranteed.
+        // Only a count upset can bring them together, and its words are marked.
 `ifndef SYNTHESIS
         always @(posedge clk)
-            if (wr_enable && advance[0] && wr_addr == rd_count) begin
+            if (wr_enable && advance[0] && wr_addr == rd_count && !count_bad && !spoil_mark) begin
                 $display("fft_delay: read and write of address %0d in one cycle", wr_addr);
                 $stop;
             end
@@ -132,6 +166,7 @@ module fft_delay #(
         wire unused = &{1'b0, rst, inject};
 
         assign parity_error = 1'b0;
+        assign spoiled      = 1'b0;
         assign rd_data      = chain[WIDTH*DEPTH-1 -: WIDTH];
     end
     endgenerate

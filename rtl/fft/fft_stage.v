@@ -20,6 +20,7 @@ module fft_stage #(
     output reg  [17:0] out_im,
     output reg  [12:0] out_record,
     output wire        parity_error,
+    output wire        line_spoiled,         // frames leaving now are marked corrupt
     output reg  [1:0]  parity_tag
 );
 
@@ -83,7 +84,8 @@ module fft_stage #(
         .wr_data      (line_in),
         .inject       (in_inject),
         .rd_data      (line_out),
-        .parity_error (parity_error)
+        .parity_error (parity_error),
+        .spoiled      (line_spoiled)
     );
 
     // RAW RESULT

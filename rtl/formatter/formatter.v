@@ -203,9 +203,8 @@ module formatter (
             // Each kind is scheduled from the enables recorded with the interval,
             // so a later change of SCIENCE_CTRL never clears slices already due.
             if (interval_event) begin
-                flags_wait   <= info_flags_enable;
-                diag_left    <= info_diag_enable ? 4'd8 : 4'd0;
-                product_turn <= 1'b1;
+                flags_wait <= info_flags_enable;
+                diag_left  <= info_diag_enable ? 4'd8 : 4'd0;
             end else if (swap_event) begin
                 flags_wait <= 1'b0;
                 diag_left  <= 4'd0;
@@ -214,9 +213,16 @@ module formatter (
                     flags_wait <= 1'b0;
                 if (start_diag)
                     diag_left <= diag_left - 4'd1;
-                if (start_prod)
-                    product_turn <= 1'b0;
             end
+
+            // The set that long_ready brings takes the turn of its interval
+            // even where a slice of the old set has used or aborted it, or
+            // the set would start an interval late and lose its last slice
+            // to the next long_ready.
+            if (interval_event | long_event)
+                product_turn <= 1'b1;
+            else if (start_prod)
+                product_turn <= 1'b0;
 
             // product set of the standby Stokes bank
             // After a failover the slices not yet started keep their turns,

@@ -337,7 +337,7 @@ module rfi_top #(
         .link_timeout_tx(link_timeout_tx), .credit_timeout_tx(credit_timeout_tx)
     );
 
-    cdc_handshake #(.WIDTH(1)) select_cross (
+    cdc_handshake #(.WIDTH(1), .CHECK(1)) select_cross (
         .src_clk(ctrl25_clk), .src_rst(ctrl25_rst), .src_valid(link_select_valid),
         .src_data(link_select), .src_ready(select_unused_ready),
         .dst_clk(tx100_clk), .dst_rst(tx100_rst), .dst_valid(select_valid_tx), .dst_data(select_link_tx)
