@@ -145,6 +145,7 @@ module tb_formatter;
     integer standby_long = -1;
     integer period = 20000;
     integer long_length = 8;
+    integer long_phase = 700;                // long_ready, 500 cycles after interval_ready
     integer phase = 0;
     integer intervals_left = 0;
 
@@ -173,7 +174,7 @@ module tb_formatter;
                 info_timecode       <= (standby_interval * 29 + 3) & 255;
                 info_link           <= (standby_interval >> 1) & 1;
                 info_timecode_valid <= standby_interval % 5 != 0;
-            end else if (phase == 700 && standby_interval % long_length == long_length - 1) begin
+            end else if (phase == long_phase && standby_interval % long_length == long_length - 1) begin
                 long_ready          <= 1'b1;
                 long_products_enable <= standby_science[1];
                 standby_long         = m;
@@ -235,6 +236,7 @@ module tb_formatter;
     reg     flags_on = 0, diag_on = 0, products_on = 0;   // enables of the packets now due
     integer due_flags = 0, due_diag = 0;
     integer new_done = 0, repeat_end = 0, repeat_next = 0, repeats = 0, product_starts_window = 0;
+    integer product_starts = 0, product_aborts = 0;
     integer products_enabled_at_long = 0;
     integer expect_flags = 0, expect_diag = 0, expect_products = 0;
     integer seen_flags = 0, seen_diag = 0, seen_products = 0;
@@ -255,9 +257,15 @@ module tb_formatter;
             committed_bytes = committed_bytes - 1;
         end
 
-        if (wr_abort)
+        // A product aborted at long_ready gives up its turn, so the new
+        // set's slice 0 may still follow in the same interval.
+        if (wr_abort) begin
+            if (open_bytes >= 3 && packet_type == 8'h02) begin
+                product_aborts = product_aborts + 1;
+                product_starts_window = product_starts_window - 1;
+            end
             open_bytes = 0;
-        else if (wr_valid) begin
+        end else if (wr_valid) begin
             if (open_bytes == 0)
                 free_at_start = CAPACITY - committed_bytes;
             if (committed_bytes + open_bytes >= CAPACITY)
@@ -274,8 +282,10 @@ module tb_formatter;
                     (wr_data == 8'h02 && free_at_start < 402 + 4370) ||
                     (wr_data == 8'h03 && free_at_start < 402 + 4370 + 6162))
                     errors_room = errors_room + 1;
-                if (wr_data == 8'h02)
+                if (wr_data == 8'h02) begin
                     product_starts_window = product_starts_window + 1;
+                    product_starts = product_starts + 1;
+                end
                 if ((wr_data == 8'h02 && !products_on) || (wr_data == 8'h01 && !flags_on) ||
                     (wr_data == 8'h03 && !diag_on))
                     order_error("disabled kind written");
@@ -464,6 +474,10 @@ module tb_formatter;
     integer flags_before, products_before, readies = 0, pending_at_switch;
     integer set_counts [0:3];
     integer set_index;
+    integer readies_start, first_set, turn, free_at_turn, lost_turns, slices_written;
+    integer starts_at_long, aborts_at_long, drops_at_long, readies_at_long;
+    integer stall_aborts, stall_drops, late_starts, sets_cut;
+    reg     stall_finished = 0;
 
     // interval_ready pulses seen, for timing a switch of SCIENCE_CTRL
     always @(posedge clk)
@@ -642,6 +656,85 @@ module tb_formatter;
         check(expect_products == drops_before, "no product dropped");
         $display("products off and on: %0d, %0d, %0d and %0d slices of four sets", set_counts[0] - products_before,
                  set_counts[1] - set_counts[0], set_counts[2] - set_counts[1], set_counts[3] - set_counts[2]);
+        science_ctrl = 3'b111;
+
+        // PRODUCT SET AFTER A STALL
+        // Intervals of 64 frames (98,304 cycles), the reader at link rate (a
+        // byte every 7 cycles), L = 8, flags and products on. long_ready comes
+        // 1,100 cycles after interval_ready, as after the core's Stokes pass of
+        // 1,024 bins. With the usual 500 the flags packet is still being written
+        // at long_ready, and no slice can be in flight there.
+        // The reader stops for the five intervals from the second of a set. A
+        // stalled turn is lost when its interval starts with less than 5,174
+        // bytes free (the flags packet, then a product's room of 4,772), and the
+        // set drops one slice at its end for each lost turn.
+        // The slice in flight at that long_ready is aborted. The new set's slice
+        // 0 follows in the same interval, and it and the two sets after it must
+        // arrive whole, each starting in the interval of its long_ready.
+        science_ctrl = 3'b110;
+        long_phase = 1300;
+        readies_start = readies;
+        first_set = 3;
+        while ((standby_interval + first_set) % 8 != 7)
+            first_set = first_set + 1;
+        lost_turns = 0;
+        late_starts = 0;
+        sets_cut = 0;
+        fork
+            run(first_set + 26, 98304, 7);
+            begin
+                @(negedge clk);
+                while (!(long_ready && readies > readies_start + first_set) && intervals_left > 0) @(negedge clk);
+
+                // stall
+                while (!interval_ready && intervals_left > 0) @(negedge clk);
+                drain_period = 0;
+                for (turn = 0; turn < 5; turn = turn + 1) begin
+                    while (!interval_ready && intervals_left > 0) @(negedge clk);
+                    free_at_turn = CAPACITY - committed_bytes - open_bytes;
+                    if (free_at_turn < 4370 + 402 + (info_flags_enable ? 402 : 0))
+                        lost_turns = lost_turns + 1;
+                    @(negedge clk);
+                end
+                while (!interval_ready && intervals_left > 0) @(negedge clk);
+                drain_period = 7;
+
+                // end of the stalled set, then two whole sets
+                for (set_index = 0; set_index < 3; set_index = set_index + 1) begin
+                    while (!long_ready && intervals_left > 0) @(negedge clk);
+                    slices_written = new_done;
+                    starts_at_long = product_starts;
+                    aborts_at_long = product_aborts;
+                    drops_at_long = seen_products;
+                    readies_at_long = readies;
+                    repeat (20) @(negedge clk);
+                    while (product_starts == starts_at_long && readies < readies_at_long + 2 && intervals_left > 0)
+                        @(negedge clk);
+                    if (product_starts == starts_at_long || readies != readies_at_long)
+                        late_starts = late_starts + 1;
+                    if (set_index == 0) begin
+                        stall_aborts = product_aborts - aborts_at_long;
+                        stall_drops = seen_products - drops_at_long;
+                        check(lost_turns > 0 && 8 - slices_written == lost_turns && stall_drops == lost_turns,
+                              "slices dropped after a stall equal the turns without room");
+                        check(stall_aborts == 1, "the lagging slice in flight at long_ready aborted");
+                    end else if (slices_written != 8 || product_aborts != aborts_at_long ||
+                                 seen_products != drops_at_long) begin
+                        sets_cut = sets_cut + 1;
+                        $display("set %0d after the stall: %0d slices, %0d aborted, %0d dropped", set_index,
+                                 slices_written, product_aborts - aborts_at_long, seen_products - drops_at_long);
+                    end
+                end
+                stall_finished = intervals_left > 0;
+            end
+        join
+        long_phase = 700;
+        check_drops("product set after a stall");
+        check(stall_finished, "three long integrations after the stall");
+        check(sets_cut == 0, "every set after the stalled one whole");
+        check(late_starts == 0, "slice 0 in the interval of its long_ready after the stall");
+        $display("product set after a stall: %0d turns without room, %0d slices dropped, %0d aborted, %0d late set starts",
+                 lost_turns, stall_drops, stall_aborts, late_starts);
         science_ctrl = 3'b111;
 
         $fwrite(log_file, "COUNT %0d\n", packets);
