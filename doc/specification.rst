@@ -533,9 +533,14 @@ A second upset of the same bit in another copy before the repair defeats the vot
      - next edge
    * - Configuration link, tap word queue
      - ctrl25, dsp96
-     - write pointer with the launch copies of its Gray code (2 and 2), read pointer with the launch copies of its Gray code (2 and 2), second-channel bit (1)
+     - write pointer with the launch copies of its Gray code (2 and 2), read pointer with the launch copies of its Gray code (2 and 2), second-channel bit (1), read word (77)
      - voted, the Gray codes voted after their synchronizers
      - next edge
+   * - Configuration link, tap word queue
+     - ctrl25
+     - two entries (77 each)
+     - held, written when a tap word is queued
+     - next write of the entry, read only after a write
    * - Front end
      - dsp96
      - tap queue of each channel, slot valid, upload and address bits with the merge choice (56 each), ahead and fresh bits of each channel (12 each), upload staging with the ready bit (15)
@@ -598,7 +603,7 @@ Each group flags an edge on which its copies started to disagree (``corrected``)
 
 Two groups leave their domain as levels: the epoch of each codec into its receive domain, and the Run bits and active link into ctrl25. Each copy of such a group is launched from its own flop and passes its own synchronizer, and the three are voted in the receiving domain (``cdc_sync_voted``), because a vote taken before the crossing is a LUT that can glitch. An upset in a launch copy is outvoted and flagged in the source domain. An upset in a synchronizer flop is outvoted as well, but it is not flagged, because the three synchronizers may take a change of the level on different edges.
 
-The counters, the packet writers, the receive paths, the FIFOs, the formatter's packet engine, and the data registers and data paths of the pipelines are single copies. They hold data, not state: each is rewritten by the next word, packet, read or command, so an upset changes a count, spoils one packet or one command, or spoils the words in flight, and never a setting. The FIFO pointers among them would hold an upset, so each FIFO checks its pointers on every cycle and restarts on a failed check, which empties it as a reset does. The words in it are lost, which for a packet FIFO means every packet queued: up to 2 KB of replies, events and housekeeping in the control FIFO, or a diagnostic slice and its resend in the science FIFO. A reply lost this way is not reported as discarded. A flip of a low bit of a packet FIFO's write or commit pointer inside a packet passes the check and gives that one packet a hole or a wrong length (link note, Packet FIFOs). The spacing count of each event code is a single copy as well, so an upset there lets one event of its code follow early or holds it back for up to 10.5 ms (control note, Triplication). The token FIFO of each codec is emptied at every link restart as well, and a restart of it in Run is a link error. The tap word queue carries settings, so its pointers are triplicated instead. The clock-domain crossing note lists every FIFO with its form (Upsets). The configuration channels send a set again until its commit number comes back, so a set or an acknowledge that an upset drops in a handshake is repeated. The valid, bank and bin bits of the dsp72 pipelines are triplicated. The queued and staged tap codewords and the code word of each twiddle scrub slot are single copies too, because they carry their own SECDED code and every read of a tap or twiddle word is checked. The twiddle slot writes its word with the check bits of the read that found it, or for a rebuild with check bits formed from the mirror's raw read and a second copy of its syndrome, never with a code computed from the slot's data, so an upset there leaves a word that fails its next check. The receive buffer of each command receiver is a single copy, and its CRC is checked again as the decoder takes the command, so an upset there rejects the command rather than changing it (interface specification, Commands and replies).
+The counters, the packet writers, the receive paths, the FIFOs, the formatter's packet engine, and the data registers and data paths of the pipelines are single copies. They hold data, not state: each is rewritten by the next word, packet, read or command, so an upset changes a count, spoils one packet or one command, or spoils the words in flight, and never a setting. The FIFO pointers among them would hold an upset, so each FIFO checks its pointers on every cycle and restarts on a failed check, which empties it as a reset does. The words in it are lost, which for a packet FIFO means every packet queued: up to 2 KB of replies, events and housekeeping in the control FIFO, or a diagnostic slice and its resend in the science FIFO. A reply lost this way is not reported as discarded. A flip of a low bit of a packet FIFO's write or commit pointer inside a packet passes the check and gives that one packet a hole or a wrong length (link note, Packet FIFOs). The spacing count of each event code is a single copy as well, so an upset there lets one event of its code follow early or holds it back for up to 10.5 ms (control note, Triplication). The token FIFO of each codec is emptied at every link restart as well, and a restart of it in Run is a link error. The tap word queue carries settings, so its pointers are triplicated instead. The clock-domain crossing note lists every FIFO with its form (Upsets). The handshakes of the configuration channels carry a parity bit, and the destination drops a word that fails it. The channels send a set again until its commit number comes back, so a set or an acknowledge that an upset spoils or drops in a handshake is repeated, and a wrong set is never applied. The select of the active link crosses the same way, and a select that an upset spoils is dropped. The two counts of each FFT delay line are single copies whose distance is the delay. Each line checks the distance on every cycle, and a failed check is repaired, counted in PARITY_FFT and marks every frame that the line may have spoiled corrupt (FFT note, Delay-line counts). The valid, bank and bin bits of the dsp72 pipelines are triplicated. The queued and staged tap codewords and the code word of each twiddle scrub slot are single copies too, because they carry their own SECDED code and every read of a tap or twiddle word is checked. The twiddle slot writes its word with the check bits of the read that found it, or for a rebuild with check bits formed from the mirror's raw read and a second copy of its syndrome, never with a code computed from the slot's data, so an upset there leaves a word that fails its next check. The receive buffer of each command receiver is a single copy, and its CRC is checked again as the decoder takes the command, so an upset there rejects the command rather than changing it (interface specification, Commands and replies).
 
 The following dsp72 registers are data in the same sense, rewritten on every use, but a single upset in one of them is neither masked nor marked:
 
@@ -606,6 +611,8 @@ The following dsp72 registers are data in the same sense, rewritten on every use
 * the record staging register, in the cycle in which a record is written, gives all three copies of that record a wrong setting or tag for one interval,
 * a data register before SECDED encoding (a moment term or sum, a flag or corrupt word, a Stokes word) changes one word of one bin, which is then stored with a valid code,
 * the formatter read port changes the address or data of one read, so one word of one packet, like an upset in the formatter's packet engine.
+
+In dsp96 the write address and write enable of an FFT delay line are such registers as well. An upset there misplaces or loses one word of the line, which keeps a valid parity, so one or two words of one frame are wrong.
 
 Each unit note lists its single copies and the few registers that are kept twice or carry a parity bit instead.
 
@@ -922,7 +929,7 @@ The ctrl25 activity monitor declares the ADC clock lost within 0.76 us (16 ctrl2
 
 On the clock's return the monitor declares it present after 85.3 us, the PLL locks, the lock is qualified for 10.2 us, and the switches return and hold falls after 2.7 us. The ADC setup and the lane training (about 93 us for both channels) run on the raw ADC clock during the lock. The first capture word after hold starts frame 0 at the front end, whose delay line then refills for seven frames (149.3 us), and these fill frames are marked corrupt.
 
-With no interval running, the sequencer starts an interval only on a frame whose frame-start word carries no corrupt mark, and it passes over at most seven marked frames before it starts on the next one whatever its mark. The FFT puts the marks of a frame on every word of its output frame, bin 0 included, so the seven fill frames after a hold are passed over, and the limit keeps a lasting fault (an uncorrectable tap word not yet reloaded) from stopping the intervals. The first interval after a return therefore starts on frame 7 and is not marked. The FFT releases bin 0 of frame 7 with the last word of that frame, eight frames (170.7 us) after frame 0 started.
+With no interval running, the sequencer starts an interval only on a frame whose frame-start word carries no corrupt mark, and it passes over at most seven marked frames before it starts on the next one whatever its mark. The FFT puts the marks that a frame brings from the front end on every word of its output frame, bin 0 included, so the seven fill frames after a hold are passed over, and the limit keeps a lasting fault (an uncorrectable tap word not yet reloaded) from stopping the intervals. The first interval after a return therefore starts on frame 7 and is not marked. The FFT releases bin 0 of frame 7 with the last word of that frame, eight frames (170.7 us) after frame 0 started.
 
 The resume time R is the time from the first ADC clock edge at the pin after an outage to the start of the first interval that is not marked corrupt, that is the dsp72 cycle in which the sequencer takes the frame-start word of that interval's first frame. Frame 0 starts with the first word that the capture FIFO takes after hold, which is the later of two events: hold falls t_lock + 98.3 us after the return (85.3 + 10.2 + 2.7 us and the synchronizers), and the lane training ends t_train after the return. From that word the first interval starts eight frames (170.7 us) and the pipelines (about 1 us) later. R must not exceed
 

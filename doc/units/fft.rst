@@ -41,7 +41,7 @@ Ports
      - frame marks of the output frame
    * - ``parity_error``
      - out
-     - pulse for each failed delay-line read and each twiddle word taken for repair
+     - pulse for each failed delay-line read, each failed count check of a line and each twiddle word taken for repair
    * - ``tmr_corrected``
      - out
      - a copy of a twiddle scrub slot started to disagree, not reset with ``rst``
@@ -200,6 +200,13 @@ A word read by stage s can reach only the frame that stage s is sending at that 
 
 A twiddle mark is set while the words of its frame are still passing the stages after the twiddle unit. A word of frame m leaves twiddle unit 2, the later of the two, no later than input position 1,920 + 2,047 + 10 of frame m counting from its start, and the last kept word of frame m leaves at position 2,047 + 2,046, so the mark is in the table more than a hundred words before that word.
 
+Delay-line counts
+-----------------
+
+Each EBR line has a write count and a read count, single copies that advance together. The read count runs two words ahead, and the distance between the two counts is the delay of the line, so an upset in either count would shift the line by some words and spoil every later frame without a parity error, because the words keep their parity. We therefore check the distance on every cycle. A failed check sets the read count two ahead of the write count again and pulses ``parity_error`` once. The line may then return wrong words for two passes, one pass of words written before the repair and read at other places, and one pass of differences formed from those words. For 2 L + 8 valid words after the check, the stage marks the frame that it is sending on every cycle, so every frame that can hold a wrong word is marked corrupt and counted as for a parity error. The marks of up to three frames follow one count upset, and the line is exact again after the window without a reset. Within the window the line can read and write one address in the same cycle, so the EBR may return an undefined word, whose parity can fail and add a second count for the same upset. The marks start with the word that the stage sends when the check fails, so the first marked frame may carry the mark from the middle on, as for a failed parity check.
+
+The other registers of a line are single copies whose upset spoils words but never the delay. An upset of the write address or the write enable loses or misplaces one word, which is read with its own valid parity, so one or two words of one frame are wrong and unmarked. An upset of the window count shortens or lengthens the marks, and an upset of the primed bit skips the check of at most two words.
+
 Fault injection
 ---------------
 
@@ -238,6 +245,8 @@ Routed Fmax was 141.7, 131.5 and 138.3 MHz on seeds 1, 2 and 3. The worst path o
 Verification
 ------------
 
-``tests/fft/run.sh`` regenerates the twiddle tables, lints the RTL, compares the Python reference in ``tests/fft`` with the project model on 80 frames, and runs a Verilator testbench against the reference. The vectors cover impulses, tones, full-scale and small random frames, constant and alternating extremes, FFT_SHIFT 0x7FF, 0x000 and others (saturation), shift changes inside frames, random gaps, full rate, every other cycle, marks on the first and last word, parity injections on words at positions 0, 1023, 1024 and 2047 and at random, a flipped word left over a reset, resets in mid-frame with junk words before the next frame start, and a frame cut short. Every output word is compared bit for bit (value, bin, frame start, marks), with its latency. A parity-marked frame must carry the mark on its last word and keep it once set. A segment at full rate puts single errors into word 5 of the B = 2,048 table and words 100 and 127 of the B = 512 table, and double errors into words 300, 0 and 256 of the first and words 64 and 17 of the second, written straight into the memories by the testbench (Verilator ``public_flat_rw`` on the table arrays). A single error must leave every output word exact, a double error flips two check bits, so the data stay exact and only marks may differ in the frame before, the frame and the frame after it, and at least one of those frames must be marked. The frames after that must be clean, which shows the rebuild, and every twiddle error must pulse ``parity_error`` exactly once. A single error in word 511 sits in the segment with random gaps. A further segment at full rate flips bits of the scrub slots between edges through ``tests/fft/tb_fft2048.vlt``: the job bit of an idle slot in copy A of the first unit and copy B of the second, a pause bit, an address, mirror or rebuild bit of one copy while a repair waits, the code word of an idle slot and of a slot whose corrected, rebuilt or fixed word waits for its write, and a data bit of the mirror word that a rebuild waits for. Every output word must stay exact, every code word upset and mirror error must add exactly one ``parity_error`` pulse, and ``tmr_corrected`` must pulse once for each edge before which a copy was flipped. In simulation each EBR delay line also stops the run if it ever reads and writes one address in the same cycle, which the read-ahead scheme above rules out.
+``tests/fft/run.sh`` regenerates the twiddle tables, lints the RTL, compares the Python reference in ``tests/fft`` with the project model on 80 frames, and runs a Verilator testbench against the reference. The vectors cover impulses, tones, full-scale and small random frames, constant and alternating extremes, FFT_SHIFT 0x7FF, 0x000 and others (saturation), shift changes inside frames, random gaps, full rate, every other cycle, marks on the first and last word, parity injections on words at positions 0, 1023, 1024 and 2047 and at random, a flipped word left over a reset, resets in mid-frame with junk words before the next frame start, and a frame cut short. Every output word is compared bit for bit (value, bin, frame start, marks), with its latency. A parity-marked frame must carry the mark on its last word and keep it once set. A segment at full rate puts single errors into word 5 of the B = 2,048 table and words 100 and 127 of the B = 512 table, and double errors into words 300, 0 and 256 of the first and words 64 and 17 of the second, written straight into the memories by the testbench (Verilator ``public_flat_rw`` on the table arrays). A single error must leave every output word exact, a double error flips two check bits, so the data stay exact and only marks may differ in the frame before, the frame and the frame after it, and at least one of those frames must be marked. The frames after that must be clean, which shows the rebuild, and every twiddle error must pulse ``parity_error`` exactly once. A single error in word 511 sits in the segment with random gaps. A further segment at full rate flips bits of the scrub slots between edges through ``tests/fft/tb_fft2048.vlt``: the job bit of an idle slot in copy A of the first unit and copy B of the second, a pause bit, an address, mirror or rebuild bit of one copy while a repair waits, the code word of an idle slot and of a slot whose corrected, rebuilt or fixed word waits for its write, and a data bit of the mirror word that a rebuild waits for. Every output word must stay exact, every code word upset and mirror error must add exactly one ``parity_error`` pulse, and ``tmr_corrected`` must pulse once for each edge before which a copy was flipped. In simulation each EBR delay line also stops the run if it ever reads and writes one address in the same cycle outside the window of a count repair, which the read-ahead scheme above rules out.
+
+``tb_fft_count`` runs two ``fft2048`` side by side on the same random full-scale input, with FFT_SHIFT 0x7FF, in segments at full rate and with random gaps. It flips 30 single bits of the write and read counts of stages 1 to 5 (bits 0, LOG/2 and LOG - 1 of either count) between edges in one of them, one flip every six frames, near the stage's frame boundary and at random, without a reset between flips. Each flip must pulse ``parity_error`` exactly once, every frame that differs from the twin must carry ``out_corrupt`` on its last word, the frames that surely leave the stage inside the window must be marked, at most three frames may be marked per flip, and every frame outside the flips' windows must equal the twin and be unmarked. The write address, window count and primed bit are not flipped.
 
 ``tests/fft/gate.sh`` runs the same testbench on the synthesized netlist, with the memories in flip-flops because the library model of DP16KD has no behaviour, and without the twiddle errors, which need the table arrays. It takes about 40 minutes and is not part of CI. Results of both, and of the mutated copies that the testbench must reject, are in the FFT timing run record.

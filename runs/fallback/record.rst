@@ -436,3 +436,39 @@ Pointer checks off the tx100 paths
      - 72.54
 
 The bitstream of seed 4 is 1,932,361 bytes. The flash image was not built again.
+
+Parity on the link select
+-------------------------
+
+The link select crosses from ctrl25 to tx100 in a ``cdc_handshake``, whose held word and output register were single copies, so an upset while a select was in flight could choose the other link. The handshake now carries a parity bit (``CHECK``), and a select that fails it is dropped (commit a0ff062). ``make fallback`` ran on commit a8fa844 in about 4 minutes, with the four seeds side by side beside four place and route runs of the primary image. Every seed passed its clocks, hold (9 passed, 0 failed), the crossing check (121 passed, 0 failed) and the receive budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - ctrl25
+     - tx100
+     - rx nom
+     - rx red
+   * - 1
+     - 50.20
+     - 115.77
+     - 85.03
+     - 78.28
+   * - 2
+     - 51.14
+     - 114.93
+     - 91.83
+     - 79.11
+   * - 3
+     - 50.28
+     - 116.52
+     - 83.15
+     - 78.70
+   * - 4
+     - 52.88
+     - 109.54
+     - 80.00
+     - 78.99
+
+Each bitstream is 1,932,361 bytes. The flash image was not built again.

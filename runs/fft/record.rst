@@ -293,3 +293,35 @@ Run 12 placed the copies of ``fft_h.twiddle1.g_coded.u_slot`` in X22 to X31, Y43
     4 passed, 0 failed
 
 The slot loop has six LUT levels, and it is now the path that sets the margin of the unit on two seeds out of three, with 0.6 ns of slack at 128 MHz and 3.2 ns at dsp96. The ``fft_v`` blocks were not placed out of context, and the whole image was not placed with the new groups. ``tests/fft/gate.sh`` was not run.
+
+Delay-line count check
+----------------------
+
+The write and read counts of each EBR delay line are single copies, and nothing checked their distance, which is the delay. On the RTL of commit 4496ad8 one flipped bit of a count shifted the line for good, so every later frame was wrong, without a parity error or a mark, until the FFT was reset. ``fft_delay`` now compares the read count with the write count plus two on every cycle. A failed check sets the read count back, pulses ``parity_error`` once and marks the frames that the stage sends in the next 2 L + 8 valid words (commit a0ff062).
+
+``tb_fft_count`` (``tests/fft/run.sh``) runs two ``fft2048`` on the same input and flips 30 count bits in one of them, stages 1 to 5, both counts, bits 0, LOG/2 and LOG - 1, one flip every six frames. ``FFT_RTL`` pointed the script at a copy of ``rtl/fft`` with ``fft_delay.v``, ``fft_stage.v`` and ``fft2048.v`` of commit 4496ad8 for the second row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``tb_fft_count``
+     - Existing testbenches
+   * - with the count check (commit a0ff062)
+     - 987,592 passed, 0 failed
+     - 167,226 and 184,413 passed, 0 failed
+   * - delay line of commit 4496ad8
+     - 987,340 passed, 252 failed, 0 parity pulses for 30 flips
+     - same, 0 failed
+
+.. code-block:: text
+
+   with the check:
+   493520 cycles, 30 count flips in stages 1 to 5, 30 parity error pulses
+   10752 words in 33 frames of the flip windows differ from the reference, 50 frames marked, at most 2 after one flip
+   133 frames outside the windows, 0 of them differ from the reference, 0 marked, 0 delay-line stops
+   commit 4496ad8:
+   FAIL cycle 22406: output frame 6 differs from the reference without a mark on its last word (stage 1 write count bit 0 flipped after input word 13313)
+   133 frames outside the windows, 128 of them differ from the reference, 0 marked, 0 delay-line stops
+
+Ten mutated copies of the new RTL were rejected as well: no pulse, two pulses per flip, no repair, a repair one advance off, a mark that never ends, no window, a window of 2 words, a window of L words, ``fft2048`` ignoring the window, and a check on bit 0 alone. The window of L words was caught by one flip only (stage 1, read count, bit 9), because in these runs every differing word fell in the first one or two frames after the flip, so the length of the window is weakly tested. In 19 of the 50 marked frames the mark starts after bin 0, which the moment engine's OR over the frame covers as for a parity error. One flip (stage 5, read count, bit 3) was marked without any differing word. Flips of the write address, the window count and the primed bit were not made, a read and write of one address in the window (undefined in the EBR) cannot be seen in Verilator, ``tests/fft/gate.sh`` was not run, and the unit was not placed out of context with the change.
