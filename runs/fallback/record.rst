@@ -440,7 +440,7 @@ The bitstream of seed 4 is 1,932,361 bytes. The flash image was not built again.
 Parity on the link select
 -------------------------
 
-The link select crosses from ctrl25 to tx100 in a ``cdc_handshake``, whose held word and output register were single copies, so an upset while a select was in flight could choose the other link. The handshake now carries a parity bit (``CHECK``), and a select that fails it is dropped (commit a0ff062). ``make fallback`` ran on commit a8fa844 in about 4 minutes, with the four seeds side by side beside four place and route runs of the primary image. Every seed passed its clocks, hold (9 passed, 0 failed), the crossing check (121 passed, 0 failed) and the receive budget.
+The link select crosses from ctrl25 to tx100 in a ``cdc_handshake``, whose held word and output register were single copies, so an upset while a select was in flight could choose the other link. The handshake now carries a parity bit (``CHECK``), and a select that fails it is dropped (commit a0ff062). ``make fallback`` ran on the RTL of commit a0ff062 in about 4 minutes, with the four seeds side by side beside four place and route runs of the primary image. Every seed passed its clocks, hold (9 passed, 0 failed), the crossing check (121 passed, 0 failed) and the receive budget.
 
 .. list-table::
    :header-rows: 1
