@@ -55,9 +55,10 @@ module cdc_async_fifo_voted #(
     // The queued words are held groups and the read word a voted group, so
     // a single upset in a word waiting to cross or being read is outvoted.
     // The entries are written in the write domain and only read once the
-    // write pointer has crossed, as the memory of a plain FIFO is. Like a
-    // memory they keep their words through a reset, so a reset of one side
-    // alone can only repeat the last words written, never give cleared ones.
+    // write pointer has crossed, as the memory of a plain FIFO is. They are
+    // cleared by the write side's own reset, not by the bridge, so an upset
+    // in a bridge that resets one side alone can only repeat the last words
+    // written, never give cleared ones.
     wire [WIDTH-1:0] entry [0:DEPTH-1];
     wire [DEPTH-1:0] entry_flags;
     wire [ADDR:0]    wr_rd_gray;             // read pointer seen by the writer
@@ -91,7 +92,7 @@ module cdc_async_fifo_voted #(
     generate
         for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
             tmr_group #(.WIDTH(WIDTH), .HOLD(1)) u_entry (
-                .clk(wr_clk), .rst(1'b0), .load(wr_take && wr_bin[ADDR-1:0] == e), .d(wr_data),
+                .clk(wr_clk), .rst(wr_rst_local), .load(wr_take && wr_bin[ADDR-1:0] == e), .d(wr_data),
                 .q(entry[e]), .corrected(entry_flags[e]));
         end
     endgenerate

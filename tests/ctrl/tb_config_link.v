@@ -393,6 +393,294 @@ module tb_config_link;
         end
     endtask
 
+    // UPSETS IN THE CHANNELS
+    // While armed, each destination may present only the committed set or,
+    // while the commit is pending, the one before. A channel may report its
+    // destination up to date, and the link COMMIT done, only when the
+    // destination holds the committed set.
+    reg     link_armed = 1'b0;
+    integer wrong_sets = 0;
+    integer early_acks = 0;
+
+    always @(negedge dsp72_clk)
+        if (link_armed && !(set72 === model72 || (commit_pending && set72 === previous72))) begin
+            wrong_sets = wrong_sets + 1;
+            if (wrong_sets < 5)
+                $display("FAIL dsp72 presents %h, committed %h at %0t", set72, model72, $time);
+        end
+
+    always @(negedge dsp96_clk)
+        if (link_armed && !(fft_shift === model96 || (commit_pending && fft_shift === previous96))) begin
+            wrong_sets = wrong_sets + 1;
+            if (wrong_sets < 5)
+                $display("FAIL dsp96 presents %h, committed %h at %0t", fft_shift, model96, $time);
+        end
+
+    wire held72 = cfg72_loaded === 1'b1 && set72 === model72;
+    wire held96 = cfg96_loaded === 1'b1 && fft_shift === model96;
+
+    always @(negedge ctrl_clk)
+        if (link_armed && ((dut.acked72 === 1'b1 && !held72) || (dut.acked96 === 1'b1 && !held96) ||
+                           (commit_acked === 1'b1 && !(held72 && held96)))) begin
+            early_acks = early_acks + 1;
+            if (early_acks < 5)
+                $display("FAIL acknowledged before the destination holds the set (72 %b, 96 %b, link %b) at %0t",
+                         dut.acked72, dut.acked96, commit_acked, $time);
+        end
+
+    // A commit that changes FRAMES and FFT_SHIFT only.
+    task commit_frames;
+        input [9:0]  value72;
+        input [10:0] value96;
+        begin
+            access(1, 16'h0100, value72);
+            access(1, 16'h0128, value96);
+            check(got_status == 8'h00, "staging write accepted");
+            @(negedge ctrl_clk);
+            bus_valid = 1; bus_write = 1; bus_addr = 16'h0130; bus_wdata = 0;
+            @(posedge ctrl_clk);
+            previous72 = model72;
+            previous96 = model96;
+            model72[9:0] = value72;
+            model96 = value96;
+            @(negedge ctrl_clk);
+            bus_valid = 0;
+            check(bus_status == 8'h00, "COMMIT accepted");
+        end
+    endtask
+
+    // Kinds: 0 the set held at the source, flipped in the cycle it is taken;
+    // 1 the set in the destination's output register, flipped in the cycle
+    // it is presented; 2 the acknowledge held at the destination, flipped in
+    // the cycle it is taken. Transfers are counted from the call.
+    reg         upset_placed;
+    reg  [3:0]  upset_ack;
+    reg  [8*40-1:0] case_label;
+
+    task flip_channel;
+        input integer channel;
+        input integer kind;
+        input integer transfer;
+        input integer index;
+        integer seen, waited;
+        begin
+            seen = 0;
+            waited = 0;
+            upset_placed = 1'b0;
+            while (seen < transfer && waited < 2000) begin
+                waited = waited + 1;
+                case (kind)
+                    0: begin
+                        @(negedge ctrl_clk);
+                        if ((channel == 0 ? dut.u_dsp72.u_copy.src_take : dut.u_dsp96.u_copy.src_take) === 1'b1)
+                            seen = seen + 1;
+                    end
+                    1: begin
+                        if (channel == 0) @(posedge dsp72_clk); else @(posedge dsp96_clk);
+                        #0.5;
+                        if ((channel == 0 ? dut.u_dsp72.u_copy.dst_valid : dut.u_dsp96.u_copy.dst_valid) === 1'b1)
+                            seen = seen + 1;
+                    end
+                    default: begin
+                        if (channel == 0) @(negedge dsp72_clk); else @(negedge dsp96_clk);
+                        if ((channel == 0 ? dut.u_dsp72.u_ack.src_take : dut.u_dsp96.u_ack.src_take) === 1'b1)
+                            seen = seen + 1;
+                    end
+                endcase
+            end
+            if (seen == transfer) begin
+                upset_placed = 1'b1;
+                case (kind)
+                    0: begin
+                        @(posedge ctrl_clk) #1;
+                        if (channel == 0)
+                            dut.u_dsp72.u_copy.hold_data[index] = ~dut.u_dsp72.u_copy.hold_data[index];
+                        else
+                            dut.u_dsp96.u_copy.hold_data[index] = ~dut.u_dsp96.u_copy.hold_data[index];
+                    end
+                    1:
+                        if (channel == 0)
+                            dut.u_dsp72.u_copy.dst_data[index] = ~dut.u_dsp72.u_copy.dst_data[index];
+                        else
+                            dut.u_dsp96.u_copy.dst_data[index] = ~dut.u_dsp96.u_copy.dst_data[index];
+                    default:
+                        if (channel == 0) begin
+                            @(posedge dsp72_clk) #0.5;
+                            dut.u_dsp72.u_ack.hold_data[index] = ~dut.u_dsp72.u_ack.hold_data[index];
+                            upset_ack = dut.u_dsp72.u_ack.hold_data;
+                        end else begin
+                            @(posedge dsp96_clk) #0.5;
+                            dut.u_dsp96.u_ack.hold_data[index] = ~dut.u_dsp96.u_ack.hold_data[index];
+                            upset_ack = dut.u_dsp96.u_ack.hold_data;
+                        end
+                endcase
+            end
+        end
+    endtask
+
+    // FRAMES goes from 16 to 32 and FFT_SHIFT from 0x010 to 0x020, and bit 4
+    // of the set is flipped, so a flipped set that got through would read 48
+    // frames or a shift of 0x030.
+    task channel_case;
+        input integer channel;
+        input integer kind;
+        input integer transfer;
+        begin
+            commit_frames(10'd16, 11'h010);
+            settle("first set before a channel upset");
+            wrong_sets = 0;
+            early_acks = 0;
+            link_armed = 1'b1;
+            fork
+                commit_frames(10'd32, 11'h020);
+                begin
+                    wait (commit === 1'b1);
+                    @(posedge ctrl_clk);
+                    flip_channel(channel, kind, transfer, kind == 2 ? 1 : 4);
+                end
+            join
+            $sformat(case_label, "channel %0d kind %0d transfer %0d", channel, kind, transfer);
+            settle(case_label);
+            link_armed = 1'b0;
+            check(upset_placed, "channel upset placed");
+            check(wrong_sets == 0, "channel upset: only committed sets presented");
+            check(early_acks == 0, "channel upset: acknowledged only once held");
+            if (!upset_placed || wrong_sets != 0 || early_acks != 0)
+                $display("  in %0s", case_label);
+        end
+    endtask
+
+    // The host commits again as soon as COMMIT is done, while the second
+    // acknowledge of the previous commit is still crossing, and that one is
+    // flipped into the new commit number. The previous number is made even
+    // first, so that one bit turns it into the next.
+    task stale_ack_case;
+        input integer channel;
+        begin
+            if (dut.number[0] == 1'b0) begin
+                commit_frames(10'd24, 11'h018);
+                settle("commit number made odd");
+            end
+            wrong_sets = 0;
+            early_acks = 0;
+            link_armed = 1'b1;
+            commit_frames(10'd16, 11'h010);
+            fork
+                begin
+                    while (commit_pending) @(negedge ctrl_clk);
+                    bus_valid = 1; bus_write = 1;
+                    bus_addr  = channel == 0 ? 16'h0100 : 16'h0128;
+                    bus_wdata = 32;
+                    @(negedge ctrl_clk);
+                    check(bus_status == 8'h00, "staging write accepted");
+                    bus_addr = 16'h0130; bus_wdata = 0;
+                    @(posedge ctrl_clk);
+                    previous72 = model72;
+                    previous96 = model96;
+                    if (channel == 0) model72[9:0] = 10'd32; else model96 = 11'h020;
+                    @(negedge ctrl_clk);
+                    bus_valid = 0;
+                    check(bus_status == 8'h00, "COMMIT accepted");
+                end
+                flip_channel(channel, 2, 2, 0);
+            join
+            $sformat(case_label, "stale acknowledge of channel %0d", channel);
+            settle(case_label);
+            link_armed = 1'b0;
+            check(upset_placed && upset_ack == dut.number, "stale acknowledge flipped into the new number");
+            check(wrong_sets == 0, "stale acknowledge: only committed sets presented");
+            check(early_acks == 0, "stale acknowledge: acknowledged only once held");
+            if (!upset_placed || upset_ack != dut.number || wrong_sets != 0 || early_acks != 0)
+                $display("  in %0s, flipped acknowledge %0d, number %0d", case_label, upset_ack, dut.number);
+        end
+    endtask
+
+    // UPSETS IN QUEUED TAP WORDS
+    // One copy of the entry holding the waiting word, or of the read word,
+    // flipped. Each side's corrections are counted while armed.
+    integer write_flags = 0;
+    integer read_flags = 0;
+    reg     word_armed = 1'b0;
+
+    always @(posedge ctrl_clk) if (word_armed && ctrl_corrected === 1'b1) write_flags = write_flags + 1;
+    always @(posedge dsp96_clk) if (word_armed && dsp96_corrected === 1'b1) read_flags = read_flags + 1;
+
+    task flip_entry;
+        input integer copy;
+        input integer index;
+        begin
+            @(negedge ctrl_clk);
+            if (dut.u_tap_queue.rd_bin[0] == 1'b0)
+                case (copy)
+                    0: dut.u_tap_queue.g_entry[0].u_entry.tmr_a.state[index] = ~dut.u_tap_queue.g_entry[0].u_entry.tmr_a.state[index];
+                    1: dut.u_tap_queue.g_entry[0].u_entry.tmr_b.state[index] = ~dut.u_tap_queue.g_entry[0].u_entry.tmr_b.state[index];
+                    default: dut.u_tap_queue.g_entry[0].u_entry.tmr_c.state[index] = ~dut.u_tap_queue.g_entry[0].u_entry.tmr_c.state[index];
+                endcase
+            else
+                case (copy)
+                    0: dut.u_tap_queue.g_entry[1].u_entry.tmr_a.state[index] = ~dut.u_tap_queue.g_entry[1].u_entry.tmr_a.state[index];
+                    1: dut.u_tap_queue.g_entry[1].u_entry.tmr_b.state[index] = ~dut.u_tap_queue.g_entry[1].u_entry.tmr_b.state[index];
+                    default: dut.u_tap_queue.g_entry[1].u_entry.tmr_c.state[index] = ~dut.u_tap_queue.g_entry[1].u_entry.tmr_c.state[index];
+                endcase
+        end
+    endtask
+
+    task flip_word;
+        input integer copy;
+        input integer index;
+        begin
+            @(negedge dsp96_clk);
+            case (copy)
+                0: dut.u_tap_queue.u_word.tmr_a.state[index] = ~dut.u_tap_queue.u_word.tmr_a.state[index];
+                1: dut.u_tap_queue.u_word.tmr_b.state[index] = ~dut.u_tap_queue.u_word.tmr_b.state[index];
+                default: dut.u_tap_queue.u_word.tmr_c.state[index] = ~dut.u_tap_queue.u_word.tmr_c.state[index];
+            endcase
+        end
+    endtask
+
+    // The word waits while the front end holds off. An entry copy is flipped
+    // while it waits, a read word copy in the cycle before it is taken.
+    task word_case;
+        input integer in_word;
+        input integer copy;
+        input integer index;
+        input [1:0]   channels;
+        integer waited;
+        begin
+            ready_mode = 0;
+            repeat (3) @(negedge dsp96_clk);
+            queue_word(channels, 11'd300 + sent_count, {32'hBEEF0000 | index, 32'h0F0F0000 | sent_count});
+            waited = 0;
+            while (upload_valid !== 1'b1 && waited < 200) begin
+                @(negedge dsp96_clk);
+                waited = waited + 1;
+            end
+            repeat (4) @(negedge dsp96_clk);
+            write_flags = 0;
+            read_flags  = 0;
+            word_armed  = 1'b1;
+            if (in_word) begin
+                @(negedge dsp96_clk);
+                ready_mode = 1;
+                @(posedge dsp96_clk);
+                flip_word(copy, index);
+            end else begin
+                flip_entry(copy, index);
+                repeat (6) @(negedge dsp96_clk);
+                ready_mode = 1;
+            end
+            repeat (40) @(negedge ctrl_clk);
+            word_armed = 1'b0;
+            $sformat(case_label, "%0s copy %0d bit %0d", in_word ? "read word" : "entry", copy, index);
+            check(waited < 200, "tap word waits in the queue");
+            check(got_count == sent_count && tap_errors == 0, "tap word upset: word delivered as written");
+            check(in_word ? read_flags > 0 : write_flags > 0, "tap word upset: correction flagged");
+            if (got_count != sent_count || tap_errors != 0 || (in_word ? read_flags : write_flags) == 0)
+                $display("  in %0s, delivered %0d of %0d, flags %0d/%0d", case_label, got_count, sent_count,
+                         write_flags, read_flags);
+        end
+    endtask
+
     // SCENARIOS
     integer side, writes, n, delay, busy_seen, starts_before;
     reg [8*40-1:0] label;
@@ -516,6 +804,14 @@ module tb_config_link;
         check(got_count == sent_count && tap_errors == 0, "tap queue upsets: every word once, in order, on its channels");
         check(tap_corrections == 18, "tap queue upsets: one correction per copy flip, none for a synchronizer flip");
 
+        // upsets in a tap word while it waits
+        word_case(0, 0, 76, 2'b01);
+        word_case(0, 1, 70, 2'b10);
+        word_case(0, 2, 3, 2'b11);
+        word_case(1, 0, 75, 2'b01);
+        word_case(1, 1, 64, 2'b10);
+        word_case(1, 2, 40, 2'b11);
+
         // a set and an acknowledge dropped by an upset of the request flop
         n = n + 1;
         fork
@@ -535,6 +831,16 @@ module tb_config_link;
             end
         join
         settle("dsp96 acknowledge dropped");
+
+        // single upsets in the words of both channels' crossings
+        for (side = 0; side < 2; side = side + 1) begin
+            channel_case(side, 0, 1);
+            channel_case(side, 0, 2);
+            channel_case(side, 1, 1);
+            channel_case(side, 1, 2);
+            channel_case(side, 2, 1);
+            stale_ack_case(side);
+        end
 
         check(set_errors == 0, "every interval started on the committed set");
         check(shift_errors == 0, "every frame started on the committed shift");
