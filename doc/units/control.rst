@@ -180,7 +180,7 @@ Configuration link
 
 ``config_link`` carries two sets. The dsp72 set is the committed FRAMES, LONG_LENGTH, SK constants, power thresholds and SCIENCE_CTRL together with the live DEST_ADDR (208 bits). The dsp96 set is FFT_SHIFT. Each set has its own ``config_channel`` made of a forward ``cdc_handshake`` (set and commit number), a reverse ``cdc_handshake`` (acknowledged number) and a request level.
 
-* A COMMIT bumps the 4-bit commit number on the edge that loads the committed set and marks both channels for sending. A DEST_ADDR write marks the dsp72 channel only.
+* A COMMIT bumps the 4-bit commit number on the edge that loads the committed set and marks both channels for sending. A DEST_ADDR write bumps the number and marks both channels as well, so its set is repeated like a committed one, and the dsp96 channel sends FFT_SHIFT unchanged.
 * A marked channel sends the current set whenever the handshake is free. A commit during a transfer marks it again, so the last set always follows.
 * The destination loads the set, its number and the loaded flag in one edge, then returns the number.
 * COMMIT pending falls when both domains have returned the current number and neither channel is marked.
@@ -324,7 +324,7 @@ The formatter reads the formatter port of ``dsp72_core`` one word at a time and 
 Scheduling follows these rules.
 
 * ``interval_ready`` makes the flags packet and diagnostic slices 0 to 7 of that interval pending, each kind where its enable on the port (``info_flags_enable``, ``info_diag_enable``) is set, and allows one product slice in the interval.
-* ``long_ready`` makes product slices 0 to 7 of the new long integration pending where ``long_products_enable`` is set, one per interval. The slice may follow in the interval of ``long_ready`` itself.
+* ``long_ready`` makes product slices 0 to 7 of the new long integration pending where ``long_products_enable`` is set, one per interval, and allows one product slice in its interval as ``interval_ready`` does. Slice 0 therefore may follow in the interval of ``long_ready`` itself, even when a slice of the old set has been written or aborted in that interval. A set that lagged behind its intervals after a stall is thus back in step with the next set.
 * Between packets, the flags packet goes first, then the product slice, then the next diagnostic slice. Each waits until ``wr_free`` holds its room: 402 bytes for flags, 4,772 for a product (itself and a flags packet), 10,934 for a diagnostic slice (itself, a product and a flags packet). Since a diagnostic slice leaves room for both, flags and products never wait for FIFO space taken by diagnostics. In a 16,384-byte FIFO they can still queue behind at most 11,612 bytes already written (1.2 ms of link time).
 * No packet starts in a cycle with ``bank_swap``, ``interval_ready``, ``long_ready`` or ``restart_products``, and none within four cycles of the last write.
 * At ``bank_swap`` the flags packet and the diagnostic slices not yet written are dropped. A flags or diagnostic packet being written is aborted with ``wr_abort``. One FLAGS_DROPPED pulse is given per flags packet and one DIAG_DROPPED pulse per slice.

@@ -66,11 +66,14 @@ module config_link (
                                      `DEFAULT_LONG_LENGTH, `DEFAULT_FRAMES};
 
     // COMMIT NUMBER
+    // A DEST_ADDR write steps the number as a COMMIT does, so its set is
+    // sent again until the number comes back, like a committed set.
     wire [3:0] number;
     wire [3:0] corrected;
+    wire       change = ctrl_commit | ctrl_dest_write;
 
     tmr_group #(.WIDTH(4), .INIT(4'd0)) u_number (
-        .clk(ctrl_clk), .rst(ctrl_rst), .load(ctrl_commit), .d(number + 4'd1),
+        .clk(ctrl_clk), .rst(ctrl_rst), .load(change), .d(number + 4'd1),
         .q(number), .corrected(corrected[0]));
 
     // DSP72 SET
@@ -82,7 +85,7 @@ module config_link (
         .src_set({ctrl_dest_addr, ctrl_science_ctrl, ctrl_power_v, ctrl_power_h,
                   ctrl_sk_high_bin0, ctrl_sk_low_bin0, ctrl_sk_high, ctrl_sk_low,
                   ctrl_long_length, ctrl_frames}),
-        .src_number(number), .src_change(ctrl_commit | ctrl_dest_write),
+        .src_number(number), .src_change(change),
         .src_acked(acked72), .src_corrected(corrected[1]),
         .dst_clk(dsp72_clk), .dst_rst(dsp72_rst),
         .dst_set(set72), .dst_loaded(cfg72_loaded), .dst_corrected(dsp72_corrected));
@@ -96,7 +99,7 @@ module config_link (
 
     config_channel #(.WIDTH(11), .INIT(`DEFAULT_FFT_SHIFT)) u_dsp96 (
         .src_clk(ctrl_clk), .src_rst(ctrl_rst),
-        .src_set(ctrl_fft_shift), .src_number(number), .src_change(ctrl_commit),
+        .src_set(ctrl_fft_shift), .src_number(number), .src_change(change),
         .src_acked(acked96), .src_corrected(corrected[2]),
         .dst_clk(dsp96_clk), .dst_rst(dsp96_rst),
         .dst_set(fft_shift), .dst_loaded(cfg96_loaded), .dst_corrected(channel96_corrected));
