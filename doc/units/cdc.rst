@@ -33,7 +33,7 @@ Modules
      - ``WIDTH`` (8), ``ADDR`` (1)
      - ``wr_clk``, ``wr_rst``, ``wr_valid``, ``wr_data[WIDTH-1:0]``, ``wr_ready``, ``wr_corrected``, ``rd_clk``, ``rd_rst``, ``rd_valid``, ``rd_data[WIDTH-1:0]``, ``rd_ready``, ``rd_corrected``
    * - ``cdc_handshake``
-     - ``WIDTH`` (8)
+     - ``WIDTH`` (8), ``CHECK`` (0)
      - ``src_clk``, ``src_rst``, ``src_valid``, ``src_data[WIDTH-1:0]``, ``src_ready``, ``dst_clk``, ``dst_rst``, ``dst_valid`` (pulse), ``dst_data[WIDTH-1:0]``
 
 The FIFO is first-word-fall-through. ``rd_data`` is valid whenever ``rd_valid`` is high, and a word moves when valid and ready are both high on a clock edge. The storage is an inferred memory with a registered read, so Yosys places small FIFOs in distributed RAM and deep or wide ones in EBR. The word at the read pointer is read again on every cycle, so a word written into an empty FIFO is already in the output register when ``rd_valid`` rises. Full and empty are exact. The write side sees a free slot about three read cycles late, and the read side sees a new word about three write-side edges late.
@@ -43,6 +43,8 @@ The FIFO is first-word-fall-through. ``rd_data`` is valid whenever ``rd_valid`` 
 With ``REGISTERED_FULL`` set, the full flag is a register, computed from the write pointer after the current cycle's write and a registered copy of the decoded read pointer (``rd_bin_copy``), so the Gray decode and the compare leave the path from ``wr_valid`` to the memory's write enable. Both outcomes, with and without a write, are compared first, and the write selects between them in the last LUT. The flag is set exactly when the FIFO becomes full and clears up to two write cycles later than the exact flag would, because the copy is one cycle older than the synchronizer output; the read pointer only moves on, so the late copy can hold the flag up but never clear it early. The spectrum FIFO and the receive packet crossings use it, because their write enables were the slowest dsp96 and second slowest tx100 endpoints of the routed image (place and route run record).
 
 The handshake is four-phase. The source latches ``src_data`` and raises the request, the destination sees the request on its second flop, copies the held word into ``dst_data``, pulses ``dst_valid`` for one cycle and raises the acknowledge, and the source drops the request when it sees the acknowledge. ``src_ready`` is low from acceptance until the acknowledge has fallen again, so one word takes about two round trips.
+
+With ``CHECK`` set, the held word carries an even parity bit taken from ``src_data``, and the bit is copied with it. The check reads the output register, so ``dst_valid`` stays low for a word whose parity fails, whether the upset hit the held word or the output register before the word was used. The source is not told, so a user that sets ``CHECK`` must send the word again when no answer comes. The configuration channels do this for the set and its acknowledged number, and the link select crossing drops a failed select, which leaves the active link as it was.
 
 Resets
 ------
@@ -92,7 +94,7 @@ A failed check sets ``wr_fault`` or ``rd_fault``, a flop that only its side's re
    * - storage, ``rd_word``
      - one word wrong, as data.
 
-``cdc_async_fifo_voted`` keeps both pointers in voted groups loaded on every edge (``u_write``, ``u_read``). Each Gray code leaves through a ``cdc_sync_voted`` (``wr_ptr_to_rd``, ``rd_ptr_to_wr``), whose three launch copies are loaded from the vote on every edge and whose three synchronizers are voted in the far domain. A synchronizer holds the old or the new code, and the two differ in one bit, so the vote is one of them whatever the third copy holds. A single upset in a pointer copy, a launch copy or a synchronizer flop is therefore outvoted, and a copy is repaired on the next edge of its clock. Corrections of the pointer and launch copies pulse ``wr_corrected`` or ``rd_corrected``. The launch register delays each pointer by one period of its side, so the far side sees a word or a free slot a period later than in ``cdc_async_fifo``. The storage and the read register hold data. The reset replicas, bridge stages and peer synchronizers are single copies as in ``cdc_async_fifo``, and a flip there acts as a reset of the crossing.
+``cdc_async_fifo_voted`` keeps both pointers in voted groups loaded on every edge (``u_write``, ``u_read``). Each Gray code leaves through a ``cdc_sync_voted`` (``wr_ptr_to_rd``, ``rd_ptr_to_wr``), whose three launch copies are loaded from the vote on every edge and whose three synchronizers are voted in the far domain. A synchronizer holds the old or the new code, and the two differ in one bit, so the vote is one of them whatever the third copy holds. A single upset in a pointer copy, a launch copy or a synchronizer flop is therefore outvoted, and a copy is repaired on the next edge of its clock. Corrections of the pointer and launch copies pulse ``wr_corrected`` or ``rd_corrected``. The launch register delays each pointer by one period of its side, so the far side sees a word or a free slot a period later than in ``cdc_async_fifo``. Each entry of the storage is a held group (``g_entry[i].u_entry``), whose copies keep their word until the entry is written again, and the read register is a voted group loaded on every edge (``u_word``). The vote of an entry is read only after the write pointer has crossed, as the memory of ``cdc_async_fifo`` is. An upset in a word that waits or is being read is thus outvoted too. It pulses ``wr_corrected`` for an entry, once until the entry is next written, and ``rd_corrected`` for the read register. The reset replicas, bridge stages and peer synchronizers are single copies as in ``cdc_async_fifo``, and a flip there acts as a reset of the crossing.
 
 .. list-table:: FIFOs of the design
    :header-rows: 1
@@ -133,9 +135,9 @@ A failed check sets ``wr_fault`` or ``rd_fault``, a flop that only its side's re
      - detected, restart, except a flip of a low bit of ``wr_ptr`` or ``wr_commit`` inside a packet, which spoils that packet (link unit note, Packet FIFOs)
      - The link manager sees ``rd_flushed``, closes a packet in transmission with EEP and rewinds. The packet that the writer is in the middle of is dropped at its end.
 
-The tap queue is triplicated because its words are settings. A word taken twice, an old word taken again, or a queued word lost to a restart would change a tap without a report. The other FIFOs carry data, packets or link characters, whose loss the specification allows for single copies (Triplicated state) and whose users recover at the restart.
+The tap queue is triplicated because its words are settings. A word taken twice, an old word taken again, a queued word lost to a restart, or a bit changed in a queued word would change a tap without a report. The other FIFOs carry data, packets or link characters, whose loss the specification allows for single copies (Triplicated state) and whose users recover at the restart.
 
-``cdc_handshake`` and ``event_crossing`` hold no pointer. A flip of a request, an acknowledge or one of their synchronizer flops delivers the held word once more or drops one word, and the next word passes normally. An ``event_crossing`` count that an upset changes drains at one pulse per cycle. Where a dropped word would leave a setting behind, the user repeats it (the configuration channels send the set again until its number is acknowledged, control note, Configuration link).
+``cdc_handshake`` and ``event_crossing`` hold no pointer. A flip of a request, an acknowledge or one of their synchronizer flops delivers the held word once more or drops one word, and the next word passes normally. A flip of the held word or the output register changes the word, unless ``CHECK`` drops it. An ``event_crossing`` count that an upset changes drains at one pulse per cycle. Where a dropped word would leave a setting behind, the user repeats it (the configuration channels send the set again until its number is acknowledged, control note, Configuration link).
 
 Routed delay bounds
 -------------------
@@ -240,6 +242,8 @@ The same script runs ``tb_cdc`` a third time on ``cdc_async_fifo_voted`` of dept
 
 ``tb_fifo_upset`` makes 240 single upsets in each FIFO form, one per trial, in running traffic and in an empty FIFO, at clock ratios of 1, 4 and 1/4, 1.33 and random. A trial flips one bit of the write or read binary pointer, of the write or read Gray register, of a synchronizer flop on either side, or of the registered full flag, and in the voted FIFO one bit of a pointer copy, a launch copy or a synchronizer flop of one copy. After 40 slower periods the reads must follow one another again and at least ten reads must come in the next 150 periods. In ``cdc_async_fifo`` every flip of a pointer or Gray register must restart the FIFO. In ``cdc_async_fifo_voted`` no word may be lost, repeated or reordered at any time, and every copy flip must pulse a correction. The script runs it on ``cdc_async_fifo`` with both forms of the full flag (depth 8) and on ``cdc_async_fifo_voted`` of depth 2 and 8.
 
+``tb_handshake_upset`` sends words through ``cdc_handshake`` at five clock ratios and, for four bit positions at each, flips a held bit in the cycle the word is taken and an output bit in the cycle it is presented, with a plain word before, between and after. With ``CHECK`` set each flipped word must be dropped and the next one pass, and without it the flipped word must arrive flipped. The script runs it as ``tb_handshake_upset_0`` and ``tb_handshake_upset_1``, and ``RTL`` in the environment points the script at another copy of the RTL. The flips of the tap queue's entries and read word are made in ``tb_config_link`` (control note, Verification).
+
 The same script runs a second testbench (``tb_sync_voted``) with two instances, 100 MHz into 26.8 MHz and back, each beside a twin without upsets. Random levels change on falling source edges. 600 upsets are made, each a flip of one launch bit between two source edges or of one synchronizer flop between two destination edges. Every output must equal the twin's on every destination edge, a level held for one source and three destination periods must have arrived, and ``corrected`` must pulse once per launch flip and never for a synchronizer flip or in a twin.
 
 .. list-table::
@@ -277,3 +281,7 @@ The same script runs a second testbench (``tb_sync_voted``) with two instances, 
      - 2 passed, 1 failed (words lost)
    * - ``tests/floorplan/run.sh``, synthetic netlists for each failure rule of the routed checks
      - 25 passed, 0 failed
+   * - ``tb_handshake_upset``, ``CHECK`` 0 and 1, on the RTL of commit 110e638
+     - 221 passed, 0 failed each
+   * - ``tb_handshake_upset`` with ``CHECK`` 1 on ``cdc_handshake`` of commit 4496ad8, which had no such parameter
+     - does not compile (parameter ``CHECK`` not found). With the override removed, 181 passed, 40 failed (every dropped-word check)
