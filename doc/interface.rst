@@ -264,7 +264,7 @@ The science settings are written into staging registers and applied as one set b
 
 The registers at 0x0180 to 0x01AC read back the committed set, in the same order.
 
-DEST_ADDR is not part of the committed set. A write to it takes effect for control packets (housekeeping, events, replies) built after the write, including the reply to that write, and is sent to dsp72 with the committed set at once, without a COMMIT and without setting the pending bit. Science packets started after it has landed there, a few microseconds later, carry the new address, and a packet already started keeps the old one.
+DEST_ADDR is not part of the committed set. A write to it takes effect for control packets (housekeeping, events, replies) built after the write, including the reply to that write, and is sent to dsp72 with the committed set at once, without a COMMIT and without setting the pending bit. The write steps the commit number, so the set is sent again until dsp72 returns that number, and a COMMIT still pending then stays pending until the new address has landed as well. Science packets started after it has landed there, a few microseconds later, carry the new address, and a packet already started keeps the old one.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~

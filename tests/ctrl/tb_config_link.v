@@ -595,6 +595,179 @@ module tb_config_link;
         end
     endtask
 
+    // DEST_ADDR WRITES
+    // While armed, dsp72 holds the committed set (or the one before while a
+    // commit is pending) and the address before the write until the written
+    // one first appears, then only the written one, which travels only with
+    // the committed set. dsp96 keeps its shift unless a commit is part of the
+    // case. Pending must stay low without a commit, and may fall only once
+    // both destinations hold the committed set and the written address. The
+    // fall is judged on the state before its edge, because a write taken on
+    // that edge cannot reach the acknowledge that pending samples there.
+    reg         dest_armed = 1'b0;
+    reg         dest_commit = 1'b0;
+    reg         dest_written = 1'b0;
+    reg         dest_landed = 1'b0;
+    reg         pending_seen = 1'b0;
+    reg         held_before = 1'b0;
+    reg  [7:0]  dest_before;
+    reg         pending_at_write;
+    reg  [7:0]  previous_dest;
+    realtime    write_time;
+    integer     dest_errors = 0;
+    integer     dest_shift_errors = 0;
+    integer     pending_errors = 0;
+
+    always @(negedge dsp72_clk)
+        if (dest_armed) begin
+            if (cfg72_loaded !== 1'b1 ||
+                !(set72 === model72 || (commit_pending && set72 === previous72)) ||
+                !(dest_addr === model_dest || (!dest_landed && dest_addr === previous_dest)) ||
+                (dest_written && dest_addr === model_dest && set72 !== model72)) begin
+                dest_errors = dest_errors + 1;
+                if (dest_errors < 5)
+                    $display("FAIL dsp72 presents address %h with set %h, written %h at %0t",
+                             dest_addr, set72, model_dest, $time);
+            end
+            if (dest_addr === model_dest)
+                dest_landed = 1'b1;
+        end
+
+    always @(negedge dsp96_clk)
+        if (dest_armed && (dest_commit ? !(fft_shift === model96 || (commit_pending && fft_shift === previous96))
+                                       : (fft_shift !== model96 || cfg96_loaded !== 1'b1))) begin
+            dest_shift_errors = dest_shift_errors + 1;
+            if (dest_shift_errors < 5)
+                $display("FAIL dsp96 presents %h after a DEST_ADDR write, committed %h at %0t",
+                         fft_shift, model96, $time);
+        end
+
+    always @(negedge ctrl_clk) begin
+        if (dest_armed && (dest_commit ? (pending_seen && commit_pending === 1'b0 &&
+                                          !held_before)
+                                       : commit_pending !== 1'b0)) begin
+            pending_errors = pending_errors + 1;
+            if (pending_errors < 5)
+                $display("FAIL pending %b after a DEST_ADDR write, dsp72 address %h of %h before the edge at %0t",
+                         commit_pending, dest_before, model_dest, $time);
+        end
+        pending_seen = commit_pending === 1'b1;
+        held_before  = held72 && dest_addr === model_dest && held96;
+        dest_before  = dest_addr;
+    end
+
+    // A DEST_ADDR write, with the model updated on the edge that takes it.
+    task write_dest;
+        input [7:0] value;
+        begin
+            @(negedge ctrl_clk);
+            bus_valid = 1; bus_write = 1; bus_addr = 16'h0024; bus_wdata = value;
+            @(posedge ctrl_clk);
+            pending_at_write = commit_pending;
+            previous_dest = model_dest;
+            model_dest = value;
+            dest_written = 1'b1;
+            dest_landed = 1'b0;
+            write_time = $realtime;
+            @(negedge ctrl_clk);
+            bus_valid = 0;
+            check(bus_status == 8'h00, "DEST_ADDR write accepted");
+        end
+    endtask
+
+    // Waits up to 4 us from the write for the address to land in dsp72.
+    task wait_dest;
+        begin
+            while (!(dest_addr === model_dest && cfg72_loaded === 1'b1) && $realtime - write_time < 4000.0)
+                @(negedge dsp72_clk);
+        end
+    endtask
+
+    // The first transfer after the write is dropped: kind 0 flips the held
+    // word in the cycle it is taken, kind 1 the output register in the cycle
+    // it is presented. The bit is address bit 1, so a word that got through
+    // would present the written address with that bit inverted.
+    reg [7:0] flipped_dest;
+
+    task dest_upset_case;
+        input integer kind;
+        input [7:0]   value;
+        begin
+            settle("before a DEST_ADDR upset");
+            dest_errors = 0;
+            dest_shift_errors = 0;
+            pending_errors = 0;
+            dest_written = 1'b0;
+            dest_commit = 1'b0;
+            dest_armed = 1'b1;
+            fork
+                write_dest(value);
+                begin
+                    wait (dest_write === 1'b1);
+                    @(posedge ctrl_clk);
+                    flip_channel(0, kind, 1, 201);
+                    flipped_dest = kind == 0 ? dut.u_dsp72.u_copy.hold_data[207:200]
+                                             : dut.u_dsp72.u_copy.dst_data[207:200];
+                end
+            join
+            access(0, 16'h0130, 0);
+            check(got_data == 32'd0, "DEST_ADDR upset: COMMIT reads done");
+            wait_dest;
+            $sformat(case_label, "DEST_ADDR %h upset kind %0d", value, kind);
+            check(dest_addr === model_dest, "DEST_ADDR upset: address lands within 4 us");
+            if (dest_addr !== model_dest)
+                $display("  in %0s, dsp72 holds %h", case_label, dest_addr);
+            repeat (40) @(negedge ctrl_clk);
+            dest_armed = 1'b0;
+            check(upset_placed && flipped_dest == (value ^ 8'h02), "DEST_ADDR upset placed on the write's transfer");
+            check(dest_errors == 0, "DEST_ADDR upset: only the old and then the written address presented");
+            check(dest_shift_errors == 0, "DEST_ADDR upset: dsp96 shift unchanged");
+            check(pending_errors == 0, "DEST_ADDR upset: pending stays low");
+            if (!upset_placed || flipped_dest != (value ^ 8'h02) || dest_errors != 0 ||
+                dest_shift_errors != 0 || pending_errors != 0)
+                $display("  in %0s, flipped word address %h", case_label, flipped_dest);
+            settle(case_label);
+            commit_frames(10'd48, 11'h030);
+            settle("commit after a DEST_ADDR upset");
+        end
+    endtask
+
+    // A commit, and a DEST_ADDR write some cycles after it while pending.
+    task dest_pending_case;
+        input integer delay;
+        integer waited;
+        begin
+            settle("before a DEST_ADDR write while pending");
+            dest_errors = 0;
+            dest_shift_errors = 0;
+            pending_errors = 0;
+            dest_written = 1'b0;
+            dest_commit = 1'b1;
+            dest_armed = 1'b1;
+            commit_frames(10'd40 + delay, 11'h040 + delay);
+            repeat (delay) @(negedge ctrl_clk);
+            write_dest(8'h60 + delay);
+            waited = 0;
+            while (commit_pending && waited < 2000) begin
+                @(negedge ctrl_clk);
+                waited = waited + 1;
+            end
+            repeat (40) @(negedge ctrl_clk);
+            dest_armed = 1'b0;
+            $sformat(case_label, "DEST_ADDR write %0d cycles into a commit", delay);
+            check(pending_at_write === 1'b1, "DEST_ADDR write while pending: commit still pending");
+            check(waited < 2000, "DEST_ADDR write while pending: pending falls");
+            check(pending_errors == 0, "DEST_ADDR write while pending: falls only once both hold the set");
+            check(dest_errors == 0, "DEST_ADDR write while pending: only committed sets and addresses presented");
+            check(dest_shift_errors == 0, "DEST_ADDR write while pending: only committed shifts presented");
+            check(dest_addr === model_dest, "DEST_ADDR write while pending: address lands");
+            if (pending_at_write !== 1'b1 || waited >= 2000 || pending_errors != 0 || dest_errors != 0 ||
+                dest_shift_errors != 0 || dest_addr !== model_dest)
+                $display("  in %0s, dsp72 holds %h", case_label, dest_addr);
+            settle(case_label);
+        end
+    endtask
+
     // UPSETS IN QUEUED TAP WORDS
     // One copy of the entry holding the waiting word, or of the read word,
     // flipped. Each side's corrections are counted while armed.
@@ -841,6 +1014,12 @@ module tb_config_link;
             channel_case(side, 2, 1);
             stale_ack_case(side);
         end
+
+        // DEST_ADDR writes dropped by an upset, and written while pending
+        dest_upset_case(0, 8'hA5);
+        dest_upset_case(1, 8'h3C);
+        for (delay = 0; delay < 6; delay = delay + 1)
+            dest_pending_case(delay);
 
         check(set_errors == 0, "every interval started on the committed set");
         check(shift_errors == 0, "every frame started on the committed shift");
