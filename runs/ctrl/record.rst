@@ -327,3 +327,48 @@ The top-level scenarios default (376 passed, 0 failed) and tapdouble (245 passed
     FAIL event_lanes_trained segment 0: 1 events 0x02, expected 2
 
 Its events 0x02 and 0x01 arrived at the node at 0.68, 7.64 and 9.38 ms. The retraining after the adc reset at 1.73 ms gave its 0x02 within the spacing of the first, so it waited, and the return of the clock after the hold at 7.75 ms merged into it. The merged event was written 8.19 ms after the first and reached the node at 9.38 ms, behind a science packet, after the scenario's 1 ms wait for it (from 8.12 ms). Both failures are expectations of the testbench that predate the spacing rule of the interface specification, which now allows one event 0x02 in any 8.192 ms, so the scenario stays failing until its expectations are brought to that rule. The other scenarios were not run here.
+
+Formatter turn, handshake parity and triplicated tap words
+----------------------------------------------------------
+
+Three defects of the RTL of commit 4496ad8 were mended, each with a test that fails on the RTL before the mend (``RTL`` pointing ``tests/ctrl/run.sh`` at a copy of ``rtl`` with the old file).
+
+* ``formatter`` gave the product turn only at ``interval_ready``, so a slice aborted by ``long_ready`` lost it, and after a stall at L = 8 slice 7 of every later set was aborted and counted. ``long_ready`` now gives the turn of its interval too (commit a0ff062). The new stall case of ``tb_formatter`` has ``long_ready`` 1,100 cycles after ``interval_ready``, as the core gives it. With 500 cycles, as the other cases have, the flags packet is still being written at ``long_ready`` and no slice can be in flight, which is why the bench had not seen the defect.
+* The held and output words of the configuration handshakes were single copies, so an upset in the take cycle of a commit gave dsp72 a wrong set under the right number. Both handshakes of each channel now carry a parity bit and drop a failing word (commit a0ff062). A DEST_ADDR write kept the commit number, so a dropped DEST_ADDR set was not sent again. The write now steps the number (commit 110e638).
+* The two 77-bit words of the tap queue were single copies. They are held triplicated groups now, and the read word a voted group, each flagged on its side's correction output (commits a0ff062 and 5a81ae2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``tests/ctrl/run.sh`` on commit 3ece13d
+     - 3,433 passed, 0 failed (``tb_config_link`` 1,023, ``tb_formatter`` 113, ``check_formatter`` 1,241)
+   * - ``formatter`` of commit 4496ad8
+     - ``tb_formatter`` 111 passed, 2 failed: ``every set after the stalled one whole`` and ``slice 0 in the interval of its long_ready after the stall``, sets 1 and 2 after the stall with 7 slices, 1 aborted, 1 dropped
+   * - ``cdc_handshake``, ``cdc_async_fifo_voted`` and ``config_channel`` of commit 4496ad8
+     - ``tb_config_link`` does not compile (the tap flips name ``g_entry`` and ``u_word``). With those two flip tasks aimed at the old ``mem`` and ``rd_word``: 789 passed, 36 failed. All six tap cases deliver a wrong word without a flag, and all eight handshake cases present a set of 48 frames or FFT_SHIFT 0x030 with an early acknowledge
+   * - ``config_link`` of commit 5a81ae2 (DEST_ADDR keeps the number)
+     - ``tb_config_link`` 1,013 passed, 10 failed: the written address not in dsp72 within 4 us after a dropped transfer, and COMMIT pending falling before the address written during it had landed
+   * - two copies of a tap entry flipped instead of one (bad input)
+     - 819 passed, 6 failed
+
+The case that flips the acknowledged number at the first acknowledge passes on the RTL of commit 4496ad8 as well, because the resend already recovers a wrong acknowledged number. The stale acknowledge case failed there only through the channel's own acknowledge, since ``ctrl_commit_acked`` also waits for the other channel. The DEST_ADDR cases take "a few microseconds" of the interface specification as 4 us. A DEST_ADDR write on the very edge on which COMMIT pending falls is not covered, because that edge depends on the clock phases. The earlier cases of the bench do not compare DEST_ADDR in their set checks.
+
+``tests/ctrl/ooc.sh config_link`` on commit 3ece13d, seeds 1 and 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ctrl25 (aim 33.3)
+     - dsp96 (aim 128)
+     - dsp72 (aim 96)
+   * - 1
+     - 148.24
+     - 146.54
+     - 117.55
+   * - 2
+     - 153.28
+     - 141.04
+     - 121.14

@@ -324,4 +324,6 @@ The write and read counts of each EBR delay line are single copies, and nothing 
    FAIL cycle 22406: output frame 6 differs from the reference without a mark on its last word (stage 1 write count bit 0 flipped after input word 13313)
    133 frames outside the windows, 128 of them differ from the reference, 0 marked, 0 delay-line stops
 
-Ten mutated copies of the new RTL were rejected as well: no pulse, two pulses per flip, no repair, a repair one advance off, a mark that never ends, no window, a window of 2 words, a window of L words, ``fft2048`` ignoring the window, and a check on bit 0 alone. The window of L words was caught by one flip only (stage 1, read count, bit 9), because in these runs every differing word fell in the first one or two frames after the flip, so the length of the window is weakly tested. In 19 of the 50 marked frames the mark starts after bin 0, which the moment engine's OR over the frame covers as for a parity error. One flip (stage 5, read count, bit 3) was marked without any differing word. Flips of the write address, the window count and the primed bit were not made, a read and write of one address in the window (undefined in the EBR) cannot be seen in Verilator, ``tests/fft/gate.sh`` was not run, and the unit was not placed out of context with the change.
+Ten mutated copies of the new RTL were rejected as well: no pulse, two pulses per flip, no repair, a repair one advance off, a mark that never ends, no window, a window of 2 words, a window of L words, ``fft2048`` ignoring the window, and a check on bit 0 alone. The window of L words was caught by one flip only (stage 1, read count, bit 9), because in these runs every differing word fell in the first one or two frames after the flip, so the length of the window is weakly tested. In 19 of the 50 marked frames the mark starts after bin 0, which the moment engine's OR over the frame covers as for a parity error. One flip (stage 5, read count, bit 3) was marked without any differing word. Flips of the write address, the window count and the primed bit were not made, a read and write of one address in the window (undefined in the EBR) cannot be seen in Verilator, and ``tests/fft/gate.sh`` was not run.
+
+``runs/fft/ooc.sh`` on commit 3ece13d (seeds 1 to 3 at 128 MHz, side by side beside other runs) gave 150.26, 130.09 and 140.81 MHz. The worst path of seed 2 is the ``twiddle3`` multiplier hop (7.69 ns, 3.73 ns of routing), not the count check. The unit has 4,183 LUT4, 1,221 CCU2C and 8,894 flip-flops, against 4,021, 1,155 and 8,834 before the check.
