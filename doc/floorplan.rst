@@ -175,7 +175,7 @@ Netlist check of the triplicated state
 * a group has fewer than three copies, or one copy lacks a bit that another has,
 * a cell of a copy is unplaced, carries no region (the placement was made without the pre-place script), or lies outside its region, or the cells of one copy are spread over more than one region,
 * two copies of a group share a region, or two regions of a group overlap or are closer than one free tile, or the copies' bounding boxes touch,
-* with ``--report``, a copy flip-flop has no timed input or the worst path into a copy is longer than its clock period,
+* with ``--report``, a copy flip-flop has no timed input or the worst path into a copy is longer than its clock period. A copy loaded from another domain (the read word of the tap queue) is reported by nextpnr from the launching clock of the far side, so its input counts as timed, the crossing check bounds it, and its group shows no loop,
 * with ``--expect``, a group listed in a unit's list (``tests/spw/tmr_groups.txt``, ``tests/dsp72/tmr_groups.txt``, ``tests/pfb/tmr_groups.txt``, ``tests/ctrl/tmr_groups.txt``, ``tests/fft/tmr_groups.txt`` for each FFT, all given by ``flow/pnr.sh``) is missing.
 
 It prints for each group the bits, the bounding box of each copy, the gap between the copies in free tiles, the worst path into the copies and the clock period.

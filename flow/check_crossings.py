@@ -103,7 +103,7 @@ FIFO_POINTERS = (("wr_ptr_to_rd", 1), ("commit_to_rd", 3))
 # may name the pointer.
 GRAY = ("wr_ptr_to_rd", "rd_ptr_to_wr", "start_to_wr", "commit_to_rd")
 META = re.compile(r"^(?P<inst>.+)\.meta(?:\[(?P<bit>\d+)\])?$")
-HOLD = re.compile(r"^(?P<inst>.+)\.hold_data(?:\[(?P<bit>\d+)\])?$")
+HOLD = re.compile(r"^(?P<inst>.+)\.hold_(?:data|parity)(?:\[(?P<bit>\d+)\])?$")
 # The entries of cdc_async_fifo_voted are triplicated flops, read as the
 # storage of a FIFO.
 ENTRY = re.compile(r"\.g_entry\[\d+\]\.u_entry\.tmr_[abc]\.")

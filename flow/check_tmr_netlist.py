@@ -73,6 +73,11 @@ def main():
     # ARRIVALS
     # Latest arrival at each flip-flop input from its own clock, in ns. The
     # setup time of a data input is zero in the ECP5 timing model.
+    # A copy loaded from another domain (the read word of a voted FIFO) has
+    # its input reported from the launching clock of the far side, which
+    # nextpnr names for the whole net. That input is timed, and the crossing
+    # check bounds it, so it counts as timed but not as a path of the loop.
+    foreign = set()
     arrival = {}
     periods = {}
     if args.report:
@@ -87,6 +92,8 @@ def main():
                         old = arrival.get(sink["cell"], (0.0, capture))
                         if sink["delay"][1] >= old[0]:
                             arrival[sink["cell"]] = (sink["delay"][1], capture)
+                    elif sink["port"] in ("DI", "M"):
+                        foreign.add(sink["cell"])
         except (OSError, ValueError, KeyError, ZeroDivisionError) as error:
             print("FAIL cannot read the detailed report %s: %s" % (args.report, error))
             print("0 passed, 1 failed")
@@ -101,7 +108,7 @@ def main():
                 fail("%s: name not parsed as group.tmr_X.cell" % name)
             continue
         group, copy = found
-        entry = groups.setdefault(group, {c: {"bits": set(), "cells": 0, "points": [], "loop": [],
+        entry = groups.setdefault(group, {c: {"bits": set(), "cells": 0, "points": [], "loop": [], "crossing": 0,
                                               "regions": set(), "outside": 0, "unplaced": 0}
                                           for c in "abc"})[copy]
         entry["cells"] += 1
@@ -133,6 +140,8 @@ def main():
             entry["bits"].add(match_leaf(name))
             if name in arrival:
                 entry["loop"].append(arrival[name])
+            elif name in foreign:
+                entry["crossing"] += 1
 
     if not groups:
         fail("no triplicated copy found in %s" % args.routed)
@@ -188,12 +197,15 @@ def main():
             problems.append("copies placed %s" % ("overlapping" if least < 0 else "adjacent"))
 
         loops = copies["a"]["loop"] + copies["b"]["loop"] + copies["c"]["loop"]
+        crossing = copies["a"]["crossing"] + copies["b"]["crossing"] + copies["c"]["crossing"]
         loop = max(loops) if loops else None
         period = periods.get(loop[1]) if loop else None
         if args.report:
-            if loop is None or len(loops) < 3 * len(every):
+            if len(loops) + crossing < 3 * len(every):
                 problems.append("%d of %d copy flip-flops have no timed input"
-                                % (3 * len(every) - len(loops), 3 * len(every)))
+                                % (3 * len(every) - len(loops) - crossing, 3 * len(every)))
+            elif loop is None:
+                pass
             elif period is None:
                 problems.append("no period for clock %s" % loop[1])
             elif loop[0] > period:

@@ -44,7 +44,7 @@ With ``REGISTERED_FULL`` set, the full flag is a register, computed from the wri
 
 The handshake is four-phase. The source latches ``src_data`` and raises the request, the destination sees the request on its second flop, copies the held word into ``dst_data``, pulses ``dst_valid`` for one cycle and raises the acknowledge, and the source drops the request when it sees the acknowledge. ``src_ready`` is low from acceptance until the acknowledge has fallen again, so one word takes about two round trips.
 
-With ``CHECK`` set, the held word carries an even parity bit taken from ``src_data``, and the bit is copied with it. The check reads the output register, so ``dst_valid`` stays low for a word whose parity fails, whether the upset hit the held word or the output register before the word was used. The source is not told, so a user that sets ``CHECK`` must send the word again when no answer comes. The configuration channels do this for the set and its acknowledged number, and the link select crossing drops a failed select, which leaves the active link as it was.
+With ``CHECK`` set, the held word carries an odd parity bit taken from ``src_data``, and the bit is copied with it. Odd parity keeps Yosys from merging the parity flops of a one-bit word with its data flops, which even parity would make equal. The check reads the output register, so ``dst_valid`` stays low for a word whose parity fails, whether the upset hit the held word or the output register before the word was used. The source is not told, so a user that sets ``CHECK`` must send the word again when no answer comes. The configuration channels do this for the set and its acknowledged number, and the link select crossing drops a failed select, which leaves the active link as it was.
 
 Resets
 ------
@@ -160,7 +160,7 @@ The crossings rely on the bounds below on routed delay. ``flow/check_crossings.p
      - write clock to the word at the read register
      - the pointer latency, below
    * - Handshake data
-     - ``hold_data`` to ``dst_data``
+     - ``hold_data`` to ``dst_data``, and ``hold_parity`` to ``dst_parity`` with ``CHECK``
      - below one destination period
    * - Reset bridge
      - ``wr_rst`` or ``rd_rst`` (``src_rst`` or ``dst_rst``), and ``wr_fault`` or ``rd_fault``, to the asynchronous reset of every flop in both domains

@@ -52,7 +52,7 @@ module cdc_handshake #(
     always @(posedge src_clk)
         if (src_take) begin
             hold_data   <= src_data;
-            hold_parity <= ^src_data;
+            hold_parity <= ~^src_data;
         end
 
     always @(posedge src_clk or posedge src_reset)
@@ -87,10 +87,12 @@ module cdc_handshake #(
         end
 
     // The check reads the output register itself, so an upset in the held
-    // word or in the output register before its use drops the word.
+    // word or in the output register before its use drops the word. The
+    // parity is odd, so that the parity flops of a one-bit word are not
+    // merged with its data flops.
     generate
     if (CHECK) begin : g_check
-        assign dst_valid = dst_strobe && !(^{dst_parity, dst_data});
+        assign dst_valid = dst_strobe && (^{dst_parity, dst_data});
     end else begin : g_plain
         wire unused = &{1'b0, dst_parity};
         assign dst_valid = dst_strobe;
