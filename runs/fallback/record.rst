@@ -472,3 +472,36 @@ The link select crosses from ctrl25 to tx100 in a ``cdc_handshake``, whose held 
      - 78.99
 
 Each bitstream is 1,932,361 bytes. The flash image was not built again.
+
+Yosys merged the parity flop of the one-bit select with a data flop of the same value, since even parity of one bit is the bit itself. The parity is now odd (commit 861594c). ``make fallback`` on the RTL of commit 861594c (netlist 10644ef6), on a fresh machine with the four seeds side by side beside six place and route runs of the primary image and a Verilator build, took about 9 minutes. Every seed passed its clocks, hold (9 passed, 0 failed), the crossing check (121 passed, 0 failed) and the receive budget. The worst tx100 path of seed 1 is the science FIFO's commit pointer decode (9.15 ns, 14 logic levels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - ctrl25
+     - tx100
+     - rx nom
+     - rx red
+   * - 1
+     - 51.02
+     - 109.29
+     - 84.85
+     - 67.97
+   * - 2
+     - 50.49
+     - 111.02
+     - 80.15
+     - 71.26
+   * - 3
+     - 52.05
+     - 105.94
+     - 71.84
+     - 70.64
+   * - 4
+     - 51.74
+     - 114.04
+     - 75.67
+     - 70.57
+
+Each bitstream is 1,932,361 bytes. The flash image was not built again.
