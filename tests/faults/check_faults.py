@@ -43,7 +43,8 @@ def parse(path):
            "intervals": [], "end": None, "flips_done": None,
            "held": [], "loads": [], "events": [], "events_done": None,
            "data_intervals": set(), "masks": {}, "part": None, "refires": [], "singles": [],
-           "singles_done": None, "releases": collections.defaultdict(list)}
+           "singles_done": None, "releases": collections.defaultdict(list),
+           "handshake_flips": [], "handshake_words": [], "commits": [], "commit_clears": [], "selects": []}
     for line in open(path):
         words = line.split()
         if not words:
@@ -105,6 +106,17 @@ def parse(path):
             log["singles_done"] = float(words[1])
         elif kind == "reset_release":
             log["releases"][words[2]].append(float(words[1]))
+        elif kind == "handshake_flip":
+            log["handshake_flips"].append((int(words[1]), int(words[2]), int(words[3]), float(words[4])))
+        elif kind == "handshake_word":
+            log["handshake_words"].append((int(words[1]), int(words[2]), float(words[3]), int(words[4]),
+                                           int(words[5]), int(words[6])))
+        elif kind == "inject_commit":
+            log["commits"].append((float(words[1]), float(words[2]), int(words[3]), " ".join(words[4:])))
+        elif kind == "commit_clear":
+            log["commit_clears"].append((float(words[1]), int(words[2]), [int(w) for w in words[3:7]]))
+        elif kind == "inject_select":
+            log["selects"].append((float(words[1]), int(words[2]), int(words[3])))
     return log
 
 
@@ -341,6 +353,29 @@ def expect(log, timeline, results):
                 injection.window = (time, next_start + 100000.0)
                 if double:
                     injection.note = "standby"
+        elif kind == "fft_count":
+            # The line repairs the distance of its counts on the next edges
+            # and reports it once as a parity error. The frames that leave
+            # the stage in the next two passes of the line may hold wrong
+            # words and carry the mark: the frame leaving the FFT at the
+            # flip (detail) and up to four after it. The frame leaving the
+            # stage at the repair is marked, and it is the first or the
+            # second of them, which the scenario keeps in one interval.
+            injection.pulse = "parity_fft"
+            injection.window = (time - 100.0, time + 1000.0)
+            frame = int(injection.detail[2])
+            frames = timeline.numbers_of_frames(frame - 1, frame + 4)
+            marked = timeline.numbers_of_frames(frame, frame + 1)
+            may |= frames
+            log["data_intervals"] |= frames
+            if len(marked) == 1:
+                must |= marked
+            else:
+                results.record("inject_timing", False, "%s at %.0f ns: frames %d and %d lie in intervals %s" % (
+                    kind, time, frame, frame + 1, sorted(marked)))
+        elif kind == "handshake":
+            # flips armed in a handshake, checked from the tap's notes
+            injection.note = "%s flips armed" % injection.detail[0]
         elif kind == "live_single":
             # one copy of a bin-corrupt map bit, masked by the vote on read
             injection.note = "masked by the vote"
@@ -366,6 +401,9 @@ PACKET_REGISTERS = ("wr_ptr", "wr_commit", "commit_bin", "commit_gray", "wr_star
                     "start_to_wr.stable", "rd_ptr", "rd_start", "rd_commit", "start_bin", "start_gray", "fetch_ptr",
                     "commit_to_rd.meta", "commit_to_rd.stable", "rd_start_parity")
 SLOT_WINDOW_NS = 3 * FRAME_NS
+# single copies that check themselves: the delay-line counts and the words
+# of the handshakes with a parity bit
+CHECKED_KINDS = ("fft_count", "handshake")
 
 
 def single_register(kind, width, bit):
@@ -630,7 +668,7 @@ def check_held(log, results):
                        "%s bit %d at %.0f ns: copies agree again after %d edges%s (%s), count %d, %d at the flip, "
                        "%d after the repair" % (
                            name, bit, start, edges, ", with a load" if loaded else ", without a load",
-                           "limit %d" % VOTED_REPAIR_EDGES if shadow else "next write of the record", before,
+                           "limit %d" % VOTED_REPAIR_EDGES if shadow else "next write of the group", before,
                            flagged, after))
 
 
@@ -647,6 +685,102 @@ def check_loads(log, results):
                        "%d after the flip, %d after the repair %d edges later" % (
                            record, bit, "in" if in_write else "outside", applied, words[9],
                            "different" if changed else "unchanged", before, flagged, after, edges))
+
+
+# CONFIGURATION HANDSHAKES
+# A word of a handshake with a parity check that an upset spoils, in the
+# held word or the output register, is dropped, and the configuration
+# channel sends its set again until the set's number comes back
+# (specification, Triplicated state). Every armed flip must have been made,
+# each in a word of its own, every flipped word dropped and every other word
+# delivered as sent. Each commit must complete, with both shadows holding
+# the committed set and its number where COMMIT pending clears, and a select
+# of the active link must leave it active.
+def check_handshakes(log, results):
+    arms = sorted((i for i in log["injections"] if i.kind == "handshake"), key=lambda i: i.time)
+    if not arms:
+        return
+    targets = log["targets"]
+    flips, words = log["handshake_flips"], log["handshake_words"]
+
+    def name(target):
+        return group_name(targets[target][3]) if target in targets else "target %d" % target
+
+    for arm in arms:
+        count = int(arm.detail[0])
+        later = [a.time for a in arms if a.target == arm.target and a.time > arm.time]
+        until = later[0] if later else float("inf")
+        made = [f for f in flips if f[0] == arm.target and arm.time - 20.0 <= f[3] < until]
+        bits = [f[1] for f in made]
+        separate = len({f[2] for f in made}) == len(made)
+        results.record("handshake_flips", bits == list(range(arm.address, arm.address + count)) and separate,
+                       "%s bits %d to %d armed at %.0f ns: %d flipped%s%s" % (
+                           name(arm.target), arm.address, arm.address + count - 1, arm.time, len(bits),
+                           ", the last at %.0f ns" % made[-1][3] if made else "",
+                           "" if separate else ", two in one word"))
+
+    for target in sorted({a.target for a in arms}):
+        mine = [w for w in words if w[0] == target]
+        hit = [w for w in mine if w[3]]
+        clean = [w for w in mine if not w[3]]
+        passed = [w for w in hit if w[4]]
+        lost = [w for w in clean if not w[4]]
+        wrong = [w for w in clean if w[4] and not w[5]]
+        made = sum(1 for f in flips if f[0] == target)
+        bad = passed + lost + wrong
+        results.record("handshake_words", bool(mine) and not bad and len(hit) == made,
+                       "%s: %d words arrived, %d of %d flipped ones dropped, %d others delivered, %d of them unlike "
+                       "the word sent, %d dropped%s" % (
+                           name(target), len(mine), len(hit) - len(passed), len(hit), len(clean) - len(lost),
+                           len(wrong), len(lost), ", first wrong outcome word %d at %.0f ns" % (bad[0][1], bad[0][2])
+                           if bad else ""))
+
+    clears = log["commit_clears"]
+    for start, end, done, label in log["commits"]:
+        inside = [c for c in clears if start < c[0] <= end]
+        placed = len(inside) == 1 and all(inside[0][2])
+        results.record("handshake_commit", done == 1 and placed,
+                       "commit (%s) at %.0f ns: COMMIT pending %s, %d clears in between%s" % (
+                           label, start, "cleared, read %.1f us later" % ((end - start) / 1000.0) if done else
+                           "still set after %.1f us" % ((end - start) / 1000.0), len(inside),
+                           ", sets and numbers in place (dsp72 %d %d, dsp96 %d %d)" % tuple(inside[0][2])
+                           if len(inside) == 1 else ""))
+    misplaced = [c for c in clears if not all(c[2])]
+    results.record("commit_in_place", bool(clears) and not misplaced,
+                   "%d clears of COMMIT pending in the run, %s" % (
+                       len(clears), "both sets and numbers in place at each" if not misplaced else
+                       "the first without them at %.0f ns (commit %d)" % (misplaced[0][0], misplaced[0][1])))
+
+    for time, before, after in log["selects"]:
+        results.record("handshake_select", before == after, "select of link %d at %.0f ns: link %d active after "
+                       "it" % (before, time, after))
+
+
+def check_coverage(log, results):
+    """The fifth part of the full campaign flips every bit of every delay-line
+    count and every checked handshake, and leaves a flip in every copy of
+    both tap queue entries."""
+    if not log["part"] or log["part"][0] != "fifth":
+        return
+    counts = collections.defaultdict(set)
+    for injection in log["injections"]:
+        if injection.kind == "fft_count":
+            counts[injection.target].add(injection.address)
+    flipped = collections.defaultdict(set)
+    for target, bit, word, time in log["handshake_flips"]:
+        flipped[target].add(bit)
+    held = {h[0] for h in log["held"]}
+    for target, (kind, width, depth, path) in sorted(log["targets"].items()):
+        if kind in ("fft_count", "handshake"):
+            bits = counts[target] if kind == "fft_count" else flipped[target]
+            results.record("inject_bits", bits == set(range(width)), "%s: %d of %d %s bits flipped" % (
+                group_name(path), len(bits & set(range(width))), width,
+                "count" if kind == "fft_count" else "word and parity"))
+    entries = sorted(t for t, (kind, width, depth, path) in log["targets"].items()
+                     if kind == "tmr" and "u_tap_queue.g_entry" in path)
+    results.record("inject_bits", bool(entries) and all(t in held for t in entries),
+                   "tap queue entries: %d of %d copies given a flip left in place" % (
+                       sum(1 for t in entries if t in held), len(entries)))
 
 
 def check_kinds(log, results):
@@ -736,13 +870,15 @@ def check_protected(log, results, path=PROTECTED_LIST, root=RTL_DIR):
     targets = log["targets"]
     tapped = {(group_name(p), k) for k, w, d, p in targets.values()}
     groups = sorted(n for n, k in listed if k in ("tmr", "deskew"))
-    memories = sorted(n for n, k in listed if k not in ("tmr", "deskew", "load") + SINGLE_KINDS)
+    memories = sorted(n for n, k in listed if k not in ("tmr", "deskew", "load") + SINGLE_KINDS + CHECKED_KINDS)
     singles = sorted(n for n, k in listed if k in SINGLE_KINDS)
+    checked = sorted(n for n, k in listed if k in CHECKED_KINDS)
 
     untapped = sorted("%s (%s)" % e for e in listed - tapped)
-    results.record("inject_kinds", not untapped, "%d groups, %d memories and %d single-copy pointer sets and slots "
-                   "listed, %s" % (len(groups), len(memories), len(singles), "every one with a tap" if not untapped else
-        "%d without a tap: %s" % (len(untapped), ", ".join(untapped))))
+    results.record("inject_kinds", not untapped, "%d groups, %d memories, %d single-copy pointer sets and slots and "
+                   "%d checked single copies listed, %s" % (
+                       len(groups), len(memories), len(singles), len(checked), "every one with a tap"
+                       if not untapped else "%d without a tap: %s" % (len(untapped), ", ".join(untapped))))
 
     unlisted = sorted("%s (%s)" % e for e in tapped - listed if e[1] != "fifo")
     results.record("inject_kinds", not unlisted, "taps on state missing from the list: %s" % (
@@ -966,6 +1102,8 @@ def attach(checks, segments, log_path):
     standby_data(log)
     check_held(log, checks)
     check_loads(log, checks)
+    check_handshakes(log, checks)
+    check_coverage(log, checks)
     check_kinds(log, checks)
     check_counters(log, checks, by_name)
     check_flips(log, segments, checks)
@@ -998,7 +1136,8 @@ def attach(checks, segments, log_path):
     # The first interval starts after the seven frames that fill the delay
     # line, so it carries no mark of its own.
     check_marks(log, checks, received, must, corrupt)
-    if log["part"] and log["part"][0] in ("third", "fourth"):
+    packet_flips = any(log["targets"].get(s["target"], ("",))[0] == "packet_pointer" for s in log["singles"])
+    if (log["part"] and log["part"][0] in ("third", "fourth")) or packet_flips:
         fifo_losses(log, segment, log_path, checks)
     summary(log)
     return lines
@@ -1032,7 +1171,7 @@ class FifoPacket:
 
 def parse_fifos(path):
     fifo = {"restarts": {"science": [], "control": []}, "writes": {"science": [], "control": []},
-            "aborts": [], "drops": [], "rooms": [], "long_ready": [], "probed": False}
+            "aborts": [], "drops": [], "rooms": [], "long_rooms": {}, "long_ready": [], "probed": False}
     for line in open(path):
         words = line.split()
         if not words:
@@ -1053,6 +1192,8 @@ def parse_fifos(path):
             fifo["drops"].append(float(words[1]))
         elif words[0] == "science_room":
             fifo["rooms"].append((float(words[1]), int(words[2]), int(words[3])))
+        elif words[0] == "science_long_room":
+            fifo["long_rooms"][int(words[2])] = (float(words[1]), int(words[3]))
         elif words[0] == "inject_long_ready":
             fifo["long_ready"].append((float(words[1]), int(words[2])))
     return fifo
@@ -1135,7 +1276,13 @@ def pointer_spoils(log, fifo, results):
 def product_turns(fifo, results):
     """Product slices dropped at a long-integration swap after turns lost to a
     full science FIFO (specification, section Link budget). Returns the
-    excused keys, and checks one PRODUCTS_DROPPED pulse per dropped slice."""
+    excused keys, and checks one PRODUCTS_DROPPED pulse per dropped slice.
+    A set has the turn of the interval of its own long_ready, which
+    long_ready gives it even where a slice of the old set used or aborted
+    that turn (control note, Formatter), and the turn of each interval_ready
+    after it up to its swap. A turn is lost where no product started in it
+    while slices of the set were pending and the FIFO held less than a
+    product's room at its start."""
     excused = {}
     readies = sorted(fifo["rooms"])
     longs = sorted(fifo["long_ready"])
@@ -1150,13 +1297,14 @@ def product_turns(fifo, results):
         results.record("fifo_product_drops_counted", pulses == len(dropped),
                        "long integration %d: %d slices not written by the swap at %.0f ns, %d PRODUCTS_DROPPED "
                        "pulses" % (number, len(dropped), swap, pulses))
-        # The slice may follow in the interval of its own long_ready, whose
-        # turn the interval_ready just before it gave.
-        before = [r[0] for r in readies if r[0] < start]
-        first = before[-1] if before else start
-        turns = [r for r in readies if first <= r[0] < swap]
+        room = fifo["long_rooms"].get(number)
+        if room is None or abs(room[0] - start) > 100.0:
+            results.record("fifo_probe", False, "long integration %d: no free room logged at its long_ready at "
+                           "%.0f ns" % (number, start))
+            continue
+        turns = [(start, room[1])] + [(r[0], r[2]) for r in readies if start < r[0] < swap]
         lost = 0
-        for position, (time, interval, free) in enumerate(turns):
+        for position, (time, free) in enumerate(turns):
             following = turns[position + 1][0] if position + 1 < len(turns) else swap
             started = [p for p in products if time <= p.start < following] + \
                       [a for a in aborts if time <= a[1] < following]
@@ -1208,6 +1356,10 @@ def fifo_losses(log, segment, log_path, results):
 # crossing with triplicated pointers, so its groups on either side are held
 # by a ctrl25 or a dsp96 reset.
 BRIDGED = {"configuration.u_tap_queue.": ("ctrl25", "dsp96")}
+# The coded twiddle slots have no reset, and the tap queue entries take the
+# write side's own reset, not the bridge.
+UNRESET = (".g_coded.u_slot.",)
+OWN_RESET = (".u_tap_queue.g_entry[",)
 
 # Lane training after a clock start or an adc reset release, the capture
 # note's estimate of 202 us with margin
@@ -1216,8 +1368,12 @@ TRAINING_NS = 400000.0
 
 def held_by(path, domain, reset_domain):
     """Whether the reset of reset_domain holds a copy of the given domain."""
+    if any(part in path for part in UNRESET):
+        return False
     if domain == reset_domain:
         return True
+    if any(part in path for part in OWN_RESET):
+        return False
     return any(part in path and domain in sides and reset_domain in sides for part, sides in BRIDGED.items())
 
 

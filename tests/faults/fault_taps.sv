@@ -39,6 +39,9 @@ package fault_registry;
     bit        repair_loaded = 1'b0;   // the copy was loaded while it was watched
     bit        settled = 1'b0;         // a FIFO was empty with both pointers crossed at a pointer flip
 
+    // lines for the log from taps that act on their own after the request
+    string     notes [$];
+
     // A tap takes each serial once, so a request fired again after a lost
     // event is never applied twice.
     function automatic bit wake(input int id, inout int last_serial);
@@ -483,6 +486,129 @@ module fault_packet_pointer_tap #(parameter ADDR = 14) (input wire wr_clk, input
         end
 endmodule
 
+// FFT DELAY-LINE COUNTS
+// The write and read counts of an EBR line, single copies whose distance is
+// the delay. Bit b of the target is bit b of wr_count below LOG and bit
+// b - LOG of rd_count from LOG on. The flip stays, since the line repairs
+// the distance itself.
+module fault_count_tap #(parameter DEPTH = 64, parameter EBR = 1) (input wire clk);
+    generate
+    if (EBR) begin : g_count
+        localparam LOG = $clog2(DEPTH);
+        int id;
+
+        initial id = fault_registry::add($sformatf("%m"), "fft_count", 2 * LOG, 1);
+
+        int last_serial = 0;
+
+        always @(fault_registry::fire)
+            if (fault_registry::wake(id, last_serial)) begin
+                automatic int b = fault_registry::bit_index;
+                @(negedge clk);
+                if (b < LOG)
+                    fft_delay.g_ram.wr_count[b] = ~fft_delay.g_ram.wr_count[b];
+                else
+                    fft_delay.g_ram.rd_count[b - LOG] = ~fft_delay.g_ram.rd_count[b - LOG];
+                fault_registry::chosen = b < LOG ? 0 : 1;
+                fault_registry::done   = fault_registry::serial;
+                #0;
+            end
+    end
+    endgenerate
+endmodule
+
+// HANDSHAKE WORDS
+// The held word and the output register of a handshake with CHECK, and
+// their parity bits. Bit b of the target is bit b of hold_data below WIDTH,
+// hold_parity at WIDTH, bit b - WIDTH - 1 of dst_data above that, and
+// dst_parity at 2 WIDTH + 1. A request arms a chain of address flips from
+// bit bit_index on, one bit in each word: a bit of the held word is flipped
+// 1 ns after the take of the word, a bit of the output register 1 ns after
+// its capture, and each flip goes into a word taken after the one flipped
+// before, so that no word carries two. The request is done at once, and the
+// tap notes every flip and every word that reaches the destination, with
+// whether it was flipped, passed the check and equals the word sent.
+module fault_handshake_tap #(parameter WIDTH = 8, parameter CHECK = 0) (
+    input wire request,
+    input wire strobe
+);
+    generate
+    if (CHECK != 0) begin : g_check
+        int id;
+
+        initial id = fault_registry::add($sformatf("%m"), "handshake", 2 * WIDTH + 2, 1);
+
+        int           taken = 0;              // words taken by the source
+        int           arrived = 0;            // words captured by the destination
+        bit [WIDTH:0] sent [$];               // parity and word of each word not yet captured
+        bit           hits [$];
+        int           next_bit = 0;
+        int           left = 0;               // flips still armed
+        int           last_word = 0;          // word of the last flip
+        int           last_serial = 0;
+
+        task automatic flip(input int b);
+            if (b < WIDTH)
+                cdc_handshake.hold_data[b] = ~cdc_handshake.hold_data[b];
+            else if (b == WIDTH)
+                cdc_handshake.hold_parity = ~cdc_handshake.hold_parity;
+            else if (b <= 2 * WIDTH)
+                cdc_handshake.dst_data[b - WIDTH - 1] = ~cdc_handshake.dst_data[b - WIDTH - 1];
+            else
+                cdc_handshake.dst_parity = ~cdc_handshake.dst_parity;
+            fault_registry::notes.push_back($sformatf("handshake_flip %0d %0d %0d %0.3f", id, b, last_word,
+                                                      $realtime));
+        endtask
+
+        always @(fault_registry::fire)
+            if (fault_registry::wake(id, last_serial)) begin
+                next_bit  = fault_registry::bit_index;
+                left      = fault_registry::address;
+                last_word = taken;
+                fault_registry::chosen = taken;
+                fault_registry::done   = fault_registry::serial;
+                #0;
+            end
+
+        always @(posedge request) begin
+            #1;
+            taken++;
+            sent.push_back({cdc_handshake.hold_parity, cdc_handshake.hold_data});
+            hits.push_back(1'b0);
+            if (left > 0 && next_bit <= WIDTH && taken > last_word) begin
+                last_word = taken;
+                flip(next_bit);
+                hits[hits.size() - 1] = 1'b1;
+                next_bit++;
+                left--;
+            end
+        end
+
+        always @(posedge strobe) begin
+            automatic bit [WIDTH:0] word = 0;
+            automatic bit           hit = 1'b0;
+            #1;
+            arrived++;
+            if (sent.size() > 0) begin
+                word = sent.pop_front();
+                hit  = hits.pop_front();
+            end
+            if (left > 0 && next_bit > WIDTH && arrived > last_word) begin
+                last_word = arrived;
+                flip(next_bit);
+                hit = 1'b1;
+                next_bit++;
+                left--;
+            end
+            #1;
+            fault_registry::notes.push_back($sformatf("handshake_word %0d %0d %0.3f %0d %0d %0d", id, arrived,
+                                                      $realtime, hit, cdc_handshake.dst_valid,
+                                                      {cdc_handshake.dst_parity, cdc_handshake.dst_data} == word));
+        end
+    end
+    endgenerate
+endmodule
+
 // TWIDDLE SCRUB SLOT
 // The code word of the slot of a coded table (job_code), which is a single
 // copy. The slot's control is a voted group with taps of its own. Address 1
@@ -532,6 +658,8 @@ bind capture_settings_copy fault_deskew_tap fault_tap (.clk(clk), .rst(rst));
 bind pfb_tap_ram fault_tap_ram_tap fault_tap (.clk(clk));
 bind pfb_delay_ram fault_delay_ram_tap #(.WIDTH(WIDTH)) fault_tap (.clk(clk));
 bind fft_delay fault_fft_line_tap #(.DEPTH(DEPTH), .PARTS(PARTS), .EBR(EBR)) fault_tap (.clk(clk));
+bind fft_delay fault_count_tap #(.DEPTH(DEPTH), .EBR(EBR)) fault_tap_count (.clk(clk));
+bind cdc_handshake fault_handshake_tap #(.WIDTH(WIDTH), .CHECK(CHECK)) fault_tap (.request(request), .strobe(dst_strobe));
 bind fft_twiddle_rom fault_twiddle_tap #(.K(K)) fault_tap (.clk(clk));
 bind cdc_async_fifo fault_fifo_tap #(.WIDTH(WIDTH), .ADDR(ADDR)) fault_tap (.clk(wr_clk));
 bind cdc_async_fifo fault_pointer_tap #(.ADDR(ADDR)) fault_tap_pointer (.wr_clk(wr_clk), .rd_clk(rd_clk));

@@ -655,6 +655,138 @@
         $fwrite(log_fd, "inject_memories_done %0.3f\n", $realtime);
     endtask
 
+    // FFT DELAY-LINE COUNTS
+    // One bit of the write or read count of an EBR line. The line repairs
+    // the distance on the next edges, so the frames that leave the stage in
+    // the next two passes of the line may be marked: the frame leaving the
+    // FFT at the flip and the four after it at most, of which the first or
+    // the second must be. The flips of an interval start at its third frame,
+    // 1.5 frames apart, and stop while those frames still lie inside it. A
+    // flip from the edge list then comes with the second last frame of the
+    // interval leaving the FFT, so that the words the repair spoils may
+    // reach the next interval, which must then carry the mark as well.
+    int fault_count_list [$];                 // target * 64 + bit
+    int fault_count_edge_list [$];
+
+    task automatic fault_count_flip(input int target, input int bit_index);
+        automatic string path = fault_registry::paths[target];
+        automatic int stage = 0;
+        automatic int chosen;
+        for (int s = 1; s <= 5; s++)
+            if (fault_has(path, $sformatf(".stage%0d.", s))) stage = s;
+        fault_apply(target, 0, bit_index, 72'd0, chosen);
+        inject_log("fft_count", target, bit_index, 72'd0, $sformatf("%0d %0d %0d", fault_has(path, "fft_v") ? 1 : 0,
+                                                                    stage, spectrum_frame));
+    endtask
+
+    task automatic fault_count_interval();
+        automatic int next = intervals_started + 1;
+        automatic int first;
+        while (intervals_started < next)
+            #1000;
+        first = s0_frame;
+        while (spectrum_frame < first + 3)
+            #1000;
+        while (fault_count_list.size() > 0 && spectrum_frame + 6 <= first + committed_frames()) begin
+            fault_count_flip(fault_count_list[0] / 64, fault_count_list[0] % 64);
+            void'(fault_count_list.pop_front());
+            #(1.5 * FAULT_FRAME_NS);
+        end
+        if (fault_count_edge_list.size() > 0) begin
+            while (spectrum_frame < first + committed_frames() - 2)
+                #500;
+            fault_count_flip(fault_count_edge_list[0] / 64, fault_count_edge_list[0] % 64);
+            void'(fault_count_edge_list.pop_front());
+        end
+    endtask
+
+    // CONFIGURATION HANDSHAKES
+    // A chain of flips is armed in a handshake with a parity check, and a
+    // commit or a link select then sends words through it (see the taps).
+    // The tap notes each flip and each word that arrives, and the notes are
+    // written to the log as they come.
+    task automatic fault_notes();
+        fork
+            forever begin
+                #10000;
+                while (fault_registry::notes.size() > 0)
+                    $fwrite(log_fd, "%s\n", fault_registry::notes.pop_front());
+            end
+        join_none
+    endtask
+
+    // Where COMMIT pending clears, both shadows must hold the committed set
+    // and its number (white-box).
+    task automatic fault_commit_monitor();
+        fork
+            forever begin
+                @(negedge dut.control.u_registers.pending);
+                #1;
+                $fwrite(log_fd, "commit_clear %0.3f %0d %0d %0d %0d %0d\n", $realtime, dut.configuration.number,
+                        dut.configuration.u_dsp72.shadow == dut.configuration.u_dsp72.src_set,
+                        dut.configuration.u_dsp72.loaded_number == dut.configuration.number,
+                        dut.configuration.u_dsp96.shadow == dut.configuration.u_dsp96.src_set,
+                        dut.configuration.u_dsp96.loaded_number == dut.configuration.number);
+            end
+        join_none
+    endtask
+
+    task automatic fault_handshake_arm(input int target, input int first_bit, input int count);
+        automatic int chosen;
+        fault_apply(target, count, first_bit, 72'd0, chosen);
+        inject_log("handshake", target, first_bit, 72'd0, $sformatf("%0d %0d", count, chosen));
+    endtask
+
+    task automatic fault_commit(input string label);
+        automatic realtime start = $realtime;
+        automatic bit done = 1'b0;
+        write_register(0, 32'h0130, 1);
+        for (int i = 0; i < 100 && !done; i++) begin
+            read_register(0, 32'h0130, -1, 0);
+            done = reply_status_out == 0 && (reply_data_out & 1) == 0;
+            if (!done)
+                #2000;
+        end
+        $fwrite(log_fd, "inject_commit %0.3f %0.3f %0d %s\n", start, $realtime, done, label);
+    endtask
+
+    // A select of the active link, so that only a spoiled word could change it
+    task automatic fault_select();
+        automatic int active = dut.active_link;
+        automatic realtime start = $realtime;
+        write_register(0, 32'h0028, 32'h13 | (active << 5));
+        #5000;
+        $fwrite(log_fd, "inject_select %0.3f %0d %0d\n", start, active, dut.active_link);
+    endtask
+
+    int fault_kind_targets [$];
+
+    task automatic fault_collect_kind(input string kind);
+        fault_kind_targets.delete();
+        for (int i = 0; i < fault_registry::paths.size(); i++)
+            if (fault_registry::kinds[i] == kind)
+                fault_kind_targets.push_back(i);
+    endtask
+
+    // The sample takes one count bit in an interval of its own and one
+    // handshake bit in a commit of the set already committed, or in a select.
+    task automatic fault_checked_sample();
+        automatic int target;
+        fault_collect_kind("fft_count");
+        target = fault_kind_targets[fault_draw(fault_kind_targets.size())];
+        fault_count_list.push_back(64 * target + fault_draw(fault_registry::widths[target]));
+        fault_count_interval();
+        fault_collect_kind("handshake");
+        target = fault_kind_targets[fault_draw(fault_kind_targets.size())];
+        fault_handshake_arm(target, fault_draw(fault_registry::widths[target]), 1);
+        if (fault_has(fault_registry::paths[target], "select_cross"))
+            fault_select();
+        else
+            fault_commit("sample");
+        if ((intervals_started - 1) / 8 > fault_last_long)
+            fault_last_long = (intervals_started - 1) / 8;
+    endtask
+
     // FLIPS LEFT IN PLACE
     // One bit of one copy stays flipped, without the tap's undo, until the
     // group repairs it: the next write of its bank for a held record, the
@@ -1065,6 +1197,13 @@
         $fwrite(log_fd, "event_budget %0.3f %0.3f\n", FAULT_EVENT_SPACING_NS, FAULT_EVENT_SLACK_NS);
         fault_random = 20261;
         fault_count_samples();
+        // The sample's single flips may restart a packet FIFO, so it logs
+        // what a restart may cost, as the third and fourth parts do.
+        if (!full) begin
+            fault_notes();
+            fault_commit_monitor();
+            fifo_probes();
+        end
 
         // power-up and configuration
         #1000;
@@ -1083,7 +1222,7 @@
 
         // The held copies and load flops of the full run are in its second part.
         if (full)
-            $fwrite(log_fd, "inject_part first -load -fifo_pointer -packet_pointer -twiddle_slot\n");
+            $fwrite(log_fd, "inject_part first -load -fifo_pointer -packet_pointer -twiddle_slot -fft_count -handshake\n");
 
         // register flips and memory errors side by side
         fork
@@ -1099,6 +1238,7 @@
                 if (!full) begin
                     fault_data_doubles(1'b0);
                     fault_single_flips(0);
+                    fault_checked_sample();
                 end
             end
         join
@@ -1108,6 +1248,8 @@
         // so housekeeping packets follow the last one.
         wait_intervals(8 * fault_last_long + 18 - intervals_started, 15000000.0);
         fault_counters("after");
+        while (fault_registry::notes.size() > 0)
+            $fwrite(log_fd, "%s\n", fault_registry::notes.pop_front());
         $fwrite(log_fd, "inject_end %0.3f %0d %0d\n", $realtime, dut.control.corrections, dut.ms_count);
         check("node_errors", node_nom.credit_errors == 0 && node_red.credit_errors == 0,
               $sformatf("credit errors %0d %0d", node_nom.credit_errors, node_red.credit_errors));

@@ -6,7 +6,8 @@
         if (fault_has(path, "dut.links.") || fault_has(path, "dut.link_level_cross.")) return "tx100";
         if (fault_has(path, "dut.front_end.") || fault_has(path, "dut.fft_") || fault_has(path, "u_dsp96.u_state") ||
             fault_has(path, "u_dsp96.u_shadow") || fault_has(path, "u_tap_queue.u_read") ||
-            fault_has(path, "u_tap_queue.rd_ptr_to_wr") || fault_has(path, "configuration.u_second"))
+            fault_has(path, "u_tap_queue.rd_ptr_to_wr") || fault_has(path, "u_tap_queue.u_word") ||
+            fault_has(path, "configuration.u_second"))
             return "dsp96";
         if (fault_has(path, "dut.dsp72.") || fault_has(path, "dut.science.") || fault_has(path, "u_dsp72.u_state") ||
             fault_has(path, "u_dsp72.u_shadow"))
@@ -15,10 +16,12 @@
     endfunction
 
     // Whether the reset of a domain holds a register copy. The bridge of
-    // the tap queue resets both of its sides on a reset of either, and the
-    // coded twiddle slots have no reset at all.
+    // the tap queue resets both of its sides on a reset of either, but its
+    // entries take the write side's own reset only, and the coded twiddle
+    // slots have no reset at all.
     function automatic bit fault_held(input string path, input string domain);
         if (fault_has(path, ".g_coded.u_slot.")) return 1'b0;
+        if (fault_has(path, ".u_tap_queue.g_entry[")) return fault_domain(path) == domain;
         if (fault_has(path, "configuration.u_tap_queue.") && (domain == "ctrl25" || domain == "dsp96")) return 1'b1;
         return fault_domain(path) == domain;
     endfunction

@@ -49,6 +49,8 @@
                     $fwrite(log_fd, "product_dropped %0.3f\n", $realtime);
                 if (dut.interval_ready)
                     $fwrite(log_fd, "science_room %0.3f %0d %0d\n", $realtime, dut.info_interval, dut.sci_wr_free);
+                if (dut.long_ready)
+                    $fwrite(log_fd, "science_long_room %0.3f %0d %0d\n", $realtime, dut.long_number, dut.sci_wr_free);
             end
         join_none
     endtask
