@@ -49,11 +49,17 @@ module cdc_handshake #(
 
     reg hold_parity;
 
+    // With CHECK a word is good for one transfer: the held parity is made
+    // wrong once the acknowledge is back, and the output parity once the
+    // word has been presented, so an upset of the request, the acknowledge
+    // or the strobe after a transfer presents a word that fails the check
+    // instead of the last word again.
     always @(posedge src_clk)
         if (src_take) begin
             hold_data   <= src_data;
             hold_parity <= ~^src_data;
-        end
+        end else if (CHECK && src_ack)
+            hold_parity <= ^hold_data;
 
     always @(posedge src_clk or posedge src_reset)
         if (src_reset)
@@ -84,7 +90,8 @@ module cdc_handshake #(
         if (dst_request && !acknowledge) begin
             dst_data   <= hold_data;
             dst_parity <= hold_parity;
-        end
+        end else if (CHECK && dst_strobe)
+            dst_parity <= ^dst_data;
 
     // The check reads the output register itself, so an upset in the held
     // word or in the output register before its use drops the word. The

@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// Single upsets in the held and output words of the handshake.
+// Single upsets in the held and output words of the handshake, and in its
+// request and strobe while no word is in flight.
 module tb_handshake_upset;
 
     parameter CHECK = 0;
@@ -150,6 +151,41 @@ module tb_handshake_upset;
         end
     endtask
 
+    // An upset of the request or of the strobe while no word is in flight.
+    // With the check the last word is no longer good, so nothing arrives.
+    // Without it the last word arrives again.
+    task spurious;
+        input integer kind;
+        reg   [15:0]  word;
+        begin
+            word = last_word;
+            count_before = deliveries;
+            if (kind == 3) begin
+                @(posedge clk_a) #0.1;
+                unit.handshake.request = 1'b1;
+            end else begin
+                @(posedge clk_b) #0.1;
+                unit.handshake.dst_strobe = 1'b1;
+            end
+            waited = 0;
+            repeat (2) @(posedge clk_a);
+            while (src_ready !== 1'b1 && waited < 200) begin
+                @(posedge clk_a);
+                waited = waited + 1;
+            end
+            repeat (4) @(posedge clk_b);
+            repeat (4) @(posedge clk_a);
+            check("source ready again after the spurious transfer", waited < 200);
+            if (CHECK)
+                check(kind == 3 ? "request upset while idle: nothing delivered" :
+                                  "strobe upset while idle: nothing delivered", deliveries == count_before);
+            else
+                check(kind == 3 ? "request upset while idle: last word again" :
+                                  "strobe upset while idle: last word again",
+                      deliveries == count_before + 1 && last_word === word);
+        end
+    endtask
+
     // PHASES
     integer phase;
     integer bit_index;
@@ -177,6 +213,9 @@ module tb_handshake_upset;
                 plain(16'h5A3C + bit_index);
                 upset(16'h0F0F ^ (phase << 8), 2, bit_index);
                 plain(16'hC001 + phase);
+                spurious(3);
+                plain(16'h3C5A ^ bit_index);
+                spurious(4);
             end
 
             // plain words after the upsets
