@@ -603,7 +603,7 @@ Each group flags an edge on which its copies started to disagree (``corrected``)
 
 Two groups leave their domain as levels: the epoch of each codec into its receive domain, and the Run bits and active link into ctrl25. Each copy of such a group is launched from its own flop and passes its own synchronizer, and the three are voted in the receiving domain (``cdc_sync_voted``), because a vote taken before the crossing is a LUT that can glitch. An upset in a launch copy is outvoted and flagged in the source domain. An upset in a synchronizer flop is outvoted as well, but it is not flagged, because the three synchronizers may take a change of the level on different edges.
 
-The counters, the packet writers, the receive paths, the FIFOs, the formatter's packet engine, and the data registers and data paths of the pipelines are single copies. They hold data, not state: each is rewritten by the next word, packet, read or command, so an upset changes a count, spoils one packet or one command, or spoils the words in flight, and never a setting. The FIFO pointers among them would hold an upset, so each FIFO checks its pointers on every cycle and restarts on a failed check, which empties it as a reset does. The words in it are lost, which for a packet FIFO means every packet queued: up to 2 KB of replies, events and housekeeping in the control FIFO, or a diagnostic slice and its resend in the science FIFO. A reply lost this way is not reported as discarded. A flip of a low bit of a packet FIFO's write or commit pointer inside a packet passes the check and gives that one packet a hole or a wrong length (link note, Packet FIFOs). The spacing count of each event code is a single copy as well, so an upset there lets one event of its code follow early or holds it back for up to 10.5 ms (control note, Triplication). The token FIFO of each codec is emptied at every link restart as well, and a restart of it in Run is a link error. The tap word queue carries settings, so its pointers are triplicated instead. The clock-domain crossing note lists every FIFO with its form (Upsets). The handshakes of the configuration channels carry a parity bit, and the destination drops a word that fails it. The channels send a set again until its commit number comes back, so a set or an acknowledge that an upset spoils or drops in a handshake is repeated, and a wrong set is never applied. The select of the active link crosses the same way, and a select that an upset spoils is dropped. The two counts of each FFT delay line are single copies whose distance is the delay. Each line checks the distance on every cycle, and a failed check is repaired, counted in PARITY_FFT and marks every frame that the line may have spoiled corrupt (FFT note, Delay-line counts). The valid, bank and bin bits of the dsp72 pipelines are triplicated. The queued and staged tap codewords and the code word of each twiddle scrub slot are single copies too, because they carry their own SECDED code and every read of a tap or twiddle word is checked. The twiddle slot writes its word with the check bits of the read that found it, or for a rebuild with check bits formed from the mirror's raw read and a second copy of its syndrome, never with a code computed from the slot's data, so an upset there leaves a word that fails its next check. The receive buffer of each command receiver is a single copy, and its CRC is checked again as the decoder takes the command, so an upset there rejects the command rather than changing it (interface specification, Commands and replies).
+The counters, the packet writers, the receive paths, the FIFOs, the formatter's packet engine, and the data registers and data paths of the pipelines are single copies. They hold data, not state: each is rewritten by the next word, packet, read or command, so an upset changes a count, spoils one packet or one command, or spoils the words in flight, and never a setting. The FIFO pointers among them would hold an upset, so each FIFO checks its pointers on every cycle and restarts on a failed check, which empties it as a reset does. The words in it are lost, which for a packet FIFO means every packet queued: up to 2 KB of replies, events and housekeeping in the control FIFO, or a diagnostic slice and its resend in the science FIFO. A reply lost this way is not reported as discarded. A flip of a low bit of a packet FIFO's write or commit pointer inside a packet passes the check and gives that one packet a hole or a wrong length (link note, Packet FIFOs). The spacing count of each event code is a single copy as well, so an upset there lets one event of its code follow early or holds it back for up to 10.5 ms (control note, Triplication). The token FIFO of each codec is emptied at every link restart as well, and a restart of it in Run is a link error. The tap word queue carries settings, so its pointers are triplicated instead. The clock-domain crossing note lists every FIFO with its form (Upsets). The handshakes of the configuration channels carry a parity bit, and the destination drops a word that fails it. The channels send a set again until its commit number comes back, so a set or an acknowledge that an upset spoils or drops in a handshake is repeated, and a wrong set is never applied. The select of the active link crosses the same way, and a select that an upset spoils is dropped. A handshake word is good for one transfer, so an upset of a handshake's request or strobe presents a word that fails the check and never applies the last select or set again. The two counts of each FFT delay line are single copies whose distance is the delay. Each line checks the distance on every cycle, and a failed check is repaired, counted in PARITY_FFT and marks every frame that the line may have spoiled corrupt (FFT note, Delay-line counts). The valid, bank and bin bits of the dsp72 pipelines are triplicated. The queued and staged tap codewords and the code word of each twiddle scrub slot are single copies too, because they carry their own SECDED code and every read of a tap or twiddle word is checked. The twiddle slot writes its word with the check bits of the read that found it, or for a rebuild with check bits formed from the mirror's raw read and a second copy of its syndrome, never with a code computed from the slot's data, so an upset there leaves a word that fails its next check. The receive buffer of each command receiver is a single copy, and its CRC is checked again as the decoder takes the command, so an upset there rejects the command rather than changing it (interface specification, Commands and replies).
 
 The following dsp72 registers are data in the same sense, rewritten on every use, but a single upset in one of them is neither masked nor marked:
 

@@ -44,7 +44,7 @@ With ``REGISTERED_FULL`` set, the full flag is a register, computed from the wri
 
 The handshake is four-phase. The source latches ``src_data`` and raises the request, the destination sees the request on its second flop, copies the held word into ``dst_data``, pulses ``dst_valid`` for one cycle and raises the acknowledge, and the source drops the request when it sees the acknowledge. ``src_ready`` is low from acceptance until the acknowledge has fallen again, so one word takes about two round trips.
 
-With ``CHECK`` set, the held word carries an odd parity bit taken from ``src_data``, and the bit is copied with it. Odd parity keeps Yosys from merging the parity flops of a one-bit word with its data flops, which even parity would make equal. The check reads the output register, so ``dst_valid`` stays low for a word whose parity fails, whether the upset hit the held word or the output register before the word was used. The source is not told, so a user that sets ``CHECK`` must send the word again when no answer comes. The configuration channels do this for the set and its acknowledged number, and the link select crossing drops a failed select, which leaves the active link as it was.
+With ``CHECK`` set, the held word carries an odd parity bit taken from ``src_data``, and the bit is copied with it. Odd parity keeps Yosys from merging the parity flops of a one-bit word with its data flops, which even parity would make equal. The check reads the output register, so ``dst_valid`` stays low for a word whose parity fails, whether the upset hit the held word or the output register before the word was used. A word is good for one transfer: once the acknowledge is back the source makes the held parity wrong, and once the word has been presented the destination makes the output parity wrong. An upset of the request, the acknowledge or the strobe after a transfer therefore presents a word that fails the check, and the last word is not delivered again. The source is not told, so a user that sets ``CHECK`` must send the word again when no answer comes. The configuration channels do this for the set and its acknowledged number, and the link select crossing drops a failed select, which leaves the active link as it was.
 
 Resets
 ------
@@ -137,7 +137,7 @@ A failed check sets ``wr_fault`` or ``rd_fault``, a flop that only its side's re
 
 The tap queue is triplicated because its words are settings. A word taken twice, an old word taken again, a queued word lost to a restart, or a bit changed in a queued word would change a tap without a report. The other FIFOs carry data, packets or link characters, whose loss the specification allows for single copies (Triplicated state) and whose users recover at the restart.
 
-``cdc_handshake`` and ``event_crossing`` hold no pointer. A flip of a request, an acknowledge or one of their synchronizer flops delivers the held word once more or drops one word, and the next word passes normally. A flip of the held word or the output register changes the word, unless ``CHECK`` drops it. An ``event_crossing`` count that an upset changes drains at one pulse per cycle. Where a dropped word would leave a setting behind, the user repeats it (the configuration channels send the set again until its number is acknowledged, control note, Configuration link).
+``cdc_handshake`` and ``event_crossing`` hold no pointer. A flip of a request, an acknowledge or one of their synchronizer flops delivers the held word once more or drops one word, and the next word passes normally. With ``CHECK`` the held word is no longer good after its transfer, so only a flip of the acknowledge in the few cycles before the source has seen it can deliver the word once more, right behind the first delivery. A flip of the held word or the output register changes the word, unless ``CHECK`` drops it. An ``event_crossing`` count that an upset changes drains at one pulse per cycle. Where a dropped word would leave a setting behind, the user repeats it (the configuration channels send the set again until its number is acknowledged, control note, Configuration link).
 
 Routed delay bounds
 -------------------
@@ -242,7 +242,7 @@ The same script runs ``tb_cdc`` a third time on ``cdc_async_fifo_voted`` of dept
 
 ``tb_fifo_upset`` makes 240 single upsets in each FIFO form, one per trial, in running traffic and in an empty FIFO, at clock ratios of 1, 4 and 1/4, 1.33 and random. A trial flips one bit of the write or read binary pointer, of the write or read Gray register, of a synchronizer flop on either side, or of the registered full flag, and in the voted FIFO one bit of a pointer copy, a launch copy or a synchronizer flop of one copy. After 40 slower periods the reads must follow one another again and at least ten reads must come in the next 150 periods. In ``cdc_async_fifo`` every flip of a pointer or Gray register must restart the FIFO. In ``cdc_async_fifo_voted`` no word may be lost, repeated or reordered at any time, and every copy flip must pulse a correction. The script runs it on ``cdc_async_fifo`` with both forms of the full flag (depth 8) and on ``cdc_async_fifo_voted`` of depth 2 and 8.
 
-``tb_handshake_upset`` sends words through ``cdc_handshake`` at five clock ratios and, for four bit positions at each, flips a held bit in the cycle the word is taken and an output bit in the cycle it is presented, with a plain word before, between and after. With ``CHECK`` set each flipped word must be dropped and the next one pass, and without it the flipped word must arrive flipped. The script runs it as ``tb_handshake_upset_0`` and ``tb_handshake_upset_1``, and ``RTL`` in the environment points the script at another copy of the RTL. The flips of the tap queue's entries and read word are made in ``tb_config_link`` (control note, Verification).
+``tb_handshake_upset`` sends words through ``cdc_handshake`` at five clock ratios and, for four bit positions at each, flips a held bit in the cycle the word is taken and an output bit in the cycle it is presented, with a plain word before, between and after, and sets the request or the strobe while no word is in flight. With ``CHECK`` set each flipped word must be dropped and the next one pass, and nothing may arrive after a request or strobe upset. Without it the flipped word must arrive flipped and the last word arrive again. The script runs it as ``tb_handshake_upset_0`` and ``tb_handshake_upset_1``, and ``RTL`` in the environment points the script at another copy of the RTL. The flips of the tap queue's entries and read word are made in ``tb_config_link`` (control note, Verification).
 
 The same script runs a second testbench (``tb_sync_voted``) with two instances, 100 MHz into 26.8 MHz and back, each beside a twin without upsets. Random levels change on falling source edges. 600 upsets are made, each a flip of one launch bit between two source edges or of one synchronizer flop between two destination edges. Every output must equal the twin's on every destination edge, a level held for one source and three destination periods must have arrived, and ``corrected`` must pulse once per launch flip and never for a synchronizer flip or in a twin.
 
@@ -285,3 +285,7 @@ The same script runs a second testbench (``tb_sync_voted``) with two instances, 
      - 221 passed, 0 failed each
    * - ``tb_handshake_upset`` with ``CHECK`` 1 on ``cdc_handshake`` of commit 4496ad8, which had no such parameter
      - does not compile (parameter ``CHECK`` not found). With the override removed, 181 passed, 40 failed (every dropped-word check)
+   * - ``tb_handshake_upset`` with the request and strobe cases, ``CHECK`` 0 and 1, on the RTL of commit 5d91de4
+     - 321 passed, 0 failed each
+   * - the same on ``cdc_handshake`` of commit 861594c, whose held word stayed good after its transfer
+     - ``CHECK`` 1: 281 passed, 40 failed (every request and strobe case delivered the last word again). ``CHECK`` 0: 321 passed, 0 failed
