@@ -505,3 +505,36 @@ Yosys merged the parity flop of the one-bit select with a data flop of the same 
      - 70.57
 
 Each bitstream is 1,932,361 bytes. The flash image was not built again.
+
+The select handshake's word is now good for one transfer (commit 5d91de4). ``make fallback`` on the RTL of commit 5d91de4 (netlist 8ee1c7b5), beside the synthesis of the primary image and a Verilator build, passed on every seed: clocks, hold (9 passed, 0 failed), crossings (121 passed, 0 failed) and the receive budget. The worst tx100 path of seed 1 is again the science FIFO's commit pointer decode (8.98 ns, 14 logic levels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - ctrl25
+     - tx100
+     - rx nom
+     - rx red
+   * - 1
+     - 47.82
+     - 111.33
+     - 80.06
+     - 84.75
+   * - 2
+     - 51.10
+     - 112.83
+     - 72.18
+     - 81.27
+   * - 3
+     - 49.59
+     - 122.58
+     - 77.77
+     - 89.57
+   * - 4
+     - 51.09
+     - 115.59
+     - 81.75
+     - 86.79
+
+Each bitstream is 1,932,361 bytes. The flash image was not built again.
