@@ -3,9 +3,9 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 # The committed seed met every clock and passed every check of flow/pnr.sh
-# on the netlist of commit 42e38de, as did s6 and s7 (place and route run
-# record, Pointer checks off the tx100 paths). Seeds 4, 5 and 11 missed
-# dsp96 or tx100 on that netlist.
+# on the netlist of commit 5d91de4, as did s5, s6 and s9 (place and route
+# run record, Checked single copies). Seeds 7 and 10 missed tx100 or dsp96
+# on that netlist.
 SEED    ?= 8
 SEEDS   ?= 5 6 7 8
 UNITS   := cdc fft pfb dsp72 spw ctrl top_smoke fallback floorplan sim_models

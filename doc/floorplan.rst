@@ -5,7 +5,7 @@ The image is placed by the static placer of nextpnr-ecp5 after the pre-place scr
 
 Each run leaves ``checks.txt`` in its folder, with the sha1 of the netlist and a ``PASS`` or ``FAIL`` line for each of its nine checks (``nextpnr``, ``picture``, ``clocks``, ``report``, ``crossings``, ``hold``, ``hold_log``, ``tmr_netlist``, ``spw_rx_budget``), and ``exit_status`` with the script's status, written however the script ends. ``make pnr-seeds`` waits for every seed and then runs ``flow/pnr_table.py --release --netlist build/top/rfi_top.json`` on the committed seed followed by the others. The release check passes only when the committed seed and at least one other meet every clock, exited with status 0 and record a ``PASS`` for every check on that netlist. A missing file, a missing, repeated or unparsed line, or a committed seed given alone fails it, and the target fails with it.
 
-``make pnr`` and ``make pnr-seeds`` run ``flow/pnr.sh`` with the Makefile's ``PNR_REGIONS`` settings: ``TMR_REGIONS=1``, ``TMR_SPLIT=1``, ``TMR_ASPECT=12``, ``TMR_FILL=0.72`` and ``ROUTER=router1``. Every copy of all 66 groups (the netlist check of run s6, section Pointer checks off the tx100 paths of the place and route run record) is then bound to its region, and router1 routes the image with no ``--timing-allow-fail``. A seed that router1 has not finished within ``PNR_TIME_LIMIT`` (12,000 s by default) fails. Called without these settings, ``flow/pnr.sh`` binds no copy and routes with router2. Router2 left the bound placement with a few overused wires after 180 iterations, and with the earlier triplication scheme, in which every copy had its own voter, it did not converge at all (place and route run record, sections Every copy in its region, release netlist and Held copies and one vote per group). The receive clock LUT (data xor strobe) of each link is bound to the free LUT site nearest its two pins, its DCC is moved to the free DCC nearest the LUT (on the right edge, X123/Y46), and the two flip-flops that D reaches directly are bound beside the LUT, which keeps both the clock path and the data path of the SpaceWire receive budget short (external interface timing note). Release 1.0 bound the LUT only.
+``make pnr`` and ``make pnr-seeds`` run ``flow/pnr.sh`` with the Makefile's ``PNR_REGIONS`` settings: ``TMR_REGIONS=1``, ``TMR_SPLIT=1``, ``TMR_ASPECT=12``, ``TMR_FILL=0.72`` and ``ROUTER=router1``. Every copy of all 69 groups (the netlist check of run s8, section Checked single copies of the place and route run record) is then bound to its region, and router1 routes the image with no ``--timing-allow-fail``. A seed that router1 has not finished within ``PNR_TIME_LIMIT`` (12,000 s by default) fails. Called without these settings, ``flow/pnr.sh`` binds no copy and routes with router2. Router2 left the bound placement with a few overused wires after 180 iterations, and with the earlier triplication scheme, in which every copy had its own voter, it did not converge at all (place and route run record, sections Every copy in its region, release netlist and Held copies and one vote per group). The receive clock LUT (data xor strobe) of each link is bound to the free LUT site nearest its two pins, its DCC is moved to the free DCC nearest the LUT (on the right edge, X123/Y46), and the two flip-flops that D reaches directly are bound beside the LUT, which keeps both the clock path and the data path of the SpaceWire receive budget short (external interface timing note). Release 1.0 bound the LUT only.
 
 Block RAM and multiplier rows
 -----------------------------
